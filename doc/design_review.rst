@@ -1,0 +1,174 @@
+============================
+Kampenwand-WDR design review
+============================
+
+The plan was reviewed twice before design work, each time by reviewers who had
+not written it and had only the requirements and the plan. They worked
+concrete cases through it step by step and reported only faults that they
+could show with a failing case. The plan was fixed after each review, and the
+specification carries the fixes. The first review's findings are DR-1 to
+DR-12, the second review's SR-1 to SR-4.
+
+A finding is closed when the run that covers it has passed. Until then its
+state is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 27 23 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - DR-1
+     - With 6 lanes the 32 row pairs need 6 rounds, so a tile takes 3,200
+       cycles, more than the 3,073 that 30 fps allows. Lane 0 would also
+       look for rows 6 and 14 in a buffer the writer never put them in.
+     - serious
+     - ``LANES`` = 8, the only count that meets 2,176 cycles (7 lanes take
+       2,688). The input-buffer rule is (r + c) mod 4.
+     - ``test=workload``, cell count of the first synthesis against 32,000
+     - open
+   * - DR-2
+     - With ``m_axis_tready`` low for 600 cycles in mid-drain, a timed
+       schedule starts pass 4 of the next tile while about 90 words are
+       unread, and its first writes hit row 55, the last row drained. One
+       stage back, the writer overwrites a whole tile waiting in the input
+       buffers.
+     - serious
+     - Every buffer group is handed over by ownership, and backpressure runs
+       back to ``s_axis_tready``.
+     - ``test=backpressure``, buffer assertions in every run
+     - open
+   * - DR-3
+     - A 20-beat configuration packet goes bad at beat 12, when beats 0 to
+       11 are already in the tables, so it cannot be dropped whole without
+       about 1,100 to 1,500 shadow flops.
+     - serious
+     - Beats apply as taken. A broken packet ends at its last good beat and
+       the rest up to ``s_axis_tlast`` is discarded.
+     - ``test=broken_config``
+     - open
+   * - DR-4
+     - A bus reset that clears the core side asynchronously just before a
+       configuration write leaves a weight with mixed bits. A plain
+       two-flop copy of the pin instead misses a pulse shorter than a core
+       period.
+     - serious
+     - Each domain takes the other's reset from the source synchronizer's
+       output, synchronizes it and uses it as a synchronous clear.
+     - ``test=bus_reset``, ``test=core_reset`` (short pulse, access in the
+       first cycle after), sign-off clock-domain crossing check
+     - open
+   * - DR-5
+     - A core reset cuts a 40-beat configuration packet. Beats 28 to 39,
+       sent after the reset, look like a clean 12-beat packet and are
+       applied over the reset values.
+     - serious
+     - A bus-side in-packet bit, cleared only by the bus reset, makes the
+       bus side discard up to the next ``s_axis_tlast``.
+     - ``test=core_reset_in_config``
+     - open
+   * - DR-6
+     - The kit's fanout limit of 8 binds clock nets, so the drain's gated
+       clock leaves are built full and the ECO flag flop would be a ninth
+       sink on a frozen tree.
+     - serious
+     - Drain leaves have at most 7 sinks, checked after clock tree
+       synthesis.
+     - free-sink script after clock tree synthesis, frozen check of the
+       ECO revision
+     - open
+   * - DR-7
+     - The outline was sized without macro halos, which leaves 1.29 mm2 free
+       for 0.70 mm2 of cells, 54% utilization instead of 46%.
+     - serious
+     - The derivation counts a 20 um halo ring per macro. The example
+       outline is 2.78 x 1.85 mm with a 1.11 x 0.83 mm notch.
+     - outline script and floorplan check
+     - open
+   * - DR-8
+     - Four output buffers stacked take 925 um of the 1.02 mm long leg with
+       halos, and no room is left for two drain channels. Side by side they
+       need 1,648 um of 1,110 um.
+     - serious
+     - The buffers are turned R90 and R270 as two facing pairs with vertical
+       drain channels.
+     - first floorplan run: power grid check, pin access at global route,
+       DRC on a trial GDS
+     - open
+   * - DR-9
+     - All traffic between channels A and B crosses the spine on Metal2 and
+       Metal4. With 32-bit words that is 640 wires on the 500 tracks of a
+       200 um spine (128%).
+     - serious
+     - The bank columns sit against the die edge and the notch line for a
+       wider spine, and only used bits cross (528 wires).
+     - global-route congestion map of the spine
+     - open
+   * - DR-10
+     - A configuration packet waits for the drain of the tile before it and
+       the next tile loads behind it, so that tile starts about 2,400 cycles
+       late.
+     - minor
+     - None. Once a frame the cost is under 0.1%. The interface states it,
+       and the throughput is measured without packets between tiles.
+     - ``test=config`` (function only)
+     - open
+   * - DR-11
+     - With two adjacent pixels in a word, every word feeds both drain
+       paths, so a path wired to two buffers cannot reach half its pixels.
+     - minor
+     - A word holds pixels (r, c) and (r, c+2) of one column parity, even
+       columns in buffers 0 and 1, odd in 2 and 3.
+     - output comparison and buffer assertions in every run
+     - open
+   * - DR-12
+     - The input group (about 530 um) and a bank column with halos (about
+       1,020 um) leave about 250 um for channels A and B in a 1.80 mm west
+       leg.
+     - minor
+     - None beyond the taller outline of DR-7. The height sum is checked
+       again when the outline is fixed.
+     - outline script and floorplan check
+     - open
+   * - SR-1
+     - With a 16-entry FIFO both pointers stand at 16 after two 8-beat
+       configuration packets. A bus reset clears the write pointer to 0, the
+       core sees that pointer a cycle before the reset, takes 0 against 16
+       as full and writes the old value A over the newer B.
+     - serious
+     - The FIFO pointers have no asynchronous reset and are cleared in a
+       flush handshake. Each side resumes only when the synchronized other
+       pointer reads 0.
+     - ``test=bus_reset``, FIFO assertion that the core never pops during a
+       flush
+     - open
+   * - SR-2
+     - A bus reset inside a configuration packet left the core-side parser
+       in the packet. The next tile's first beat looked like a broken
+       configuration beat, and the whole tile was discarded.
+     - serious
+     - A bus reset also clears the core-side packet and discard state.
+     - ``test=bus_reset_in_config``
+     - open
+   * - SR-3
+     - A tile dropped for framing gave no output, and the color stage pairs
+       packets with tiles in order, so every later gain packet went to the
+       wrong tile.
+     - serious
+     - A tile packet rejected for framing yields a normal 1,152-beat packet
+       of unity gains in its place.
+     - ``test=framing``
+     - open
+   * - SR-4
+     - The bus side learned of a core reset only through a synchronizer and
+       kept ``s_axis_tready`` high for up to three edges, taking beats while
+       the core was already in reset.
+     - serious
+     - The core's internal reset is asserted only after the bus side has
+       acknowledged.
+     - ``test=core_reset``
+     - open

@@ -1,0 +1,340 @@
+========================
+Kampenwand-WDR interface
+========================
+
+The block has an input AXI4-Stream on the bus clock ``s_axis_aclk`` and an
+output AXI4-Stream on the core clock ``clk``, each with its own asynchronous
+reset, and static test controls with eight scan chains. The input stream
+carries tile packets and configuration packets, and the output stream carries
+one gain packet for every tile packet. Neither stream has ``tkeep``,
+``tstrb``, ``tid`` or ``tdest``, so every byte of a beat is valid. The
+arithmetic from samples to gains is given in the Kampenwand-WDR
+specification, section Arithmetic.
+
+
+Ports
+=====
+
+=================== ==== ===== ================== ===== ============================================
+port                dir  width clock              edge  meaning
+=================== ==== ===== ================== ===== ============================================
+``clk``             in   1                        west  core clock, 8.474 ns
+``rst_n``           in   1     asynchronous       west  core reset, active low
+``s_axis_aclk``     in   1                        west  bus clock, 10 ns, asynchronous to ``clk``
+``s_axis_aresetn``  in   1     asynchronous       west  bus reset, active low
+``s_axis_tvalid``   in   1     ``s_axis_aclk``    west  input beat valid
+``s_axis_tready``   out  1     ``s_axis_aclk``    west  input beat taken, driven from a register
+``s_axis_tdata``    in   64    ``s_axis_aclk``    west  four samples, or one configuration write
+``s_axis_tuser``    in   1     ``s_axis_aclk``    west  1 on a configuration beat, 0 on a tile beat
+``s_axis_tlast``    in   1     ``s_axis_aclk``    west  last beat of a packet
+``m_axis_tvalid``   out  1     ``clk``            south output beat valid, driven from a register
+``m_axis_tready``   in   1     ``clk``            south output beat taken
+``m_axis_tdata``    out  32    ``clk``            south gains of two pixels, even column in [15:0]
+``m_axis_tlast``    out  1     ``clk``            south last beat of an output packet
+``test_mode``       in   1     static             west  1 in scan
+``scan_en``         in   1     static             west  1 while shifting
+``scan_in``         in   8     per chain          west  chain 0 on ``s_axis_aclk``, 1 to 7 on ``clk``
+``scan_out``        out  8     per chain          west  chain outputs
+=================== ==== ===== ================== ===== ============================================
+
+The inputs on a stream clock are budgeted at 4.5 ns of external delay and the
+outputs at 3.4 ns. In functional use ``test_mode`` and ``scan_en`` are 0.
+
+
+Input stream
+============
+
+A packet ends with the beat that has ``s_axis_tlast``, and the next beat starts
+a new packet. The first beat's ``s_axis_tuser`` decides the kind: 0 starts a
+tile packet, 1 a configuration packet.
+
+Tile packet
+-----------
+
+A tile packet is exactly 1,024 beats with ``s_axis_tuser`` 0, in raster order,
+four 16-bit samples a beat, with ``s_axis_tlast`` on beat 1,023 only.
+
+============== ==================================================
+item           value
+============== ==================================================
+beat n         row n div 16, columns 4*(n mod 16) to 4*(n mod 16)+3
+sample         column 4m+j in ``s_axis_tdata[16j+15:16j]``
+tile           64x64, the 48x48 interior is rows and columns 8 to 55
+============== ==================================================
+
+Configuration packet
+--------------------
+
+A configuration packet is one or more beats with ``s_axis_tuser`` 1 and
+``s_axis_tlast`` on its last beat. Each beat writes one register: the address
+is ``s_axis_tdata[63:48]`` and the data ``s_axis_tdata[31:0]``. Bits [47:32]
+are ignored.
+
+
+Output stream
+=============
+
+Every tile packet produces exactly one output packet, in the order of the
+input stream, unless a reset cuts it (section Resets) or it is discarded as
+the rest of a broken configuration packet (section Framing errors). A
+configuration packet produces none. An output
+packet is 1,152 beats over the interior in raster order, with
+``m_axis_tlast`` on beat 1,151.
+
+============== ==================================================
+item           value
+============== ==================================================
+beat k         row 8 + k div 24
+[15:0]         gain of column 8 + 2*(k mod 24)
+[31:16]        gain of column 9 + 2*(k mod 24)
+gain           16 bits unsigned, 4.12, 16'h1000 is unity
+============== ==================================================
+
+While ``m_axis_tready`` is high the block sends one beat a cycle without gaps
+inside a packet.
+
+
+Register map
+============
+
+The registers are written only by configuration beats and cannot be read.
+Unlisted addresses are ignored, and so are data bits above a field's width.
+Beats are applied in stream order, so the last write to an address wins.
+
+================ ============= ================================ ===== ===========================================
+address          register      field                            width reset value
+================ ============= ================================ ===== ===========================================
+0x0000 + 16p + i ``W_p[i]``    weight of pass p (0..3), index   10    1000, 900, 800, 700, 600, 500, 400, 300,
+                               i (0..15)                              220, 160, 110, 70, 40, 20, 10, 0 for
+                                                                      i = 0..15, the same for every pass
+0x0040 + p       ``shift_p``   step shift of pass p             4     3
+0x0080 + k       ``K[k]``      curve knot k (0..32), 4.11       15    8192 + 640k
+0x00C0 + j       ``N[j]``      noise threshold j (0..15), 4.11  12    64
+0x00D0           ``gain_low``  detail gain below the            10    128
+                               threshold, 2.8
+0x00D1           ``gain_high`` detail gain at or above the      10    320
+                               threshold, 2.8
+================ ============= ================================ ===== ===========================================
+
+A full rewrite is 119 beats (64 weights, 4 shifts, 33 knots, 16 thresholds, 2
+gains). The reset curve maps base B to about 4.0 + 0.625 B in log2 units, and
+the reset gains are 0.5 and 1.25.
+
+
+Configuration timing
+--------------------
+
+A configuration packet takes effect from the tile packet that follows it in
+the stream. Its first beat waits at the head of the FIFO until every earlier
+tile has left the drain, that is until the last beat of the last earlier
+output packet has been taken on ``m_axis``. The beats are then applied as they
+are taken, one register a beat.
+
+While the packet waits, the FIFO fills and ``s_axis_tready`` falls, and the
+tile behind the packet can only load after it. A packet between two tiles
+therefore delays the later tile's output by the drain of the earlier tile
+(about 1,152 cycles) plus the load of the later tile (1,208 cycles for 1,024
+beats at 100 MHz), plus about 1.2 cycles for each configuration beat: about
+2,400 ``clk`` cycles for a short packet and 2,500 for a full one. Sent once a
+frame of 1,280 tiles, a packet costs under 0.1% of the frame time.
+
+
+Latencies
+=========
+
+Cycle counts are ``clk`` cycles unless marked. The bench column names the
+testbench run that measures or checks a bound. The other bounds hold by
+design and are not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - what
+     - bound
+     - bench
+   * - tile interval, back-to-back tile packets at the full bus rate,
+       ``m_axis_tready`` high
+     - at most 2,176 cycles a tile
+     - ``test=workload``, printed as ``FIGURE cycles_per_tile``
+   * - output packet with ``m_axis_tready`` high
+     - 1,152 beats in 1,152 cycles
+     - not measured
+   * - last input beat of a tile taken to its first output beat, idle
+       block, ``m_axis_tready`` high
+     - at most 2,400 cycles
+     - not measured
+   * - output stall that costs no throughput
+     - about 500 cycles a tile
+     - not measured
+   * - configuration packet between two tiles
+     - about 2,400 cycles for a short packet, 2,500 for a full one (section
+       Configuration timing)
+     - not measured
+   * - ``s_axis_tready`` low after ``s_axis_aresetn`` falls
+     - at once (asynchronous)
+     - ``test=bus_reset``
+   * - ``s_axis_tready`` low after ``rst_n`` falls
+     - within 3 ``s_axis_aclk`` edges
+     - ``test=core_reset``
+   * - ``m_axis_tvalid`` low after ``rst_n`` falls
+     - at once (asynchronous)
+     - ``test=core_reset``
+   * - ``s_axis_tready`` high after the later of the two resets is released
+     - at most 16 ``s_axis_aclk`` cycles
+     - not measured
+
+A tile rejected for framing takes the same time as an accepted one.
+
+
+Ordering and shared resources
+=============================
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as follows. Assertions check the rules on the memories in every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - where requests meet
+     - outcome
+   * - tile bank, read port and write port
+     - Never one address in one cycle, by schedule. Within a pass all lanes
+       stand on one column or row and a sample is read before it is
+       written. Across passes a sample is read at least one cycle after the
+       pass before wrote it. Pass 1 of a tile starts only after pass 4 of
+       the tile before has issued its last bank read.
+   * - input buffers, writer and pass 1
+     - Handed over by ownership, never by a time window. The writer writes
+       only while the buffers are free. The filter takes them when the tile
+       packet ends, accepted or rejected, and frees them after pass 1 has
+       issued its last read.
+   * - output buffers, pass 4 and drain
+     - Handed over by ownership. Pass 4 starts only while the buffers are
+       free. The drain takes them when pass 4 has written its last word and
+       frees them after both drain paths have issued their last read.
+   * - output buffers, drain path 0 and drain path 1
+     - Never meet. Path 0 reads only buffers 0 and 1, path 1 only buffers 2
+       and 3.
+   * - configuration registers, configuration writes and tiles in flight
+     - A configuration packet waits until every earlier tile has left the
+       drain, so a tile never sees a change and a packet acts from the next
+       tile on.
+   * - one register, two writes
+     - Stream order, the later write wins.
+   * - FIFO entry, bus-side write and core-side read
+     - The core reads only entries whose write has crossed to it, and never
+       while the bus side is flushing.
+   * - output backpressure and the pipeline
+     - The stall runs back through the drain, pass 4, pass 1 and the writer
+       to the FIFO and ``s_axis_tready``. No beat is lost or reordered.
+   * - the two resets
+     - Order free. Either can be asserted or released first, and the block
+       orders its own entry and exit (section Resets).
+
+
+Framing errors
+==============
+
+The core checks every packet as it is taken from the FIFO. A beat with
+``s_axis_tuser`` 1 is never written as a sample. A tile packet that is
+rejected still takes its place in the order: it produces one normal 1,152-beat
+output packet whose every beat is ``32'h1000_1000`` (unity gains), so later
+gains stay with their tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - case
+     - beats
+     - outcome
+   * - tile packet with ``s_axis_tlast`` on beat 1,023
+     - all written
+     - accepted, normal output packet
+   * - short tile, ``s_axis_tlast`` on beat n < 1,023
+     - beats 0 to n written
+     - rejected, unity packet
+   * - long tile, no ``s_axis_tlast`` on beat 1,023
+     - beats 0 to 1,023 written, the rest up to and including the next
+       ``s_axis_tlast`` discarded
+     - rejected, unity packet
+   * - ``s_axis_tuser`` 1 on beat n of a tile packet
+     - beats before n written, beat n and the rest up to and including the
+       next ``s_axis_tlast`` discarded
+     - rejected, unity packet
+   * - ``s_axis_tuser`` 0 on a beat of a configuration packet before its
+       ``s_axis_tlast``
+     - beats before it applied and kept, that beat and the rest up to and
+       including the next ``s_axis_tlast`` discarded
+     - no output, the packet ends at its last good beat
+
+Note that the discard after a broken configuration packet cannot tell a
+stray tile beat from a real tile. If the DMA leaves out a configuration
+packet's ``s_axis_tlast`` and sends a tile next, that tile is discarded up to
+its ``s_axis_tlast`` and gets no output packet.
+
+
+Resets
+======
+
+Both resets are asynchronous and active low, and both clocks must run while
+either is asserted. At power-up both are asserted together. ``s_axis_tready``
+is 0 while either domain is in reset or the FIFO is being flushed, and
+``m_axis_tvalid`` is 0 while the core is in reset, so no port takes a transfer
+while the logic behind it is in reset. A reset pulse of any length takes full
+effect.
+
+When a reset is asserted, the FIFO is emptied on both sides by a flush
+handshake between the domains, and each side resumes only when both have
+flushed. A core reset is ordered behind the bus side. When ``rst_n`` falls,
+the bus side first drops ``s_axis_tready`` and stops writing, and the core
+logic enters reset only after the bus side has acknowledged. After ``rst_n``
+rises, the core leaves reset first and the bus side resumes after it. The
+specification, section Resets, gives the handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - bus reset alone (``s_axis_aresetn``)
+     - core reset alone (``rst_n``)
+   * - ``s_axis_tready``
+     - low at once, high again after release and the flush
+     - low within 3 ``s_axis_aclk`` edges, before the core logic enters
+       reset, high again after the core has left reset
+   * - beats in the FIFO
+     - discarded
+     - discarded, including beats taken before ``s_axis_tready`` fell
+   * - tile packet partly written
+     - dropped, no output packet
+     - dropped, no output packet
+   * - tiles already loaded (whole packet in the input buffers) or in the
+       filter or drain
+     - complete, their output packets follow
+     - lost, no output packets
+   * - output stream
+     - not affected
+     - ``m_axis_tvalid`` low at once, a packet in flight ends without
+       ``m_axis_tlast``
+   * - configuration
+     - kept, beats already applied stay applied
+     - back to the reset values
+   * - core-side packet and discard state
+     - cleared, the first beat after the reset starts a new packet
+     - cleared
+   * - bus-side in-packet bit
+     - cleared
+     - kept. If the reset cut a packet, the bus side takes and discards the
+       beats after it up to and including the next ``s_axis_tlast``.
+
+A tile rejected for framing whose discard is still running counts as loaded,
+so a bus reset leaves its unity packet in place and ends the discard. The DMA
+may present a beat in the first cycle after either reset ends. It is taken
+once ``s_axis_tready`` rises.
+
+After a core reset the color stage receives a packet cut short, followed by
+the packet of the first tile taken after the reset. It must drop the cut
+packet, for example by being reset with the core.

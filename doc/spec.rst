@@ -1,0 +1,779 @@
+============================
+Kampenwand-WDR specification
+============================
+
+Kampenwand-WDR (block ``kwdr``) is the wide-dynamic-range local tone-mapping
+engine of the camera ISP. It takes 64x64 tiles of 16-bit linear luma, a 48x48
+interior with an 8-pixel apron, from the DMA on a 64-bit AXI4-Stream. It turns
+the samples into log2 luma, smooths the log luma with an edge-aware recursive
+filter in four passes, compresses the smoothed base by a 33-knot curve, puts
+the detail back with a noise-dependent gain and sends one 16-bit linear gain
+for every interior pixel to the color stage on a 32-bit AXI4-Stream.
+Configuration packets ride the input stream and take effect between tiles.
+
+The block is one flat level on IHP SG13G2, closed at 118 MHz at the slow
+corner, with about 32,000 standard cells and 16 SRAM macros in an L-shaped
+outline. We keep it flat because the crossbars join every lane to every tile
+bank, and a hardened lane would cut exactly the wires that need flat
+placement. The ports, packet formats, register map, framing errors and reset
+behaviour are specified in the Kampenwand-WDR interface document.
+
+
+Data flow
+=========
+
+A tile moves through the block in this order:
+
+#. The input stage takes the beats from the bus clock domain through an
+   asynchronous FIFO, converts the four samples of each beat to 12-bit log
+   luma and writes them into four input buffers.
+#. Pass 1 (rightward) reads the input buffers and writes the 64x64 tile into
+   eight tile banks, one word per sample holding its log luma and its working
+   base.
+#. Passes 2 (leftward) and 3 (down) read the tile banks and write the base
+   back in place.
+#. Pass 4 (up) reads the tile banks and writes the interior's base and log
+   luma into four output buffers.
+#. Two drain paths read the output buffers, one pixel a cycle each, and emit
+   one output beat (two pixel gains) a cycle.
+
+Every buffer group holds exactly one tile and is handed from its writer to its
+reader by ownership, never by a time window:
+
+* The input stage writes the input buffers only after pass 1 has issued its
+  last read of the tile before, and pass 1 starts only on a complete tile.
+* Pass 1 of tile N+1 starts only after pass 4 of tile N has issued its last
+  tile-bank read, because pass 1 overwrites those words.
+* Pass 4 of tile N+1 starts only after both drain paths have issued their last
+  output-buffer read of tile N, and the drain starts only on a complete tile.
+
+Backpressure therefore runs back in order. The drain stalls on
+``m_axis_tready``, pass 4 waits, pass 1 of the next tile waits, the writer
+stops, the FIFO fills and ``s_axis_tready`` falls.
+
+
+Tile schedule
+-------------
+
+Each pass has four rounds (k = 0..3) of 128 cycles. In round k of a horizontal
+pass, lane l handles rows 16k+l and 16k+l+8 and alternates between them on
+successive cycles, walking columns 0 to 63 (rightward) or 63 to 0 (leftward).
+In a vertical pass lane l handles columns 16k+l and 16k+l+8 and walks rows 0
+to 63 (down) or 63 to 0 (up). Each row or column therefore gets one new sample
+every two cycles, which is the two-cycle budget of the recursion loop.
+
+==== =========== ============== ================================= ======
+pass direction   reads          writes                            cycles
+==== =========== ============== ================================= ======
+1    rightward   input buffers  tile banks                        512
+2    leftward    tile banks     tile banks                        512
+3    down        tile banks     tile banks                        512
+4    up          tile banks     output buffers (interior only)    512
+==== =========== ============== ================================= ======
+
+The passes run back to back. A pass may start while the pass before is still
+writing, because its first reads are of words written early in the pass
+before (pass 2 starts on rows 0 to 15, which pass 1 wrote in its first round).
+A pass change therefore costs only the lane pipeline, and we aim for about 20
+cycles per change. The budget for pipeline fill, the three pass changes and
+the tile change is 128 cycles, so a tile takes
+
+   4 x 512 + 128 = 2,176 cycles
+
+in steady state with eight lanes.
+
+The lane count follows from the schedule. The 32 row pairs of a tile are
+shared out in whole rounds, so fewer lanes add whole rounds:
+
+===== ====== ================ ====================
+lanes rounds cycles per tile  share of the frame time
+===== ====== ================ ====================
+8     4      2,176            71%
+7     5      2,688            87%
+6     6      3,200            104%
+===== ====== ================ ====================
+
+Only eight lanes meet the 2,176-cycle exit criterion, so ``LANES`` is 8. The
+estimate of about 2,850 cycles for six lanes in the requirements assumes
+fractional rounds, which this schedule does not have.
+
+
+Throughput
+----------
+
+A 1920x1536 frame is 40 x 32 = 1,280 tiles of 48x48 interior pixels. At 30
+frames a second the engine must take 38,400 tiles a second. The core clock of
+8.474 ns (118.0 MHz) gives 3,073 cycles per tile, so 2,176 cycles use 71% of
+the time and leave 897 cycles (29%) of margin.
+
+The two streams have room of their own:
+
+* Input. A tile is 1,024 beats, 10.24 us at 100 MHz, which is 1,208 core
+  cycles. The writer owns the input buffers for about 1,660 of the 2,176
+  cycles (all but pass 1). The frame needs 39.3 million beats a second, 39% of
+  the bus.
+* Output. A tile is 1,152 beats at one beat a cycle. The drain owns the output
+  buffers for about 1,660 cycles (all but pass 4), so the color stage can stall
+  the output for up to about 500 cycles a tile without costing throughput.
+
+A configuration packet between tiles costs about 2,400 cycles (interface
+document, section Configuration timing). Sent once a frame, it costs under
+0.1% of the frame time, and the throughput figure is measured over tiles with
+no packet between them.
+
+
+Units
+=====
+
+================ ==================== ==================================================
+unit             module               contents
+================ ==================== ==================================================
+reset control    ``kwdr_reset_ctrl``  reset synchronizers, cross-domain reset requests,
+                                      FIFO flush handshake
+input stage      ``kwdr_input``       bus-side port and in-packet bit, FIFO, core-side
+                                      parser, four log2 converters, input-buffer writer
+configuration    ``kwdr_config``      configuration registers, single copies
+filter           ``kwdr_filter``      input buffers and their read side, sequencer,
+                                      eight lanes, read and write crossbars, eight tile
+                                      banks, lane clock gates
+drain            ``kwdr_drain``       output buffers, two drain paths with their exp2
+                                      units, skid buffer, output port
+================ ==================== ==================================================
+
+The top module ``kwdr`` only wires these together. SRAMs, clock gates and
+synchronizers are used only through the wrappers ``kwdr_sram_1p_512x32``, ``kwdr_sram_2p_512x32``, ``kwdr_sram_1p_512x64``,
+``kwdr_clock_gate``, ``kwdr_sync`` and ``kwdr_reset_sync``. Every SRAM read
+datum goes first into the wrapper's capture register. Every input port goes
+first into a register of the unit that owns it, with no logic before it except
+the stream handshake enables, and every output port is driven from a register.
+
+
+Input stage
+-----------
+
+The bus side keeps an in-packet bit and writes each accepted beat (64 data
+bits, tuser, tlast) into a 16-entry FIFO of flops with Gray-coded pointers.
+The core side pops the FIFO, checks the framing (interface document, section
+Framing errors) and routes tile beats to the writer and configuration beats to
+``kwdr_config``.
+
+Four log2 converters turn the four samples of a beat into log luma in one
+pipelined path. The writer stores one beat a cycle as four 12-bit values in
+four different input buffers (section Memories). It writes a tile's beats as
+they are popped, so the first beat of a tile waits at the FIFO head until the
+input buffers are free. When a tile packet ends, accepted or rejected, the
+writer pulses ``tile_loaded`` with ``tile_reject``.
+
+
+Filter lanes
+------------
+
+Each of the eight lanes runs the recursion of section Arithmetic on the 15-bit
+base. A lane computes the weight index from the log-luma step to the previous
+sample along the pass, looks up the pass's weight table and closes the
+recursion loop in two cycles (section Recursion loop). A lane is clock-gated
+while no pass is running.
+
+Pass 1 reads four input-buffer words a cycle. Each word holds the samples of
+rows r and r+8 at one column, so it serves a lane for two cycles. Lanes 0 to 3
+read one cycle ahead of lanes 4 to 7 and hold their word one cycle longer, so
+all eight lanes stay aligned on one column and keep the bank rotation.
+
+
+Crossbars
+---------
+
+Sample (r, c) lives in tile bank (r + c) mod 8. In every cycle all lanes stand
+at the same column (horizontal passes) or row (vertical passes), so lane l
+meets bank (l + c) mod 8 or (l + r) mod 8. The eight lanes always hit eight
+different banks, and the select of both 8x8 crossbars is one rotation shared
+by all lanes. Bank addresses are formed at each bank from the sequencer's
+counters and the bank's own index, so no address crosses a crossbar. Only the
+27 used bits of a bank word (12-bit log luma, 15-bit base) cross.
+
+Both crossbars are registered at both ends: the read crossbar at each bank's
+read data (the wrapper's capture register) and at each lane's input, the write
+crossbar at each lane's write data and at each bank's input.
+
+
+Output writer and drain paths
+-----------------------------
+
+Pass 4 writes eight interior pixels a cycle as four 64-bit words into the four
+output buffers. Each word holds pixels (r, c) and (r, c+2) of one column
+parity, so drain path 0 (even columns) reads only buffers 0 and 1 and drain
+path 1 (odd columns) only buffers 2 and 3. Each path reads one word every two
+cycles, alternating between its two buffers, and handles one pixel a cycle:
+detail, curve, noise threshold and detail gain, output log luma and exp2. The
+two paths run in lockstep, and their pixels of one cycle form one output beat.
+A shared stall from the skid buffer stops both. The drain paths are
+clock-gated while no tile is in them.
+
+``m_axis_tready`` drives only the enables of a two-entry skid buffer, whose
+output registers drive ``m_axis_tvalid``, ``m_axis_tdata`` and
+``m_axis_tlast``.
+
+
+Sequencer and configuration
+---------------------------
+
+The sequencer runs the tile schedule, the pass and round counters, the
+crossbar rotation, the bank addresses and the lane clock-gate enables. It
+starts pass 1 when the input buffers hold a tile that is not yet read and the
+previous tile's pass 4 has issued its last tile-bank read, and starts pass 4
+only while the output buffers are free. It releases the input buffers
+(``ibuf_free``) after pass 1's last input-buffer read and pulses
+``tile_done`` after pass 4's last output-buffer write, carrying the tile's
+reject flag to the drain.
+
+The configuration registers (weight tables, shifts, knots, noise table, detail
+gains) are single copies without shadows. A configuration packet's first beat
+waits at the FIFO head until the whole core is idle, so every tile sees one
+configuration from start to end. Shadow copies (about 1,500 flops) would save
+the configuration cost but are not built.
+
+
+Recursion loop
+==============
+
+The recursion ``y = x + ((y_prev - x) * w + 512) >>> 10`` has a 16-bit
+subtract, a 16x10 multiply and a rounded add between one output and the next.
+It cannot close in one 8.474 ns period, so each lane alternates two rows (or
+columns) and the loop gets two cycles per sample:
+
+* Ahead of the loop, and outside it, the lane forms the step, the index and
+  the weight ``w`` from the log luma. These depend only on the input samples.
+* Stage A forms ``d = y_prev - x``, the partial products of ``d * w`` and the
+  first compression levels.
+* Stage B finishes the compression with ``x << 10`` and the rounding constant
+  512 folded in as extra rows, ends in one carry-propagate adder and loads
+  the ``y`` register. Because ``x << 10`` is a multiple of 1024,
+  ``((x << 10) + d*w + 512) >>> 10`` equals ``x + ((d*w + 512) >>> 10)``
+  exactly.
+
+The loop is cut by two registers, the A/B register and the ``y`` register. In
+any cycle one of the two rows is in stage A and the other in stage B, so
+``y_prev`` of a row is the ``y`` register two cycles later. For the first
+sample of a row the ``y`` register loads ``x``. The two loop registers and
+their logic are placed together in each lane, because the loop has no slack
+for a wire across a channel.
+
+
+Memories
+========
+
+Every macro sits behind a wrapper that ties the BIST pins off, ``A_DLY`` and
+``B_DLY`` to 1 and the unused masks to 1. A read presented in cycle t is
+usable by logic in cycle t+2 and held in the capture register until the next
+read. A 1P buffer does one access a cycle, and a 2P bank never reads and
+writes one address in the same cycle (interface document, section Ordering and
+shared resources).
+
+============== ================================= ===== ============== ===============
+group          macro                             count size (um)      use
+============== ================================= ===== ============== ===============
+input buffers  RM_IHPSG13_1P_512x32_c2_bm_bist   4     416.64x191.34  one tile, 512 words
+tile banks     RM_IHPSG13_2P_512x32_c2_bm_bist   8     685.49x219.77  one tile, 512 words, A reads, B writes
+output buffers RM_IHPSG13_1P_512x64_c2_bm_bist   4     784.48x191.34  one interior, 288 words
+============== ================================= ===== ============== ===============
+
+The 16 macros take 2.124 mm2.
+
+
+Input buffers
+-------------
+
+Rows r and r+8 with (r mod 16) < 8 form row pair p = 8*(r div 16) + (r mod 8)
+and share a word, row r in the lower half.
+
+=============== ==================================================
+item            rule
+=============== ==================================================
+buffer          (r + c) mod 4
+address         16*p + (c div 4)
+half            [15:0] when (r mod 16) < 8, else [31:16]
+half contents   log luma in bits [11:0], upper bits 0
+write mask      32'h0000FFFF for the lower half, 32'hFFFF0000 for the upper
+=============== ==================================================
+
+A beat (row r, columns 4m to 4m+3) writes its four samples to four different
+buffers at one address in one cycle. Pass 1 reads four words a cycle, one from
+each buffer, so it keeps all four buffers busy for its 512 cycles.
+
+
+Tile banks
+----------
+
+=============== ==================================================
+item            rule
+=============== ==================================================
+bank            (r + c) mod 8
+address         8*r + (c div 8)
+word            log luma in [27:16], base in [14:0], other bits 0
+=============== ==================================================
+
+Passes 1 to 3 write full words. The log luma is carried unchanged from pass 1
+onward.
+
+
+Output buffers
+--------------
+
+Interior pixels (r, c) with 8 <= r, c <= 55 are stored. Pixels (r, c) and
+(r, c+2) with (c mod 4) in {0, 1} share a word.
+
+=============== ==================================================
+item            rule
+=============== ==================================================
+buffer          2*(c mod 2) + ((c div 4) mod 2)
+address         6*(r - 8) + ((c div 4) - 2) div 2, 288 words a buffer
+word            pixel (r, c) in [31:0], pixel (r, c+2) in [63:32]
+pixel half      base in [14:0], log luma in [27:16], other bits 0
+=============== ==================================================
+
+Even columns are in buffers 0 and 1, odd columns in buffers 2 and 3. The
+eight pixels that pass 4 produces in one cycle (columns 16k to 16k+7 or
+16k+8 to 16k+15 of one row) form four words for four different buffers.
+
+
+Arithmetic
+==========
+
+The Python model is the reference, and the RTL matches it bit for bit. All
+shifts written ``>>>`` are arithmetic (floor), ``>>`` is a shift of a
+non-negative value.
+
+=============================== ====== ======== ===================================
+quantity                        bits   signed   format
+=============================== ====== ======== ===================================
+sample                          16     no       integer
+log luma L                      12     no       4.8
+base x, y, B; knot K; curve C   15     no       4.11
+difference d; detail D          16     yes      4.11
+weight w                        10     no       1024 = 1.0, largest 1023
+noise threshold N               12     no       4.11, compared with abs(D)
+detail gain G                   10     no       2.8, 256 = 1.0
+scaled detail S                 18     yes      4.11
+output log O, gain_log          19     yes      4.11
+gain                            16     no       4.12, 4096 = 1.0
+=============================== ====== ======== ===================================
+
+
+log2
+----
+
+::
+
+   if x == 0: x = 1
+   e    = index of the leading one of x                      (0..15)
+   f    = (x << (15 - e)) & 0x7FFF                           (15 bits)
+   i    = f >> 11                                            (0..15)
+   t    = (f >> 3) & 0xFF                                    (8 bits)
+   frac = LOG2T[i] + (((LOG2T[i+1] - LOG2T[i]) * t) >> 8)
+   if frac > 255: frac = 255
+   L    = (e << 8) | frac
+
+   LOG2T[k] = round(256 * log2(1 + k/16)), k = 0..16
+            = 0, 22, 44, 63, 82, 100, 118, 134, 150,
+              165, 179, 193, 207, 220, 232, 244, 256
+
+
+Recursion
+---------
+
+Pass 1 takes ``x = L << 3``. Passes 2 to 4 take as ``x`` the base written by
+the pass before. Along the pass direction::
+
+   first sample of a row (or column):  y = x
+   otherwise:
+     step  = abs(L - L_prev)          (12 bits, L_prev of the previous sample along this pass)
+     index = min(15, step >> shift_p)
+     w     = W_p[index]
+     d     = y_prev - x               (16 bits, signed)
+     y     = x + ((d * w + 512) >>> 10)
+
+``y`` lies between ``x`` and ``y_prev``, so it fits 15 bits.
+
+
+Drain path
+----------
+
+For each interior pixel with final base B and log luma L::
+
+   D = (L << 3) - B                                  (16 bits, signed)
+   s = B >> 10                                       (0..31)
+   u = B & 1023
+   C = K[s] + (((K[s+1] - K[s]) * u) >>> 10)         (difference 16 bits, signed)
+   j = B >> 11                                       (0..15)
+   G = gain_low if abs(D) < N[j] else gain_high
+   S = (D * G) >>> 8                                 (18 bits, signed)
+   O = C + S                                         (19 bits, signed)
+   gain_log = O - (L << 3), clamped to [-24576, 8191]
+
+``C`` lies between two knots, so it fits 15 bits. The clamp limits are -12.0
+and just under 4.0 in 4.11.
+
+
+exp2
+----
+
+::
+
+   n = gain_log >>> 11                               (-12..3)
+   f = gain_log & 2047
+   i = f >> 7                                        (0..15)
+   t = f & 127
+   m = EXP2T[i] + (((EXP2T[i+1] - EXP2T[i]) * t) >> 7)     (4096..8191)
+   gain = m << n if n >= 0 else m >> (-n)
+
+   EXP2T[k] = round(4096 * 2^(k/16)), k = 0..16
+            = 4096, 4277, 4467, 4664, 4871, 5087, 5312, 5547, 5793,
+              6049, 6317, 6597, 6889, 7194, 7512, 7845, 8192
+
+The largest gain is 8189 << 3 = 65512, so no saturation is needed. For a tile
+rejected for framing every pixel's gain is 4096, whatever the buffers hold.
+
+
+Clocks, resets and modes
+========================
+
+========================= ========= ================= =========================
+clock                     period    setup uncertainty relation
+========================= ========= ================= =========================
+``clk`` (core)            8.474 ns  0.255 ns          functional
+``s_axis_aclk`` (bus)     10 ns     0.30 ns           asynchronous to ``clk``
+both, shift mode          20 ns     0.60 ns           scan shift
+========================= ========= ================= =========================
+
+Hold uncertainty is 50 ps. Setup is checked at the slow corner (1.08 V,
+125 C) and hold at the slow and fast corners, with 5% OCV.
+
+The crossings between the two clock domains are the FIFO's Gray pointers, the
+FIFO words (read only after their write pointer has crossed) and the reset and
+flush handshake signals, each through ``kwdr_sync``. Each crossing is bounded
+by ``set_max_delay -ignore_clock_latency`` of 8.474 ns, the shorter period,
+with ``set_false_path -hold``. We do not declare clock groups, so any path
+between the domains that is not one of these crossings is timed and shows up.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset pin. The reset is
+asserted asynchronously and released through ``kwdr_reset_sync`` in its own
+domain. The other domain takes it from that synchronizer's output, which is at
+least two source cycles long, synchronizes it again and uses it as a
+synchronous clear, so a foreign reset never clears a register asynchronously
+and a short pin pulse is never missed. Both clocks must run while a reset is
+asserted, because the FIFO is flushed by a handshake between the domains:
+
+* The FIFO pointers, binary and Gray, have no asynchronous reset. A side
+  that is in reset, or sees the other side in reset, stops first. The bus side
+  holds ``s_axis_tready`` low and stops writing, the core side stops reading.
+* The core side then clears its read pointer and reports flushed. The bus
+  side clears its write pointer only after it has seen the core side stopped,
+  so the core never compares a live read pointer with a write pointer that
+  has gone back to 0.
+* A side resumes only when its own reset is released, the other side has
+  reported flushed and the synchronized copy of the other side's pointer reads
+  0. Power-up goes through the same handshake.
+* A core reset is ordered behind the bus side. ``rst_n`` raises a held
+  request that reaches the bus side through ``kwdr_sync``. The bus side drops
+  ``s_axis_tready``, stops writing and acknowledges, and only then is
+  ``core_rst_n`` asserted. ``m_axis_tvalid`` is forced low from the moment
+  ``rst_n`` falls.
+* A bus reset also clears the core side's parser, including its packet and
+  discard state.
+
+What each reset alone does at the ports is specified in section Resets of the
+interface document. An assertion in the FIFO checks that the core never pops
+while the bus side is flushing.
+
+
+Modes
+-----
+
+====== ============= =========== ===================================
+mode   ``test_mode`` ``scan_en`` clocks
+====== ============= =========== ===================================
+func   0             0           ``clk`` 8.474 ns, ``s_axis_aclk`` 10 ns
+shift  1             1           both 20 ns (50 MHz)
+====== ============= =========== ===================================
+
+The design has full scan with eight chains, stitched by location after
+placement. Chain 0 holds the flops on ``s_axis_aclk`` and chains 1 to 7 those
+on ``clk``. No chain ends on the first stage of a synchronizer. ``test_mode``
+drives the test enable of every clock gate and bypasses the reset
+synchronizers, so scan controls both resets from the pins.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 1.5:1 rectangle less its north-east corner, 40% of its width
+and 45% of its height, which the statistics engine occupies. The L is
+1 - 0.40 x 0.45 = 0.82 of the rectangle. It is sized from the cell area A of
+the first synthesis with scan flops:
+
+* Free area is A / 0.46, the starting utilization.
+* A 20 um halo ring adds 40(w + h) + 1,600 um2 to a macro of w x h um, in all
+  0.569 mm2 for the 16 macros.
+* The L is the free area plus 2.124 mm2 of macros plus 0.569 mm2 of halos, and
+  the rectangle is the L / 0.82.
+
+With the planning estimate A = 0.70 mm2 (about 32,000 cells) the free area is
+1.522 mm2, the L 4.215 mm2 and the rectangle 5.140 mm2, which is 2.78 x
+1.85 mm. The notch is 1.11 x 0.83 mm, the long (south) leg is 1.02 mm tall and
+the west leg 1.67 mm wide. We use these figures below. The outline of the
+first synthesis replaces them (section Outline from the first synthesis).
+
+
+Placement
+---------
+
+The data flow runs from the west pins through the input region and the bank
+complex to the output region and the south pins.
+
+* Bank complex, lower west leg. Two columns of four tile banks, one against
+  the west die edge and one against the notch line, with a vertical spine
+  between them. In each column the first two banks face channel A with their
+  pin edges and the next two face channel B (orientations MX and R0), so a
+  column reads bank, channel A, bank, bank, channel B, bank from south to
+  north. Four lanes sit in each channel, with the crossbar registers along the
+  channels and the spine. Channel A opens east into the output region.
+* Input region, upper west leg. The input stage sits next to the west pins,
+  and the four input buffers form a 2x2 group whose pins face a channel that
+  opens toward channel B.
+* Output region, east end of the long leg. The output buffers are turned R90
+  and R270 into two facing pairs side by side, buffers 0 and 1 around the
+  vertical channel of drain path 0, buffers 2 and 3 around that of drain path
+  1. The region is about 1.1 mm wide and 0.85 mm tall. The output port
+  registers and the skid buffer sit on the south edge below it.
+
+A stack of four output buffers would need 765 um of macro and 160 um of
+halos, leaving about 93 um of the 1,018 um long leg for two drain channels
+that need about 100 um each (DR-8). Turned, the four buffers need 765 um of width plus
+160 um of halos, which leaves about 186 um of the region's 1,111 um for the two
+drain channels. The turned macros have their signal pins on a vertical edge,
+reached on Metal3, and their Metal4 supply pins run horizontally, so
+TopMetal1 straps reach them through stacked vias. The first floorplan run
+proves both (power grid check, pin access at global route, DRC on a trial
+GDS). If either fails, the floorplan is redesigned and reviewed again before
+the trial netlist is closed.
+
+The west leg's height is shared between the input group and the bank complex
+(DR-12). The input group needs about 530 um (two buffer rows of 191 um, halos
+and its channel), and a bank column 879 um of macros and 160 um of halos.
+At a height of 1,851 um that leaves about 280 um for channels A and B
+together. The sum is checked again when the outline is fixed. Four banks in a
+row need about 2.86 mm, more than the outline's width, so two rows of four
+banks in the long leg is not an alternative.
+
+
+Spine and track budget
+----------------------
+
+Only Metal5 crosses a macro, and Metal5 is horizontal, so every wire between
+channel A and channel B runs vertically in the spine on Metal2 and Metal4
+(DR-9). The spine carries:
+
+=============================================== =====
+wires                                           count
+=============================================== =====
+read crossbar, 4 banks x 27 bits each way       216
+write crossbar, 4 lanes x 27 bits each way      216
+pass-1 words to the lanes of channel A, 4 x 24   96
+total                                           528
+=============================================== =====
+
+The spine is the west leg's width less two bank widths (1,371 um) and the
+clearances at the die edge and the notch line, 255 to 295 um at the example
+outline. With 2.5 usable tracks per um on Metal2 and Metal4 together after
+the kit's routing adjustments (500 tracks in 200 um, DR-9), that is 640 to
+740 tracks, and the 528 wires use 72% to 83% of them. A spine of 200 um with
+full 32-bit words would have needed 640 wires on 500 tracks (128%). The
+congestion map of the spine at global route is the judge and is recorded in
+runs/.
+
+
+Pins
+----
+
+All pins are on the west and south edges. The west group (clocks, resets,
+input stream, ``test_mode``, ``scan_en`` and the scan chains) sits beside the
+input stage on Metal3. The south group (output stream) sits below the output
+region, next to the skid buffer. The pin table is in the integration notes.
+
+
+Power grid
+==========
+
+The grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip.
+
+* Metal1 rails follow the standard-cell rows.
+* Metal5 straps run over each SRAM to its Metal4 supply pins and across the
+  rows to TopMetal1. ``VDDARRAY!`` joins ``VDD``. Over the bank columns the
+  straps are kept sparse, because Metal5 is the only signal layer that crosses
+  the banks.
+* TopMetal1 straps run north-south over the whole L and are the block's supply
+  pins. They reach the turned output buffers' horizontal Metal4 pins through
+  stacked vias.
+* The notch has no strap on any layer.
+
+The strap pitches are set for a static drop of at most 3% per rail, the
+specification's limit, with the grid fed at the crossings of the TopMetal1
+straps with the chip's TopMetal2 grid at the pitch that the integration notes
+assume. The drop and the pitches are recorded in runs/.
+
+
+Clock structure
+===============
+
+``clk`` enters on the west edge, and a trunk runs to the bank complex, where
+most of its sinks are. From the trunk:
+
+* Each lane has its own ``kwdr_clock_gate``, placed at the lane, enabled while
+  a pass is running. The sequencer, the crossbars and the SRAM wrappers run on
+  the ungated clock.
+* Each drain path has its own ``kwdr_clock_gate``, enabled while the path
+  holds a tile. The skid buffer and the output port registers run on the
+  ungated clock.
+* The SRAM clock pins are taken from the tree about 0.3 to 0.5 ns ahead of the
+  capture registers. This buys read time (section Timing budgets) and covers
+  about half of the SRAM input hold at the slow corner.
+* The leaves of the drain paths' gated clocks are built with at most 7 sinks.
+  IHP's fanout limit of 8 binds clock nets too, so a full leaf could not take
+  an ECO flop without a new buffer (DR-6). A script after clock tree synthesis
+  checks that a free sink is left on the leaf nearest each gain-select
+  register.
+
+Every clock-gate enable comes from a register on ``clk``. The ``s_axis_aclk``
+tree stays in the input region. Port registers sit on short branches near the
+pins, which keeps the insertion delay in the port budgets small.
+
+
+Timing budgets
+==============
+
+At the slow corner a register-to-register stage on ``clk`` has 8.474 ns less
+0.255 ns of uncertainty, 8.219 ns, and 7.83 ns of that after the 5% derate. A
+16x10 multiply with its adder takes two stages, and a 32:1 mux of 15 bits
+with a multiply does not fit one.
+
+=============================== =================================================== ==========
+path                            budget                                              available
+=============================== =================================================== ==========
+stage on ``clk``                8.474 - 0.255, derated 5%                            7.83 ns
+SRAM read to capture register   8.219 - 7.0 access (derated), plus early clock      1.2 ns
+                                                                                    + 0.3..0.5
+input ports on ``s_axis_aclk``  10 - 0.30 - 4.5                                     5.2 ns
+``s_axis_tready``               10 - 0.30 - 3.4                                     6.3 ns
+``m_axis_tready``               8.474 - 0.255 - 4.5                                 3.72 ns
+outputs on ``clk``              8.474 - 0.255 - 3.4                                 4.82 ns
+clock-domain crossings          max delay, clock latency ignored                    8.474 ns
+shift mode stage                20 - 0.60                                           19.4 ns
+=============================== =================================================== ==========
+
+* SRAM read access at the slow corner is 6.4 to 6.7 ns, 7.0 ns with the
+  derate. The capture register sits next to the macro's pins with no logic in
+  between. The early SRAM clock costs 0.3 to 0.5 ns on the paths into the
+  macros, whose setup times at the slow corner are negative.
+* SRAM input hold is 0.3 to 1.0 ns at the slow corner and up to 0.4 ns at the
+  fast corner. The early clock covers about half at the slow corner and hold
+  repair the rest, with a budget of about 1,500 delay cells.
+* The input delay of 4.5 ns comes from the DMA read buffer across the die, the
+  output delay of 3.4 ns from the abutting color stage. The port budgets above
+  hold for a pin-to-register or register-to-pin path of about 100 um.
+* The recursion loop has one stage budget each for stage A and stage B.
+* The port and SRAM figures in the table are before the 5% derate, which the
+  timing run applies to every path.
+
+
+Outline from the first synthesis
+================================
+
+The outline is fixed from the first synthesis with scan flops at eight lanes,
+by the method of section Outline. The cell area, the rectangle, the notch, the
+leg sizes, the spine width and the west-leg height sum are taken from that
+synthesis run record in runs/ and entered here when the outline is fixed. The
+cell count is compared there with the estimate of 32,000 (DR-1). If the
+cell area differs much from 0.70 mm2, the placement of section Placement is
+checked again against the new leg sizes before the floorplan is built.
+
+
+ECO revision
+============
+
+After netlist freeze one functional ECO adds dark-halo suppression. Both
+revisions ship, because the change awaits the customer's image-quality
+approval. The change is in both drain paths:
+
+::
+
+   if D < 0 and s >= 24:  G = G >> 1
+
+It applies where the detail is negative and the base lies in the curve's top 8
+of 32 segments, halves the detail gain with truncation and adds no
+configuration field. A rejected tile still gets unity gains.
+
+The change goes into the gain-select stage of each drain path. That stage
+already has the detail's sign and the segment one stage before the detail gain
+is applied, so the ECO adds one flag register per path and a one-bit shift of
+the chosen gain, about 50 gates and two flops in all. The drain region is
+placed below 60% density so that the new gates fit without moving others.
+The new flops take the gated clock of their drain path on the free sink left
+for them and join the scan chain that runs through that path.
+
+SRAM placement and the clock tree stay frozen, at most 200 cells are added
+or moved, and the ECO revision is proved equivalent to the changed RTL and signed off with the same limits as
+the base revision. The frozen design's RTL and scripts stay as they are. The
+ECO is a script on the routed database, with the RTL and test change as a
+patch in eco/.
+
+
+Verification
+============
+
+The Python model (``model/kwdr_model.py``) is bit-exact to section
+Arithmetic and generates the vectors in tests/cases/. The self-checking
+testbench is written from this specification and the interface document and
+checks every output beat against the model. Its runs are named by their
+plusargs:
+
+============================== ===============================================
+run                            case
+============================== ===============================================
+``test=workload``              back-to-back tiles at the full bus rate, prints the
+                               cycles per tile
+``test=config``                configuration between tiles
+``test=backpressure``          ``m_axis_tready`` low for 600 or more cycles in
+                               mid-drain
+``test=bus_reset``             bus reset alone in mid-traffic and as a short pulse,
+                               access in the first cycle after
+``test=core_reset``            core reset alone in mid-traffic, access in the first
+                               cycle after
+``test=core_reset_in_config``  core reset inside a configuration packet
+``test=broken_config``         configuration packet broken by a beat with tuser 0
+``test=framing``               short, long and tuser-rising tiles
+``test=bus_reset_in_config``   bus reset inside a configuration packet and inside a
+                               discard
+============================== ===============================================
+
+A further run stalls both streams at random. Assertions check in every run
+that a tile bank never reads and writes one address in one cycle, that a pass never reads
+a sample before the pass before wrote it, that no input or output buffer is
+read and written in one cycle and that no buffer word is overwritten before it
+is read. Own scripts cover scan shift through all eight chains, a four-state
+Icarus run with no unknown control output after reset, the floorplan and scan
+check in CI, and the figures that sign-off does not measure (utilization,
+clock skew and insertion delay, the ECO's cell count).
+
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. At freeze the outline joins the locked limits and
+coverage joins CI. The ECO of section ECO revision is made only after netlist
+freeze.
