@@ -75,8 +75,10 @@
       "+test=broken_config",
       "+test=framing",
       "+test=bus_reset_in_config",
-      "+test=stalls"
-    ]
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/kwdr_model.py",

@@ -51,9 +51,9 @@ module kwdr_tb;
 
   // DUT
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        s_axis_aclk = 1'b0;
-  logic        s_axis_aresetn = 1'b0;
+  logic        s_axis_aresetn = 1'b1;
   logic        s_axis_tvalid = 1'b0;
   logic        s_axis_tready;
   logic [63:0] s_axis_tdata = '0;
@@ -119,6 +119,12 @@ module kwdr_tb;
   int       bus_reset_cycles = 0;
   int       bus_resets = 0;
   int       dma_blocked_cycles = 0;
+  int       dma_blocked_run = 0;
+  int       bus_reset_blocked = 0;            // bus reset once the DMA is held this long
+  int       bus_reset_blocked_ps = 0;
+  int       bus_reset_request_ps = 0;         // bus reset at the next bus cycle
+  int       planned_bus_resets = 0;
+  int       planned_core_resets = 0;
   bit       packet_registered = 1'b0;
 
   bit       core_reset_fell_bus = 1'b0;
@@ -175,12 +181,10 @@ module kwdr_tb;
   task automatic check_file(input string path);
     int handle;
     handle = $fopen(path, "r");
-    if (handle == 0) begin
+    if (handle == 0)
       fail($sformatf("cannot read %s", path));
-      $display("BENCH FAIL test case files missing");
-      $finish;
-    end
-    $fclose(handle);
+    else
+      $fclose(handle);
   endtask
 
   task automatic load_cases();
@@ -379,27 +383,30 @@ module kwdr_tb;
     end
   endtask
 
-  task automatic start_bus_reset(input packet_t packet);
-    bus_reset_cycles = (packet.bus_reset_ps + 9999) / 10000;
-    $display("note: bus reset of %0d ps after beat %0d of packet %0d (%s)",
-             packet.bus_reset_ps, dma_beat, packet.id, source_name(packet));
+  task automatic start_bus_reset(input int pulse_ps);
+    bus_reset_cycles = (pulse_ps + 9999) / 10000;
+    $display("note: bus reset of %0d ps after beat %0d of input packet %0d; output packet %0d at beat %0d",
+             pulse_ps, dma_beat, dma_packet, out_packets, out_beat);
     #0.3;
     s_axis_aresetn = 1'b0;
     drive_idle();
     if (bus_reset_cycles <= 1) begin
-      #(real'(packet.bus_reset_ps) / 1000.0);
+      #(real'(pulse_ps) / 1000.0);
       end_bus_reset();
     end
   endtask
 
-  // The cut packet gives no output, and the DMA goes on with the next one.
+  // A cut packet gives no output, and the DMA goes on with the next one. A packet whose first beat
+  // was offered but not taken is offered again.
   task automatic end_bus_reset();
     s_axis_aresetn = 1'b1;
     bus_reset_cycles = 0;
     bus_resets++;
-    if (packet_registered && due_queue.size() > 0 && due_queue[$].packet == dma_queue[0].id)
-      void'(due_queue.pop_back());
-    dma_queue.pop_front();
+    if (dma_beat > 0) begin
+      if (packet_registered && due_queue.size() > 0 && due_queue[$].packet == dma_queue[0].id)
+        void'(due_queue.pop_back());
+      dma_queue.pop_front();
+    end
     dma_beat = 0;
     dma_packet = -1;
     progress_cycle = cycle;
@@ -412,8 +419,12 @@ module kwdr_tb;
 
       track_core_reset();
       taken = s_axis_aresetn && s_axis_tvalid && s_axis_tready;
-      if (s_axis_aresetn && rst_n && s_axis_tvalid && !s_axis_tready)
+      if (s_axis_aresetn && rst_n && s_axis_tvalid && !s_axis_tready) begin
         dma_blocked_cycles++;
+        dma_blocked_run++;
+      end else begin
+        dma_blocked_run = 0;
+      end
       if (taken)
         take_beat();
 
@@ -427,12 +438,18 @@ module kwdr_tb;
         end
       end else if (!s_axis_aresetn) begin
         drive_idle();
+      end else if (bus_reset_request_ps > 0) begin
+        start_bus_reset(bus_reset_request_ps);
+        bus_reset_request_ps = 0;
+      end else if (bus_reset_blocked > 0 && dma_beat > 0 && dma_blocked_run >= bus_reset_blocked) begin
+        bus_reset_blocked = 0;
+        start_bus_reset(bus_reset_blocked_ps);
       end else if (s_axis_tvalid && !taken) begin
-        // hold the offered beat remaining it is taken
+        // hold the offered beat until it is taken
       end else if (dma_queue.size() == 0) begin
         drive_idle();
       end else if (dma_queue[0].bus_reset_at == dma_beat) begin
-        start_bus_reset(dma_queue[0]);
+        start_bus_reset(dma_queue[0].bus_reset_ps);
       end else if (dma_gap_percent > 0 && $urandom_range(99) < dma_gap_percent) begin
         drive_idle();
       end else begin
@@ -562,12 +579,12 @@ module kwdr_tb;
         last_last = m_axis_tlast;
       end
 
-      if ((dma_queue.size() > 0 || due_queue.size() > 0) && cycle - progress_cycle > STALL_LIMIT) begin
+      if ((dma_queue.size() > 0 || due_queue.size() > 0) && cycle - progress_cycle > longint'(STALL_LIMIT)) begin
         $display("BENCH FAIL watchdog: no transfer for %0d cycles; input packet %0d at beat %0d, %0d input packets left, output packet %0d at beat %0d, %0d output packets due",
                  STALL_LIMIT, dma_packet, dma_beat, dma_queue.size(), out_packets, out_beat, due_queue.size());
         $finish;
       end
-      if (cycle > RUN_LIMIT) begin
+      if (cycle > longint'(RUN_LIMIT)) begin
         $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, RUN_LIMIT);
         $finish;
       end
@@ -586,12 +603,21 @@ module kwdr_tb;
     end
   end
 
+  // m_axis_tvalid must fall with rst_n itself, so it is also checked between clock edges.
   always @(negedge rst_n) begin
-    core_resets++;
+    if (checks_on)
+      core_resets++;
     due_queue.delete();
     out_beat = 0;
     core_reset_fell_bus = 1'b1;
     core_reset_fell_core = 1'b1;
+    fork
+      begin
+        #0.5;
+        if (checks_on && !rst_n && m_axis_tvalid !== 1'b0)
+          fail("m_axis_tvalid still high 0.5 ns after rst_n fell");
+      end
+    join_none
   end
 
   // RESET CONTROL
@@ -606,7 +632,12 @@ module kwdr_tb;
     progress_cycle = cycle;
   endtask
 
+  // Both resets fall shortly after time zero rather than starting low, so that a netlist with a
+  // random start sees a reset edge even on flops whose clock is gated off.
   task automatic power_up();
+    #1.0;
+    rst_n = 1'b0;
+    s_axis_aresetn = 1'b0;
     repeat (4) @(posedge clk);
     checks_on = 1'b1;
     repeat (16) @(posedge clk);
@@ -637,6 +668,9 @@ module kwdr_tb;
     idle_window = 1'b0;
     $display("summary: test %s, %0d input packets, %0d output packets, %0d bus resets, %0d core resets, %0d cycles",
              test_name, packets_queued, out_packets, bus_resets, core_resets, cycle);
+    if (bus_resets != planned_bus_resets || core_resets != planned_core_resets)
+      fail($sformatf("%0d bus resets and %0d core resets took place, %0d and %0d were planned",
+                     bus_resets, core_resets, planned_bus_resets, planned_core_resets));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -656,7 +690,7 @@ module kwdr_tb;
       $display("note: output packet %0d started %0d cycles after the one before", packet,
                packet_start[packet] - packet_start[packet - 1]);
     span = packet_start[TILE_COUNT - 1] - packet_start[3];
-    cycles_per_tile = int'((span + (TILE_COUNT - 4) / 2) / (TILE_COUNT - 4));
+    cycles_per_tile = int'((span + longint'((TILE_COUNT - 4) / 2)) / longint'(TILE_COUNT - 4));
     $display("FIGURE cycles_per_tile %0d", cycles_per_tile);
     if (cycles_per_tile > CYCLES_PER_TILE_LIMIT)
       fail($sformatf("%0d cycles per tile, over the %0d allowed", cycles_per_tile, CYCLES_PER_TILE_LIMIT));
@@ -694,6 +728,7 @@ module kwdr_tb;
 
   task automatic test_bus_reset();
     packet_t packet;
+    int completed;
     queue_tile(0, 0);
     queue_tile(1, 1);
     packet = make_packet(SOURCE_TILE, 2, TILE_BEATS, 2);
@@ -714,10 +749,31 @@ module kwdr_tb;
     packet.bus_reset_ps = 7100;
     queue_packet(packet);
     queue_tile(7, 7);
+
+    // bus reset while the FIFO is full behind an output stall
+    while (dma_queue.size() > 0)
+      @(posedge clk);
+    completed = out_packets;
+    queue_tile(1, 1);
+    queue_tile(2, 2);
+    queue_tile(3, 3);
+    queue_tile(4, 4);
+    queue_tile(5, 5);
+    wait_output_beat(completed + 1, 500);
+    bus_reset_blocked_ps = 40000;
+    bus_reset_blocked = 100;
+    sink_hold = 1'b1;
+    while (bus_resets < 4)
+      @(posedge clk);
+    sink_hold = 1'b0;
+    planned_bus_resets = 4;
   endtask
 
   task automatic test_core_reset();
     int last_packet;
+    int completed;
+    int pass_offsets [5];
+    pass_offsets = '{100, 101, 700, 1300, 1900};
     queue_config(SOURCE_CFG_A);
     queue_tile(1, SET_T1_CFGA);
     queue_tile(2, SET_T2_CFGA);
@@ -726,16 +782,74 @@ module kwdr_tb;
     queue_tile(3, 3);
     wait_packet_beat(last_packet, 300);
     core_reset(40 * clk_period);
+    completed = out_packets;
 
     queue_tile(4, 4);
     queue_tile(5, 5);
-    last_packet = packets_queued;
     queue_tile(6, 6);
-    wait_packet_beat(last_packet, 200);
+    queue_tile(3, 3);
+    wait_output_beat(completed + 1, 300);
     core_reset(3.1);
+    completed = out_packets;
 
+    // core reset while the FIFO is full behind an output stall
     queue_tile(7, 7);
     queue_tile(0, 0);
+    queue_tile(5, 5);
+    queue_tile(6, 6);
+    wait_output_beat(completed + 1, 400);
+    sink_hold = 1'b1;
+    while (dma_blocked_run < 100)
+      @(posedge clk);
+    core_reset(20 * clk_period);
+    sink_hold = 1'b0;
+
+    queue_tile(2, 2);
+    queue_tile(4, 4);
+    last_packet = packets_queued;
+    queue_tile(1, 1);
+
+    // bus reset inside a core reset
+    wait_packet_beat(last_packet, 300);
+    wait_quiet();
+    $display("note: core reset with a bus reset inside it");
+    rst_n = 1'b0;
+    bus_reset_request_ps = 100000;
+    while (bus_reset_request_ps > 0 || !s_axis_aresetn)
+      @(posedge clk);
+    repeat (10) @(posedge clk);
+    wait_quiet();
+    rst_n = 1'b1;
+
+    // core reset inside a bus reset, rst_n rising first
+    queue_tile(3, 3);
+    queue_tile(6, 6);
+    last_packet = packets_queued;
+    queue_tile(7, 7);
+    wait_packet_beat(last_packet, 400);
+    bus_reset_request_ps = 200000;
+    while (s_axis_aresetn)
+      @(posedge clk);
+    repeat (5) @(posedge clk);
+    core_reset(5 * clk_period);
+
+    queue_tile(0, 0);
+    queue_tile(5, 5);
+
+    // core resets at chosen cycles after a tile is loaded into an idle core, reaching each pass
+    for (int step = 0; step < 5; step++) begin
+      while (dma_queue.size() > 0 || due_queue.size() > 0)
+        @(posedge clk);
+      repeat (50) @(posedge clk);
+      queue_tile(step, step);
+      while (dma_queue.size() > 0)
+        @(posedge clk);
+      repeat (pass_offsets[step]) @(posedge clk);
+      core_reset(10 * clk_period);
+      queue_tile(7 - step, 7 - step);
+    end
+    planned_core_resets = 10;
+    planned_bus_resets = 2;
   endtask
 
   task automatic test_core_reset_in_config();
@@ -745,6 +859,7 @@ module kwdr_tb;
     queue_config(SOURCE_CFG_A);
     wait_packet_beat(config_packet, 60);
     core_reset(30 * clk_period);
+    planned_core_resets = 1;
 
     queue_tile(1, 1);
     queue_config(SOURCE_CFG_A);
@@ -801,6 +916,7 @@ module kwdr_tb;
     packet.bus_reset_at = 200;
     packet.bus_reset_ps = 3000;
     queue_packet(packet);
+    planned_bus_resets = 2;
     queue_tile(1, SET_T1_CFGA);
 
     queue_config(SOURCE_CFG_B);
@@ -843,6 +959,10 @@ module kwdr_tb;
     $display("note: test %s, clk %0.3f ns, s_axis_aclk %0.3f ns, seed %0d", test_name, clk_period, bus_period, seed);
 
     load_cases();
+    if (error_count > 0) begin
+      $display("BENCH FAIL test case files missing");
+      $finish;
+    end
     build_default_packet();
 
     fork
