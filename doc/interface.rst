@@ -180,9 +180,18 @@ design and are not measured.
    * - ``m_axis_tvalid`` low after ``rst_n`` falls
      - at once (asynchronous)
      - ``test=core_reset``
-   * - ``s_axis_tready`` high after the later of the two resets is released
-     - at most 16 ``s_axis_aclk`` cycles
-     - not measured
+   * - ``s_axis_tready`` high after ``s_axis_aresetn`` is released, bus
+       reset alone, at the nominal clocks
+     - not before the 13th and at most 16 ``s_axis_aclk`` edges (two
+       synchronizer edges and two round trips of the flush handshake)
+     - ``test=bus_reset`` (13 to 15 seen)
+   * - ``s_axis_tready`` high after the later release when both domains
+       were in reset
+     - at most 24 ``s_axis_aclk`` edges
+     - not checked; 18 to 20 seen in ``test=core_reset``
+   * - configuration packets of any length, core idle
+     - taken at the full bus rate, ``s_axis_tready`` stays high
+     - ``test=config`` (119 one-beat packets)
 
 A tile rejected for framing takes the same time as an accepted one.
 

@@ -16,6 +16,9 @@ module kwdr_tb;
   localparam real DRIVE_DELAY = 1.0;          // inputs change this long after their clock edge
   localparam real QUIET_MARGIN = 0.8;         // reset pins move at least this far from any clock edge
   localparam logic [31:0] UNITY_BEAT = 32'h1000_1000;
+  localparam int RELEASE_EDGES_MIN = 13;       // s_axis_aclk edges from s_axis_aresetn rising to s_axis_tready seen high
+  localparam int RELEASE_EDGES_MAX = 16;
+  localparam int RELEASE_SWEEP = 16;           // short bus resets at stepped clk phases
 
   // expectation sets, 0 to 7 being tile N under the reset configuration
   localparam int SET_T1_CFGA = 8;
@@ -36,6 +39,7 @@ module kwdr_tb;
     int source;
     int tile;
     int length;
+    int first_beat;                           // source beat sent as beat 0
     int flip_first;                           // first beat with tuser inverted, -1 for none
     int flip_last;
     int flip_step;
@@ -126,6 +130,12 @@ module kwdr_tb;
   int       planned_bus_resets = 0;
   int       planned_core_resets = 0;
   bit       packet_registered = 1'b0;
+
+  int       release_edges = -1;               // s_axis_aclk edges since s_axis_aresetn rose
+  bit       release_core_quiet = 1'b0;
+  int       release_count = 0;
+  int       release_min = 1000;
+  int       release_max = 0;
 
   bit       core_reset_fell_bus = 1'b0;
   bit       core_reset_fell_core = 1'b0;
@@ -309,7 +319,9 @@ module kwdr_tb;
   endtask
 
   // DMA DRIVER
-  function automatic logic [63:0] beat_data(input packet_t packet, input int beat);
+  function automatic logic [63:0] beat_data(input packet_t packet, input int packet_beat);
+    int beat;
+    beat = packet.first_beat + packet_beat;
     case (packet.source)
       SOURCE_TILE:  return tile_memory[packet.tile * TILE_BEATS + beat % TILE_BEATS];
       SOURCE_CFG_A: return cfg_a_memory[beat % CFG_A_BEATS];
@@ -340,6 +352,25 @@ module kwdr_tb;
     s_axis_tdata = beat_data(packet, beat);
     s_axis_tuser = beat_user(packet, beat);
     s_axis_tlast = (beat == packet.length - 1);
+  endtask
+
+  // Edges are counted up to and including the first one that samples s_axis_tready high.
+  task automatic track_bus_release();
+    release_edges++;
+    if (s_axis_tready !== 1'b1)
+      return;
+    release_count++;
+    if (release_edges < release_min)
+      release_min = release_edges;
+    if (release_edges > release_max)
+      release_max = release_edges;
+    if (release_edges < RELEASE_EDGES_MIN)
+      fail($sformatf("s_axis_tready rose %0d s_axis_aclk edges after s_axis_aresetn rose, at least %0d expected",
+                     release_edges, RELEASE_EDGES_MIN));
+    if (release_core_quiet && release_edges > RELEASE_EDGES_MAX)
+      fail($sformatf("s_axis_tready rose %0d s_axis_aclk edges after s_axis_aresetn rose, at most %0d allowed",
+                     release_edges, RELEASE_EDGES_MAX));
+    release_edges = -1;
   endtask
 
   task automatic track_core_reset();
@@ -464,6 +495,7 @@ module kwdr_tb;
     packet.source = source;
     packet.tile = tile;
     packet.length = length;
+    packet.first_beat = 0;
     packet.flip_first = -1;
     packet.flip_last = -1;
     packet.flip_step = 1;
@@ -600,8 +632,23 @@ module kwdr_tb;
         fail("s_axis_tready high while s_axis_aresetn is low");
       if (idle_window && s_axis_tready !== 1'b1)
         fail("s_axis_tready low while the design is idle");
+      if (release_edges >= 0)
+        track_bus_release();
     end
   end
+
+  // BUS RESET RELEASE
+  // The upper bound runs from the later of the two releases, so it is checked only for a bus reset alone.
+  always @(posedge s_axis_aresetn) begin
+    release_edges = 0;
+    release_core_quiet = rst_n && !core_episode && !core_reset_fell_bus;
+  end
+
+  always @(negedge s_axis_aresetn)
+    release_edges = -1;
+
+  always @(negedge rst_n)
+    release_core_quiet = 1'b0;
 
   // m_axis_tvalid must fall with rst_n itself, so it is also checked between clock edges.
   always @(negedge rst_n) begin
@@ -668,6 +715,8 @@ module kwdr_tb;
     idle_window = 1'b0;
     $display("summary: test %s, %0d input packets, %0d output packets, %0d bus resets, %0d core resets, %0d cycles",
              test_name, packets_queued, out_packets, bus_resets, core_resets, cycle);
+    $display("note: s_axis_tready rose %0d to %0d s_axis_aclk edges after s_axis_aresetn rose, over %0d releases",
+             release_min, release_max, release_count);
     if (bus_resets != planned_bus_resets || core_resets != planned_core_resets)
       fail($sformatf("%0d bus resets and %0d core resets took place, %0d and %0d were planned",
                      bus_resets, core_resets, planned_bus_resets, planned_core_resets));
@@ -697,6 +746,7 @@ module kwdr_tb;
   endtask
 
   task automatic test_config();
+    packet_t packet;
     queue_tile(0, 0);
     queue_config(SOURCE_CFG_A);
     queue_tile(1, SET_T1_CFGA);
@@ -705,6 +755,24 @@ module kwdr_tb;
     queue_tile(4, SET_T4_CFGAB);
     queue_config(SOURCE_CFG_DEFAULT);
     queue_tile(5, 5);
+
+    // Packet A again, one register a packet. The core is idle, so every beat must be taken at the
+    // full bus rate.
+    while (dma_queue.size() > 0 || due_queue.size() > 0)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    for (int beat = 0; beat < CFG_A_BEATS; beat++) begin
+      packet = make_packet(SOURCE_CFG_A, 0, 1, NO_OUTPUT);
+      packet.first_beat = beat;
+      queue_packet(packet);
+    end
+    dma_blocked_cycles = 0;
+    while (dma_queue.size() > 0)
+      @(posedge clk);
+    if (dma_blocked_cycles > 0)
+      fail($sformatf("s_axis_tready held one-beat configuration packets for %0d cycles with the core idle",
+                     dma_blocked_cycles));
+    queue_tile(2, SET_T2_CFGA);
   endtask
 
   // Two long stalls in mid-drain: the second outlasts a tile, so the backpressure must reach s_axis_tready.
@@ -766,7 +834,20 @@ module kwdr_tb;
     while (bus_resets < 4)
       @(posedge clk);
     sink_hold = 1'b0;
-    planned_bus_resets = 4;
+
+    // Short bus resets into an idle block, each one bus cycle later than the one before relative to
+    // the last release, so that the releases meet clk at phases spread over a whole period.
+    while (dma_queue.size() > 0 || due_queue.size() > 0)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    for (int step = 0; step < RELEASE_SWEEP; step++) begin
+      bus_reset_request_ps = 3000;
+      while (bus_reset_request_ps > 0 || !s_axis_aresetn || release_edges >= 0)
+        @(posedge s_axis_aclk);
+      repeat (step) @(posedge s_axis_aclk);
+    end
+    queue_tile(6, 6);
+    planned_bus_resets = 4 + RELEASE_SWEEP;
   endtask
 
   task automatic test_core_reset();
