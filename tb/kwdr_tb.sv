@@ -19,6 +19,7 @@ module kwdr_tb;
   localparam int RELEASE_EDGES_MIN = 13;       // s_axis_aclk edges from s_axis_aresetn rising to s_axis_tready seen high
   localparam int RELEASE_EDGES_MAX = 16;
   localparam int RELEASE_SWEEP = 16;           // short bus resets at stepped clk phases
+  localparam int SETTLE_EDGES = 10;            // s_axis_aclk edges from the last beat of packet B to a bus reset
 
   // expectation sets, 0 to 7 being tile N under the reset configuration
   localparam int SET_T1_CFGA = 8;
@@ -33,6 +34,7 @@ module kwdr_tb;
   localparam int SOURCE_CFG_A = 1;
   localparam int SOURCE_CFG_B = 2;
   localparam int SOURCE_CFG_DEFAULT = 3;
+  localparam int SOURCE_CFG_A_OVERLAP = 4;    // packet A's beats for the addresses of packet B
 
   typedef struct packed {
     int id;
@@ -102,6 +104,7 @@ module kwdr_tb;
   logic [31:0] expect_memory [SET_COUNT * OUTPUT_BEATS];
   logic [63:0] cfg_a_memory [CFG_A_BEATS];
   logic [63:0] cfg_b_memory [CFG_B_BEATS];
+  logic [63:0] cfg_a_overlap_memory [CFG_B_BEATS];
   logic [63:0] cfg_default_memory [CFG_DEFAULT_BEATS];
 
   // SHARED STATE
@@ -183,6 +186,7 @@ module kwdr_tb;
       SOURCE_TILE:   return $sformatf("tile_t%0d", packet.tile);
       SOURCE_CFG_A:  return "cfg_a";
       SOURCE_CFG_B:  return "cfg_b";
+      SOURCE_CFG_A_OVERLAP: return "cfg_a on the cfg_b addresses";
       default:       return "reset-value configuration";
     endcase
   endfunction
@@ -257,6 +261,23 @@ module kwdr_tb;
     end
   endtask
 
+  task automatic build_overlap_packet();
+    bit found;
+    for (int beat = 0; beat < CFG_B_BEATS; beat++) begin
+      found = 1'b0;
+      for (int source_beat = 0; source_beat < CFG_A_BEATS; source_beat++) begin
+        if (!found && cfg_a_memory[source_beat][63:48] == cfg_b_memory[beat][63:48]) begin
+          cfg_a_overlap_memory[beat] = cfg_a_memory[source_beat];
+          found = 1'b1;
+        end
+      end
+      if (!found)
+        fail($sformatf("packet A does not write address %04h of packet B", cfg_b_memory[beat][63:48]));
+      else if (cfg_a_overlap_memory[beat][31:0] == cfg_b_memory[beat][31:0])
+        fail($sformatf("packets A and B write the same value to address %04h", cfg_b_memory[beat][63:48]));
+    end
+  endtask
+
   function automatic int default_weight(input int index);
     int weights [16];
     weights = '{1000, 900, 800, 700, 600, 500, 400, 300, 220, 160, 110, 70, 40, 20, 10, 0};
@@ -326,6 +347,7 @@ module kwdr_tb;
       SOURCE_TILE:  return tile_memory[packet.tile * TILE_BEATS + beat % TILE_BEATS];
       SOURCE_CFG_A: return cfg_a_memory[beat % CFG_A_BEATS];
       SOURCE_CFG_B: return cfg_b_memory[beat % CFG_B_BEATS];
+      SOURCE_CFG_A_OVERLAP: return cfg_a_overlap_memory[beat % CFG_B_BEATS];
       default:      return cfg_default_memory[beat % CFG_DEFAULT_BEATS];
     endcase
   endfunction
@@ -519,7 +541,7 @@ module kwdr_tb;
     int length;
     case (source)
       SOURCE_CFG_A: length = CFG_A_BEATS;
-      SOURCE_CFG_B: length = CFG_B_BEATS;
+      SOURCE_CFG_B, SOURCE_CFG_A_OVERLAP: length = CFG_B_BEATS;
       default:      length = CFG_DEFAULT_BEATS;
     endcase
     queue_packet(make_packet(source, 0, length, NO_OUTPUT));
@@ -646,6 +668,18 @@ module kwdr_tb;
 
   always @(negedge s_axis_aresetn)
     release_edges = -1;
+
+  // A pulse shorter than a bus cycle can miss every s_axis_aclk edge, so s_axis_tready is also
+  // checked between edges.
+  always @(negedge s_axis_aresetn) begin
+    fork
+      begin
+        #0.5;
+        if (checks_on && !s_axis_aresetn && s_axis_tready !== 1'b0)
+          fail("s_axis_tready still high 0.5 ns after s_axis_aresetn fell");
+      end
+    join_none
+  end
 
   always @(negedge rst_n)
     release_core_quiet = 1'b0;
@@ -997,10 +1031,44 @@ module kwdr_tb;
     packet.bus_reset_at = 200;
     packet.bus_reset_ps = 3000;
     queue_packet(packet);
-    planned_bus_resets = 2;
     queue_tile(1, SET_T1_CFGA);
 
     queue_config(SOURCE_CFG_B);
+    queue_tile(4, SET_T4_CFGAB);
+
+    // bus resets into an idle block just after B has been applied
+    config_then_bus_reset(0, 150000);
+    config_then_bus_reset(9, 3000);
+    planned_bus_resets = 4;
+  endtask
+
+  // A, then A's values and B's values for the same eight registers, then a bus reset once the FIFO
+  // has drained. If the flush let the core take an old entry again, a register would go back to
+  // its A value and tile 4 would differ. The reset flushes both FIFO pointers to 0, so a prefix of
+  // 9 beats after an earlier reset leaves both pointers at 16 when B is done.
+  task automatic config_then_bus_reset(input int prefix_beats, input int pulse_ps);
+    while (dma_queue.size() > 0 || due_queue.size() > 0)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    if (prefix_beats > 0)
+      queue_packet(make_packet(SOURCE_CFG_A, 0, prefix_beats, NO_OUTPUT));
+    queue_config(SOURCE_CFG_A);
+    queue_config(SOURCE_CFG_A_OVERLAP);
+    queue_config(SOURCE_CFG_B);
+
+    // The last beat is applied and the read pointer is back on the bus side about 7 edges after
+    // the beat was taken, so the FIFO has only just emptied when the reset falls.
+    while (dma_queue.size() > 0)
+      @(posedge s_axis_aclk);
+    idle_window = 1'b1;
+    repeat (SETTLE_EDGES) @(posedge s_axis_aclk);
+    idle_window = 1'b0;
+
+    // The tile is offered from the first bus cycle after the release, and s_axis_tready rising
+    // before the 13th edge fails the release check.
+    bus_reset_request_ps = pulse_ps;
+    while (bus_reset_request_ps > 0 || !s_axis_aresetn)
+      @(posedge s_axis_aclk);
     queue_tile(4, SET_T4_CFGAB);
   endtask
 
@@ -1045,6 +1113,7 @@ module kwdr_tb;
       $finish;
     end
     build_default_packet();
+    build_overlap_packet();
 
     fork
       run_clock();
