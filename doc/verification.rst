@@ -1,0 +1,131 @@
+===========================
+Kampenwand-WDR verification
+===========================
+
+The engine is checked against a bit-exact reference model
+(``model/kwdr_model.py``). ``tests/gen_cases.py`` synthesizes eight tiles
+and two configuration packets, runs them through the model and writes the
+stream beats and the expected output packets into ``tests/cases/``.
+``tests/test_model.py`` checks the model's own arithmetic on hand-computed
+values.
+
+The testbench ``tb/kwdr_tb.sv`` was written from the specification and the
+interface document, not from the RTL. The checks added later for surviving
+mutants were designed after reading the mutated lines. The bench drives the input stream as a DMA
+would, takes the output stream as the color stage would, and compares every
+output beat and every ``m_axis_tlast`` with the model's packets. The port
+rules are checked in every cycle once reset has acted: AXI4-Stream stability
+on the output, no ``m_axis_tvalid`` while ``rst_n`` is low or when no packet
+is due, ``s_axis_tready`` low in every reset and within 3 bus edges of
+``rst_n`` falling, the bus-reset release bounds, and no unknown value on a
+control output. The RTL carries its own assertions on the memories: no tile
+bank reads and writes one address in a cycle, no pass reads a sample before
+the pass before has written it, and no input or output buffer is written by
+one side while the other owns it.
+
+Bench runs
+==========
+
+Each run is one entry of the bench's plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - what it does
+   * - ``test=workload``
+     - Tiles 0 to 7 back to back at the full bus rate with ``m_axis_tready``
+       high. Prints ``FIGURE cycles_per_tile``, the mean interval between
+       the starts of output packets 3 to 7, and fails above 2,176.
+   * - ``test=config``
+     - Configuration packets between tiles (A, B, a packet that restores
+       the reset values with junk in unused bits and unlisted addresses),
+       then packet A as 119 one-beat packets into an idle core, which must
+       never hold the DMA.
+   * - ``test=backpressure``
+     - ``m_axis_tready`` low for 700 cycles in mid-drain and for 2,500
+       cycles at the end of a packet while more tiles are queued. The DMA
+       must be held, and every tile must still be exact.
+   * - ``test=bus_reset``
+     - Four bus resets that cut tiles (one of 3 ns), a beat offered in the
+       first cycle after each, and 16 short bus resets into an idle block at
+       stepped clock phases for the release bounds.
+   * - ``test=core_reset``
+     - Ten core resets: in mid-drain, as a 3.1 ns pulse, behind a full
+       FIFO, overlapping bus resets in both orders, and in each pass of a
+       tile. The tail of a cut packet must be discarded and the configuration
+       must return to its reset values.
+   * - ``test=core_reset_in_config``
+     - A core reset at beat 60 of packet A; the rest of A follows with its
+       ``s_axis_tlast`` and must be discarded.
+   * - ``test=broken_config``
+     - Packet A's first 12 beats, then a beat with ``s_axis_tuser`` low; the
+       next tile must show exactly those 12 beats applied.
+   * - ``test=framing``
+     - A short, a long, a ``s_axis_tuser``-rising and a one-beat tile, each
+       answered by one unity-gain packet in order.
+   * - ``test=bus_reset_in_config``
+     - Bus resets inside a configuration packet and during a discard, then
+       the second review's SR-1 sequence (A, an A-valued copy of B's
+       registers, B, then a long and a short bus reset with the bus idle).
+   * - ``test=stalls``, seeds 1 and 2
+     - 30% random gaps on the input and bursty random ``m_axis_tready``.
+
+Results
+=======
+
+Figures from ``signoff run signoff/kwdr.toml --only design,bench,mutants``
+at commit 51296d8, and ``--only mutants,coverage`` at commit b33b4b5 for
+the coverage figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, 11 runs
+     - pass, 2.2 s together
+   * - ``bench_cycles_per_tile``
+     - 2,048 (the specification's limit is 2,176)
+   * - line coverage
+     - 99.7% (638 of 640)
+   * - branch coverage
+     - 99.1% (321 of 324)
+   * - mutants, all modules
+     - 30 of 30 caught
+   * - mutants, control logic
+     - 16 of 20 caught
+
+Surviving mutants
+=================
+
+Four control mutants survive. Each was built by hand and run through all
+eleven runs, and none can change a port from a reset start:
+
+* ``write_enable`` of a tile bank never reset. The only difference is one
+  extra write at the first edge after the core reset asserts, with an
+  address and word that were already due. Pass 1 of the next tile rewrites
+  every bank word before any pass reads it.
+* ``capture_upper`` in the input-buffer read path never reset. It only
+  counts together with its stage's valid bit, which is reset, and it loads 0
+  on the first edge inside the reset.
+* ``core_flush`` stuck at 0 in the clear of the writer's ``control_write``
+  stage. The writer already blocks its buffer writes and ``tile_loaded``
+  while ``core_flush`` is high, and the stage empties within two cycles
+  while ``core_flush`` stays high for a whole handshake round trip.
+* ``read_issued`` stuck at 1 in a tile-bank wrapper. The macro's output
+  changes only on a read, so loading the capture register in every cycle
+  stores the same value.
+
+Not covered
+===========
+
+* The race of SR-1 needs unequal synchronizer delays, which an RTL
+  simulation does not have. The bench runs the sequence; the fix rests on
+  the FIFO pointers being cleared only inside the flush handshake and on
+  an RTL assertion that the core never pops while the bus side flushes.
+* ``s_axis_tready``'s upper release bound after overlapping resets (24 bus
+  edges) is not checked. 18 to 20 were seen.
+* The reset values of knot 1 and noise threshold 0 cannot be seen through
+  the stream under the reset weights, so the bench does not observe them.
