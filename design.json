@@ -91,7 +91,8 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "flow/kwdr_func.sdc"
+      "flow/kwdr_func.sdc",
+      "flow/kwdr_shift.sdc"
     ]
   },
   "goal": {

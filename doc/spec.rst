@@ -612,15 +612,26 @@ Power grid
 
 The grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip.
 
-* Metal1 rails follow the standard-cell rows.
-* Metal5 straps run over each SRAM to its Metal4 supply pins and across the
-  rows to TopMetal1. ``VDDARRAY!`` joins ``VDD``. Over the bank columns the
-  straps are kept sparse, because Metal5 is the only signal layer that crosses
-  the banks.
-* TopMetal1 straps run north-south over the whole L and are the block's supply
+* Metal1 rails follow the standard-cell rows and rise to TopMetal1 through
+  stacked vias wherever a strap crosses them.
+* Metal5 straps (2 um wide, 20 um pitch) run over each upright SRAM and its
+  halo to its Metal4 supply pins, and join TopMetal1. ``VDDARRAY!`` joins
+  ``VDD``. The rows have no Metal5 straps, which leaves Metal5 to the signals
+  that cross the banks.
+* TopMetal1 straps run north-south over the whole L in ``VDD`` and ``VSS``
+  pairs (4 um wide, 4 um apart, 75.6 um pitch) and are the block's supply
   pins. They reach the turned output buffers' horizontal Metal4 pins through
   stacked vias.
+* A 20 um row strip between the east bank column's halo and the first output
+  buffer's halo carries one strap pair. It joins the rails below the output
+  buffers and in the drain channels to the rails of channel A, so the grid is
+  connected inside the block. Without it the output region would hang on the
+  chip's TopMetal2 alone, and the block's grid check fails.
 * The notch has no strap on any layer.
+
+The first pitch is 75.6 um for the TopMetal1 pairs. IR drop is analysed once
+the design is routed, and the pitch then changes if the drop exceeds the limit
+below.
 
 The strap pitches are set for a static drop of at most 3% per rail, the
 specification's limit, with the grid fed at the crossings of the TopMetal1

@@ -1,0 +1,236 @@
+source flow/settings.tcl
+source flow/views.tcl
+read_db build/synth/$design.odb
+read_sdc $sdc_file
+source build/floorplan/outline.tcl
+
+proc to_dbu {value} {
+  global units_per_um
+  return [expr {round($value * $units_per_um)}]
+}
+
+proc on_grid {value} {
+  global manufacturing_grid
+  return [expr {round($value / $manufacturing_grid) * $manufacturing_grid}]
+}
+
+# OUTLINE
+# The die is the L's bounding rectangle with the notch blocked. On a polygon die the pin placer
+# crashes, and the grid checker takes the straps east of the notch line for an island.
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+set block [ord::get_db_block]
+set units_per_um [$block getDbUnitsPerMicron]
+
+# NOTCH
+# Rows end at the notch line and no cell may be placed in the notch. The power grid script blocks
+# every routing layer there.
+odb::dbBlockage_create $block [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $width] [to_dbu $height]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [to_dbu $notch_y] || [$box xMax] <= [to_dbu $notch_x]} continue
+  lassign [$row getOrigin] origin_x origin_y
+  set sites [expr {([to_dbu $notch_x] - $origin_x) / [$row getSpacing]}]
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $row_site $origin_x $origin_y $orient HORIZONTAL $sites [to_dbu $site_width]
+  }
+}
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACROS
+proc macros_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found [$inst getName] }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+proc place {name x y orient} {
+  global block placed
+  set inst [$block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation [to_dbu [on_grid $x]] [to_dbu [on_grid $y]]
+  $inst setPlacementStatus FIRM
+  lappend placed $name
+}
+
+set banks [macros_of $tile_bank_master]
+set inputs [macros_of $input_buffer_master]
+set outputs [macros_of $output_buffer_master]
+if {[llength $banks] != 8 || [llength $inputs] != 4 || [llength $outputs] != 4} {
+  error "expected 8 tile banks, 4 input and 4 output buffers, found\
+    [llength $banks], [llength $inputs] and [llength $outputs]"
+}
+lassign [master_size $tile_bank_master] bank_width bank_height
+lassign [master_size $input_buffer_master] input_width input_height
+lassign [master_size $output_buffer_master] output_width output_height
+
+# Heights in the west leg: four banks, two input buffers, a halo between macros that turn their
+# backs to each other, and three channels (A, B and the input channel) sharing the rest.
+set fixed_height [expr {4 * $bank_height + 2 * $input_height + 2 * $macro_halo}]
+set channel_space [expr {$height - $fixed_height}]
+set channel_a [expr {$channel_space * 2.0 / 5.0}]
+set channel_b $channel_a
+set input_channel [expr {$channel_space - $channel_a - $channel_b}]
+set spine [expr {$notch_x - 2 * $bank_width}]
+
+# Widths in the long leg: a supply strip along the notch line, four turned output buffers and two
+# drain channels. The strip carries rows from channel A into the output region, and the power grid
+# puts a strap pair on it, so the output region's rails join the rest of the grid inside the block.
+set turned_width $output_height
+set turned_height $output_width
+set drain_channel [expr {($notch_width - 3 * $macro_halo - $supply_strip - 4 * $turned_width) / 2.0}]
+
+set fit [open build/floorplan/fit.rpt w]
+set misses 0
+foreach {label value least} [list \
+    "channel A height" $channel_a [expr {2 * $macro_halo + 60}] \
+    "channel B height" $channel_b [expr {2 * $macro_halo + 60}] \
+    "input channel height" $input_channel [expr {2 * $macro_halo + 30}] \
+    "spine width" $spine [expr {2 * $macro_halo + 200}] \
+    "drain channel width" $drain_channel [expr {2 * $macro_halo + 60}] \
+    "supply strip width" $supply_strip [expr {2 * $strap_tm1_width + $strap_tm1_spacing + 4}] \
+    "long leg over turned buffers" $notch_y $turned_height \
+    "west leg over input group" [expr {$notch_x - 2 * $input_width - $spine}] [expr {2 * $macro_halo}]] {
+  set verdict [expr {$value >= $least ? "fits" : "DOES NOT FIT"}]
+  if {$value < $least} { incr misses }
+  set line [format "%-30s %9.2f um, least %9.2f um  %s" $label $value $least $verdict]
+  puts $fit $line
+  puts $line
+}
+close $fit
+if {$misses} { error "floorplan: $misses of the macro groups do not fit the outline (build/floorplan/fit.rpt)" }
+
+# Bank complex: two columns against the west edge and the notch line. In each column the first two
+# banks face channel A with their pins and the next two face channel B.
+set column_x [list 0.0 [expr {$notch_x - $bank_width}]]
+set row_y [list 0.0 \
+  [expr {$bank_height + $channel_a}] \
+  [expr {2 * $bank_height + $channel_a + $macro_halo}] \
+  [expr {3 * $bank_height + $channel_a + $macro_halo + $channel_b}]]
+set row_orient {MX R0 MX R0}
+foreach bank $banks index {0 1 2 3 4 5 6 7} {
+  set column [expr {$index / 4}]
+  set row [expr {$index % 4}]
+  place $bank [lindex $column_x $column] [lindex $row_y $row] [lindex $row_orient $row]
+}
+
+# Input group: a 2x2 block above the bank complex, centred on the spine, pins facing its own channel,
+# which opens down the spine towards channel B.
+set input_bottom [expr {4 * $bank_height + $channel_a + $channel_b + 2 * $macro_halo}]
+set spine_centre [expr {$notch_x / 2.0}]
+set input_x [list [expr {$spine_centre - $spine / 2.0 - $input_width}] [expr {$spine_centre + $spine / 2.0}]]
+set input_y [list $input_bottom [expr {$height - $input_height}]]
+set input_orient {MX R0}
+foreach buffer $inputs index {0 1 2 3} {
+  place $buffer [lindex $input_x [expr {$index % 2}]] [lindex $input_y [expr {$index / 2}]] \
+    [lindex $input_orient [expr {$index / 2}]]
+}
+
+# Output buffers: turned as two facing pairs at the east end of the long leg, each pair around the
+# vertical channel of its drain path (buffers 0 and 1 for path 0, 2 and 3 for path 1).
+set output_y [expr {$notch_y - $turned_height}]
+set supply_strip_x [expr {$notch_x + $macro_halo}]
+set pair_x [expr {$supply_strip_x + $supply_strip + $macro_halo}]
+set output_x [list \
+  $pair_x \
+  [expr {$pair_x + $turned_width + $drain_channel}] \
+  [expr {$pair_x + 2 * $turned_width + $drain_channel + $macro_halo}] \
+  [expr {$pair_x + 3 * $turned_width + 2 * $drain_channel + $macro_halo}]]
+set output_orient {R90 R270 R90 R270}
+foreach buffer $outputs index {0 1 2 3} {
+  place $buffer [lindex $output_x $index] $output_y [lindex $output_orient $index]
+}
+
+# HALOS
+# Rows go under the macros and their halos, so no cell or filler can be placed there.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# West group beside the input region, clocks and resets nearest the bank complex. Output stream below
+# the output region. Every pin sits on a routing track of its layer.
+proc spread_pins {ports side layer low high pitch} {
+  set step [expr {floor(($high - $low) / [llength $ports] / $pitch) * $pitch}]
+  set position [expr {ceil($low / $pitch) * $pitch}]
+  foreach port $ports {
+    if {$side eq "west"} {
+      place_pin -pin_name $port -layer $layer -location [list 0 $position] -pin_size {0.8 0.2} -force_to_die_boundary
+    } else {
+      place_pin -pin_name $port -layer $layer -location [list $position 0] -pin_size {0.2 0.8} -force_to_die_boundary
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
+  return $bits
+}
+
+set west_ports [concat clk rst_n [bus s_axis_tdata 64] s_axis_tvalid s_axis_tuser s_axis_tlast \
+  s_axis_tready s_axis_aclk s_axis_aresetn test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
+set south_ports [concat m_axis_tready m_axis_tvalid m_axis_tlast [bus m_axis_tdata 32]]
+set west_low [expr {$input_bottom - $macro_halo}]
+set west_high [expr {$height - $pin_corner_keepout}]
+set south_low $pair_x
+set south_high [expr {$width - $pin_corner_keepout}]
+spread_pins $west_ports west $west_pin_layer $west_low $west_high $track_pitch_y
+spread_pins $south_ports south $south_pin_layer $south_low $south_high $track_pitch_x
+
+if {[llength [$block getBTerms]] != [llength $west_ports] + [llength $south_ports]} {
+  error "the design has [llength [$block getBTerms]] ports, the pin plan places\
+    [expr {[llength $west_ports] + [llength $south_ports]}]"
+}
+
+# TIES
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+# CHECKS
+# Every macro inside the L, on the manufacturing grid, and clear of every other macro by a halo.
+set grid_dbu [to_dbu $manufacturing_grid]
+set halo_dbu [to_dbu $macro_halo]
+set boxes {}
+foreach name $placed {
+  set box [[$block findInst $name] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$x0 % $grid_dbu || $y0 % $grid_dbu} { error "$name is off the manufacturing grid" }
+  if {$x0 < 0 || $y0 < 0 || $x1 > [to_dbu $width] || $y1 > [to_dbu $height]} { error "$name leaves the die" }
+  if {$x1 > [to_dbu $notch_x] && $y1 > [to_dbu $notch_y]} { error "$name enters the notch" }
+  foreach {other ox0 oy0 ox1 oy1} $boxes {
+    if {$x0 < $ox1 + $halo_dbu && $ox0 < $x1 + $halo_dbu && $y0 < $oy1 + $halo_dbu && $oy0 < $y1 + $halo_dbu} {
+      error "$name lies within a halo of $other"
+    }
+  }
+  lappend boxes $name $x0 $y0 $x1 $y1
+}
+report_design_area
+
+set summary [open build/floorplan/floorplan.tcl w]
+foreach name {channel_a channel_b input_channel spine drain_channel supply_strip_x turned_width bank_height macro_halo input_bottom output_y pair_x \
+    west_low west_high south_low south_high} {
+  puts $summary [format "set %s %.3f" $name [set $name]]
+}
+close $summary
+
+write_db build/floorplan/macros.odb

@@ -1,0 +1,63 @@
+source flow/settings.tcl
+source build/synth/area.tcl
+read_db build/synth/$design.odb
+
+file mkdir build/floorplan
+set report [open build/floorplan/outline.rpt w]
+proc say {channel text} {
+  puts $channel $text
+  puts $text
+}
+
+# MACROS
+set block [ord::get_db_block]
+set macro_area 0.0
+set halo_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set width [expr {[$master getWidth] / 1000.0}]
+  set height [expr {[$master getHeight] / 1000.0}]
+  dict incr macro_count [$master getName]
+  set macro_area [expr {$macro_area + $width * $height}]
+  # A ring of one halo width around the macro
+  set halo_area [expr {$halo_area + 2 * $macro_halo * ($width + $height) + 4 * $macro_halo * $macro_halo}]
+}
+dict for {name number} $macro_count { say $report [format "macros %-34s %3d" $name $number] }
+
+# AREAS
+set free_area [expr {$cell_area / $target_utilization}]
+set l_area [expr {$free_area + $macro_area + $halo_area}]
+set l_fraction [expr {1.0 - $notch_width_fraction * $notch_height_fraction}]
+set rectangle_area [expr {$l_area / $l_fraction}]
+say $report [format "cell area A (scan flops)        %12.0f um2" $cell_area]
+say $report [format "free area A / %.2f              %12.0f um2" $target_utilization $free_area]
+say $report [format "macro area                      %12.0f um2" $macro_area]
+say $report [format "halo rings (%.0f um)              %12.0f um2" $macro_halo $halo_area]
+say $report [format "L area                          %12.0f um2" $l_area]
+say $report [format "rectangle L / %.2f              %12.0f um2" $l_fraction $rectangle_area]
+
+# OUTLINE
+# Width on the site grid, height and notch on the row grid, so that rows end at every edge.
+set pitch_y [expr {$row_height}]
+set width [expr {ceil(sqrt($rectangle_area * $aspect_ratio) / $site_width) * $site_width}]
+set height [expr {ceil($width / $aspect_ratio / $pitch_y) * $pitch_y}]
+set notch_width [expr {round($notch_width_fraction * $width / $site_width) * $site_width}]
+set notch_height [expr {round($notch_height_fraction * $height / $pitch_y) * $pitch_y}]
+set notch_x [expr {$width - $notch_width}]
+set notch_y [expr {$height - $notch_height}]
+set outline_area [expr {$width * $height - $notch_width * $notch_height}]
+say $report [format "rectangle                       %8.2f x %8.2f um" $width $height]
+say $report [format "notch (north-east)              %8.2f x %8.2f um" $notch_width $notch_height]
+say $report [format "long leg height                 %8.2f um" $notch_y]
+say $report [format "west leg width                  %8.2f um" $notch_x]
+say $report [format "outline area                    %12.0f um2" $outline_area]
+say $report [format "utilization of the free area    %8.1f %%" \
+  [expr {100.0 * $cell_area / ($outline_area - $macro_area - $halo_area)}]]
+close $report
+
+set outline [open build/floorplan/outline.tcl w]
+foreach name {cell_area free_area macro_area halo_area width height notch_width notch_height notch_x notch_y} {
+  puts $outline [format "set %s %.3f" $name [set $name]]
+}
+close $outline
