@@ -705,13 +705,43 @@ shift mode stage                20 - 0.60                                       
 Outline from the first synthesis
 ================================
 
-The outline is fixed from the first synthesis with scan flops at eight lanes,
-by the method of section Outline. The cell area, the rectangle, the notch, the
-leg sizes, the spine width and the west-leg height sum are taken from that
-synthesis run record in runs/ and entered here when the outline is fixed. The
-cell count is compared there with the estimate of 32,000 (DR-1). If the
-cell area differs much from 0.70 mm2, the placement of section Placement is
-checked again against the new leg sizes before the floorplan is built.
+The first synthesis with scan flops at eight lanes (run R1 in runs/) gave a
+cell area A of 815,852 um2 in 49,110 cells, without synthesis buffers and
+ties. The area is close to the plan's 0.70 mm2, but the count is well over
+the estimate of 32,000 cells, because the area-mapped netlist builds adders
+and selects from many small cells. The planned size is therefore about
+49,000 cells; nothing was cut or added to meet the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - free area, A / 0.46
+     - 1,773,592 um2
+   * - macros
+     - 2,124,490 um2
+   * - 20 um halo rings
+     - 568,691 um2
+   * - L
+     - 4,466,773 um2
+   * - rectangle, L / 0.82
+     - 2,858.88 x 1,908.90 um
+   * - notch (north-east)
+     - 1,143.36 x 858.06 um
+   * - long leg height
+     - 1,050.84 um
+   * - west leg width
+     - 1,715.52 um
+   * - spine width
+     - 344.5 um
+   * - channels A and B
+     - 242.9 um high each
+   * - drain channels
+     - 149.0 um wide each
+
+The west leg's height holds the input group and the bank complex with both
+channels above their minimum, so the DR-12 check passes.
 
 
 ECO revision

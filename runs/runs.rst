@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+with 5% derates and the SDC's uncertainty; clocks are ideal before the
+clock tree. Overflow is the global router's count of overflowed gcell
+edges. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area mm2
+     - record
+   * - R1
+     - b339b58
+     - synthesis with scan flops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.816
+     - `R1 <r01_first_synthesis.rst>`_
+   * - R2
+     - b339b58
+     - placement, global route
+     - -10.005
+     - -2,756.5
+     - not run
+     - 11,278
+     - not run
+     - 1.21 placed
+     - `R2 <r02_first_placement.rst>`_
+   * - R3
+     - b339b58
+     - R2 plus repair_timing, 200 passes
+     - -3.142
+     - -1,041.4
+     - not run
+     - not run
+     - not run
+     - 
+     - `R3 <r03_placement_repair.rst>`_
