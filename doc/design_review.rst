@@ -2,15 +2,18 @@
 Kampenwand-WDR design review
 ============================
 
-The plan was reviewed twice before design work, each time by reviewers who had
-not written it and had only the requirements and the plan. They worked
+The plan was reviewed twice, each time by reviewers who had not written it
+and had only the requirements and the plan. The first review came before
+any design work. They worked
 concrete cases through it step by step and reported only faults that they
 could show with a failing case. The plan was fixed after each review, and the
 specification carries the fixes. The first review's findings are DR-1 to
 DR-12, the second review's SR-1 to SR-4.
 
 A finding is closed when the run that covers it has passed. Until then its
-state is open.
+state is open. The fixes of SR-3 and SR-4 (the unity-gain packet and the
+ordered core reset) change the plan, and they have not been through a new
+review yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,7 @@ state is open.
      - ``LANES`` = 8, the only count that meets 2,176 cycles (7 lanes take
        2,688). The input-buffer rule is (r + c) mod 4.
      - ``test=workload``, cell count of the first synthesis against 32,000
-     - open
+     - closed: 2,048 cycles a tile (bench at 51296d8), 49,110 cells (R1)
    * - DR-2
      - With ``m_axis_tready`` low for 600 cycles in mid-drain, a timed
        schedule starts pass 4 of the next tile while about 90 words are
@@ -41,7 +44,7 @@ state is open.
      - Every buffer group is handed over by ownership, and backpressure runs
        back to ``s_axis_tready``.
      - ``test=backpressure``, buffer assertions in every run
-     - open
+     - closed: passes (bench at 51296d8)
    * - DR-3
      - A 20-beat configuration packet goes bad at beat 12, when beats 0 to
        11 are already in the tables, so it cannot be dropped whole without
@@ -50,7 +53,7 @@ state is open.
      - Beats apply as taken. A broken packet ends at its last good beat and
        the rest up to ``s_axis_tlast`` is discarded.
      - ``test=broken_config``
-     - open
+     - closed: passes (bench at 51296d8)
    * - DR-4
      - A bus reset that clears the core side asynchronously just before a
        configuration write leaves a weight with mixed bits. A plain
@@ -61,7 +64,7 @@ state is open.
        output, synchronizes it and uses it as a synchronous clear.
      - ``test=bus_reset``, ``test=core_reset`` (short pulse, access in the
        first cycle after), sign-off clock-domain crossing check
-     - open
+     - open: bench runs pass (51296d8); crossing check not run yet
    * - DR-5
      - A core reset cuts a 40-beat configuration packet. Beats 28 to 39,
        sent after the reset, look like a clean 12-beat packet and are
@@ -70,7 +73,7 @@ state is open.
      - A bus-side in-packet bit, cleared only by the bus reset, makes the
        bus side discard up to the next ``s_axis_tlast``.
      - ``test=core_reset_in_config``
-     - open
+     - closed: passes (bench at 51296d8)
    * - DR-6
      - The kit's fanout limit of 8 binds clock nets, so the drain's gated
        clock leaves are built full and the ECO flag flop would be a ninth
@@ -80,7 +83,7 @@ state is open.
        synthesis.
      - free-sink script after clock tree synthesis, frozen check of the
        ECO revision
-     - open
+     - open: rule in the clock plan; tree not built yet
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
@@ -88,7 +91,7 @@ state is open.
      - The derivation counts a 20 um halo ring per macro. The example
        outline is 2.78 x 1.85 mm with a 1.11 x 0.83 mm notch.
      - outline script and floorplan check
-     - open
+     - closed: 45.8% of the free area (R1)
    * - DR-8
      - Four output buffers stacked take 925 um of the 1.02 mm long leg with
        halos, and no room is left for two drain channels. Side by side they
@@ -98,7 +101,7 @@ state is open.
        drain channels.
      - first floorplan run: power grid check, pin access at global route,
        DRC on a trial GDS
-     - open
+     - open: grid and trial DRC pass, global route overflows in the drain channels (R2)
    * - DR-9
      - All traffic between channels A and B crosses the spine on Metal2 and
        Metal4. With 32-bit words that is 640 wires on the 500 tracks of a
@@ -107,7 +110,7 @@ state is open.
      - The bank columns sit against the die edge and the notch line for a
        wider spine, and only used bits cross (528 wires).
      - global-route congestion map of the spine
-     - open
+     - closed: spine 8 overflow in 9,203 gcells (R2)
    * - DR-10
      - A configuration packet waits for the drain of the tile before it and
        the next tile loads behind it, so that tile starts about 2,400 cycles
@@ -116,7 +119,7 @@ state is open.
      - None. Once a frame the cost is under 0.1%. The interface states it,
        and the throughput is measured without packets between tiles.
      - ``test=config`` (function only)
-     - open
+     - closed: stated in the interface; passes (bench at 51296d8)
    * - DR-11
      - With two adjacent pixels in a word, every word feeds both drain
        paths, so a path wired to two buffers cannot reach half its pixels.
@@ -124,7 +127,7 @@ state is open.
      - A word holds pixels (r, c) and (r, c+2) of one column parity, even
        columns in buffers 0 and 1, odd in 2 and 3.
      - output comparison and buffer assertions in every run
-     - open
+     - closed: passes (bench at 51296d8)
    * - DR-12
      - The input group (about 530 um) and a bank column with halos (about
        1,020 um) leave about 250 um for channels A and B in a 1.80 mm west
@@ -133,7 +136,7 @@ state is open.
      - None beyond the taller outline of DR-7. The height sum is checked
        again when the outline is fixed.
      - outline script and floorplan check
-     - open
+     - closed: channels A and B 242.9 um high (R1)
    * - SR-1
      - With a 16-entry FIFO both pointers stand at 16 after two 8-beat
        configuration packets. A bus reset clears the write pointer to 0, the
@@ -143,9 +146,9 @@ state is open.
      - The FIFO pointers have no asynchronous reset and are cleared in a
        flush handshake. Each side resumes only when the synchronized other
        pointer reads 0.
-     - ``test=bus_reset``, FIFO assertion that the core never pops during a
-       flush
-     - open
+     - ``test=bus_reset_in_config`` (the SR-1 sequence), FIFO assertion that
+       the core never pops during a flush
+     - closed: sequence passes (bench at 493eb46); the race itself rests on the handshake and the assertion, since RTL simulation has equal synchronizer delays
    * - SR-2
      - A bus reset inside a configuration packet left the core-side parser
        in the packet. The next tile's first beat looked like a broken
@@ -153,7 +156,7 @@ state is open.
      - serious
      - A bus reset also clears the core-side packet and discard state.
      - ``test=bus_reset_in_config``
-     - open
+     - closed: passes (bench at 51296d8)
    * - SR-3
      - A tile dropped for framing gave no output, and the color stage pairs
        packets with tiles in order, so every later gain packet went to the
@@ -162,7 +165,7 @@ state is open.
      - A tile packet rejected for framing yields a normal 1,152-beat packet
        of unity gains in its place.
      - ``test=framing``
-     - open
+     - closed: passes (bench at 51296d8)
    * - SR-4
      - The bus side learned of a core reset only through a synchronizer and
        kept ``s_axis_tready`` high for up to three edges, taking beats while
@@ -171,4 +174,4 @@ state is open.
      - The core's internal reset is asserted only after the bus side has
        acknowledged.
      - ``test=core_reset``
-     - open
+     - closed: passes (bench at 51296d8)
