@@ -33,10 +33,10 @@ module kwdr_filter
   logic [LANES-1:0][26:0]  lane_write_data;
   logic [LANES-1:0][26:0]  bank_write_data;
   logic [159:0]            weight_table;
-  logic [3:0]              weight_shift;
-  logic                    from_ibuf;
-  logic                    first;
+  logic [3:0]              pass_shift;
+  logic                    line_start;
   logic [2:0]              read_rotation;
+  logic                    read_banks;
   logic [2:0]              write_rotation;
 
   // SCHEDULE
@@ -68,8 +68,9 @@ module kwdr_filter
     .read_slot    (slot[IBUF_READ]),
     .capture_valid (slot[IBUF_CAPTURE].valid & (slot[IBUF_CAPTURE].pass == 2'd0)),
     .capture_upper (slot[IBUF_CAPTURE].upper),
-    .lane_column  (slot[LANE_INPUT].position[1:0]),
-    .lane_upper   (slot[LANE_INPUT].upper),
+    .select_enable (slot[LANE_INPUT-1].pass == 2'd0),
+    .select_column (slot[LANE_INPUT-1].position[1:0]),
+    .select_upper  (slot[LANE_INPUT-1].upper),
     .lane_luma    (ibuf_luma)
   );
 
@@ -88,15 +89,19 @@ module kwdr_filter
   end
 
   // CROSSBARS
-  // Line position mod 8, mirrored on the leftward and upward passes
-  assign read_rotation  = slot[LANE_INPUT].position[2:0] ^ {3{slot[LANE_INPUT].pass[0]}};
-  assign write_rotation = slot[LANE_OUTPUT].position[2:0] ^ {3{slot[LANE_OUTPUT].pass[0]}};
+  // Line position mod 8, mirrored on the leftward and upward passes. Each crossbar slice registers
+  // its select one cycle ahead of the data.
+  assign read_rotation  = slot[LANE_INPUT-1].position[2:0] ^ {3{slot[LANE_INPUT-1].pass[0]}};
+  assign read_banks     = slot[LANE_INPUT-1].pass != 2'd0;
+  assign write_rotation = slot[LANE_OUTPUT-1].position[2:0] ^ {3{slot[LANE_OUTPUT-1].pass[0]}};
 
   kwdr_crossbar_read #(
     .LANES (LANES),
     .WIDTH (27)
   ) u_crossbar_read (
+    .clk       (clk),
     .rotation  (read_rotation),
+    .enable    (read_banks),
     .bank_data (bank_read_data),
     .lane_data (lane_read_data)
   );
@@ -105,16 +110,22 @@ module kwdr_filter
     .LANES (LANES),
     .WIDTH (27)
   ) u_crossbar_write (
+    .clk       (clk),
     .rotation  (write_rotation),
     .lane_data (lane_write_data),
     .bank_data (bank_write_data)
   );
 
   // PASS CONTROLS
-  assign from_ibuf    = slot[LANE_INPUT].pass == 2'd0;
-  assign first        = slot[LANE_WEIGHT].position == 6'd0;
-  assign weight_table = cfg_weight[160*slot[LANE_WEIGHT].pass +: 160];
-  assign weight_shift = cfg_shift[4*slot[LANE_WEIGHT].pass +: 4];
+  // The weight table of the pass is registered once, a cycle ahead, so that each lane does only its
+  // own 16:1 select from a stable register. Each lane registers its own copy of the shift and of the
+  // line start.
+  assign pass_shift = cfg_shift[4*slot[LANE_INDEX-1].pass +: 4];
+  assign line_start = slot[LANE_WEIGHT-1].position == 6'd0;
+
+  always_ff @(posedge clk) begin
+    weight_table <= cfg_weight[160*slot[LANE_WEIGHT-1].pass +: 160];
+  end
 
   // LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -131,10 +142,9 @@ module kwdr_filter
       .clk          (lane_clock),
       .bank_data    (lane_read_data[l]),
       .ibuf_luma    (ibuf_luma[l]),
-      .from_ibuf    (from_ibuf),
-      .first        (first),
+      .line_start   (line_start),
       .weight_table (weight_table),
-      .weight_shift (weight_shift),
+      .pass_shift   (pass_shift),
       .write_data   (lane_write_data[l])
     );
   end

@@ -15,11 +15,12 @@ package kwdr_filter_pkg;
   localparam int BANK_READ    = 2;   // tile-bank read address register loads
   localparam int IBUF_CAPTURE = 3;   // input-buffer word leaves the capture register
   localparam int LANE_INPUT   = 5;   // lane input register loads
-  localparam int LANE_WEIGHT  = 7;   // lane weight register loads
-  localparam int LANE_OUTPUT  = 11;  // bank input and output-buffer registers load
-  localparam int SLOT_DEPTH   = 12;
+  localparam int LANE_INDEX   = 7;   // lane weight index register loads
+  localparam int LANE_WEIGHT  = 8;   // lane weight register loads
+  localparam int LANE_OUTPUT  = 13;  // bank input and output-buffer registers load
+  localparam int SLOT_DEPTH   = 14;
 
-  // Lane registers load at ages 5 to 10 and the gate enable register leads them by one cycle
+  // Lane registers load at ages 5 to 12 and the gate enable register leads them by one cycle
   localparam int ENABLE_FIRST = LANE_INPUT - 1;
   localparam int ENABLE_LAST  = LANE_OUTPUT - 2;
 

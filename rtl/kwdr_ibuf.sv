@@ -14,9 +14,10 @@ module kwdr_ibuf
   input  slot_t                  read_slot,       // age IBUF_READ
   input  logic                   capture_valid,   // pass-1 slot at age IBUF_CAPTURE
   input  logic                   capture_upper,
-  input  logic [1:0]             lane_column,     // age LANE_INPUT
-  input  logic                   lane_upper,
-  output logic [LANES-1:0][11:0] lane_luma
+  input  logic                   select_enable,   // pass-1 slot at age LANE_INPUT - 1
+  input  logic [1:0]             select_column,
+  input  logic                   select_upper,
+  output logic [LANES-1:0][11:0] lane_luma        // zero outside pass 1
 );
 
   localparam int BUFFERS = 4;
@@ -82,17 +83,40 @@ module kwdr_ibuf
     end
   end
 
-  // Lane l takes buffer (l + column) mod 4
+  // LANE SELECT
+  // Lane l takes buffer (l + column) mod 4. Every lane registers its own decoded select one cycle
+  // ahead, and keep stops synthesis from merging the equal bits of different lanes.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [1:0] source;
+    logic [2*BUFFERS-1:0]        select;      // one-hot {buffer, upper}
+    logic [2*BUFFERS-1:0][11:0]  candidate;
+    logic [11:0]                 picked;
 
-    assign source = 2'(l) + lane_column;
-
-    if (l < BUFFERS) begin : g_first
-      assign lane_luma[l] = lane_upper ? first_upper[source] : first_word[source][11:0];
-    end else begin : g_second
-      assign lane_luma[l] = lane_upper ? second_word[source][23:12] : second_word[source][11:0];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        select[2*b]   <= select_enable & ~select_upper & (2'(b) == 2'(l) + select_column);
+        select[2*b+1] <= select_enable & select_upper & (2'(b) == 2'(l) + select_column);
+      end
     end
+
+    for (genvar b = 0; b < BUFFERS; b++) begin : g_candidate
+      if (l < BUFFERS) begin : g_first
+        assign candidate[2*b]   = first_word[b][11:0];
+        assign candidate[2*b+1] = first_upper[b];
+      end else begin : g_second
+        assign candidate[2*b]   = second_word[b][11:0];
+        assign candidate[2*b+1] = second_word[b][23:12];
+      end
+    end
+
+    always_comb begin
+      picked = '0;
+      for (int c = 0; c < 2*BUFFERS; c++) begin
+        picked |= {12{select[c]}} & candidate[c];
+      end
+    end
+
+    assign lane_luma[l] = picked;
   end
 
   // OWNERSHIP CHECKS

@@ -1,36 +1,43 @@
 // Filter lane: edge weight lookup and the two-cycle recursion over two interleaved lines.
 module kwdr_lane (
   input  logic             clk,           // gated lane clock
-  input  logic [26:0]      bank_data,     // {log luma, base} from the read crossbar
-  input  logic [11:0]      ibuf_luma,
-  input  logic             from_ibuf,     // pass 1, age LANE_INPUT
-  input  logic             first,         // first sample of its line, age LANE_WEIGHT
+  input  logic [26:0]      bank_data,     // {log luma, base} from the read crossbar, zero in pass 1
+  input  logic [11:0]      ibuf_luma,     // zero outside pass 1
+  input  logic [3:0]       pass_shift,    // shift of the pass, age LANE_INDEX - 1
+  input  logic             line_start,    // first sample of its line, age LANE_WEIGHT - 1
   input  logic [159:0]     weight_table,  // table of the pass at age LANE_WEIGHT, entry i at [10i +: 10]
-  input  logic [3:0]       weight_shift,
   output logic [26:0]      write_data     // {log luma, filtered base}
 );
 
   localparam int WIDTH = 25;  // x * 1024 + d * w + 512 lies in [0, 2^25)
 
-  logic [11:0]            luma;
-  logic [14:0]            base;
-  logic [4:1][11:0]       luma_delay;
-  logic [2:1][14:0]       base_delay;
-  logic [11:0]            step;
-  logic [11:0]            shifted;
-  logic [3:0]             index;
-  logic [9:0]             weight;
-  logic [15:0]            difference;
-  logic [WIDTH-1:0]       difference_wide;
-  logic [9:0][WIDTH-1:0]  partial;
-  logic [WIDTH-1:0]       rounded_base;
-  logic [8:1][WIDTH-1:0]  level_sum;
-  logic [8:1][WIDTH-1:0]  level_carry;
-  logic [2:0][WIDTH-1:0]  stage_rows;
-  logic [WIDTH-1:0]       final_sum;
-  logic [WIDTH-1:0]       final_carry;
-  logic [14:0]            total;
-  logic [14:0]            filtered;
+  logic [11:0]             luma;
+  logic [14:0]             base;
+  logic [6:1][11:0]        luma_delay;
+  logic [3:1][14:0]        base_delay;
+  logic [11:0]             step;
+  logic [3:0]              shift;
+  logic [11:0]             shifted;
+  logic [3:0]              index;
+  logic                    first;
+  logic [9:0]              weight;
+  logic [9:0]              loop_weight;
+  logic [11:0][WIDTH-1:0]  offset_rows;
+  logic [3:0][WIDTH-1:0]   offset_level;
+  logic [WIDTH-1:0]        offset_third;
+  logic [WIDTH-1:0]        offset_next;
+  logic [WIDTH-1:0]        offset_sum;
+  logic [WIDTH-1:0]        offset_carry;
+  logic [1:0][WIDTH-1:0]   offset;
+  logic [11:0][WIDTH-1:0]  loop_rows;
+  logic [3:0][WIDTH-1:0]   loop_level;
+  logic [WIDTH-1:0]        loop_third;
+  logic [WIDTH-1:0]        loop_next;
+  logic [WIDTH-1:0]        loop_sum;
+  logic [WIDTH-1:0]        loop_carry;
+  logic [1:0][WIDTH-1:0]   stage_rows;
+  logic [14:0]             total;
+  logic [14:0]             filtered;
 
   // Three rows to two, returned as {sum, carry}
   function automatic logic [2*WIDTH-1:0] compress(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b, logic [WIDTH-1:0] c);
@@ -39,21 +46,35 @@ module kwdr_lane (
     return {a ^ b ^ c, majority, 1'b0};
   endfunction
 
+  // Twelve rows to four in three carry-save levels
+  function automatic logic [4*WIDTH-1:0] reduce(logic [11:0][WIDTH-1:0] rows);
+    logic [7:0][WIDTH-1:0] first_level;
+    logic [5:0][WIDTH-1:0] second_level;
+    logic [3:0][WIDTH-1:0] third_level;
+    {first_level[0], first_level[1]}  = compress(rows[0], rows[1], rows[2]);
+    {first_level[2], first_level[3]}  = compress(rows[3], rows[4], rows[5]);
+    {first_level[4], first_level[5]}  = compress(rows[6], rows[7], rows[8]);
+    {first_level[6], first_level[7]}  = compress(rows[9], rows[10], rows[11]);
+    {second_level[0], second_level[1]} = compress(first_level[0], first_level[1], first_level[2]);
+    {second_level[2], second_level[3]} = compress(first_level[3], first_level[4], first_level[5]);
+    second_level[4] = first_level[6];
+    second_level[5] = first_level[7];
+    {third_level[0], third_level[1]} = compress(second_level[0], second_level[1], second_level[2]);
+    {third_level[2], third_level[3]} = compress(second_level[3], second_level[4], second_level[5]);
+    return third_level;
+  endfunction
+
   // INPUT
-  // Pass 1 starts from the log luma in base format (4.8 to 4.11).
+  // Only one of the two sources is selected, the other one is zero. Pass 1 starts from the log luma
+  // in base format (4.8 to 4.11).
   always_ff @(posedge clk) begin
-    if (from_ibuf) begin
-      luma <= ibuf_luma;
-      base <= {ibuf_luma, 3'b000};
-    end else begin
-      luma <= bank_data[26:15];
-      base <= bank_data[14:0];
-    end
+    luma <= bank_data[26:15] | ibuf_luma;
+    base <= bank_data[14:0] | {ibuf_luma, 3'b000};
   end
 
   always_ff @(posedge clk) begin
-    luma_delay <= {luma_delay[3:1], luma};
-    base_delay <= {base_delay[1], base};
+    luma_delay <= {luma_delay[5:1], luma};
+    base_delay <= {base_delay[2:1], base};
   end
 
   // EDGE STEP
@@ -66,11 +87,23 @@ module kwdr_lane (
     end
   end
 
+  // WEIGHT INDEX
+  // Every lane keeps its own copies of the pass shift and the line start, so that neither control
+  // is shared across the bank area.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    shift <= pass_shift;
+    first <= line_start;
+  end
+
+  assign shifted = step >> shift;
+
+  always_ff @(posedge clk) begin
+    index <= (|shifted[11:4]) ? 4'hF : shifted[3:0];
+  end
+
   // WEIGHT
   // A zero weight on the first sample of a line gives y = x without a bypass in the loop.
-  assign shifted = step >> weight_shift;
-  assign index   = (|shifted[11:4]) ? 4'hF : shifted[3:0];
-
   always_ff @(posedge clk) begin
     if (first) begin
       weight <= '0;
@@ -79,34 +112,47 @@ module kwdr_lane (
     end
   end
 
-  // RECURSION STAGE A
-  // d = y_prev - x, partial products of d * w, and x * 1024 + 512 as one more row, compressed
-  // from eleven rows to three. y_prev is the result of the same line two cycles earlier.
-  assign difference      = {1'b0, filtered} - {1'b0, base_delay[2]};
-  assign difference_wide = {{(WIDTH-16){difference[15]}}, difference};
-  assign rounded_base    = {base_delay[2], 10'd512};
-
-  for (genvar i = 0; i < 10; i++) begin : g_partial
-    assign partial[i] = {WIDTH{weight[i]}} & (difference_wide << i);
+  // LOOP OFFSET
+  // x * 1024 + (y_prev - x) * w equals x * (1024 - w) + y_prev * w, and 1024 - w = ~w + 1. The
+  // first term and the rounding constant do not depend on y_prev, so they are summed here, ahead
+  // of the loop, into two rows.
+  for (genvar i = 0; i < 10; i++) begin : g_offset
+    assign offset_rows[i] = {WIDTH{~weight[i]}} & (WIDTH'(base_delay[3]) << i);
   end
 
-  assign {level_sum[1], level_carry[1]} = compress(partial[0], partial[1], partial[2]);
-  assign {level_sum[2], level_carry[2]} = compress(partial[3], partial[4], partial[5]);
-  assign {level_sum[3], level_carry[3]} = compress(partial[6], partial[7], partial[8]);
-  assign {level_sum[4], level_carry[4]} = compress(level_sum[1], level_carry[1], level_sum[2]);
-  assign {level_sum[5], level_carry[5]} = compress(level_carry[2], level_sum[3], level_carry[3]);
-  assign {level_sum[6], level_carry[6]} = compress(level_sum[4], level_carry[4], level_sum[5]);
-  assign {level_sum[7], level_carry[7]} = compress(level_carry[5], partial[9], rounded_base);
-  assign {level_sum[8], level_carry[8]} = compress(level_sum[6], level_carry[6], level_sum[7]);
+  assign offset_rows[10] = WIDTH'(base_delay[3]);
+  assign offset_rows[11] = WIDTH'(512);
+  assign offset_level    = reduce(offset_rows);
+
+  assign {offset_third, offset_next} = compress(offset_level[0], offset_level[1], offset_level[2]);
+  assign {offset_sum, offset_carry}  = compress(offset_third, offset_next, offset_level[3]);
 
   always_ff @(posedge clk) begin
-    stage_rows <= {level_carry[7], level_carry[8], level_sum[8]};
+    offset      <= {offset_carry, offset_sum};
+    loop_weight <= weight;
+  end
+
+  // RECURSION STAGE A
+  // Partial products of y_prev * w and the two offset rows, reduced to two rows in five
+  // carry-save levels. y_prev is the result of the same line two cycles earlier.
+  for (genvar i = 0; i < 10; i++) begin : g_partial
+    assign loop_rows[i] = {WIDTH{loop_weight[i]}} & (WIDTH'(filtered) << i);
+  end
+
+  assign loop_rows[10] = offset[0];
+  assign loop_rows[11] = offset[1];
+  assign loop_level    = reduce(loop_rows);
+
+  assign {loop_third, loop_next} = compress(loop_level[0], loop_level[1], loop_level[2]);
+  assign {loop_sum, loop_carry}  = compress(loop_third, loop_next, loop_level[3]);
+
+  always_ff @(posedge clk) begin
+    stage_rows <= {loop_carry, loop_sum};
   end
 
   // RECURSION STAGE B
-  // One more compression and the carry-propagate adder. Dropping the low 10 bits floors the sum to y.
-  assign {final_sum, final_carry} = compress(stage_rows[0], stage_rows[1], stage_rows[2]);
-  assign total                    = 15'((final_sum + final_carry) >> 10);
+  // The carry-propagate adder alone. Dropping the low 10 bits floors the sum to y.
+  assign total = 15'((stage_rows[0] + stage_rows[1]) >> 10);
 
   always_ff @(posedge clk) begin
     filtered <= total;
@@ -114,7 +160,7 @@ module kwdr_lane (
 
   // WRITE DATA
   always_ff @(posedge clk) begin
-    write_data <= {luma_delay[4], filtered};
+    write_data <= {luma_delay[6], filtered};
   end
 
 endmodule

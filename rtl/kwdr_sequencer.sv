@@ -154,8 +154,11 @@ module kwdr_sequencer
   // ORDER CHECKS
   // A pass may read a sample only after the pass before has written it. Both passes follow the
   // fixed schedule, so the check compares the time since the previous pass started with the slot
-  // in which that pass wrote the latest of the eight samples read now. The write lands 12 cycles
-  // after its slot and the read is issued 3 cycles after its own, hence the margin of 10.
+  // in which that pass wrote the latest of the eight samples read now. The write lands
+  // LANE_OUTPUT + 1 cycles after its slot and the read is issued BANK_READ + 1 cycles after its own,
+  // so the read must come at least LANE_OUTPUT - BANK_READ + 1 slots later.
+  localparam logic [10:0] WRITE_MARGIN = 11'(LANE_OUTPUT - BANK_READ + 1);
+
   logic [9:0]  since_start;
   logic [9:0]  start_distance;
   logic [8:0]  written_slot;
@@ -180,7 +183,7 @@ module kwdr_sequencer
 
   always @(posedge clk) begin
     if (current.valid && (current.pass != 2'd0)) begin
-      assert (read_age >= {2'b00, written_slot} + 11'd10);
+      assert (read_age >= {2'b00, written_slot} + WRITE_MARGIN);
     end
     if (tile_loaded) begin
       assert (ibuf_free && !tile_ready);
