@@ -181,6 +181,15 @@ module kwdr (
 
   assign core_idle = ibuf_free & filter_idle & obuf_free & drain_idle;
 
+  // CONFIGURATION ORDER CHECK
+  // The parser sees core_idle a cycle late. A configuration write must still find no tile
+  // anywhere in the core.
+  always @(posedge clk) begin
+    if (cfg_wr_en) begin
+      assert (core_idle);
+    end
+  end
+
   // Scan chains are stitched after placement
   assign scan_out = 8'd0;
 

@@ -21,13 +21,16 @@ module kwdr_drain (
 );
 
   localparam int WORDS = 576;            // words per path and tile
+  localparam int QUEUE_DEPTH = 16;       // output queue entries, see CREDITS
 
-  logic         advance;
   logic         tile_reject;
   logic [9:0]   word_count;
   logic         last_word;
   logic         upper_pending;           // upper pixel of the word just read
+  logic [4:0]   occupancy;               // beats issued and not yet returned by the queue
+  logic         room;
   logic         issue;
+  logic         returned;
   logic [1:0]   read_enable;
   logic [255:0] buffer_word;
 
@@ -36,24 +39,17 @@ module kwdr_drain (
   logic access_half;
   logic access_last;
   logic access_reject;
-  logic capture_valid;
-  logic capture_buffer;
-  logic capture_half;
-  logic capture_last;
-  logic capture_reject;
 
   logic        pending;
-  logic        pixel_last;
   logic [1:0]  path_valid;
   logic [1:0]  path_last;
   logic [1:0]  path_busy;
   logic [15:0] path_gain [2];
-  logic        skid_empty;
 
   // OWNERSHIP
   // The buffers go back to pass 4 once both paths have issued their last read. Every word
   // read before then stays in its capture register until that buffer is read again.
-  assign issue = advance & ~obuf_free & ~upper_pending;
+  assign issue = ~obuf_free & ~upper_pending & room;
   assign last_word = word_count == 10'(WORDS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,6 +64,22 @@ module kwdr_drain (
     end
   end
 
+  // CREDITS
+  // Only the read issue ever waits. Everything behind it runs freely into the output queue,
+  // so a word is read only when the queue can take both of its beats. A beat stays counted
+  // from its issue until the cycle after it leaves the queue storage, so at one beat a cycle
+  // 13 beats are counted when the next word is due. A depth of 16 takes those and the two
+  // beats of that word with one to spare. A longer pipeline needs a deeper queue.
+  assign room = occupancy <= 5'(QUEUE_DEPTH - 2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy + {3'd0, issue, 1'b0} - {4'd0, returned};
+    end
+  end
+
   // READ ISSUE
   // Word n of a tile is read at address n / 2 from the first buffer of each pair when n is
   // even, from the second when n is odd. Both paths read the same word of their own pair.
@@ -79,9 +91,7 @@ module kwdr_drain (
       if (issue) begin
         word_count <= last_word ? '0 : word_count + 10'd1;
       end
-      if (advance) begin
-        upper_pending <= issue;
-      end
+      upper_pending <= issue;
     end
   end
 
@@ -100,52 +110,42 @@ module kwdr_drain (
     .rd_data (buffer_word)
   );
 
-  // ACCESS AND CAPTURE STAGES
-  // The access stage holds the pixel whose word is in the macro, the capture stage the pixel
-  // whose word is in the capture register. A buffer is read at most every fourth advance, so
-  // its word outlives any stall of the two pixels that use it.
+  // ACCESS STAGE
+  // This stage holds the pixel whose word is in the macro. Its two pixels leave the capture
+  // register in the two cycles after, and the same buffer is read again four cycles later at
+  // the earliest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
-      capture_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       access_valid <= issue | upper_pending;
-      capture_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      access_half <= upper_pending;
-      if (!upper_pending) begin
-        access_buffer <= word_count[0];
-        access_last <= last_word;
-        access_reject <= tile_reject;
-      end
-      capture_buffer <= access_buffer;
-      capture_half <= access_half;
-      capture_last <= access_last;
-      capture_reject <= access_reject;
+    access_half <= upper_pending;
+    if (issue) begin
+      access_buffer <= word_count[0];
+      access_last <= last_word;
+      access_reject <= tile_reject;
     end
   end
 
   // DRAIN PATHS
   // Path 0 takes the even columns from buffers 0 and 1, path 1 the odd columns from 2 and 3.
-  assign pending = ~obuf_free | access_valid | capture_valid;
-  assign pixel_last = capture_last & capture_half;
+  assign pending = ~obuf_free | access_valid;
 
   for (genvar p = 0; p < 2; p++) begin : g_path
     kwdr_drain_path u_path (
       .clk           (clk),
       .rst_n         (rst_n),
       .test_mode     (test_mode),
-      .advance       (advance),
       .pending       (pending),
-      .in_valid      (capture_valid),
-      .in_buffer     (capture_buffer),
-      .in_half       (capture_half),
-      .in_last       (pixel_last),
-      .in_reject     (capture_reject),
+      .in_valid      (access_valid),
+      .in_buffer     (access_buffer),
+      .in_half       (access_half),
+      .in_last       (access_last & access_half),
+      .in_reject     (access_reject),
       .word_first    (buffer_word[128*p +: 64]),
       .word_second   (buffer_word[128*p+64 +: 64]),
       .cfg_knot      (cfg_knot),
@@ -161,20 +161,30 @@ module kwdr_drain (
 
   // OUTPUT STREAM
   kwdr_skid #(
-    .WIDTH (33)
+    .WIDTH (33),
+    .DEPTH (QUEUE_DEPTH)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (path_valid[0]),
     .in_data   ({path_last[0], path_gain[1], path_gain[0]}),
-    .in_ready  (advance),
     .out_valid (m_axis_tvalid),
     .out_data  ({m_axis_tlast, m_axis_tdata}),
     .out_ready (m_axis_tready),
-    .empty     (skid_empty)
+    .returned  (returned)
   );
 
-  assign drain_idle = obuf_free & ~access_valid & ~capture_valid & ~(|path_busy) & skid_empty;
+  // IDLE
+  // A register, so that core_idle starts from registers only. It falls with obuf_free when a
+  // tile arrives, and it rises a cycle after the last beat has left, because a beat is counted
+  // in occupancy until the cycle after it reaches the head.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_idle <= 1'b1;
+    end else begin
+      drain_idle <= obuf_free & ~tile_done & (occupancy == 5'd0) & ~m_axis_tvalid;
+    end
+  end
 
   // SEQUENCE CHECKS
   always @(posedge clk) begin
@@ -184,6 +194,10 @@ module kwdr_drain (
     if (path_valid != 2'b00) begin
       assert (path_valid == 2'b11 && path_last[1] == path_last[0]);
     end
+    if (drain_idle) begin
+      assert (obuf_free && !access_valid && path_busy == 2'b00 && occupancy == 5'd0 && !m_axis_tvalid);
+    end
+    assert (occupancy <= 5'(QUEUE_DEPTH));
   end
 
 endmodule

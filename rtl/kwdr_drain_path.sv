@@ -3,9 +3,8 @@ module kwdr_drain_path (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic         advance,
-  input  logic         pending,          // a tile is owned or in the access stages
-  input  logic         in_valid,
+  input  logic         pending,          // a tile is owned or in the access stage
+  input  logic         in_valid,         // access stage
   input  logic         in_buffer,        // second buffer of the pair
   input  logic         in_half,          // upper pixel of the word
   input  logic         in_last,
@@ -22,57 +21,76 @@ module kwdr_drain_path (
   output logic         busy
 );
 
-  localparam int STAGES = 7;             // pick, knot, select, product, and three in exp2
+  localparam int STAGES = 10;            // capture, pick, group, select, product, scale, sum, three in exp2
+  localparam int SUM = 5;                // stage whose registers feed the sum
 
   logic              clock_enable;
   logic              path_clk;
   logic [STAGES-1:0] valid_stage;
   logic [STAGES-1:0] last_stage;
-  logic [3:0]        reject_stage;       // pick to product
+  logic [SUM:0]      reject_stage;
 
   logic [14:0] knot [33];
   logic [11:0] noise [16];
 
-  logic [63:0] word;
+  logic [3:0]  capture_select;           // one-hot: first lower, first upper, second lower, second upper
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] pixel;                    // pad bits of the buffer word
   // verilator lint_on UNUSEDSIGNAL
+
   logic [14:0] pick_base;
   logic [11:0] pick_luma;
+  logic [31:0] pick_segment;             // one-hot of s
+  logic [7:0]  pick_noise_select;        // one-hot of j[3] and j[1:0]
 
-  logic [4:0]  segment;
   logic [14:0] luma_scaled;              // L << 3
   logic [15:0] detail_up;
   logic [14:0] detail_down;
-  logic [14:0] knot_low;                 // K[s]
-  logic [14:0] knot_high;                // K[s + 1]
-  logic [9:0]  knot_fraction;
-  logic [15:0] knot_detail;
-  logic [14:0] knot_magnitude;
-  logic [3:0]  knot_noise_index;
-  logic [11:0] knot_luma;
+  logic [14:0] low_next [4];
+  logic [14:0] high_next [4];
+  logic [11:0] noise_next [4];
 
+  logic [14:0] group_low [4];            // K[s] if s lies in the group, else 0
+  logic [14:0] group_high [4];           // K[s + 1] likewise
+  logic [11:0] group_noise [4];          // N[4g + j[1:0]] if g[1] equals j[3], else 0
+  logic [1:0]  group_noise_index;        // j[3:2], so s >= 24 when both are set
+  logic [15:0] group_detail;             // D, sign in bit 15
+  logic [14:0] group_magnitude;          // |D|
+  logic [9:0]  group_fraction;
+  logic [11:0] group_luma;
+
+  logic [14:0] knot_low;
+  logic [14:0] knot_high;
   logic [11:0] noise_threshold;
   logic        below_noise;
+
   logic [9:0]  select_gain;
   logic [15:0] select_detail;
   logic [15:0] select_step;
   logic [9:0]  select_fraction;
   logic [15:0] select_offset;            // K[s] - (L << 3)
 
-  // verilator lint_off UNUSEDSIGNAL
-  logic [25:0] step_product;             // floor shifts drop the low bits
-  logic [25:0] detail_product;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [15:0] product_interpolation;
-  logic [17:0] product_detail;
+  logic [20:0] product_step_low;         // step * u[4:0]
+  logic [20:0] product_step_high;        // step * u[9:5]
+  logic [20:0] product_detail_low;       // D * G[4:0]
+  logic [20:0] product_detail_high;      // D * G[9:5]
   logic [15:0] product_offset;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [25:0] step_full;                // floor shifts drop the low bits
+  logic [25:0] detail_full;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [15:0] interpolation;
+  logic [16:0] scale_curve;              // C - (L << 3)
+  logic [17:0] scale_detail;             // S
 
   logic [18:0] total;
   logic [15:0] clamped;
-  logic [15:0] gain_log;
+  logic [15:0] sum_gain_log;
 
   // CLOCK GATE
+  // Every stage register runs freely while the clock is on. The enable is one cycle late,
+  // which pending covers, because a pixel spends a cycle in the access stage first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_enable <= 1'b0;
@@ -92,16 +110,14 @@ module kwdr_drain_path (
   always_ff @(posedge path_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
-    end else if (advance) begin
+    end else begin
       valid_stage <= {valid_stage[STAGES-2:0], in_valid};
     end
   end
 
   always_ff @(posedge path_clk) begin
-    if (advance) begin
-      last_stage <= {last_stage[STAGES-2:0], in_last};
-      reject_stage <= {reject_stage[2:0], in_reject};
-    end
+    last_stage <= {last_stage[STAGES-2:0], in_last};
+    reject_stage <= {reject_stage[SUM-1:0], in_reject};
   end
 
   assign busy = |valid_stage;
@@ -117,84 +133,113 @@ module kwdr_drain_path (
     assign noise[j] = cfg_noise[12*j +: 12];
   end
 
-  // PICK
-  assign word = in_buffer ? word_second : word_first;
-  assign pixel = in_half ? word[63:32] : word[31:0];
-
+  // CAPTURE
+  // The word select is kept here on the path clock, so each path has its own copy.
   always_ff @(posedge path_clk) begin
-    if (advance) begin
-      pick_base <= pixel[14:0];
-      pick_luma <= pixel[27:16];
-    end
+    capture_select <= 4'b0001 << {in_buffer, in_half};
   end
 
-  // KNOT
-  // The two 32:1 knot selects fill this stage, so the knot difference is taken in the next one.
-  assign segment = pick_base[14:10];
+  assign pixel = ({32{capture_select[0]}} & word_first[31:0])
+               | ({32{capture_select[1]}} & word_first[63:32])
+               | ({32{capture_select[2]}} & word_second[31:0])
+               | ({32{capture_select[3]}} & word_second[63:32]);
+
+  // PICK
+  // The segment and noise index are decoded here. Each one-hot bit drives one knot pair or
+  // two thresholds, so no select register has a large fanout in the group stage.
+  always_ff @(posedge path_clk) begin
+    pick_base <= pixel[14:0];
+    pick_luma <= pixel[27:16];
+    pick_segment <= 32'd1 << pixel[14:10];
+    pick_noise_select <= 8'd1 << {pixel[14], pixel[12:11]};
+  end
+
+  // GROUP
+  // Groups of eight knots and four thresholds. A knot group that does not hold s gives 0, so
+  // the next stage only ORs the groups. The threshold groups are chosen there by j[3:2].
   assign luma_scaled = {pick_luma, 3'b000};
   assign detail_up = {1'b0, luma_scaled} - {1'b0, pick_base};
   assign detail_down = pick_base - luma_scaled;
 
-  always_ff @(posedge path_clk) begin
-    if (advance) begin
-      knot_low <= knot[{1'b0, segment}];
-      knot_high <= knot[6'(segment) + 6'd1];
-      knot_fraction <= pick_base[9:0];
-      knot_detail <= detail_up;
-      knot_magnitude <= detail_up[15] ? detail_down : detail_up[14:0];
-      knot_noise_index <= pick_base[14:11];
-      knot_luma <= pick_luma;
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      low_next[g] = '0;
+      high_next[g] = '0;
+      noise_next[g] = '0;
+      for (int m = 0; m < 8; m++) begin
+        low_next[g] = low_next[g] | ({15{pick_segment[8*g+m]}} & knot[8*g+m]);
+        high_next[g] = high_next[g] | ({15{pick_segment[8*g+m]}} & knot[8*g+m+1]);
+      end
+      for (int m = 0; m < 4; m++) begin
+        noise_next[g] = noise_next[g] | ({12{pick_noise_select[4*(g/2)+m]}} & noise[4*g+m]);
+      end
     end
+  end
+
+  always_ff @(posedge path_clk) begin
+    group_low <= low_next;
+    group_high <= high_next;
+    group_noise <= noise_next;
+    group_noise_index <= pick_base[14:13];
+    group_detail <= detail_up;
+    group_magnitude <= detail_up[15] ? detail_down : detail_up[14:0];
+    group_fraction <= pick_base[9:0];
+    group_luma <= pick_luma;
   end
 
   // GAIN SELECT
-  // The detail gain is chosen one stage before it is applied. The sign of the detail
-  // (knot_detail[15]) and the top eight base segments (s >= 24, knot_noise_index[3:2] both set)
-  // are known in the stage before, so a flag for this stage can be formed from them.
-  assign noise_threshold = noise[knot_noise_index];
-  assign below_noise = knot_magnitude < {3'd0, noise_threshold};
+  // The detail gain is chosen one stage before it is applied. The detail sign
+  // (group_detail[15]) and s >= 24 (both bits of group_noise_index) are registers of the
+  // stage before, so a flag for this stage can be formed from them.
+  assign knot_low = group_low[0] | group_low[1] | group_low[2] | group_low[3];
+  assign knot_high = group_high[0] | group_high[1] | group_high[2] | group_high[3];
+  assign noise_threshold = group_noise[group_noise_index];
+  assign below_noise = group_magnitude < {3'd0, noise_threshold};
 
   always_ff @(posedge path_clk) begin
-    if (advance) begin
-      select_gain <= below_noise ? cfg_gain_low : cfg_gain_high;
-      select_detail <= knot_detail;
-      select_step <= {1'b0, knot_high} - {1'b0, knot_low};
-      select_fraction <= knot_fraction;
-      select_offset <= {1'b0, knot_low} - {1'b0, knot_luma, 3'b000};
-    end
+    select_gain <= below_noise ? cfg_gain_low : cfg_gain_high;
+    select_detail <= group_detail;
+    select_step <= {1'b0, knot_high} - {1'b0, knot_low};
+    select_fraction <= group_fraction;
+    select_offset <= {1'b0, knot_low} - {1'b0, group_luma, 3'b000};
   end
 
   // PRODUCTS
-  // The knot interpolation and the detail gain are multiplied side by side.
-  assign step_product = $signed(select_step) * $signed({1'b0, select_fraction});
-  assign detail_product = $signed(select_detail) * $signed({1'b0, select_gain});
+  // Each 16x10 product is formed as two 16x5 halves here and added in the scale stage.
+  always_ff @(posedge path_clk) begin
+    product_step_low <= 21'($signed(select_step) * $signed({1'b0, select_fraction[4:0]}));
+    product_step_high <= 21'($signed(select_step) * $signed({1'b0, select_fraction[9:5]}));
+    product_detail_low <= 21'($signed(select_detail) * $signed({1'b0, select_gain[4:0]}));
+    product_detail_high <= 21'($signed(select_detail) * $signed({1'b0, select_gain[9:5]}));
+    product_offset <= select_offset;
+  end
+
+  // SCALE
+  assign step_full = {product_step_high, 5'd0} + 26'($signed(product_step_low));
+  assign detail_full = {product_detail_high, 5'd0} + 26'($signed(product_detail_low));
+  assign interpolation = step_full[25:10];
 
   always_ff @(posedge path_clk) begin
-    if (advance) begin
-      product_interpolation <= step_product[25:10];
-      product_detail <= detail_product[25:8];
-      product_offset <= select_offset;
-    end
+    scale_curve <= 17'($signed(product_offset)) + 17'($signed(interpolation));
+    scale_detail <= detail_full[25:8];
   end
 
   // SUM AND CLAMP
-  // The sum feeds the exp2 table lookup directly, in the first exp2 stage. A rejected tile
-  // gives a log gain of 0, which exp2 turns into unity.
-  assign total = 19'($signed(product_offset))
-               + 19'($signed(product_interpolation))
-               + 19'($signed(product_detail));
+  // A rejected tile gives a log gain of 0, which exp2 turns into unity.
+  assign total = 19'($signed(scale_curve)) + 19'($signed(scale_detail));
 
   assign clamped = ($signed(total) < -19'sd24576) ? 16'hA000
                  : ($signed(total) > 19'sd8191)  ? 16'h1FFF
                  : total[15:0];
 
-  assign gain_log = reject_stage[3] ? 16'd0 : clamped;
+  always_ff @(posedge path_clk) begin
+    sum_gain_log <= reject_stage[SUM] ? 16'd0 : clamped;
+  end
 
   // EXP2
   kwdr_exp2 u_exp2 (
     .clk      (path_clk),
-    .advance  (advance),
-    .gain_log (gain_log),
+    .gain_log (sum_gain_log),
     .gain     (out_gain)
   );
 

@@ -45,15 +45,26 @@ module kwdr_input_parser (
 
   // TILE OWNERSHIP
   // A tile is open from its first beat until tile_loaded, then handed over
-  // until the filter has taken the buffers (ibuf_free low). Neither a new tile
+  // until the core's busy state has reached core_idle_seen. Neither a new tile
   // nor a configuration packet may start in between.
+  logic core_idle_seen;                  // core_idle one cycle late
   logic tile_open;
   logic handover;
   logic tile_start_ok;
   logic config_start_ok;
 
   assign tile_start_ok   = ibuf_free & ~tile_open & ~handover;
-  assign config_start_ok = core_idle & ~tile_open & ~handover;
+  assign config_start_ok = core_idle_seen & ~tile_open & ~handover;
+
+  // core_idle is an AND of registers spread over the core, so it is registered here once
+  // and the FIFO pop starts from a local register.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_idle_seen <= 1'b0;
+    end else begin
+      core_idle_seen <= core_idle;
+    end
+  end
 
   // TAKE
   always_comb begin
@@ -162,9 +173,12 @@ module kwdr_input_parser (
         tile_open <= 1'b1;
       end
 
+      // ibuf_free falls the cycle after tile_loaded and core_idle_seen a cycle later
+      // still. Clearing on core_idle_seen alone keeps the flag until then, and from then
+      // on core_idle stays low while the tile is anywhere in the core.
       if (tile_loaded) begin
         handover <= 1'b1;
-      end else if (!ibuf_free) begin
+      end else if (!core_idle_seen) begin
         handover <= 1'b0;
       end
     end
@@ -201,6 +215,9 @@ module kwdr_input_parser (
   // CHECKS
   always @(posedge clk) begin
     assert ((head_take && !head_valid) !== 1'b1);
+    if (handover && !tile_loaded && !core_idle_seen) begin
+      assert (!core_idle);
+    end
   end
 
 endmodule

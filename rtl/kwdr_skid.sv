@@ -1,56 +1,82 @@
-// Two-entry skid buffer in front of the output stream.
+// Output queue of the drain, a register FIFO whose head register drives the output stream.
 module kwdr_skid #(
-  parameter int WIDTH = 33
+  parameter int WIDTH = 33,
+  parameter int DEPTH = 16                // a power of two
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
-  output logic             in_ready,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready,
-  output logic             empty
+  output logic             returned      // an entry left the storage one cycle before
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             out_load;
-  logic             spare_load;
+  localparam int POINTER = $clog2(DEPTH);
 
-  // The upstream stalls on in_ready, which is a register, so out_ready reaches only the two
-  // entries below. An item is taken when in_valid and in_ready are both high.
-  assign in_ready = ~spare_valid;
-  assign empty = ~out_valid & ~spare_valid;
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [POINTER:0] write_pointer;
+  logic [POINTER:0] read_pointer;
+  logic [DEPTH-1:0] read_select;        // one-hot copy of read_pointer for the head mux
+  logic [WIDTH-1:0] head_next;
+  logic             stored;
+  logic             head_load;
+  logic             take;
 
-  assign out_load = spare_valid ? out_ready : in_valid & (out_ready | ~out_valid);
-  assign spare_load = ~spare_valid & in_valid & out_valid & ~out_ready;
+  // The queue has no ready output. The issue stage upstream counts credits, so in_valid is
+  // never raised into a full storage, and out_ready reaches only the head and read side.
+  assign stored = write_pointer != read_pointer;
+  assign head_load = out_ready | ~out_valid;
+  assign take = head_load & stored;
 
-  // OUTPUT ENTRY
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_data <= '0;
-    end else begin
-      out_valid <= spare_valid | in_valid | (out_valid & ~out_ready);
-      if (out_load) begin
-        out_data <= spare_valid ? spare_data : in_data;
-      end
+  always_comb begin
+    head_next = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_next = head_next | ({WIDTH{read_select[e]}} & entry[e]);
     end
   end
 
-  // SPARE ENTRY
+  // STORAGE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spare_valid <= 1'b0;
-    end else begin
-      spare_valid <= spare_valid ? ~out_ready : spare_load;
+      write_pointer <= '0;
+    end else if (in_valid) begin
+      write_pointer <= write_pointer + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (spare_load) begin
-      spare_data <= in_data;
+    if (in_valid) begin
+      entry[write_pointer[POINTER-1:0]] <= in_data;
+    end
+  end
+
+  // HEAD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      read_select <= DEPTH'(1);
+      out_valid <= 1'b0;
+      out_data <= '0;
+      returned <= 1'b0;
+    end else begin
+      if (take) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        out_data <= head_next;
+      end
+      if (head_load) begin
+        out_valid <= stored;
+      end
+      returned <= take;
+    end
+  end
+
+  // OVERFLOW CHECK
+  always @(posedge clk) begin
+    if (in_valid) begin
+      assert ((write_pointer ^ read_pointer) != {1'b1, {POINTER{1'b0}}});
     end
   end
 
