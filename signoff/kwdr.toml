@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 stage = "final"
+netlist = "synth"
 
 [files]
-synth = "build/synth/kwdr.v"
+synth = "build/$netlist/kwdr.v"
 odb = "build/$stage/kwdr.odb"
 gds = "build/final/kwdr.gds"
 
