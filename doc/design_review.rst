@@ -2,18 +2,19 @@
 Kampenwand-WDR design review
 ============================
 
-The plan was reviewed twice, each time by reviewers who had not written it
-and had only the requirements and the plan. The first review came before
-any design work. They worked
-concrete cases through it step by step and reported only faults that they
-could show with a failing case. The plan was fixed after each review, and the
-specification carries the fixes. The first review's findings are DR-1 to
-DR-12, the second review's SR-1 to SR-4.
+The plan was reviewed three times, each time by reviewers who had not written
+it and had only the requirements and the plan. The first review came before
+any design work. The third covered the parts changed after the first review
+(the flush handshake, the ordered core reset and the unity-gain packet), with
+the current specification and interface document as the plan. The reviewers
+worked concrete cases through it step by step and reported only faults that
+they could show with a failing case. The plan was fixed after each review,
+and the specification carries the fixes. The findings are DR-1 to DR-12,
+SR-1 to SR-4 and RR-1 to RR-10.
 
 A finding is closed when the run that covers it has passed. Until then its
-state is open. The fixes of SR-3 and SR-4 (the unity-gain packet and the
-ordered core reset) change the plan, and they have not been through a new
-review yet.
+state is open. The RR rows were checked against the RTL of commit b8c3899
+with the testbench of the same change.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,109 @@ review yet.
        acknowledged.
      - ``test=core_reset``
      - closed: passes (bench at 51296d8)
+   * - RR-1
+     - The flush handshake was given only by necessary conditions. Read one
+       way, after a long bus reset the bus side resumes and writes before
+       the core has resumed and the core never sees its write pointer at 0.
+       Read another, a core that is still stopped answers a new flush with
+       an old flag and SR-1 comes back.
+     - serious
+     - The specification names the four level signals with their set and
+       clear conditions and the five bus-side states. The core resumes
+       first, the bus only after it sees the core running, and the bus
+       raises the flush only when it sees the core running or held by its
+       request. A core reset starts the round at assertion, a bus reset at
+       release.
+     - ``test=bus_reset`` (a 200 ns reset with a beat offered in the first
+       cycle after it), ``test=bus_reset_in_config``
+     - closed: passes
+   * - RR-2
+     - After a 3.1 ns ``rst_n`` pulse the documents did not say how long
+       ``m_axis_tvalid`` stays low, so drain beats made before the core
+       logic entered reset could have been presented after ``rst_n`` rose.
+     - serious
+     - ``m_axis_tvalid`` is 0 from the fall of ``rst_n`` until one ``clk``
+       edge after the core logic has left reset. Beats made in the gap are
+       lost and the packet ends without ``m_axis_tlast``.
+     - ``test=core_reset`` (3.1 ns pulse at output beat 301; any beat before
+       the next due packet fails)
+     - closed: passes
+   * - RR-3
+     - A tile whose last beat was taken two to five bus edges before a bus
+       reset gets its output packet or not depending on the ``clk`` phase,
+       and the documents promised neither.
+     - serious
+     - The interface gives the window. Before edge T+2 there is no packet,
+       after T+6 there is one, in between either, later by a ``clk`` cycle
+       per beat still queued.
+     - ``test=bus_reset`` (resets 0 to 7 edges after a last beat, outcome
+       optional at 2 to 5; the RTL dropped the tile at 2 and kept it at 3 to
+       5)
+     - closed: passes
+   * - RR-4
+     - A long tile's discard is cut by a bus reset. One section counted the
+       tile as loaded at its end of packet, so its unity packet would be
+       lost, and another counted it as loaded once rejected.
+     - serious
+     - A tile is loaded when the core takes the beat that decides it (beat
+       1,023, an earlier ``s_axis_tlast`` or the first ``s_axis_tuser`` 1),
+       as the parser does. Both documents use this definition.
+     - ``test=bus_reset_in_config`` (1,300-beat tile, bus reset at beat
+       1,150, unity packet required)
+     - closed: passes
+   * - RR-5
+     - The reset latencies were not derived, and a late synchronizer breaks
+       them. A bus reset alone can take 20 bus edges against the stated 16,
+       both resets 26 against 24, and the core reset alone had no bound.
+     - minor
+     - Every bound is derived from the handshake with two edges per
+       crossing in RTL and three in silicon. The latency table gives both
+       and the bound that the testbench checks.
+     - ``test=bus_reset`` (13 to 16), ``test=core_reset`` (3rd edge, 16 and
+       20, 26)
+     - closed: passes
+   * - RR-6
+     - A tile sent without ``s_axis_tlast`` swallows the tile behind it, and
+       a short one swallows a following configuration packet, but the
+       output-stream exceptions did not list either.
+     - minor
+     - Listed under framing errors, and the output stream refers to them.
+     - ``test=framing`` (both cases)
+     - closed: passes
+   * - RR-7
+     - A configuration packet whose last beat has ``s_axis_tuser`` 0 and
+       ``s_axis_tlast`` was not covered by the framing table.
+     - minor
+     - The beat is dropped, the beats before it stay applied and the next
+       beat starts a new packet, as the parser does.
+     - ``test=broken_config`` (13 beats of packet A, the last flipped)
+     - closed: passes
+   * - RR-8
+     - With ``s_axis_aclk`` stopped the core logic never enters reset,
+       because the request cannot cross. The documents also did not say
+       that the bus acknowledges during its own reset or how long the core
+       stays in reset.
+     - minor
+     - Both clocks must run until ``s_axis_tready`` has risen again. The
+       bus side acknowledges while in reset, and the core logic stays in
+       reset until ``rst_n`` is released.
+     - ``test=core_reset`` (resets overlapping in both orders)
+     - closed: passes
+   * - RR-9
+     - A reset pulse of any length cannot take effect, because the
+       synchronizer flops have a minimum pulse width.
+     - minor
+     - At least 1 ns, from the slow-corner Liberty (``RESET_B`` 0.17 to
+       0.20 ns at the fastest transition, 0.85 ns at 0.52 ns).
+     - none, a pin requirement
+     - closed: stated in the interface
+   * - RR-10
+     - ``s_axis_tready`` was said to be 0 while either domain is in reset
+       but stays high for three edges after ``rst_n`` falls, and each reset
+       was said to be asserted asynchronously although the core logic's
+       reset is ordered.
+     - minor
+     - The interface and specification state the port behaviour and the
+       ordered entry as the RTL does them.
+     - ``test=core_reset`` (3rd edge)
+     - closed: passes

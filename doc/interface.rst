@@ -27,7 +27,7 @@ port                dir  width clock              edge  meaning
 ``s_axis_tdata``    in   64    ``s_axis_aclk``    west  four samples, or one configuration write
 ``s_axis_tuser``    in   1     ``s_axis_aclk``    west  1 on a configuration beat, 0 on a tile beat
 ``s_axis_tlast``    in   1     ``s_axis_aclk``    west  last beat of a packet
-``m_axis_tvalid``   out  1     ``clk``            south output beat valid, driven from a register
+``m_axis_tvalid``   out  1     ``clk``            south output beat valid, AND of two registers
 ``m_axis_tready``   in   1     ``clk``            south output beat taken
 ``m_axis_tdata``    out  32    ``clk``            south gains of two pixels, even column in [15:0]
 ``m_axis_tlast``    out  1     ``clk``            south last beat of an output packet
@@ -39,6 +39,8 @@ port                dir  width clock              edge  meaning
 
 The inputs on a stream clock are budgeted at 4.5 ns of external delay and the
 outputs at 3.4 ns. In functional use ``test_mode`` and ``scan_en`` are 0.
+``m_axis_tvalid`` is the skid buffer's valid register ANDed with the core's
+output-enable register (section Resets).
 
 
 Input stream
@@ -75,9 +77,9 @@ Output stream
 =============
 
 Every tile packet produces exactly one output packet, in the order of the
-input stream, unless a reset cuts it (section Resets) or it is discarded as
-the rest of a broken configuration packet (section Framing errors). A
-configuration packet produces none. An output
+input stream. The exceptions are a tile cut by a reset (section Resets) and a
+tile discarded as the rest of an earlier broken packet (section Framing
+errors). A configuration packet produces none. An output
 packet is 1,152 beats over the interior in raster order, with
 ``m_axis_tlast`` on beat 1,151.
 
@@ -175,25 +177,41 @@ design and are not measured.
      - at once (asynchronous)
      - ``test=bus_reset``
    * - ``s_axis_tready`` low after ``rst_n`` falls
-     - within 3 ``s_axis_aclk`` edges
-     - ``test=core_reset``
+     - low after the 3rd ``s_axis_aclk`` edge, the 4th if a synchronizer
+       resolves late. Beats can be taken up to that edge.
+     - ``test=core_reset`` checks the 3rd edge
    * - ``m_axis_tvalid`` low after ``rst_n`` falls
-     - at once (asynchronous)
+     - at once (asynchronous), and low until one ``clk`` edge after the core
+       logic has left reset
      - ``test=core_reset``
-   * - ``s_axis_tready`` high after ``s_axis_aresetn`` is released, bus
-       reset alone, at the nominal clocks
-     - not before the 13th and at most 16 ``s_axis_aclk`` edges (two
-       synchronizer edges and two round trips of the flush handshake)
-     - ``test=bus_reset`` (13 to 15 seen)
-   * - ``s_axis_tready`` high after the later release when both domains
-       were in reset
-     - at most 24 ``s_axis_aclk`` edges
-     - not checked; 18 to 20 seen in ``test=core_reset``
+   * - core logic leaves reset after ``rst_n`` rises, core in reset by then
+     - at the 4th ``clk`` edge (5th late), ``m_axis_tvalid`` enabled from
+       the 5th (6th late)
+     - not measured
+   * - ``s_axis_tready`` high after ``s_axis_aresetn`` rises, bus reset
+       alone
+     - sampled high at the 13th to 20th ``s_axis_aclk`` edge, 13th to 15th
+       in RTL simulation
+     - ``test=bus_reset`` checks 13 to 16
+   * - ``s_axis_tready`` high after a core reset alone
+     - by the later of the 16th ``s_axis_aclk`` edge after ``rst_n`` rises
+       and the 20th after it falls (12th and 15th in RTL simulation)
+     - ``test=core_reset`` checks 16 and 20
+   * - ``s_axis_tready`` high after both resets overlapped
+     - by the later of the 26th ``s_axis_aclk`` edge after
+       ``s_axis_aresetn`` rises and the 16th after ``rst_n`` rises (20th
+       and 12th in RTL simulation)
+     - ``test=core_reset`` checks 26 and 16
    * - configuration packets of any length, core idle
      - taken at the full bus rate, ``s_axis_tready`` stays high
      - ``test=config`` (119 one-beat packets)
 
 A tile rejected for framing takes the same time as an accepted one.
+
+The reset bounds follow from the handshake in the specification, section
+Resets, at the nominal clocks. Each crossing takes two edges of the receiving
+clock in RTL simulation and can take three in silicon, which gives the upper
+figures. The edge that samples ``s_axis_tready`` high is counted.
 
 
 Ordering and shared resources
@@ -217,8 +235,8 @@ as follows. Assertions check the rules on the memories in every bench run.
    * - input buffers, writer and pass 1
      - Handed over by ownership, never by a time window. The writer writes
        only while the buffers are free. The filter takes them when the tile
-       packet ends, accepted or rejected, and frees them after pass 1 has
-       issued its last read.
+       is loaded (section Framing errors), accepted or rejected, and frees
+       them after pass 1 has issued its last read.
    * - output buffers, pass 4 and drain
      - Handed over by ownership. Pass 4 starts only while the buffers are
        free. The drain takes them when pass 4 has written its last word and
@@ -252,56 +270,106 @@ rejected still takes its place in the order: it produces one normal 1,152-beat
 output packet whose every beat is ``32'h1000_1000`` (unity gains), so later
 gains stay with their tiles.
 
+A tile is loaded when the core takes the beat that decides it: beat 1,023,
+the beat with ``s_axis_tlast`` if that comes first, or the first beat with
+``s_axis_tuser`` 1. From then on the tile owns the filter and gets its output
+packet, accepted or rejected, even while the rest of its packet is still
+being discarded. "Loaded" has this meaning throughout.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 38 28
+   :widths: 30 34 14 22
 
    * - case
      - beats
+     - loaded at
      - outcome
    * - tile packet with ``s_axis_tlast`` on beat 1,023
      - all written
+     - beat 1,023
      - accepted, normal output packet
    * - short tile, ``s_axis_tlast`` on beat n < 1,023
      - beats 0 to n written
+     - beat n
      - rejected, unity packet
    * - long tile, no ``s_axis_tlast`` on beat 1,023
      - beats 0 to 1,023 written, the rest up to and including the next
        ``s_axis_tlast`` discarded
+     - beat 1,023
      - rejected, unity packet
    * - ``s_axis_tuser`` 1 on beat n of a tile packet
      - beats before n written, beat n and the rest up to and including the
        next ``s_axis_tlast`` discarded
+     - beat n
      - rejected, unity packet
    * - ``s_axis_tuser`` 0 on a beat of a configuration packet before its
        ``s_axis_tlast``
      - beats before it applied and kept, that beat and the rest up to and
        including the next ``s_axis_tlast`` discarded
+     -
      - no output, the packet ends at its last good beat
+   * - ``s_axis_tuser`` 0 on the last beat of a configuration packet, with
+       ``s_axis_tlast``
+     - beats before it applied, that beat dropped, the next beat starts a
+       new packet
+     -
+     - no output
 
-Note that the discard after a broken configuration packet cannot tell a
-stray tile beat from a real tile. If the DMA leaves out a configuration
-packet's ``s_axis_tlast`` and sends a tile next, that tile is discarded up to
-its ``s_axis_tlast`` and gets no output packet.
+The discard cannot tell a stray beat from the start of a real packet, so a
+lost ``s_axis_tlast`` also costs the packet behind it:
+
+* A tile sent without ``s_axis_tlast`` and followed by a second tile is
+  rejected at beat 1,023, and the second tile is discarded up to its own
+  ``s_axis_tlast``. The two give one unity packet.
+* A short tile without ``s_axis_tlast`` followed by a configuration packet is
+  rejected at the first configuration beat, and the configuration packet is
+  discarded. The tile gives one unity packet and no register changes.
+* A short tile without ``s_axis_tlast`` followed by a tile is counted on as
+  one packet across the boundary. The pair gives one output packet, a unity
+  packet unless the combined count happens to end with ``s_axis_tlast`` on
+  beat 1,023.
+* A configuration packet without ``s_axis_tlast`` followed by a tile is
+  broken by the tile's first beat, and the tile is discarded up to its
+  ``s_axis_tlast`` with no output packet.
 
 
 Resets
 ======
 
-Both resets are asynchronous and active low, and both clocks must run while
-either is asserted. At power-up both are asserted together. ``s_axis_tready``
-is 0 while either domain is in reset or the FIFO is being flushed, and
-``m_axis_tvalid`` is 0 while the core is in reset, so no port takes a transfer
-while the logic behind it is in reset. A reset pulse of any length takes full
-effect.
+Both resets are active low. ``s_axis_aresetn`` resets the bus side
+asynchronously. ``rst_n`` asynchronously stops the core's FIFO reads and
+gates ``m_axis_tvalid``, and the core logic then enters reset in order
+behind the bus side. At power-up both are asserted together. Either can be
+asserted or released first, and the block orders its own entry and exit.
 
-When a reset is asserted, the FIFO is emptied on both sides by a flush
-handshake between the domains, and each side resumes only when both have
-flushed. A core reset is ordered behind the bus side. When ``rst_n`` falls,
-the bus side first drops ``s_axis_tready`` and stops writing, and the core
-logic enters reset only after the bus side has acknowledged. After ``rst_n``
-rises, the core leaves reset first and the bus side resumes after it. The
-specification, section Resets, gives the handshake.
+The pins must meet two requirements:
+
+* Each reset must stay low for at least 1 ns. The slow-corner Liberty of the
+  PDK gives the ``RESET_B`` minimum pulse width of the ``sg13g2_dfrbp`` and
+  ``sg13g2_sdfrbp`` cells as 0.17 to 0.20 ns at the fastest input transition
+  and 0.85 ns at a transition of 0.52 ns. Each pin loads only the two flops
+  of its reset synchronizer, so 1 ns covers a transition of up to about
+  0.6 ns. A shorter pulse can leave a synchronizer half set.
+* Both clocks must run from the fall of either reset until ``s_axis_tready``
+  has risen again. The ordered core reset and the FIFO flush are handshakes
+  between the two domains, and the core logic does not enter reset until
+  ``s_axis_aclk`` has carried the request across.
+
+No port takes a transfer while the logic behind it is in reset:
+
+* ``s_axis_tready`` is 0 while ``s_axis_aresetn`` is low. After ``rst_n``
+  falls it goes low at the 3rd ``s_axis_aclk`` edge (4th if a synchronizer
+  resolves late), and the core logic enters reset only after that. Beats
+  taken in those edges are discarded with the FIFO. ``s_axis_tready`` stays
+  low until the flush that follows either reset is done.
+* ``m_axis_tvalid`` is 0 from the fall of ``rst_n`` until one ``clk`` edge
+  after the core logic has left reset. The core logic stays in reset until
+  ``rst_n`` is released, however short the pulse. The bus side acknowledges
+  a core reset while it is in its own reset too, so an overlapping bus reset
+  does not hold up the core's entry.
+
+The latencies are in section Latencies, and the handshake is in the
+specification, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -312,22 +380,23 @@ specification, section Resets, gives the handshake.
      - core reset alone (``rst_n``)
    * - ``s_axis_tready``
      - low at once, high again after release and the flush
-     - low within 3 ``s_axis_aclk`` edges, before the core logic enters
-       reset, high again after the core has left reset
+     - low at the 3rd ``s_axis_aclk`` edge, high again after the core has
+       left reset and the flush is done
    * - beats in the FIFO
-     - discarded
+     - up to 3 beats that the core takes before it sees the halt are used,
+       the rest are discarded
      - discarded, including beats taken before ``s_axis_tready`` fell
    * - tile packet partly written
      - dropped, no output packet
      - dropped, no output packet
-   * - tiles already loaded (whole packet in the input buffers) or in the
-       filter or drain
+   * - tiles already loaded, or in the filter or drain
      - complete, their output packets follow
      - lost, no output packets
    * - output stream
      - not affected
-     - ``m_axis_tvalid`` low at once, a packet in flight ends without
-       ``m_axis_tlast``
+     - ``m_axis_tvalid`` low at once. Beats that the drain produces before
+       the core logic enters reset are not presented and are lost, so a
+       packet in flight ends without ``m_axis_tlast``.
    * - configuration
      - kept, beats already applied stay applied
      - back to the reset values
@@ -339,10 +408,24 @@ specification, section Resets, gives the handshake.
      - kept. If the reset cut a packet, the bus side takes and discards the
        beats after it up to and including the next ``s_axis_tlast``.
 
-A tile rejected for framing whose discard is still running counts as loaded,
-so a bus reset leaves its unity packet in place and ends the discard. The DMA
-may present a beat in the first cycle after either reset ends. It is taken
-once ``s_axis_tready`` rises.
+A tile rejected at beat 1,023 or at a beat with ``s_axis_tuser`` 1 is
+already loaded while the rest of its packet is discarded, so a bus reset
+during the discard keeps its unity packet and ends the discard.
+
+A bus reset races the beats already in the FIFO, so the outcome for a tile
+whose last beat was taken just before it depends on the phase of ``clk``.
+Let edge T be the ``s_axis_aclk`` edge that takes the tile's last beat, with
+no other beat of the tile left in the FIFO:
+
+* If ``s_axis_aresetn`` falls before edge T+2, the tile is not loaded and
+  gives no output packet.
+* If it falls after edge T+6, the tile is loaded and its output packet
+  follows.
+* In between, either outcome is allowed.
+
+The window moves one ``clk`` cycle later for each beat of the tile that is
+still in the FIFO at edge T. The DMA may present a beat in the first cycle
+after either reset ends. It is taken once ``s_axis_tready`` rises.
 
 After a core reset the color stage receives a packet cut short, followed by
 the packet of the first tile taken after the reset. It must drop the cut

@@ -146,6 +146,8 @@ synchronizers are used only through the wrappers ``kwdr_sram_1p_512x32``, ``kwdr
 datum goes first into the wrapper's capture register. Every input port goes
 first into a register of the unit that owns it, with no logic before it except
 the stream handshake enables, and every output port is driven from a register.
+The one exception is ``m_axis_tvalid``, the AND of the skid buffer's valid
+register and the output-enable register of the reset control.
 
 
 Input stage
@@ -161,8 +163,10 @@ Four log2 converters turn the four samples of a beat into log luma in one
 pipelined path. The writer stores one beat a cycle as four 12-bit values in
 four different input buffers (section Memories). It writes a tile's beats as
 they are popped, so the first beat of a tile waits at the FIFO head until the
-input buffers are free. When a tile packet ends, accepted or rejected, the
-writer pulses ``tile_loaded`` with ``tile_reject``.
+input buffers are free. When a tile is loaded (interface document, section
+Framing errors), accepted or rejected, the writer pulses ``tile_loaded`` with
+``tile_reject``, five ``clk`` edges after the parser took the deciding beat.
+It pulses nothing while the core is flushing.
 
 
 Filter lanes
@@ -458,35 +462,168 @@ between the domains that is not one of these crossings is timed and shows up.
 Resets
 ------
 
-Each domain has its own asynchronous, active-low reset pin. The reset is
-asserted asynchronously and released through ``kwdr_reset_sync`` in its own
-domain. The other domain takes it from that synchronizer's output, which is at
-least two source cycles long, synchronizes it again and uses it as a
-synchronous clear, so a foreign reset never clears a register asynchronously
-and a short pin pulse is never missed. Both clocks must run while a reset is
-asserted, because the FIFO is flushed by a handshake between the domains:
+Each domain has its own asynchronous, active-low reset pin and its own
+``kwdr_reset_sync``, which asserts at once and releases at the second edge of
+its clock (third if its first flop resolves late). ``s_axis_aresetn`` resets
+the bus side asynchronously. ``rst_n`` asynchronously raises the core's reset
+request, stops the core's FIFO reads and clears the output enable, but the
+core logic itself (``core_rst_n``) enters reset only after the bus side has
+acknowledged. Neither domain clears a register of the other asynchronously.
 
-* The FIFO pointers, binary and Gray, have no asynchronous reset. A side
-  that is in reset, or sees the other side in reset, stops first. The bus side
-  holds ``s_axis_tready`` low and stops writing, the core side stops reading.
-* The core side then clears its read pointer and reports flushed. The bus
-  side clears its write pointer only after it has seen the core side stopped,
-  so the core never compares a live read pointer with a write pointer that
-  has gone back to 0.
-* A side resumes only when its own reset is released, the other side has
-  reported flushed and the synchronized copy of the other side's pointer reads
-  0. Power-up goes through the same handshake.
-* A core reset is ordered behind the bus side. ``rst_n`` raises a held
-  request that reaches the bus side through ``kwdr_sync``. The bus side drops
-  ``s_axis_tready``, stops writing and acknowledges, and only then is
-  ``core_rst_n`` asserted. ``m_axis_tvalid`` is forced low from the moment
-  ``rst_n`` falls.
-* A bus reset also clears the core side's parser, including its packet and
-  discard state.
+The FIFO pointers, binary and Gray, have no reset. They are cleared only
+inside a flush handshake between the domains, and both clocks must run while
+it goes on. Four level signals carry it, each through its own ``kwdr_sync``.
+These four synchronizers have no reset, because a forced value during a reset
+would look like a fresh handshake edge.
 
-What each reset alone does at the ports is specified in section Resets of the
-interface document. An assertion in the FIFO checks that the core never pops
-while the bus side is flushing.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - signal
+     - domain
+     - set
+     - cleared
+   * - ``reset_request``
+     - core
+     - at once when ``rst_n`` falls
+     - at the first ``clk`` edge after the core's reset synchronizer
+       releases at which the core logic is in reset
+   * - ``core_stopped``
+     - core
+     - at once when ``rst_n`` falls, and at a ``clk`` edge when the core
+       sees ``bus_flush`` high
+     - at a ``clk`` edge when the core sees ``bus_flush`` and ``bus_halt``
+       low, its request is clear, its logic is out of reset and the
+       synchronized write pointer is 0
+   * - ``bus_halt``
+     - bus
+     - at once by the bus reset, and at an ``s_axis_aclk`` edge when the bus
+       side sees the request
+     - at an ``s_axis_aclk`` edge when the bus side does not see the request
+   * - ``bus_flush``
+     - bus
+     - on leaving pending, run or wait for stop (state table below)
+     - on leaving clear for wait, and by the bus reset
+
+The core side reads the FIFO only while ``core_stopped``, ``bus_flush`` and
+``bus_halt`` are all low. ``core_stopped`` is also the core's flush: while it
+is high the read pointer, the head register, the parser's packet and discard
+state, the converter pipeline and the writer are cleared. A partly written
+tile is therefore dropped with no ``tile_loaded``. ``core_rst_n`` is asserted
+at the ``clk`` edge after the core sees ``bus_halt`` with its request raised
+and released at the edge after the request has cleared. The output enable
+returns one edge after that, and ``m_axis_tvalid`` is the drain's valid ANDed
+with it.
+
+The bus side has five states, held in the registers ``bus_run``,
+``bus_pending``, ``bus_flush`` and ``bus_clear``. ``s_axis_tready`` is 0 in
+every state but run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - state
+     - held
+     - left
+   * - pending
+     - entered by the bus reset, ``bus_flush`` 0
+     - to stop, once the reset is released, when the bus side sees the core
+       running or sees the request
+   * - stop
+     - ``bus_flush`` 1
+     - to clear when the bus side sees the core stopped
+   * - clear
+     - ``bus_flush`` 1, write pointer cleared
+     - to wait when the bus side sees no request, and its write pointers and
+       the synchronized read pointer are 0
+   * - wait
+     - ``bus_flush`` 0
+     - to stop when the bus side sees the request, else to run when it sees
+       the core running
+   * - run
+     - ``s_axis_tready`` 1 while the FIFO has room
+     - to stop when the bus side sees the request
+
+The write pointer is held at 0 whenever the bus side is not in run and sees
+the core stopped. ``s_axis_tready`` is registered from the next state, so it
+rises at the edge that enters run and falls at the edge that leaves it.
+
+The rules that make the handshake safe:
+
+* The bus raises ``bus_flush`` only when it sees the core running or held by
+  its own request. A ``core_stopped`` that it sees afterwards therefore
+  belongs to this round, and a core still finishing an older round cannot
+  acknowledge it.
+* The bus clears its write pointer only after it has seen the core stopped,
+  and the core cleared its read pointer when it stopped. The core never
+  compares a live read pointer with a write pointer that has gone back to 0,
+  which was the fault of SR-1.
+* The core resumes first, and only when it sees the write pointer at 0. The
+  bus resumes only after it has seen the core running. The bus therefore
+  never writes while the core is still stopped, and the core never reads an
+  entry that was written before the flush.
+* A core reset starts the handshake at its assertion: the bus, in run, sees
+  the request and goes to stop. A bus reset starts it at its release: while
+  the bus is in reset it holds ``bus_halt``, so the core only stops reading
+  and keeps its state, and the flush round runs after the release.
+
+Power-up (both pins low):
+
+#. The core raises its request and its stopped flag, and the output enable
+   is 0. The bus side is in pending with ``bus_halt`` high.
+#. The core sees ``bus_halt`` and asserts ``core_rst_n``. The bus side sees
+   the core stopped and clears its write pointer.
+#. The pins are released in either order. The core leaves reset two ``clk``
+   edges after its reset synchronizer releases and clears its request.
+#. Once released, the bus side leaves pending and raises ``bus_flush``, the
+   core acknowledges with ``core_stopped``, the bus side drops ``bus_flush``
+   when the pointers read 0 and no request is seen, the core resumes, and the
+   bus side sees it and raises ``s_axis_tready``.
+
+A core reset alone:
+
+#. ``rst_n`` falls. The request and the stopped flag rise and the output
+   enable falls at once, so the core stops reading and ``m_axis_tvalid``
+   falls.
+#. The bus side sees the request at the 2nd ``s_axis_aclk`` edge, goes to
+   stop at the 3rd with ``s_axis_tready`` low and raises ``bus_halt`` and
+   ``bus_flush``. It sees the core stopped and clears its write pointer.
+#. The core sees ``bus_halt`` and asserts ``core_rst_n`` at the following
+   edge, within 9 ``clk`` cycles of the fall. Configuration, filter and drain
+   are reset. Beats that the drain produced before this are lost.
+#. ``rst_n`` rises. The core leaves reset at the 4th ``clk`` edge and
+   enables the output at the 5th, and the flush ends as at power-up.
+#. If the bus-side in-packet bit was set, the bus side accepts and drops the
+   rest of the cut packet up to its ``s_axis_tlast``.
+
+A bus reset alone:
+
+#. ``s_axis_aresetn`` falls. ``s_axis_tready`` falls at once, the bus side
+   goes to pending, clears its in-packet and discard bits and raises
+   ``bus_halt``.
+#. The core sees the halt after 2 or 3 ``clk`` edges and stops reading. Up to
+   3 beats taken from the FIFO before that are applied or written as usual.
+#. After the release a full flush round runs. The core stops, which clears
+   its parser and discard state and drops a partly written tile, and the
+   FIFO is emptied. Configuration and tiles already loaded are kept.
+
+A tile whose last beat is taken at ``s_axis_aclk`` edge T is published to the
+core by the Gray write pointer at edge T+2, so a bus reset that falls before
+T+2 loses it. After that the core must take the beat before it sees the halt,
+at most four ``clk`` edges after T+2 with a late synchronizer, and
+``tile_loaded`` follows five ``clk`` edges after the take. The earliest flush
+after a bus reset reaches the core more than 20 ns plus two ``clk`` periods
+after the fall, so a reset that falls after T+6 (59.3 ns after T at the
+nominal clocks) always keeps the tile. The interface document gives this
+window as the rule.
+
+What each reset does at the ports, and the latencies, are specified in
+sections Resets and Latencies of the interface document. Assertions in the
+FIFO check that the core never pops while it is stopped or sees
+``bus_flush``, and that the bus side never writes while it clears its
+pointer.
 
 
 Modes
@@ -792,14 +929,16 @@ run                            case
 ``test=backpressure``          ``m_axis_tready`` low for 600 or more cycles in
                                mid-drain
 ``test=bus_reset``             bus reset alone in mid-traffic and as a short pulse,
-                               access in the first cycle after
+                               access in the first cycle after, resets 0 to 7
+                               edges after a tile's last beat
 ``test=core_reset``            core reset alone in mid-traffic, access in the first
                                cycle after
 ``test=core_reset_in_config``  core reset inside a configuration packet
-``test=broken_config``         configuration packet broken by a beat with tuser 0
-``test=framing``               short, long and tuser-rising tiles
-``test=bus_reset_in_config``   bus reset inside a configuration packet and inside a
-                               discard
+``test=broken_config``         configuration packet broken by a beat with tuser 0,
+                               also on its last beat
+``test=framing``               short, long and tuser-rising tiles, lost tlast
+``test=bus_reset_in_config``   bus reset inside a configuration packet, inside a
+                               discard and inside a long tile's discard
 ============================== ===============================================
 
 A further run stalls both streams at random. Assertions check in every run

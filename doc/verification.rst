@@ -17,7 +17,7 @@ output beat and every ``m_axis_tlast`` with the model's packets. The port
 rules are checked in every cycle once reset has acted: AXI4-Stream stability
 on the output, no ``m_axis_tvalid`` while ``rst_n`` is low or when no packet
 is due, ``s_axis_tready`` low in every reset and within 3 bus edges of
-``rst_n`` falling, the bus-reset release bounds, and no unknown value on a
+``rst_n`` falling, the release bounds after each kind of reset, and no unknown value on a
 control output. The RTL carries its own assertions on the memories: no tile
 bank reads and writes one address in a cycle, no pass reads a sample before
 the pass before has written it, and no input or output buffer is written by
@@ -49,8 +49,10 @@ Each run is one entry of the bench's plusargs in ``design.json``.
        must be held, and every tile must still be exact.
    * - ``test=bus_reset``
      - Four bus resets that cut tiles (one of 3 ns), a beat offered in the
-       first cycle after each, and 16 short bus resets into an idle block at
-       stepped clock phases for the release bounds.
+       first cycle after each, 16 short bus resets into an idle block at
+       stepped clock phases for the release bounds, and bus resets 0 to 7
+       edges after a tile's last beat. Inside the load window the tile's
+       output packet is optional.
    * - ``test=core_reset``
      - Ten core resets: in mid-drain, as a 3.1 ns pulse, behind a full
        FIFO, overlapping bus resets in both orders, and in each pass of a
@@ -61,12 +63,16 @@ Each run is one entry of the bench's plusargs in ``design.json``.
        ``s_axis_tlast`` and must be discarded.
    * - ``test=broken_config``
      - Packet A's first 12 beats, then a beat with ``s_axis_tuser`` low; the
-       next tile must show exactly those 12 beats applied.
+       next tile must show exactly those 12 beats applied. Then the same 12
+       beats with a 13th, last beat that has ``s_axis_tuser`` low.
    * - ``test=framing``
      - A short, a long, a ``s_axis_tuser``-rising and a one-beat tile, each
-       answered by one unity-gain packet in order.
+       answered by one unity-gain packet in order. Then a tile without
+       ``s_axis_tlast`` that swallows the next tile, and a short one without
+       it that swallows a configuration packet.
    * - ``test=bus_reset_in_config``
-     - Bus resets inside a configuration packet and during a discard, then
+     - Bus resets inside a configuration packet, during a discard and
+       during a long tile's discard (its unity packet must appear), then
        the second review's SR-1 sequence (A, an A-valued copy of B's
        registers, B, then a long and a short bus reset with the bus idle).
    * - ``test=stalls``, seeds 1 and 2
@@ -125,7 +131,9 @@ Not covered
   simulation does not have. The bench runs the sequence; the fix rests on
   the FIFO pointers being cleared only inside the flush handshake and on
   an RTL assertion that the core never pops while the bus side flushes.
-* ``s_axis_tready``'s upper release bound after overlapping resets (24 bus
-  edges) is not checked. 18 to 20 were seen.
+* The release bounds are checked at their silicon values except after a
+  bus reset alone (16 against 20). RTL simulation cannot show a late
+  synchronizer, so the upper bounds and the load window's far end rest on
+  the derivation in the specification, section Resets.
 * The reset values of knot 1 and noise threshold 0 cannot be seen through
   the stream under the reset weights, so the bench does not observe them.

@@ -20,6 +20,11 @@ module kwdr_tb;
   localparam int RELEASE_EDGES_MAX = 16;
   localparam int RELEASE_SWEEP = 16;           // short bus resets at stepped clk phases
   localparam int SETTLE_EDGES = 10;            // s_axis_aclk edges from the last beat of packet B to a bus reset
+  localparam int CORE_RISE_EDGES_MAX = 16;     // s_axis_aclk edges from rst_n rising to s_axis_tready seen high
+  localparam int CORE_FALL_EDGES_MAX = 20;     // the same from rst_n falling, for a short pulse
+  localparam int BOTH_RELEASE_EDGES_MAX = 26;  // the same from s_axis_aresetn rising, when both resets overlapped
+  localparam int LOAD_WINDOW_FIRST = 2;        // bus reset after this edge past a tile's last beat may keep the tile
+  localparam int LOAD_WINDOW_LAST = 6;         // and after this edge must keep it
 
   // expectation sets, 0 to 7 being tile N under the reset configuration
   localparam int SET_T1_CFGA = 8;
@@ -48,11 +53,15 @@ module kwdr_tb;
     int expect_set;
     int bus_reset_at;                         // beats taken before a bus reset pulse, -1 for none
     int bus_reset_ps;
+    int reset_after_last;                     // bus edges from the last beat to a bus reset, -1 for none
+    int loaded_at;                            // beats after which a bus reset keeps the output, -1 for never
+    int no_last;                              // 1 to send the packet without s_axis_tlast
   } packet_t;
 
   typedef struct packed {
     int set;
     int packet;
+    int optional;                             // 1 if the output packet may be missing
   } due_t;
 
   // DUT
@@ -133,6 +142,10 @@ module kwdr_tb;
   int       planned_bus_resets = 0;
   int       planned_core_resets = 0;
   bit       packet_registered = 1'b0;
+  int       reset_countdown = -1;             // bus edges until a planned bus reset after a last beat
+  int       reset_countdown_ps = 0;
+  int       optional_seen = 0;
+  int       optional_missed = 0;
 
   int       release_edges = -1;               // s_axis_aclk edges since s_axis_aresetn rose
   bit       release_core_quiet = 1'b0;
@@ -144,6 +157,9 @@ module kwdr_tb;
   bit       core_reset_fell_core = 1'b0;
   bit       core_episode = 1'b0;
   int       core_episode_edges = 0;
+  int       core_rise_edges = -1;             // s_axis_aclk edges since rst_n rose in a core reset episode
+  int       bus_rise_edges = -1;              // s_axis_aclk edges since s_axis_aresetn rose
+  bit       episode_bus_reset = 1'b0;         // s_axis_aresetn was low during the core reset episode
   int       core_resets = 0;
 
   bit       sink_hold = 1'b0;
@@ -373,7 +389,7 @@ module kwdr_tb;
     s_axis_tvalid = 1'b1;
     s_axis_tdata = beat_data(packet, beat);
     s_axis_tuser = beat_user(packet, beat);
-    s_axis_tlast = (beat == packet.length - 1);
+    s_axis_tlast = (beat == packet.length - 1) && packet.no_last == 0;
   endtask
 
   // Edges are counted up to and including the first one that samples s_axis_tready high.
@@ -396,22 +412,46 @@ module kwdr_tb;
   endtask
 
   task automatic track_core_reset();
+    if (bus_rise_edges >= 0)
+      bus_rise_edges++;
     if (core_reset_fell_bus) begin
       core_reset_fell_bus = 1'b0;
       core_episode = 1'b1;
       core_episode_edges = 0;
+      core_rise_edges = rst_n ? 0 : -1;
+      episode_bus_reset = !s_axis_aresetn;
     end
     if (!core_episode)
       return;
     core_episode_edges++;
+    if (core_rise_edges >= 0)
+      core_rise_edges++;
+    if (!s_axis_aresetn)
+      episode_bus_reset = 1'b1;
     if (core_episode_edges == 4 && s_axis_tready)
       fail("s_axis_tready still high 3 s_axis_aclk edges after rst_n fell");
     else if (core_episode_edges > 4 && s_axis_tready) begin
       if (!rst_n)
         fail("s_axis_tready high while rst_n is low");
-      else
+      else begin
+        check_core_release();
         core_episode = 1'b0;
+      end
     end
+  endtask
+
+  // With both resets the later release counts, so the bound is the later of the two.
+  task automatic check_core_release();
+    bit late;
+    if (!episode_bus_reset)
+      late = core_rise_edges > CORE_RISE_EDGES_MAX && core_episode_edges > CORE_FALL_EDGES_MAX;
+    else
+      late = core_rise_edges > CORE_RISE_EDGES_MAX && (bus_rise_edges < 0 || bus_rise_edges > BOTH_RELEASE_EDGES_MAX);
+    if (late)
+      fail($sformatf("s_axis_tready rose %0d s_axis_aclk edges after rst_n fell and %0d after it rose (bus reset %0d, %0d edges after its release)",
+                     core_episode_edges, core_rise_edges, episode_bus_reset, bus_rise_edges));
+    $display("note: s_axis_tready rose %0d s_axis_aclk edges after rst_n fell, %0d after it rose, %0d after s_axis_aresetn rose",
+             core_episode_edges, core_rise_edges, bus_rise_edges);
   endtask
 
   task automatic take_beat();
@@ -424,16 +464,31 @@ module kwdr_tb;
       if (core_episode)
         $display("note: packet %0d (%s) started during a core reset and is lost", packet.id, source_name(packet));
       else if (packet.expect_set != NO_OUTPUT) begin
-        due_queue.push_back('{set: packet.expect_set, packet: packet.id});
+        due_queue.push_back('{set: packet.expect_set, packet: packet.id, optional: 0});
         packet_registered = 1'b1;
       end
     end
     dma_beat++;
-    if (s_axis_tlast) begin
+    if (dma_beat == packet.length) begin
+      if (packet.reset_after_last >= 0)
+        plan_reset_after_last(packet);
       dma_queue.pop_front();
       dma_beat = 0;
       dma_packet = -1;
     end
+  endtask
+
+  // A bus reset soon after a tile's last beat races the beat through the FIFO, so inside the
+  // window either outcome is allowed.
+  task automatic plan_reset_after_last(input packet_t packet);
+    reset_countdown = packet.reset_after_last;
+    reset_countdown_ps = packet.bus_reset_ps;
+    if (!packet_registered || due_queue.size() == 0 || due_queue[$].packet != packet.id)
+      return;
+    if (packet.reset_after_last < LOAD_WINDOW_FIRST)
+      void'(due_queue.pop_back());
+    else if (packet.reset_after_last < LOAD_WINDOW_LAST)
+      due_queue[$].optional = 1;
   endtask
 
   task automatic start_bus_reset(input int pulse_ps);
@@ -456,7 +511,8 @@ module kwdr_tb;
     bus_reset_cycles = 0;
     bus_resets++;
     if (dma_beat > 0) begin
-      if (packet_registered && due_queue.size() > 0 && due_queue[$].packet == dma_queue[0].id)
+      if (packet_registered && due_queue.size() > 0 && due_queue[$].packet == dma_queue[0].id &&
+          !(dma_queue[0].loaded_at >= 0 && dma_beat > dma_queue[0].loaded_at))
         void'(due_queue.pop_back());
       dma_queue.pop_front();
     end
@@ -491,6 +547,12 @@ module kwdr_tb;
         end
       end else if (!s_axis_aresetn) begin
         drive_idle();
+      end else if (reset_countdown == 0) begin
+        reset_countdown = -1;
+        start_bus_reset(reset_countdown_ps);
+      end else if (reset_countdown > 0) begin
+        reset_countdown--;
+        drive_idle();
       end else if (bus_reset_request_ps > 0) begin
         start_bus_reset(bus_reset_request_ps);
         bus_reset_request_ps = 0;
@@ -524,6 +586,9 @@ module kwdr_tb;
     packet.expect_set = expect_set;
     packet.bus_reset_at = -1;
     packet.bus_reset_ps = 0;
+    packet.reset_after_last = -1;
+    packet.loaded_at = -1;
+    packet.no_last = 0;
     return packet;
   endfunction
 
@@ -573,13 +638,27 @@ module kwdr_tb;
   endtask
 
   // OUTPUT MONITOR
+  function automatic logic [31:0] expected_beat(input int set, input int beat);
+    return (set == SET_UNITY) ? UNITY_BEAT : expect_memory[set * OUTPUT_BEATS + beat];
+  endfunction
+
   task automatic check_beat();
     due_t due;
     logic [31:0] expected;
     int row;
     int column;
+    while (out_beat == 0 && due_queue[0].optional == 1 && due_queue.size() > 1 &&
+           m_axis_tdata !== expected_beat(due_queue[0].set, 0) && m_axis_tdata === expected_beat(due_queue[1].set, 0)) begin
+      $display("note: optional output packet of input packet %0d did not appear", due_queue[0].packet);
+      optional_missed++;
+      void'(due_queue.pop_front());
+    end
+    if (out_beat == 0 && due_queue[0].optional == 1) begin
+      $display("note: optional output packet of input packet %0d appeared", due_queue[0].packet);
+      optional_seen++;
+    end
     due = due_queue[0];
-    expected = (due.set == SET_UNITY) ? UNITY_BEAT : expect_memory[due.set * OUTPUT_BEATS + out_beat];
+    expected = expected_beat(due.set, out_beat);
     row = 8 + out_beat / 24;
     column = 8 + 2 * (out_beat % 24);
     if (out_beat == 0 && out_packets < 64)
@@ -663,6 +742,7 @@ module kwdr_tb;
   // The upper bound runs from the later of the two releases, so it is checked only for a bus reset alone.
   always @(posedge s_axis_aresetn) begin
     release_edges = 0;
+    bus_rise_edges = 0;
     release_core_quiet = rst_n && !core_episode && !core_reset_fell_bus;
   end
 
@@ -683,6 +763,10 @@ module kwdr_tb;
 
   always @(negedge rst_n)
     release_core_quiet = 1'b0;
+
+  always @(posedge rst_n)
+    if (core_episode)
+      core_rise_edges = 0;
 
   // m_axis_tvalid must fall with rst_n itself, so it is also checked between clock edges.
   always @(negedge rst_n) begin
@@ -751,6 +835,8 @@ module kwdr_tb;
              test_name, packets_queued, out_packets, bus_resets, core_resets, cycle);
     $display("note: s_axis_tready rose %0d to %0d s_axis_aclk edges after s_axis_aresetn rose, over %0d releases",
              release_min, release_max, release_count);
+    if (optional_seen + optional_missed > 0)
+      $display("note: %0d optional output packets appeared and %0d did not", optional_seen, optional_missed);
     if (bus_resets != planned_bus_resets || core_resets != planned_core_resets)
       fail($sformatf("%0d bus resets and %0d core resets took place, %0d and %0d were planned",
                      bus_resets, core_resets, planned_bus_resets, planned_core_resets));
@@ -831,6 +917,7 @@ module kwdr_tb;
   task automatic test_bus_reset();
     packet_t packet;
     int completed;
+    int tiles [8];
     queue_tile(0, 0);
     queue_tile(1, 1);
     packet = make_packet(SOURCE_TILE, 2, TILE_BEATS, 2);
@@ -881,7 +968,28 @@ module kwdr_tb;
       repeat (step) @(posedge s_axis_aclk);
     end
     queue_tile(6, 6);
-    planned_bus_resets = 4 + RELEASE_SWEEP;
+
+    // Bus resets 0 to 7 edges after the last beat of a tile sent into an idle block, short and long
+    // in turn. Neighbouring tiles differ in their first gain, so a missing optional packet is seen.
+    tiles = '{0, 1, 3, 5, 6, 7, 0, 1};
+    for (int gap = 0; gap < 8; gap++) begin
+      wait_block_idle();
+      packet = make_packet(SOURCE_TILE, tiles[gap], TILE_BEATS, tiles[gap]);
+      packet.reset_after_last = gap;
+      packet.bus_reset_ps = (gap % 2 == 0) ? 3000 : 40000;
+      queue_packet(packet);
+    end
+    queue_tile(3, 3);
+    planned_bus_resets = 4 + RELEASE_SWEEP + 8;
+  endtask
+
+  // An optional output packet that never comes is given up after 4000 cycles.
+  task automatic wait_block_idle();
+    while (dma_queue.size() > 0 || !s_axis_aresetn || reset_countdown >= 0 || release_edges >= 0)
+      @(posedge clk);
+    for (int idle_cycles = 0; idle_cycles < 4000 && due_queue.size() > 0; idle_cycles++)
+      @(posedge clk);
+    repeat (50) @(posedge clk);
   endtask
 
   task automatic test_core_reset();
@@ -993,6 +1101,14 @@ module kwdr_tb;
     queue_tile(3, SET_T3_CFGA12);
     queue_config(SOURCE_CFG_DEFAULT);
     queue_tile(7, 7);
+
+    // Packet A's first 13 beats, the last with tuser low and tlast. Beat 12 is dropped and the
+    // next packet starts normally.
+    packet = make_packet(SOURCE_CFG_A, 0, 13, NO_OUTPUT);
+    packet.flip_first = 12;
+    packet.flip_last = 12;
+    queue_packet(packet);
+    queue_tile(3, SET_T3_CFGA12);
   endtask
 
   task automatic test_framing();
@@ -1009,6 +1125,20 @@ module kwdr_tb;
     queue_tile(3, 3);
     queue_packet(make_packet(SOURCE_TILE, 4, 1, SET_UNITY));
     queue_tile(4, 4);
+
+    // A lost tlast: the next tile is discarded with the rest of the long one
+    packet = make_packet(SOURCE_TILE, 5, TILE_BEATS, SET_UNITY);
+    packet.no_last = 1;
+    queue_packet(packet);
+    queue_tile(1, NO_OUTPUT);
+    queue_tile(2, 2);
+
+    // A short tile without tlast: the configuration packet behind it is discarded
+    packet = make_packet(SOURCE_TILE, 6, 700, SET_UNITY);
+    packet.no_last = 1;
+    queue_packet(packet);
+    queue_config(SOURCE_CFG_A);
+    queue_tile(3, 3);
   endtask
 
   // The interrupted packets only rewrite values that packet A already set, so the configuration after
@@ -1036,10 +1166,18 @@ module kwdr_tb;
     queue_config(SOURCE_CFG_B);
     queue_tile(4, SET_T4_CFGAB);
 
+    // A long tile is loaded at beat 1,023, so a bus reset during its discard keeps the unity packet
+    packet = make_packet(SOURCE_TILE, 6, 1300, SET_UNITY);
+    packet.bus_reset_at = 1150;
+    packet.bus_reset_ps = 40000;
+    packet.loaded_at = 1024;
+    queue_packet(packet);
+    queue_tile(4, SET_T4_CFGAB);
+
     // bus resets into an idle block just after B has been applied
     config_then_bus_reset(0, 150000);
     config_then_bus_reset(9, 3000);
-    planned_bus_resets = 4;
+    planned_bus_resets = 5;
   endtask
 
   // A, then A's values and B's values for the same eight registers, then a bus reset once the FIFO
