@@ -39,7 +39,7 @@ port                dir  width clock              edge  meaning
 
 The inputs on a stream clock are budgeted at 4.5 ns of external delay and the
 outputs at 3.4 ns. In functional use ``test_mode`` and ``scan_en`` are 0.
-``m_axis_tvalid`` is the skid buffer's valid register ANDed with the core's
+``m_axis_tvalid`` is the output queue's valid register ANDed with the core's
 output-enable register (section Resets).
 
 

@@ -137,7 +137,7 @@ filter           ``kwdr_filter``      input buffers and their read side, sequenc
                                       eight lanes, read and write crossbars, eight tile
                                       banks, lane clock gates
 drain            ``kwdr_drain``       output buffers, two drain paths with their exp2
-                                      units, skid buffer, output port
+                                      units, output queue, output port
 ================ ==================== ==================================================
 
 The top module ``kwdr`` only wires these together. SRAMs, clock gates and
@@ -146,7 +146,7 @@ synchronizers are used only through the wrappers ``kwdr_sram_1p_512x32``, ``kwdr
 datum goes first into the wrapper's capture register. Every input port goes
 first into a register of the unit that owns it, with no logic before it except
 the stream handshake enables, and every output port is driven from a register.
-The one exception is ``m_axis_tvalid``, the AND of the skid buffer's valid
+The one exception is ``m_axis_tvalid``, the AND of the output queue's valid
 register and the output-enable register of the reset control.
 
 
@@ -191,7 +191,10 @@ Sample (r, c) lives in tile bank (r + c) mod 8. In every cycle all lanes stand
 at the same column (horizontal passes) or row (vertical passes), so lane l
 meets bank (l + c) mod 8 or (l + r) mod 8. The eight lanes always hit eight
 different banks, and the select of both 8x8 crossbars is one rotation shared
-by all lanes. Bank addresses are formed at each bank from the sequencer's
+by all lanes. Each lane slice of the read crossbar, each bank slice of the
+write crossbar and each lane's input-buffer select registers its own one-hot
+copy of that rotation a cycle ahead of the data, so no schedule register
+drives the whole bank area. Bank addresses are formed at each bank from the sequencer's
 counters and the bank's own index, so no address crosses a crossbar. Only the
 27 used bits of a bank word (12-bit log luma, 15-bit base) cross.
 
@@ -210,12 +213,25 @@ path 1 (odd columns) only buffers 2 and 3. Each path reads one word every two
 cycles, alternating between its two buffers, and handles one pixel a cycle:
 detail, curve, noise threshold and detail gain, output log luma and exp2. The
 two paths run in lockstep, and their pixels of one cycle form one output beat.
-A shared stall from the skid buffer stops both. The drain paths are
-clock-gated while no tile is in them.
+The drain paths are clock-gated while no tile is in them.
 
-``m_axis_tready`` drives only the enables of a two-entry skid buffer, whose
-output registers drive ``m_axis_tvalid``, ``m_axis_tdata`` and
-``m_axis_tlast``.
+The paths have no stall. Their pipeline (issue, access, capture, pick, group,
+gain select, product, scale, sum, exp2 lookup, interpolate, shift) runs
+whenever its clock runs, and the beats enter a 16-entry output queue. Only the
+read issue waits: it counts the beats in flight and in the queue and issues a
+word only while the count is at most 14, so the queue never overflows, and a
+full-rate stream needs no more than 13 beats in flight. ``m_axis_tready``
+drives only the queue's head and read side, and the head registers drive
+``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast``. The first beat of a
+tile leaves 14 cycles after ``tile_done``.
+
+The knot select is split in two stages. The pick stage registers the segment
+as a 32-bit one-hot, the group stage selects among four groups of eight knots
+with it, and the gain-select stage combines the groups. The noise-threshold
+select works the same way with an 8-bit one-hot. The gain-select stage
+registers the chosen detail gain one stage before the detail multiply, with
+the detail's sign and the segment's top bits alongside, which is where the
+ECO revision adds its flag.
 
 
 Sequencer and configuration
@@ -243,19 +259,25 @@ Recursion loop
 The recursion ``y = x + ((y_prev - x) * w + 512) >>> 10`` has a 16-bit
 subtract, a 16x10 multiply and a rounded add between one output and the next.
 It cannot close in one 8.474 ns period, so each lane alternates two rows (or
-columns) and the loop gets two cycles per sample:
+columns) and the loop gets two cycles per sample. The lane computes the
+equivalent form
 
-* Ahead of the loop, and outside it, the lane forms the step, the index and
-  the weight ``w`` from the log luma. These depend only on the input samples.
-* Stage A forms ``d = y_prev - x``, the partial products of ``d * w`` and the
-  first compression levels.
-* Stage B finishes the compression with ``x << 10`` and the rounding constant
-  512 folded in as extra rows, ends in one carry-propagate adder and loads
-  the ``y`` register. Because ``x << 10`` is a multiple of 1024,
-  ``((x << 10) + d*w + 512) >>> 10`` equals ``x + ((d*w + 512) >>> 10)``
-  exactly.
+``y = (x * (1024 - w) + 512 + y_prev * w) >>> 10``
 
-The loop is cut by two registers, the A/B register and the ``y`` register. In
+which is exact, since ``x * 1024 + (y_prev - x) * w`` equals
+``x * (1024 - w) + y_prev * w`` and ``x * 1024`` is a multiple of 1024. The
+first term does not depend on ``y_prev``, so the subtract leaves the loop:
+
+* Ahead of the loop, and outside it, the lane forms the step, the index, the
+  weight ``w`` and the sum ``x * (1024 - w) + 512`` reduced to two
+  carry-save rows. These depend only on the input samples.
+* Stage A adds the ten partial products of ``y_prev * w`` to those two rows
+  and reduces them to two rows in five carry-save levels.
+* Stage B is one 25-bit carry-propagate adder that loads the ``y`` register
+  with bits 24 to 10 of the sum.
+
+The loop is cut by two registers, the carry-save register and the ``y``
+register. In
 any cycle one of the two rows is in stage A and the other in stage B, so
 ``y_prev`` of a row is the ``y`` register two cycles later. For the first
 sample of a row the ``y`` register loads ``x``. The two loop registers and
@@ -687,7 +709,7 @@ complex to the output region and the south pins.
   and R270 into two facing pairs side by side, buffers 0 and 1 around the
   vertical channel of drain path 0, buffers 2 and 3 around that of drain path
   1. The region is about 1.1 mm wide and 0.85 mm tall. The output port
-  registers and the skid buffer sit on the south edge below it.
+  registers and the output queue sit on the south edge below it.
 
 A stack of four output buffers would need 765 um of macro and 160 um of
 halos, leaving about 93 um of the 1,018 um long leg for two drain channels
@@ -741,7 +763,7 @@ Pins
 All pins are on the west and south edges. The west group (clocks, resets,
 input stream, ``test_mode``, ``scan_en`` and the scan chains) sits beside the
 input stage on Metal3. The south group (output stream) sits below the output
-region, next to the skid buffer. The pin table is in the integration notes.
+region, next to the output queue. The pin table is in the integration notes.
 
 
 Power grid
@@ -786,7 +808,7 @@ most of its sinks are. From the trunk:
   a pass is running. The sequencer, the crossbars and the SRAM wrappers run on
   the ungated clock.
 * Each drain path has its own ``kwdr_clock_gate``, enabled while the path
-  holds a tile. The skid buffer and the output port registers run on the
+  holds a tile. The output queue and the output port registers run on the
   ungated clock.
 * The SRAM clock pins are taken from the tree about 0.3 to 0.5 ns ahead of the
   capture registers. This buys read time (section Timing budgets) and covers
