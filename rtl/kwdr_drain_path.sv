@@ -177,9 +177,11 @@ module kwdr_drain_path (
   end
 
   always_ff @(posedge path_clk) begin
-    group_low <= low_next;
-    group_high <= high_next;
-    group_noise <= noise_next;
+    for (int g = 0; g < 4; g++) begin
+      group_low[g] <= low_next[g];
+      group_high[g] <= high_next[g];
+      group_noise[g] <= noise_next[g];
+    end
     group_noise_index <= pick_base[14:13];
     group_detail <= detail_up;
     group_magnitude <= detail_up[15] ? detail_down : detail_up[14:0];
