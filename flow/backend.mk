@@ -1,0 +1,151 @@
+# The back end shares the machine with other runs, so it takes at most six threads.
+BACKEND_CORES ?= 6
+BACKEND := NUM_CORES=$(BACKEND_CORES) openroad -no_init -exit
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_2P_512x32_c2_bm_bist,$(KIT)/sg13g2_sram/verilog/$(master).v) \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+ICARUS := iverilog -g2012 -DFUNCTIONAL
+
+SCAN_NETLIST ?= build/stitch/$(DESIGN).v
+CLOCK_DB ?= build/cts/$(DESIGN).odb
+
+.PHONY: stitch cts route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
+  clock-leaves clock-leaves-fault clock-report clock-report-fault
+
+# STAMPS
+build/stamps/stitch: build/place/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/place/$(DESIGN).odb flow/stitch.tcl $(SETTINGS) $(SDC)
+
+build/stamps/cts: build/stitch/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/stitch/$(DESIGN).odb flow/cts.tcl flow/procs.tcl $(SETTINGS) $(SDC)
+
+build/stamps/routed: build/cts/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl $(SETTINGS) $(SDC)
+
+build/stamps/finish: build/routed/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/routed/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl $(SETTINGS) $(SDC)
+
+# SCAN STITCHING
+stitch: build/stitch/$(DESIGN).odb
+build/stitch/$(DESIGN).odb: build/stamps/stitch
+	mkdir -p build/stitch
+	$(BACKEND) -log build/stitch/stitch.log flow/stitch.tcl
+
+# CLOCK TREE
+cts: build/cts/$(DESIGN).odb
+build/cts/$(DESIGN).odb: build/stamps/cts
+	mkdir -p build/cts
+	$(BACKEND) -log build/cts/cts.log flow/cts.tcl
+
+# ROUTING
+route: build/routed/$(DESIGN).odb
+build/routed/$(DESIGN).odb: build/stamps/routed
+	mkdir -p build/routed
+	$(BACKEND) -log build/routed/route.log flow/route.tcl
+
+# FINAL DATABASE
+finish: build/$(DESIGN)/final.odb
+build/$(DESIGN)/final.odb: build/stamps/finish
+	mkdir -p build/$(DESIGN)
+	cp build/synth/$(DESIGN).v build/$(DESIGN)/synth.v
+	$(BACKEND) -log build/$(DESIGN)/finish.log flow/finish.tcl
+
+# GDS
+# The SRAM layouts hold empty views of their bit-cell parts, which the merge must accept.
+gds: build/$(DESIGN)/final.gds
+build/$(DESIGN)/final.gds: build/$(DESIGN)/final.odb
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=build/$(DESIGN)/final.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(wildcard $(KIT)/sg13g2_sram/gds/RM_IHPSG13_*P_512x*_c2_bm_bist.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=build/$(DESIGN)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(DESIGN)/gds.log 2>&1 || (tail -20 build/$(DESIGN)/gds.log; exit 1)
+
+# FOUR-STATE RESET TEST
+# RTL_FILES names another copy of the RTL for the fault below.
+xprop:
+	mkdir -p build/xprop
+	rm -f build/xprop/xprop.log
+	$(ICARUS) -o build/xprop/xprop.vvp -s kwdr_xprop_tb tests/xprop/kwdr_xprop_tb.sv $(RTL_FILES) \
+	  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODELS) \
+	  2> build/xprop/compile.log || (cat build/xprop/compile.log; exit 1)
+	vvp -n build/xprop/xprop.vvp > build/xprop/xprop.log; status=$$?; tail -4 build/xprop/xprop.log; exit $$status
+
+xprop-fault:
+	mkdir -p build/faults
+	tests/faults/xprop_reset_removed.sh > build/faults/xprop_files
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xprop RTL_FILES="$$(cat build/faults/xprop_files)"; then \
+	  echo "xprop passed the RTL with the drain's word counter left without reset"; exit 1; \
+	fi
+	grep -q 'control outputs unknown' build/xprop/xprop.log
+	@echo "xprop caught the word counter left without reset"
+
+# SCAN SHIFT TEST
+# Flops in the kit's models change Q in the same step as their clock, so a flop behind more clock
+# buffers would take its neighbour's new value. A run-time copy of the models gives Q 100 ps.
+build/scan/sg13g2_stdcell.v: $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p build/scan
+	sed 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' $< > $@
+
+build/stitch/chains.rpt: build/stitch/$(DESIGN).odb
+
+scan-test: build/scan/sg13g2_stdcell.v build/stitch/chains.rpt
+	rm -f build/scan/scan.log
+	$(ICARUS) -o build/scan/scan.vvp -s kwdr_scan_tb tests/scan/kwdr_scan_tb.sv $(SCAN_NETLIST) \
+	  build/scan/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODELS) \
+	  2> build/scan/compile.log || (cat build/scan/compile.log; exit 1)
+	vvp -n build/scan/scan.vvp $$(awk 'NR > 1 { printf "+length%d=%d ", $$1, $$3 }' build/stitch/chains.rpt) \
+	  > build/scan/scan.log; status=$$?; tail -12 build/scan/scan.log; exit $$status
+
+scan-fault: build/stitch/chains.rpt
+	mkdir -p build/faults
+	tests/faults/scan_chain_broken.py $(SCAN_NETLIST) build/stitch/chains.txt build/faults/scan_broken.v
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-test SCAN_NETLIST=build/faults/scan_broken.v; then \
+	  echo "scan-test passed a netlist with chain 3 cut"; exit 1; \
+	fi
+	grep -q 'chain 3 .*mismatch' build/scan/scan.log
+	@echo "scan-test caught chain 3 cut"
+
+# CLOCK LEAVES OF THE DRAIN PATHS
+clock-leaves: $(CLOCK_DB)
+	CHECK_DB=$(CLOCK_DB) $(BACKEND) scripts/check_clock_leaves.tcl
+
+clock-leaves-fault: $(CLOCK_DB)
+	mkdir -p build/faults
+	CHECK_DB=$(CLOCK_DB) $(BACKEND) tests/faults/clock_leaf_full.tcl
+	if CHECK_DB=build/faults/clock_leaf_full.odb $(BACKEND) scripts/check_clock_leaves.tcl \
+	    > build/faults/clock_leaves.log; then \
+	  echo "check_clock_leaves passed a full leaf beside a gain-select register"; exit 1; \
+	fi
+	grep '^FAIL' build/faults/clock_leaves.log
+	@echo "check_clock_leaves caught the full leaf"
+
+# CLOCK SKEW AND INSERTION DELAY
+clock-report: $(CLOCK_DB)
+	CHECK_DB=$(CLOCK_DB) REPORT_FILE=$(dir $(CLOCK_DB))clock.rpt $(BACKEND) scripts/clock_report.tcl
+
+clock-report-fault: $(CLOCK_DB)
+	mkdir -p build/faults
+	CHECK_DB=$(CLOCK_DB) $(BACKEND) tests/faults/sram_clock_open.tcl
+	if CHECK_DB=build/faults/sram_clock_open.odb REPORT_FILE=build/faults/clock.rpt $(BACKEND) \
+	    scripts/clock_report.tcl > build/faults/clock_report.log; then \
+	  echo "clock_report passed an SRAM without a clock"; exit 1; \
+	fi
+	grep '^FAIL' build/faults/clock_report.log
+	@echo "clock_report caught the SRAM without a clock"
+
+# OWN CHECKS
+own-checks: build/$(DESIGN)/final.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xprop
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-test SCAN_NETLIST=build/$(DESIGN)/final.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-leaves CLOCK_DB=build/$(DESIGN)/final.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report CLOCK_DB=build/cts/$(DESIGN).odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report CLOCK_DB=build/$(DESIGN)/final.odb
+
+own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault
+
+# SIGN-OFF
+signoff: build/$(DESIGN)/final.gds own-checks
+	signoff run signoff/$(DESIGN).toml

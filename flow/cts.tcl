@@ -1,0 +1,180 @@
+source flow/settings.tcl
+source flow/views.tcl
+read_db build/stitch/$design.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+file mkdir build/cts
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds clock nets too. Leaves take at most 7 sinks, so that every
+# leaf of the drain paths' gated clocks keeps a free sink for a flop added by an ECO.
+# The tree gets no non-default rule, because repair_timing after the tree stops on one (ODB-0445).
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_sinks 7
+set leaf_diameter 60
+set buffer_distance 100
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
+  -distance_between_buffers $buffer_distance -repair_clock_nets -apply_ndr none
+
+# The tree builder hangs dummy loads on some leaves to even out their load, and one would take the
+# free sink of a drain-path leaf. Those below the drain paths' gates go. The tree is built with them,
+# because the builder stops without them (segmentation fault with -dont_use_dummy_load).
+set block [ord::get_db_block]
+proc nets_below {net} {
+  set found [list $net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} { lappend found {*}[nets_below $output] }
+  }
+  return $found
+}
+set dummy_loads 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match u_drain.* [$gate getName]]} continue
+  foreach net [nets_below [[$gate findITerm GCLK] getNet]] {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [string match clkload* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr dummy_loads
+      }
+    }
+  }
+}
+puts "removed $dummy_loads dummy loads below the drain path gates"
+estimate_parasitics -placement
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, so the SDC is read again now
+# that the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# SRAM READ PORTS
+# Every SRAM read port needs its macro clocked about 0.4 ns ahead of its capture registers, and the
+# tree clocks both alike. Buffers on the capture registers' clock pins delay them, one a leaf per
+# round, until the lead at the slow corner is reached. Only the read ports' own registers move, so
+# the rest of the tree stays balanced. Buffers and nets get names of their own, because
+# insert_buffer crashes while naming a buffer for a single load pin, and a net named like its
+# buffer makes the netlist illegal.
+source flow/procs.tcl
+set block [ord::get_db_block]
+set read_lead 0.4
+set skew_buffer sg13g2_buf_2
+set skew_rounds 7
+
+set read_ports {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port {A B} {
+    set captures [captures_of [read_nets $inst $port]]
+    if {[llength $captures]} { lappend read_ports "[$inst getName]/${port}_CLK" $captures }
+  }
+}
+
+set skew_report [open build/cts/read_lead.rpt w]
+puts $skew_report [format "%-58s %6s %9s %9s %8s" "SRAM clock pin" round "pin ns" "capture" "lead ns"]
+for {set round 0} {$round <= $skew_rounds} {incr round} {
+  set added 0
+  foreach {sram_pin captures} $read_ports {
+    set sram_time [get_property [get_pins $sram_pin] arrival_max_rise]
+    set leaves {}
+    set times {}
+    foreach capture $captures {
+      set clock [get_pins "[$capture getName]/CLK"]
+      dict lappend leaves [[$capture findITerm CLK] getNet] $clock
+      lappend times [get_property $clock arrival_max_rise]
+    }
+    set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_time}]
+    puts $skew_report [format "%-58s %6d %9.3f %9.3f %8.3f" $sram_pin $round $sram_time \
+      [expr {$lead + $sram_time}] $lead]
+    if {$lead >= $read_lead || $round == $skew_rounds} continue
+    dict for {leaf pins} $leaves {
+      insert_buffer -buffer_cell $skew_buffer -net [get_nets [$leaf getName]] -load_pins $pins \
+        -buffer_name read_skew_buffer_${round}_$added -net_name read_skew_net_${round}_$added
+      incr added
+    }
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+close $skew_report
+detailed_placement
+
+# SHIFT PATHS
+# The functional SDC holds scan_en at 0. Freed here, the shift paths between neighbouring flops
+# get hold repair as well, since both modes share the tree.
+unset_case_analysis [get_ports scan_en]
+
+# REPAIR
+# Hold is repaired to 50 ps, because a 30 ps margin left nothing at sign-off.
+estimate_parasitics -placement
+set setup_margin 0.05
+set hold_margin 0.05
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# REBUFFER CHAINS
+# Setup repair can string rebuffer cells one after another on a side path, which costs that path
+# more than it gains. Chains of more than four go, and the repair runs again with the reference
+# registers of the port budgets measured afresh, as sign-off will measure them.
+proc next_rebuffer {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return NULL }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend loads [$term getInst] }
+  }
+  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} { return [lindex $loads 0] }
+  return NULL
+}
+set following {}
+set preceded {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set next [next_rebuffer $inst]
+  if {$next ne "NULL"} {
+    dict set following $inst $next
+    dict set preceded $next 1
+  }
+}
+set chained {}
+dict for {head next} $following {
+  if {[dict exists $preceded $head]} continue
+  set chain [list $head]
+  while {[dict exists $following [lindex $chain end]]} { lappend chain [dict get $following [lindex $chain end]] }
+  if {[llength $chain] > 4} {
+    foreach inst $chain { lappend chained [$inst getName] }
+  }
+}
+puts "removing [llength $chained] buffers in rebuffer chains"
+# An empty list would strip every buffer, the clock tree too.
+if {[llength $chained]} { remove_buffers {*}$chained }
+estimate_parasitics -placement
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# TIMING
+write_slack_table build/cts/timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > build/cts/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > build/cts/hold_paths.rpt
+report_clock_skew > build/cts/skew.rpt
+report_design_area
+
+write_db build/cts/$design.odb

@@ -1,0 +1,68 @@
+source flow/settings.tcl
+source flow/views.tcl
+read_db build/cts/$design.odb
+source $platform_dir/setRC.tcl
+file mkdir build/routed
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file build/routed/congestion.rpt
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $sdc_file
+# Shift paths keep their hold repair, as after the tree.
+unset_case_analysis [get_ports scan_en]
+report_wire_length -net * -global_route -summary > build/routed/wire_length.rpt
+
+# REPAIR ON GLOBAL ROUTES
+set setup_margin 0.05
+set hold_margin 0.05
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/routed/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/routed/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+source flow/procs.tcl
+write_slack_table build/routed/timing_global.rpt
+
+# ANTENNAS ON GLOBAL ROUTES
+set diode sg13g2_antennanp
+repair_antennas $diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc build/routed/drc.rpt -output_maze build/routed/maze.log -verbose 1
+
+# ANTENNAS ON DETAILED ROUTES
+# Each repair reroutes the nets that got a diode.
+set rounds 0
+while {[check_antennas -report_file build/routed/antennas.rpt] && $rounds < 3} {
+  repair_antennas $diode
+  detailed_route -output_drc build/routed/drc.rpt -verbose 1
+  incr rounds
+}
+
+# CHECKS
+set channel [open build/routed/drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file build/routed/antennas.rpt]
+set summary [open build/routed/route.rpt w]
+puts $summary "router markers      $markers"
+puts $summary "antenna violations  $antennas"
+puts $summary "antenna rounds      $rounds"
+close $summary
+puts [exec cat build/routed/route.rpt]
+
+write_db build/routed/$design.odb

@@ -1,0 +1,170 @@
+source flow/settings.tcl
+source flow/views.tcl
+source flow/procs.tcl
+read_db $::env(CHECK_DB)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set report_file $::env(REPORT_FILE)
+
+# PARASITICS
+# A routed database is extracted, a placed one estimated.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} { set routed 1; break }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+# Clock arrivals are read from the timer's paths, which exist only once both checks were asked for.
+find_timing_paths -path_delay min_max -group_path_count 1
+
+# CLOCK ARRIVALS
+# {corner {early late}} of the rising clock edge at a clock pin, in ns from the clock's edge
+proc arrivals {pin_name} {
+  set pin [get_pins $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+      set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+      if {[dict exists $found $clock $corner $side]} {
+        set time [tcl::mathfunc::$side $time [dict get $found $clock $corner $side]]
+      }
+      dict set found $clock $corner $side $time
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc register_clock_pin {pin} {
+  if {[$pin is_top_level_port]} { return "" }
+  set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "lib_pin_name==CLK"]
+  return [expr {[llength $clock_pin] ? [get_full_name $clock_pin] : ""}]
+}
+
+# PORT REGISTERS
+# Registers that a port reaches, or that reach a port, in the functional mode
+set port_pins {}
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk s_axis_aclk rst_n s_axis_aresetn test_mode scan_en}} continue
+  lappend inputs $port
+}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [register_clock_pin [get_property $path endpoint]]
+  if {$pin ne ""} { dict set port_pins $pin 1 }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [register_clock_pin [get_property $path startpoint]]
+  if {$pin ne ""} { dict set port_pins $pin 1 }
+}
+
+# SRAM CLOCK PINS AND CAPTURE REGISTERS
+# A capture register takes a macro's read data straight into its D pin.
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL  $text"
+  incr failures
+}
+
+set sram_pins {}
+set capture_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach port {A B} {
+    set clock [$inst findITerm ${port}_CLK]
+    if {$clock eq "NULL"} continue
+    if {[$clock getNet] eq "NULL"} {
+      fail "[$inst getName]/${port}_CLK has no clock net"
+      continue
+    }
+    set sram_pin "[$inst getName]/${port}_CLK"
+    dict set sram_pins $sram_pin 1
+    # A write-only port has no read data and no capture registers.
+    set outputs [read_nets $inst $port]
+    set captures {}
+    foreach capture [captures_of $outputs] { lappend captures "[$capture getName]/CLK" }
+    if {[llength $outputs] && ![llength $captures]} { fail "$sram_pin has no capture register" }
+    dict set capture_pins $sram_pin $captures
+  }
+}
+
+if {![dict size $port_pins]} { fail "no port register found" }
+if {![dict size $sram_pins]} { fail "no SRAM clock pin found" }
+
+# {{clock corner} {{early late} ...}} for a set of pins
+proc gather {pins} {
+  set table {}
+  foreach pin $pins {
+    set found [arrivals $pin]
+    if {![dict size $found]} {
+      fail "$pin has no propagated clock arrival"
+      continue
+    }
+    dict for {clock corners} $found {
+      dict for {corner sides} $corners {
+        dict lappend table [list $clock $corner] [list [dict get $sides min] [dict get $sides max]]
+      }
+    }
+  }
+  return $table
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# REPORT
+# Each pin's latency is taken midway between its early and late arrival, as the port budgets count it.
+set channel [open $report_file w]
+puts $channel [format "%-22s %-12s %-5s %5s %9s %9s %9s %9s" group clock corner pins "min ns" "max ns" "mean ns" "skew ns"]
+foreach {group pins} [list "port registers" [dict keys $port_pins] "SRAM clock pins" [dict keys $sram_pins]] {
+  dict for {key pairs} [gather $pins] {
+    lassign $key clock corner
+    set middles {}
+    foreach pair $pairs { lappend middles [mean $pair] }
+    set least [tcl::mathfunc::min {*}$middles]
+    set most [tcl::mathfunc::max {*}$middles]
+    if {$most <= 0.0} { fail "$group on $clock at $corner have no insertion delay" }
+    puts $channel [format "%-22s %-12s %-5s %5d %9.3f %9.3f %9.3f %9.3f" $group $clock $corner [llength $pairs] \
+      $least $most [mean $middles] [expr {$most - $least}]]
+  }
+}
+
+# Lead of each SRAM clock pin over the mean latency of its capture registers
+puts $channel ""
+puts $channel [format "%-58s %-5s %9s %9s %9s" "SRAM clock pin" corner "pin ns" "capture" "lead ns"]
+proc middle {pin corner} {
+  set found [arrivals $pin]
+  if {![dict size $found]} { return "" }
+  set sides [dict get [lindex [dict values $found] 0] $corner]
+  return [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
+}
+foreach pin [lsort -dictionary [dict keys $sram_pins]] {
+  set captures [dict get $capture_pins $pin]
+  if {![llength $captures]} continue
+  foreach corner {slow fast} {
+    set times {}
+    foreach capture $captures { lappend times [middle $capture $corner] }
+    set pin_time [middle $pin $corner]
+    if {$pin_time eq "" || "" in $times} continue
+    set capture_time [mean $times]
+    puts $channel [format "%-58s %-5s %9.3f %9.3f %9.3f" $pin $corner $pin_time $capture_time \
+      [expr {$capture_time - $pin_time}]]
+  }
+}
+close $channel
+puts [exec cat $report_file]
+
+if {$failures} { exit 1 }
