@@ -50,3 +50,23 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R3 <r03_placement_repair.rst>`_
+   * - R4
+     - 7199132
+     - placement with timing repair
+     - -0.465
+     - -5.141
+     - not run
+     - running
+     - not run
+     - 
+     - `R4 <r04_placement_timing_repair.rst>`_
+   * - R5
+     - 078e12c
+     - scan stitching, clock trees (on a placement of 8074322)
+     - -0.642
+     - -4.75
+     - met
+     - not run
+     - not run
+     - 
+     - `R5 <r05_first_clock_tree.rst>`_
