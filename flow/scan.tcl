@@ -10,13 +10,12 @@ read_sdc $sdc_file
 set_dft_config -max_chains $scan_chains -clock_mixing no_mix
 scan_replace
 
+# The kit's scan flops name their enable SCE, as does the clock gate, whose SCE is the test enable.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 foreach inst [$block getInsts] {
-  set enable [$inst findITerm SE]
-  if {$enable ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    $enable connect $scan_enable
-  }
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  [$inst findITerm SCE] connect $scan_enable
 }
 
 # COUNTS
