@@ -65,7 +65,7 @@ with the testbench of the same change.
        output, synchronizes it and uses it as a synchronous clear.
      - ``test=bus_reset``, ``test=core_reset`` (short pulse, access in the
        first cycle after), sign-off clock-domain crossing check
-     - open: bench runs pass (51296d8); crossing check not run yet
+     - closed: bench runs pass (51296d8); sign-off crossings check passes on R2's netlist (d822879)
    * - DR-5
      - A core reset cuts a 40-beat configuration packet. Beats 28 to 39,
        sent after the reset, look like a clean 12-beat packet and are
@@ -84,7 +84,7 @@ with the testbench of the same change.
        synthesis.
      - free-sink script after clock tree synthesis, frozen check of the
        ECO revision
-     - open: rule in the clock plan; tree not built yet
+     - open: the clock-leaf check passes on the first trees (R5); the ECO's frozen check is not run yet
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
