@@ -2,6 +2,10 @@ NUM_CORES ?= 8
 SYNTH_HIERARCHICAL ?= 0
 export NUM_CORES SYNTH_HIERARCHICAL
 
+# A stage piped through tee fails when its tool fails.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 DESIGN := kwdr
 RTL_FILES := $(shell scripts/design_files)
 export RTL_FILES

@@ -716,8 +716,9 @@ halos, leaving about 93 um of the 1,018 um long leg for two drain channels
 that need about 100 um each (DR-8). Turned, the four buffers need 765 um of width plus
 160 um of halos, which leaves about 186 um of the region's 1,111 um for the two
 drain channels. The turned macros have their signal pins on a vertical edge,
-reached on Metal3, and their Metal4 supply pins run horizontally, so
-TopMetal1 straps reach them through stacked vias. The first floorplan run
+reached on Metal3, and their Metal4 supply pins run horizontally, so they
+are joined through Metal5 straps that lie on a few of those pins (section
+Power grid). The first floorplan run
 proves both (power grid check, pin access at global route, DRC on a trial
 GDS). If either fails, the floorplan is redesigned and reviewed again before
 the trial netlist is closed.
@@ -729,6 +730,41 @@ At a height of 1,851 um that leaves about 280 um for channels A and B
 together. The sum is checked again when the outline is fixed. Four banks in a
 row need about 2.86 mm, more than the outline's width, so two rows of four
 banks in the long leg is not an alternative.
+
+
+Placement rules
+---------------
+
+The placement script places a few groups of cells by rule, where the placer
+alone puts them too far from the pins they serve or where their wiring does
+not fit.
+
+* SRAM capture registers. After global placement, every cell between a macro
+  output pin and the wrapper's ``rdata`` register (the register and its
+  enable gate) is moved to that pin, just outside the 20 um halo, together
+  with the tie on the register's reset. Legalization then gives them rows.
+  The read paths have 0.6 ns of slack at placement with ideal clocks, so
+  they do not depend on the early SRAM clock.
+* Output-buffer write registers. The ``low_pixel`` and ``high_pixel``
+  registers of each output buffer, with the cells that drive only them, fill
+  a 40 um band of the strip below the drain channel that the buffer's pins
+  face (buffers 0 and 1 below channel 0, buffers 2 and 3 below channel 1).
+  Their wires then run up the channel instead of across a buffer. They are
+  placed before global placement, each followed by half its width of free
+  row, held in place while the rest is placed around them, and legalized with
+  everything else. The configuration registers are left to the placer,
+  because a band of them in the strip between the channels overflowed the
+  strip in global routing.
+* Drain channels. Global placement sees a partial blockage of 40% over each
+  drain channel, which leaves the channels a quarter to a third full (0.36
+  and 0.26 of their area, against 0.62 and 0.57 without it) for the buffers'
+  pin wiring. The blockages are removed before legalization, because the
+  legalizer takes a partial blockage for a full one.
+* Test controls. Port buffering and electrical repair skip a net that is held
+  by case analysis, so the case analysis on ``test_mode`` and ``scan_en`` is
+  lifted until the first electrical repair has built their buffer trees. The
+  clock gates' test enables and the scan enables then meet the slew and
+  fanout limits.
 
 
 Spine and track budget
@@ -779,14 +815,41 @@ The grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip.
   that cross the banks.
 * TopMetal1 straps run north-south over the whole L in ``VDD`` and ``VSS``
   pairs (4 um wide, 4 um apart, 75.6 um pitch) and are the block's supply
-  pins. They reach the turned output buffers' horizontal Metal4 pins through
-  stacked vias.
+  pins.
+* A turned output buffer has its Metal4 supply pins as horizontal rows, a
+  ``VDD!`` or ``VDDARRAY!`` row and a ``VSS!`` row every 11.24 um, which cover
+  half of its height. Metal5 straps lie on eight ``VDD`` rows and on the
+  ``VSS`` row next to each, spread evenly along the buffer. Each strap joins
+  its row over the row's length and the TopMetal1 straps of its net that
+  cross it. Each of the three supply pins of a buffer so has eight
+  connections, and the macro joins its other rows inside.
 * A 20 um row strip between the east bank column's halo and the first output
   buffer's halo carries one strap pair. It joins the rails below the output
   buffers and in the drain channels to the rails of channel A, so the grid is
   connected inside the block. Without it the output region would hang on the
   chip's TopMetal2 alone, and the block's grid check fails.
 * The notch has no strap on any layer.
+
+Metal5 is the only layer that crosses a turned buffer, horizontally. Stacks
+from every crossing TopMetal1 strap down to every row would close Metal5 over
+each row. With the straps on a few rows, most global-routing cells (7.2 um)
+along a buffer keep all their Metal5 tracks:
+
+=================================== ==================== ==================
+turned output buffer                stacks at crossings  Metal5 straps
+=================================== ==================== ==================
+connections of ``VDD!``             0 (68 on buffer 3)   8
+connections of ``VDDARRAY!``        136                  8
+connections of ``VSS!``             136 to 204           8
+free Metal5 tracks per cell (of 17) 6.9 mean, 4 least    15.9 mean, 5 least
+cells with every track free         2 of 108             91 of 108
+=================================== ==================== ==================
+
+Note that the stacks at the crossings left ``VDD!`` of buffers 0 to 2 without
+a connection, because it lies along the pin edge, where no ``VDD`` strap of
+TopMetal1 crossed it, and ``check_power_grid`` did not report that. The
+straps now join it on every buffer. If the buffers' IR drop exceeds the limit
+below, more rows get a strap.
 
 The first pitch is 75.6 um for the TopMetal1 pairs. IR drop is analysed once
 the design is routed, and the pitch then changes if the drop exceeds the limit

@@ -3,27 +3,190 @@ source flow/views.tcl
 read_db build/floorplan/$design.odb
 read_sdc $sdc_file
 source build/floorplan/outline.tcl
+source build/floorplan/floorplan.tcl
 source $platform_dir/setRC.tcl
 file mkdir build/place
+set block [ord::get_db_block]
+set units_per_um [$block getDbUnitsPerMicron]
+
+proc to_dbu {value} {
+  global units_per_um
+  return [expr {round($value * $units_per_um)}]
+}
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-# GLOBAL PLACEMENT
-# Timing-driven placement is left off because its resizing fails on IHP scan flops. The drain region
-# is held below 60% by the uniform target density alone, since the legalizer takes any blockage
-# with a density limit for a hard one.
+# TEST CONTROLS
+# buffer_ports and repair_design skip a net under case analysis, which left test_mode unbuffered on
+# the clock gates' test enables and scan_en on every scan flop. The cases are lifted until the first
+# electrical repair has built their trees.
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
 buffer_ports
+
+# DRAIN CHANNELS
+# Global placement sees a partial blockage over each drain channel, so that it fills the channels
+# only to about a quarter and leaves them to the buffers' pin wiring. The blockages are removed
+# before legalization, because the legalizer takes a partial blockage for a full one.
+set channel_blockages {}
+foreach channel_x [list [expr {$pair_x + $turned_width}] [expr {$pair_x + 3 * $turned_width + $drain_channel + $macro_halo}]] {
+  set blockage [odb::dbBlockage_create $block [to_dbu [expr {$channel_x + $macro_halo}]] [to_dbu $output_y] \
+    [to_dbu [expr {$channel_x + $drain_channel - $macro_halo}]] [to_dbu $notch_y]]
+  $blockage setMaxDensity $drain_channel_density
+  lappend channel_blockages $blockage
+}
+
+# OUTPUT WRITE REGISTERS
+# The write registers of each output buffer, with the cells that drive only them, go to the strip
+# below the drain channel that the buffer's pins face. Their wires then run up the channel instead
+# of across the turned buffers, where only Metal5 passes. They are held in place through global
+# placement, so that the rest is placed around them, and legalized with everything else.
+proc private_drivers {inst} {
+  set found {}
+  foreach input [$inst getITerms] {
+    set net [$input getNet]
+    if {![$input isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} { lappend found [$driver getInst] }
+    }
+  }
+  return $found
+}
+
+proc fill_box {pattern x0 y0 x1 y1} {
+  global block row_height held_register_gap
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    foreach cell [concat [list $inst] [private_drivers $inst]] { dict set insts [$cell getName] $cell }
+  }
+  if {![dict size $insts]} { error "no instance matches $pattern" }
+  # A gap after each cell leaves room for the logic that the placer puts between them
+  set x $x0
+  set y [expr {$y1 - $row_height}]
+  foreach name [lsort -dictionary [dict keys $insts]] {
+    set inst [dict get $insts $name]
+    set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+    if {$x + $width > $x1} {
+      set x $x0
+      set y [expr {$y - $row_height}]
+    }
+    if {$y < $y0} { error "[dict size $insts] cells of $pattern do not fit their box" }
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + (1.0 + $held_register_gap) * $width}]
+  }
+  return [dict values $insts]
+}
+
+set strip_top [expr {floor(($output_y - $macro_halo) / $row_height) * $row_height}]
+set held {}
+foreach pair {0 1} {
+  set channel_x [expr {$pair_x + $turned_width + $pair * (2 * $turned_width + $drain_channel + $macro_halo)}]
+  foreach buffer [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set top [expr {$strip_top - ($buffer % 2) * $write_register_depth}]
+    lappend held {*}[fill_box "u_filter.u_output.g_buffer?\\\[$buffer?\\\]*" \
+      $channel_x [expr {$top - $write_register_depth}] [expr {$channel_x + $drain_channel}] $top]
+  }
+}
+
+# GLOBAL PLACEMENT
+# Timing-driven placement is left off because its resizing fails on IHP scan flops.
 if {$routability_driven} {
   global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
 } else {
   global_placement -density $place_density -pad_left 1 -pad_right 1
 }
+foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# SRAM CAPTURE REGISTERS
+# Every SRAM read path is the access time plus the wire to the wrapper's capture register, and the
+# placer left that register far from the pins. Each output pin's load cells, up to and including
+# the capture register, go just outside the halo at the pin, and the tie of the register's reset
+# with them. Legalization then finds their rows.
+proc pin_side {pin_box macro_box} {
+  set distances [list \
+    west [expr {[$pin_box xMin] - [$macro_box xMin]}] east [expr {[$macro_box xMax] - [$pin_box xMax]}] \
+    south [expr {[$pin_box yMin] - [$macro_box yMin]}] north [expr {[$macro_box yMax] - [$pin_box yMax]}]]
+  return [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+}
+
+proc move_near {inst side x y depth} {
+  global macro_halo row_height
+  set master [$inst getMaster]
+  set offset [to_dbu [expr {$macro_halo + ($depth + 0.5) * $row_height}]]
+  switch $side {
+    north { set y [expr {$y + $offset}] }
+    south { set y [expr {$y - $offset}] }
+    east { set x [expr {$x + $offset}] }
+    west { set x [expr {$x - $offset}] }
+  }
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+
+proc capture_path {net {levels 3}} {
+  if {$levels == 0} { return {} }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[string match *.u_sram.rdata* [$inst getName]]} { return [list $inst] }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set rest [capture_path [$output getNet] [expr {$levels - 1}]]
+      if {[llength $rest]} { return [concat [list $inst] $rest] }
+    }
+  }
+  return {}
+}
+
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    set path [capture_path [$pin getNet]]
+    if {![llength $path]} continue
+    set pin_box [$pin getBBox]
+    set side [pin_side $pin_box $macro_box]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set register [lindex $path end]
+    set depth [llength $path]
+    foreach inst $path {
+      move_near $inst $side $x $y [incr depth -1]
+    }
+    foreach input [$register getITerms] {
+      set net [$input getNet]
+      if {![$input isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} continue
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          move_near [$driver getInst] $side $x $y [llength $path]
+        }
+      }
+    }
+    incr moved [llength $path]
+  }
+}
+puts "moved $moved cells to the SRAM pins"
 write_db build/place/global.odb
 estimate_parasitics -placement
 
-# REPAIR AND LEGALIZE
-repair_design
+# ELECTRICAL REPAIR
+# Merged enable registers drive several SRAMs across a macro complex, and the fanout limit alone
+# leaves one buffer on about 2 mm of wire. The wire length limit splits such nets, so that the
+# SRAMs' 0.6 ns input slew limit is met.
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_controls
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup only, since clocks are ideal until the tree is built. The slow corner sets every setup miss.
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+repair_timing -setup -max_passes $setup_repair_passes
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -49,6 +212,36 @@ proc report_clock_slack {channel clock} {
 
 set report [open build/place/timing.rpt w]
 foreach clock {clk s_axis_aclk} { report_clock_slack $report $clock }
+close $report
+
+# PATH CLASSES
+# Failing endpoints by start and end register, with bit, lane, bank, path and buffer indices folded.
+proc register_class {pin} {
+  set name [get_full_name $pin]
+  regsub {/[A-Z_]+$} $name {} name
+  regsub {\$_[A-Z0-9_]+_$} $name {} name
+  regsub -all {\[[0-9]+\]} $name {[*]} name
+  return $name
+}
+
+set classes {}
+foreach path [find_timing_paths -path_group clk -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set key "[register_class [get_property $path startpoint]] -> [register_class [get_property $path endpoint]]"
+  set slack [get_property $path slack]
+  if {[dict exists $classes $key]} {
+    lassign [dict get $classes $key] worst count
+    dict set classes $key [list [expr {min($worst, $slack)}] [incr count]]
+  } else {
+    dict set classes $key [list $slack 1]
+  }
+}
+set rows {}
+dict for {key value} $classes { lappend rows [concat $value [list $key]] }
+set report [open build/place/path_classes.rpt w]
+puts $report [format "%9s %9s  %s" "WNS ns" endpoints "start -> end"]
+foreach row [lrange [lsort -real -index 0 $rows] 0 29] {
+  puts $report [format "%9.3f %9d  %s" {*}$row]
+}
 close $report
 puts [exec cat build/place/timing.rpt]
 report_checks -path_group clk -path_delay max -group_path_count 10 -endpoint_path_count 1 \

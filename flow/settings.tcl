@@ -67,6 +67,7 @@ set strap_tm1_spacing 4.0
 set strap_tm1_pitch 75.6
 set macro_strap_m5_width 2.0
 set macro_strap_m5_pitch 20.0
+set turned_bands 8
 
 # ROUTING
 set min_routing_layer Metal2
@@ -78,3 +79,8 @@ set congestion_iterations 10
 # The placer pads every cell by a site on each side, so 0.65 spreads about 0.45 of real cell area.
 set place_density 0.65
 set routability_driven 0
+set max_wire_length 500
+set drain_channel_density 40
+set write_register_depth 40
+set held_register_gap 0.5
+set setup_repair_passes 200
