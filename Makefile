@@ -117,6 +117,10 @@ lint:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/route build/faults build/trial
+	rm -rf build/stamps build/synth build/floorplan build/place build/route build/faults build/trial \
+	  build/stitch build/cts build/routed build/kwdr build/scan build/xprop
+
+# BACK END
+include flow/backend.mk
 
 FORCE:

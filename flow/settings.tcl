@@ -79,7 +79,7 @@ set congestion_iterations 10
 # The placer pads every cell by a site on each side, so 0.65 spreads about 0.45 of real cell area.
 set place_density 0.65
 set routability_driven 0
-set max_wire_length 500
+set max_wire_length 1000
 set drain_channel_density 40
 set write_register_depth 40
 set held_register_gap 0.5

@@ -56,7 +56,7 @@ edges. Area is standard-cell area without macros.
      - -0.465
      - -5.141
      - not run
-     - running
+     - not finished
      - not run
      - 
      - `R4 <r04_placement_timing_repair.rst>`_
@@ -70,3 +70,13 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R5 <r05_first_clock_tree.rst>`_
+   * - R6
+     - dadd57e
+     - placement, global route (four runs, R6d committed)
+     - +0.005
+     - 0
+     - not run
+     - 12,193
+     - not run
+     - 
+     - `R6 <r06_output_region.rst>`_

@@ -2,13 +2,14 @@ include = "signoff/kwdr.limits.toml"
 design = "design.json"
 
 [vars]
-stage = "final"
-netlist = "synth"
+netlist = "build/synth/kwdr.v"
+database = "build/kwdr/final.odb"
+layout = "build/kwdr/final.gds"
 
 [files]
-synth = "build/$netlist/kwdr.v"
-odb = "build/$stage/kwdr.odb"
-gds = "build/final/kwdr.gds"
+synth = "$netlist"
+odb = "$database"
+gds = "$layout"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
