@@ -2,15 +2,18 @@
 Kampenwand-WDR design review
 ============================
 
-The plan was reviewed three times, each time by reviewers who had not written
+The plan was reviewed four times, each time by reviewers who had not written
 it and had only the requirements and the plan. The first review came before
 any design work. The third covered the parts changed after the first review
 (the flush handshake, the ordered core reset and the unity-gain packet), with
 the current specification and interface document as the plan. The reviewers
 worked concrete cases through it step by step and reported only faults that
 they could show with a failing case. The plan was fixed after each review,
-and the specification carries the fixes. The findings are DR-1 to DR-12,
-SR-1 to SR-4 and RR-1 to RR-10.
+and the specification carries the fixes. The fourth covered the
+output region as redesigned after its first global route (R2, R6), with the
+specification's floorplan and power sections, the integration notes and the
+run records as the plan. The findings are DR-1 to DR-12, SR-1 to SR-4, RR-1
+to RR-10 and FR-1 to FR-9.
 
 A finding is closed when the run that covers it has passed. Until then its
 state is open. The RR rows were checked against the RTL of commit b8c3899
@@ -282,3 +285,87 @@ with the testbench of the same change.
        ordered entry as the RTL does them.
      - ``test=core_reset`` (3rd edge)
      - closed: passes
+   * - FR-1
+     - Both drain paths need all 687 bits of the knot and noise tables.
+       Held in the strip below the turned buffers they need about 90% of
+       its usable horizontal tracks (R6b and R6c overflowed by about
+       18,000); left to the placer they cross the notch corner and channel
+       B (R6d: 718 and 782).
+     - serious
+     - Proposed: one shared knot and noise lookup with two read ports in
+       the strip, so that each path sends its segment and receives two
+       knots and a threshold (about 46 wires). Not built yet, because it
+       changes the drain's RTL.
+     - global route of the output region
+     - open
+   * - FR-2
+     - The specification counted 15.9 of 17 free Metal5 tracks per gcell
+       over a turned buffer, but the global router sees about a quarter of
+       them, because the turned macro's Metal4 obstruction runs across it
+       (R6).
+     - serious
+     - Budget Metal5 over the turned buffers at zero and take every drain-
+       channel wire through the strip, or judge DR-8 by a detailed-route
+       trial of the region.
+     - global route, detailed-route trial
+     - open
+   * - FR-3
+     - The integration notes gave the block the whole 3% of static drop,
+       with the chip's drop on top, so any chip drop broke the
+       specification's limit.
+     - serious
+     - The 3% is split in halves. The block holds 1.5% by a sign-off goal
+       on ``ir_drop_pct``.
+     - sign-off ``ir`` and goal
+     - open: not run
+   * - FR-4
+     - The drain channel width had no track budget. About 147 pin wires per
+       output buffer, 294 per channel, need 118 um of channel at the
+       derated track density, more than the 100 um of DR-8.
+     - minor
+     - The channel is 149 um at the current outline. The width is to be
+       derived from the pin count whenever the outline changes.
+     - floorplan check
+     - open
+   * - FR-5
+     - A 40 um band under a drain channel cannot hold the 108 or more write
+       registers of two buffers with the half-width spacing of placement.
+     - minor
+     - Widen the band to span the buffer pair.
+     - placement density report
+     - open
+   * - FR-6
+     - The ECO's new flop also loads the scan enable, reset and the sign
+       and segment nets, all of which electrical repair fills up to the
+       fanout limit of 8, so the ECO may need new buffers.
+     - minor
+     - Reserve one free load on those nets near each gain-select stage and
+       check it with the clock-leaf script.
+     - clock-leaf script after the tree
+     - open
+   * - FR-7
+     - The drain region's 60% density for the ECO is not set or measured,
+       and whether refilled fillers count toward the ECO's 200-cell limit
+       is not stated.
+     - minor
+     - Measure the strip's density at placement and state the filler rule
+       with the ECO.
+     - ECO run
+     - open
+   * - FR-8
+     - The east bank column stands on the notch line, so its top bank's
+       halo and the Metal5 straps over it reach into the notch, which the
+       notes keep free of straps.
+     - minor
+     - Stop those straps at the notch line or leave 20 um of clearance.
+     - floorplan check (notch empty)
+     - open
+   * - FR-9
+     - ``check_power_grid`` passed while ``VDD!`` of three turned buffers
+       had no connection, so nothing would catch a lost connection of the
+       eight per pin.
+     - minor
+     - Count the connections of every macro supply pin from the database in
+       the floorplan check.
+     - floorplan check
+     - open

@@ -68,11 +68,12 @@ block's IR-drop analysis feeds the grid only at those crossings. A chip grid
 with a coarser pitch, or with straps that miss the block, needs the block's
 drop checked again.
 
-The static drops of the two levels add. The block takes the specification's
-3% per rail (36 mV at 1.2 V) from the TopMetal2 crossings down to its cells.
-The chip's drop from its supply pads to those crossings comes on top, so the
-chip must size its pads and TopMetal2 grid for its own share and keep the sum
-within its total limit.
+The static drops of the two levels add, and together they must stay within
+the specification's 3% per rail. We split it in halves: the block takes 1.5%
+(18 mV of the 1.2 V typical supply) from the TopMetal2 crossings down to its
+cells, and the chip's drop from its supply pads to those crossings must stay
+within the other 1.5%. The block's sign-off configuration holds its drop to 1.5% by a goal on the
+figure ``ir_drop_pct``.
 
 
 Clocks and resets

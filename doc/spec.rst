@@ -845,6 +845,11 @@ free Metal5 tracks per cell (of 17) 6.9 mean, 4 least    15.9 mean, 5 least
 cells with every track free         2 of 108             91 of 108
 =================================== ==================== ==================
 
+These are physical tracks. The global router sees only about a quarter of
+Metal5's capacity over a turned buffer, because the macro's Metal4
+obstruction runs across it once the macro is turned (R6), so the routing
+budget counts no Metal5 over the turned buffers (design review FR-2).
+
 Note that the stacks at the crossings left ``VDD!`` of buffers 0 to 2 without
 a connection, because it lies along the pin edge, where no ``VDD`` strap of
 TopMetal1 crossed it, and ``check_power_grid`` did not report that. The

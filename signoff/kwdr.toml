@@ -61,3 +61,8 @@ scheme = "qualified"
 from = ["u_input.u_fifo.entry"]
 to = ["u_input.u_fifo.head_word"]
 reason = "FIFO words, read only at slots that the synchronized write pointer has passed"
+
+# The block's share of the 3% static drop; the chip's grid takes the other half
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
