@@ -225,13 +225,43 @@ drives only the queue's head and read side, and the head registers drive
 ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast``. The first beat of a
 tile leaves 14 cycles after ``tile_done``.
 
-The knot select is split in two stages. The pick stage registers the segment
-as a 32-bit one-hot, the group stage selects among four groups of eight knots
-with it, and the gain-select stage combines the groups. The noise-threshold
-select works the same way with an 8-bit one-hot. The gain-select stage
-registers the chosen detail gain one stage before the detail multiply, with
-the detail's sign and the segment's top bits alongside, which is where the
-ECO revision adds its flag.
+The knot and noise tables reach the drain once, in the shared lookup
+``kwdr_drain_lookup``, which is to be placed in the strip below the turned
+buffers. Each path's pick stage registers the segment s as a 32-bit one-hot
+and the noise index j as an 8-bit one-hot of j[3] and j[1:0], and sends both
+with j[2] to the lookup. The lookup selects K[s], K[s+1] and N[j] for both paths and
+registers them as the paths' group stage, so the pipeline depth and the
+results are those of a path that holds its own tables. Each path exchanges 83
+wires with the lookup, where it used to take all 687 table bits:
+
+======================= ====== ========== =====================================
+signal                  bits   direction  contents
+======================= ====== ========== =====================================
+``lookup_segment``      32     to lookup  one-hot of s, pick stage
+``lookup_noise_select`` 8      to lookup  one-hot of j[3] and j[1:0], pick stage
+``lookup_noise_half``   1      to lookup  j[2], pick stage
+``knot_low``            15     to path    K[s], group stage
+``knot_high``           15     to path    K[s+1], group stage
+``noise_threshold``     12     to path    N[j], group stage
+======================= ====== ========== =====================================
+
+The lookup's registers take the free clock ``clk`` and need no gate of their
+own. While a pixel is in a path, the path's clock runs on every edge, so the
+pixel enters and leaves the group stage on the same edges as it would with
+the registers on the path clock. The extra loads while a path is gated fall
+where its group stage holds no valid pixel.
+
+After synthesis without wires at the slow corner, the group stage has about
+1.6 ns of logic and the gain-select stage about 3.1 ns, in the subtraction
+``K[s+1] - K[s]``. Each of the two stages crosses between a channel and the
+strip once, and the rest of the 8.474 ns period is left for that wire.
+
+The gain-select stage compares abs(D) with N[j] and registers the chosen
+detail gain (``select_gain``) one stage before the detail multiply. The
+detail's sign (``group_detail[15]``) and s >= 24 (both bits of
+``group_noise_index``) are registers of the group stage, which is where the
+ECO revision forms its flag. No logic of the base revision reads
+``group_noise_index``, so it carries a keep attribute to survive synthesis.
 
 
 Sequencer and configuration
@@ -934,41 +964,52 @@ Outline from the first synthesis
 
 The first synthesis with scan flops at eight lanes (run R1 in runs/) gave a
 cell area A of 815,852 um2 in 49,110 cells, without synthesis buffers and
-ties. The area is close to the plan's 0.70 mm2, but the count is well over
-the estimate of 32,000 cells, because the area-mapped netlist builds adders
-and selects from many small cells. The planned size is therefore about
-49,000 cells; nothing was cut or added to meet the estimate.
+ties. The timing fixes of R4 (a second multiplier per lane that takes the
+subtract out of the recursion loop, per-lane control registers, the drain's
+output queue and two-stage selects) raised this to 1,022,823 um2 in 58,309
+cells (R7). The count is well over the plan's estimate of 32,000 cells,
+because the area-mapped netlist builds adders and selects from many small
+cells, and the area is over the plan's 0.70 mm2 because of those fixes. The
+planned size is therefore about 58,000 cells. Nothing was cut or added to meet
+the estimate, and the locked limit of 64,000 cells holds. The outline follows
+the current synthesis:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - R1
+     - R7
+   * - cell area A
+     - 815,852 um2
+     - 1,022,823 um2
    * - free area, A / 0.46
      - 1,773,592 um2
+     - 2,223,527 um2
    * - macros
+     - 2,124,490 um2
      - 2,124,490 um2
    * - 20 um halo rings
      - 568,691 um2
+     - 568,691 um2
    * - L
      - 4,466,773 um2
+     - 4,916,709 um2
    * - rectangle, L / 0.82
      - 2,858.88 x 1,908.90 um
+     - 2,999.04 x 1,999.62 um
    * - notch (north-east)
      - 1,143.36 x 858.06 um
+     - 1,199.52 x 899.64 um
    * - long leg height
      - 1,050.84 um
+     - 1,099.98 um
    * - west leg width
      - 1,715.52 um
-   * - spine width
-     - 344.5 um
-   * - channels A and B
-     - 242.9 um high each
-   * - drain channels
-     - 149.0 um wide each
+     - 1,799.52 um
 
 The west leg's height holds the input group and the bank complex with both
-channels above their minimum, so the DR-12 check passes.
+channels above their minimum in both runs, so the DR-12 check passes.
 
 
 ECO revision

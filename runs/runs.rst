@@ -80,3 +80,13 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R6 <r06_output_region.rst>`_
+   * - R7
+     - 7f47e97
+     - placement, global route
+     - +0.003
+     - 0
+     - not run
+     - 10,392
+     - not run
+     - 1.023 synthesized
+     - `R7 <r07_repair_wire_limit.rst>`_

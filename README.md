@@ -8,43 +8,52 @@ the base by a 33-knot curve, puts the detail back and sends one 16-bit gain
 per interior pixel on a 32-bit AXI4-Stream. It is one flat block (`kwdr`) on
 IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline.
 
-![Placed block](runs/layout.png)
+![Placed block, run R7](runs/layout.png)
 
 ## Targets and results
 
 Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| cycles per tile, sustained workload | at most 2,176 | 2,048 | bench `test=workload`, commit 51296d8 |
-| bench runs | all pass | 11 of 11 | `signoff --only design,bench`, 51296d8 |
-| line and branch coverage | at least 90% | 99.7% and 99.1% | `signoff --only coverage`, b33b4b5 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, 51296d8 |
-| cells (planned size) | 64,000 (lock) | 49,110 with scan flops | R1, b339b58 |
-| starting utilization of the free area | 46% | 45.8% | R1 |
-| placed setup slack at the slow corner | within about 5% of 8.474 ns (-0.42 ns) | -10.0 ns (no repair), -3.1 ns (repaired) | R2, R3 |
-| global-route overflow | none | 11,278, almost all in the drain channels | R2 |
-| sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run yet | |
+| cycles per tile, sustained workload | at most 2,176 | 2,048 | bench `test=workload`, 6debd35 |
+| bench runs | all pass | 11 of 11 | `signoff --only design,bench`, 6debd35 |
+| line and branch coverage | at least 90% | 99.7% and 99.0% | `signoff --only coverage`, 6debd35 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, 6debd35 |
+| clock-domain crossings | listed and structured | pass | `signoff --only crossings` on R2's netlist, d822879 |
+| cells (planned size) | 64,000 (lock) | 58,309 with scan flops | R7, 7f47e97 |
+| starting utilization of the free area | 46% | 46.0% | R7 |
+| placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns (-0.42 ns) | +0.003 ns | R7 |
+| slew, capacitance and fanout at placement | no miss | no miss | R7 |
+| global-route overflow | none | 10,392 | R7 |
+| own checks: scan shift, four-state reset, clock leaves, clock report | pass | pass on R5's trees; four-state reset on 39800ec | R5, 078e12c |
+| sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run | |
 
 ## State
 
 Closed:
 
-- Specification, interface, design review and integration notes in `doc/`.
+- Specification, interface, design review (four rounds) and integration
+  notes in `doc/`, and the verification notes.
 - Bit-exact reference model and generated test cases.
-- Full RTL at eight lanes with all 16 macros, and the self-checking testbench.
+- Full RTL at eight lanes with all 16 macros, and the self-checking testbench
+  with coverage and mutants in CI.
 - Constraints for the `func` and `shift` modes, and the flow through
-  placement with its floorplan check.
+  placement with its floorplan check. Placed timing meets the slow corner.
+- Back-end scripts for scan stitching, clock trees, routing, fill and GDS,
+  and the own checks with their failing demonstrations.
 
 Open:
 
-- Placed timing misses the 5% target; structural fixes in the drain knot
-  select, the drain stall enable, the idle path and the filter's control
-  fan-out are in progress.
-- The output region overflows at global route (DR-8), so its placement is
-  being redesigned.
-- Scan stitching, clock trees, routing, GDS, the full sign-off run and the
-  ECO revision are not done. The design is not signed off.
+- The placement does not route: global routing overflows, mostly over the
+  turned output buffers and in the drain channels (design review DR-8, FR-1,
+  FR-2). The proposed fix is one shared knot and noise lookup, so that the
+  687-bit tables no longer reach both drain channels.
+- No routed database exists, so there is no GDS, extraction, full sign-off
+  run, IR-drop figure or hand-off view yet. The design is not signed off, and
+  `signoff/pending` is not written yet because no full run has been made.
+- The ECO revision (dark-halo suppression) is not started.
+- The RTL is not frozen.
 
 ## Use
 
@@ -57,6 +66,8 @@ Icarus Verilog, Python 3 with pytest, and the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants, the flow through placement, the floorplan check and its failing demonstration, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make global-route congestion` | global routing and the congestion map by region |
+| `make stitch cts route finish gds` | the back end after placement (not yet run to the end) |
+| `make own-checks`, `make own-faults` | scan shift, four-state reset, clock-leaf and clock report, and their failing demonstrations |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` holds every result and can be deleted; make rebuilds it from the
