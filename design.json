@@ -8,6 +8,7 @@
     "rtl/kwdr_crossbar_read.sv",
     "rtl/kwdr_crossbar_write.sv",
     "rtl/kwdr_drain.sv",
+    "rtl/kwdr_drain_lookup.sv",
     "rtl/kwdr_drain_path.sv",
     "rtl/kwdr_exp2.sv",
     "rtl/kwdr_fifo.sv",

@@ -229,10 +229,10 @@ The knot and noise tables reach the drain once, in the shared lookup
 ``kwdr_drain_lookup``, which is to be placed in the strip below the turned
 buffers. Each path's pick stage registers the segment s as a 32-bit one-hot
 and the noise index j as an 8-bit one-hot of j[3] and j[1:0], and sends both
-with j[2] to the lookup. The lookup selects K[s], K[s+1] and N[j] for both paths and
-registers them as the paths' group stage, so the pipeline depth and the
-results are those of a path that holds its own tables. Each path exchanges 83
-wires with the lookup, where it used to take all 687 table bits:
+with j[2] to the lookup. The lookup selects K[s], K[s+1] and N[j] for both
+paths and registers them as the paths' group stage, so the pipeline depth and
+the results are those of a path that holds its own tables. Each path exchanges
+83 wires with the lookup, where it used to take all 687 table bits:
 
 ======================= ====== ========== =====================================
 signal                  bits   direction  contents

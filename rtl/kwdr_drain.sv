@@ -46,6 +46,13 @@ module kwdr_drain (
   logic [1:0]  path_busy;
   logic [15:0] path_gain [2];
 
+  logic [63:0] lookup_segment;
+  logic [15:0] lookup_noise_select;
+  logic [1:0]  lookup_noise_half;
+  logic [29:0] knot_low;
+  logic [29:0] knot_high;
+  logic [23:0] noise_threshold;
+
   // OWNERSHIP
   // The buffers go back to pass 4 once both paths have issued their last read. Every word
   // read before then stays in its capture register until that buffer is read again.
@@ -137,27 +144,46 @@ module kwdr_drain (
 
   for (genvar p = 0; p < 2; p++) begin : g_path
     kwdr_drain_path u_path (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .test_mode     (test_mode),
-      .pending       (pending),
-      .in_valid      (access_valid),
-      .in_buffer     (access_buffer),
-      .in_half       (access_half),
-      .in_last       (access_last & access_half),
-      .in_reject     (access_reject),
-      .word_first    (buffer_word[128*p +: 64]),
-      .word_second   (buffer_word[128*p+64 +: 64]),
-      .cfg_knot      (cfg_knot),
-      .cfg_noise     (cfg_noise),
-      .cfg_gain_low  (cfg_gain_low),
-      .cfg_gain_high (cfg_gain_high),
-      .out_valid     (path_valid[p]),
-      .out_last      (path_last[p]),
-      .out_gain      (path_gain[p]),
-      .busy          (path_busy[p])
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .test_mode           (test_mode),
+      .pending             (pending),
+      .in_valid            (access_valid),
+      .in_buffer           (access_buffer),
+      .in_half             (access_half),
+      .in_last             (access_last & access_half),
+      .in_reject           (access_reject),
+      .word_first          (buffer_word[128*p +: 64]),
+      .word_second         (buffer_word[128*p+64 +: 64]),
+      .lookup_segment      (lookup_segment[32*p +: 32]),
+      .lookup_noise_select (lookup_noise_select[8*p +: 8]),
+      .lookup_noise_half   (lookup_noise_half[p]),
+      .knot_low            (knot_low[15*p +: 15]),
+      .knot_high           (knot_high[15*p +: 15]),
+      .noise_threshold     (noise_threshold[12*p +: 12]),
+      .cfg_gain_low        (cfg_gain_low),
+      .cfg_gain_high       (cfg_gain_high),
+      .out_valid           (path_valid[p]),
+      .out_last            (path_last[p]),
+      .out_gain            (path_gain[p]),
+      .busy                (path_busy[p])
     );
   end
+
+  // SHARED LOOKUP
+  // One copy of the knot and noise tables serves both paths, so only the selects and the
+  // chosen entries cross into the drain channels.
+  kwdr_drain_lookup u_lookup (
+    .clk             (clk),
+    .cfg_knot        (cfg_knot),
+    .cfg_noise       (cfg_noise),
+    .segment         (lookup_segment),
+    .noise_select    (lookup_noise_select),
+    .noise_half      (lookup_noise_half),
+    .knot_low        (knot_low),
+    .knot_high       (knot_high),
+    .noise_threshold (noise_threshold)
+  );
 
   // OUTPUT STREAM
   kwdr_skid #(

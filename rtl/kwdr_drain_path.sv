@@ -11,8 +11,12 @@ module kwdr_drain_path (
   input  logic         in_reject,
   input  logic [63:0]  word_first,
   input  logic [63:0]  word_second,
-  input  logic [494:0] cfg_knot,
-  input  logic [191:0] cfg_noise,
+  output logic [31:0]  lookup_segment,   // pick stage, to the shared lookup
+  output logic [7:0]   lookup_noise_select,
+  output logic         lookup_noise_half,
+  input  logic [14:0]  knot_low,         // group stage, from the shared lookup
+  input  logic [14:0]  knot_high,
+  input  logic [11:0]  noise_threshold,
   input  logic [9:0]   cfg_gain_low,
   input  logic [9:0]   cfg_gain_high,
   output logic         out_valid,
@@ -30,9 +34,6 @@ module kwdr_drain_path (
   logic [STAGES-1:0] last_stage;
   logic [SUM:0]      reject_stage;
 
-  logic [14:0] knot [33];
-  logic [11:0] noise [16];
-
   logic [3:0]  capture_select;           // one-hot: first lower, first upper, second lower, second upper
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] pixel;                    // pad bits of the buffer word
@@ -46,22 +47,17 @@ module kwdr_drain_path (
   logic [14:0] luma_scaled;              // L << 3
   logic [15:0] detail_up;
   logic [14:0] detail_down;
-  logic [14:0] low_next [4];
-  logic [14:0] high_next [4];
-  logic [11:0] noise_next [4];
 
-  logic [14:0] group_low [4];            // K[s] if s lies in the group, else 0
-  logic [14:0] group_high [4];           // K[s + 1] likewise
-  logic [11:0] group_noise [4];          // N[4g + j[1:0]] if g[1] equals j[3], else 0
-  logic [1:0]  group_noise_index;        // j[3:2], so s >= 24 when both are set
+  // Nothing in this revision reads the index. It is kept for the flag that the ECO revision
+  // forms from it and the detail sign, so that the ECO needs no flop in the group stage.
+  // verilator lint_off UNUSEDSIGNAL
+  (* keep *) logic [1:0] group_noise_index;  // j[3:2], so s >= 24 when both are set
+  // verilator lint_on UNUSEDSIGNAL
   logic [15:0] group_detail;             // D, sign in bit 15
   logic [14:0] group_magnitude;          // |D|
   logic [9:0]  group_fraction;
   logic [11:0] group_luma;
 
-  logic [14:0] knot_low;
-  logic [14:0] knot_high;
-  logic [11:0] noise_threshold;
   logic        below_noise;
 
   logic [9:0]  select_gain;
@@ -124,15 +120,6 @@ module kwdr_drain_path (
   assign out_valid = valid_stage[STAGES-1];
   assign out_last = last_stage[STAGES-1];
 
-  // TABLES
-  for (genvar k = 0; k < 33; k++) begin : g_knot
-    assign knot[k] = cfg_knot[15*k +: 15];
-  end
-
-  for (genvar j = 0; j < 16; j++) begin : g_noise
-    assign noise[j] = cfg_noise[12*j +: 12];
-  end
-
   // CAPTURE
   // The word select is kept here on the path clock, so each path has its own copy.
   always_ff @(posedge path_clk) begin
@@ -145,8 +132,8 @@ module kwdr_drain_path (
                | ({32{capture_select[3]}} & word_second[63:32]);
 
   // PICK
-  // The segment and noise index are decoded here. Each one-hot bit drives one knot pair or
-  // two thresholds, so no select register has a large fanout in the group stage.
+  // The segment and noise index are decoded here and sent as one-hot selects to the shared
+  // lookup, which returns K[s], K[s + 1] and N[j] as group-stage registers.
   always_ff @(posedge path_clk) begin
     pick_base <= pixel[14:0];
     pick_luma <= pixel[27:16];
@@ -154,34 +141,16 @@ module kwdr_drain_path (
     pick_noise_select <= 8'd1 << {pixel[14], pixel[12:11]};
   end
 
+  assign lookup_segment = pick_segment;
+  assign lookup_noise_select = pick_noise_select;
+  assign lookup_noise_half = pick_base[13];
+
   // GROUP
-  // Groups of eight knots and four thresholds. A knot group that does not hold s gives 0, so
-  // the next stage only ORs the groups. The threshold groups are chosen there by j[3:2].
   assign luma_scaled = {pick_luma, 3'b000};
   assign detail_up = {1'b0, luma_scaled} - {1'b0, pick_base};
   assign detail_down = pick_base - luma_scaled;
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      low_next[g] = '0;
-      high_next[g] = '0;
-      noise_next[g] = '0;
-      for (int m = 0; m < 8; m++) begin
-        low_next[g] = low_next[g] | ({15{pick_segment[8*g+m]}} & knot[8*g+m]);
-        high_next[g] = high_next[g] | ({15{pick_segment[8*g+m]}} & knot[8*g+m+1]);
-      end
-      for (int m = 0; m < 4; m++) begin
-        noise_next[g] = noise_next[g] | ({12{pick_noise_select[4*(g/2)+m]}} & noise[4*g+m]);
-      end
-    end
-  end
-
   always_ff @(posedge path_clk) begin
-    for (int g = 0; g < 4; g++) begin
-      group_low[g] <= low_next[g];
-      group_high[g] <= high_next[g];
-      group_noise[g] <= noise_next[g];
-    end
     group_noise_index <= pick_base[14:13];
     group_detail <= detail_up;
     group_magnitude <= detail_up[15] ? detail_down : detail_up[14:0];
@@ -193,9 +162,6 @@ module kwdr_drain_path (
   // The detail gain is chosen one stage before it is applied. The detail sign
   // (group_detail[15]) and s >= 24 (both bits of group_noise_index) are registers of the
   // stage before, so a flag for this stage can be formed from them.
-  assign knot_low = group_low[0] | group_low[1] | group_low[2] | group_low[3];
-  assign knot_high = group_high[0] | group_high[1] | group_high[2] | group_high[3];
-  assign noise_threshold = group_noise[group_noise_index];
   assign below_noise = group_magnitude < {3'd0, noise_threshold};
 
   always_ff @(posedge path_clk) begin
