@@ -91,6 +91,15 @@ foreach pair {0 1} {
   }
 }
 
+# SHARED LOOKUP
+# The drain's knot and noise lookup takes the 687 table bits and sends each path only its knots and
+# threshold, so its reply registers go to the strip under the two middle buffers, between the
+# channels, where the tables' wires need not cross a turned buffer.
+set lookup_x0 [expr {$pair_x + $turned_width + $drain_channel}]
+set lookup_x1 [expr {$lookup_x0 + 2 * $turned_width + $macro_halo}]
+set lookup_top [expr {$strip_top - 2 * $write_register_depth}]
+lappend held {*}[fill_box "u_drain.u_lookup.*" $lookup_x0 [expr {$lookup_top - $lookup_depth}] $lookup_x1 $lookup_top]
+
 # GLOBAL PLACEMENT
 # Timing-driven placement is left off because its resizing fails on IHP scan flops.
 if {$routability_driven} {

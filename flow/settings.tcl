@@ -82,5 +82,6 @@ set routability_driven 0
 set max_wire_length 1000
 set drain_channel_density 40
 set write_register_depth 40
+set lookup_depth 40.0
 set held_register_gap 0.5
 set setup_repair_passes 200

@@ -90,3 +90,23 @@ edges. Area is standard-cell area without macros.
      - not run
      - 1.023 synthesized
      - `R7 <r07_repair_wire_limit.rst>`_
+   * - R8
+     - fcda638
+     - placement, global route
+     - +0.017
+     - 0
+     - not run
+     - 11,377
+     - not run
+     - 
+     - `R8 <r08_shared_lookup.rst>`_
+   * - R9
+     - see record
+     - placement, global route
+     - +0.040
+     - 0
+     - not run
+     - 4,424
+     - not run
+     - 
+     - `R9 <r09_lookup_in_strip.rst>`_
