@@ -297,7 +297,7 @@ with the testbench of the same change.
        knots and a threshold (about 46 wires). Not built yet, because it
        changes the drain's RTL.
      - global route of the output region
-     - open
+     - open: overflow 4,424 after the change (R9), from 10,392 (R7)
    * - FR-2
      - The specification counted 15.9 of 17 free Metal5 tracks per gcell
        over a turned buffer, but the global router sees about a quarter of

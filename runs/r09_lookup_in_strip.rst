@@ -5,7 +5,7 @@ R9 Lookup registers in the strip
 ``make place`` and ``make global-route congestion`` with the shared lookup's
 reply registers held in the strip under the two middle output buffers,
 between the drain channels, during global placement (``flow/place.tcl``,
-section Shared lookup). RTL of fcda638.
+section Shared lookup) at commit e95767c, RTL of fcda638.
 
 .. list-table::
    :header-rows: 1

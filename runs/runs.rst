@@ -101,7 +101,7 @@ edges. Area is standard-cell area without macros.
      - 
      - `R8 <r08_shared_lookup.rst>`_
    * - R9
-     - see record
+     - e95767c
      - placement, global route
      - +0.040
      - 0

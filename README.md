@@ -8,7 +8,7 @@ the base by a 33-knot curve, puts the detail back and sends one 16-bit gain
 per interior pixel on a 32-bit AXI4-Stream. It is one flat block (`kwdr`) on
 IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline.
 
-![Placed block, run R7](runs/layout.png)
+![Placed block, run R9](runs/layout.png)
 
 ## Targets and results
 
@@ -16,16 +16,16 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cycles per tile, sustained workload | at most 2,176 | 2,048 | bench `test=workload`, 6debd35 |
+| cycles per tile, sustained workload | at most 2,176 | 2,048 | bench `test=workload`, 6debd35 and fcda638 |
 | bench runs | all pass | 11 of 11 | `signoff --only design,bench`, 6debd35 |
 | line and branch coverage | at least 90% | 99.7% and 99.0% | `signoff --only coverage`, 6debd35 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, 6debd35 |
 | clock-domain crossings | listed and structured | pass | `signoff --only crossings` on R2's netlist, d822879 |
 | cells (planned size) | 64,000 (lock) | 58,309 with scan flops | R7, 7f47e97 |
 | starting utilization of the free area | 46% | 46.0% | R7 |
-| placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns (-0.42 ns) | +0.003 ns | R7 |
-| slew, capacitance and fanout at placement | no miss | no miss | R7 |
-| global-route overflow | none | 10,392 | R7 |
+| placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns (-0.42 ns) | +0.040 ns | R9, e95767c |
+| slew, capacitance and fanout at placement | no miss | no miss | R9 |
+| global-route overflow | none | 4,424 | R9 |
 | own checks: scan shift, four-state reset, clock leaves, clock report | pass | pass on R5's trees; four-state reset on 39800ec | R5, 078e12c |
 | sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run | |
 
@@ -45,10 +45,11 @@ Closed:
 
 Open:
 
-- The placement does not route: global routing overflows, mostly over the
-  turned output buffers and in the drain channels (design review DR-8, FR-1,
-  FR-2). The proposed fix is one shared knot and noise lookup, so that the
-  687-bit tables no longer reach both drain channels.
+- The placement does not route yet: global routing still overflows by 4,424
+  (R9), mostly vertically over the turned output buffers, in drain channel 1
+  and in the spine (design review DR-8, FR-2). The shared knot and noise
+  lookup (FR-1) is built and placed in the strip, which cut the overflow by
+  more than half.
 - No routed database exists, so there is no GDS, extraction, full sign-off
   run, IR-drop figure or hand-off view yet. The design is not signed off, and
   `signoff/pending` is not written yet because no full run has been made.
