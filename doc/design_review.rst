@@ -294,8 +294,8 @@ with the testbench of the same change.
      - serious
      - Proposed: one shared knot and noise lookup with two read ports in
        the strip, so that each path sends its segment and receives two
-       knots and a threshold (about 46 wires). Not built yet, because it
-       changes the drain's RTL.
+       knots and a threshold (about 46 wires). Built (fcda638), with the
+       lookup held in the strip between the channels.
      - global route of the output region
      - open: overflow 4,424 after the change (R9), from 10,392 (R7)
    * - FR-2
