@@ -81,9 +81,8 @@ Each run is one entry of the bench's plusargs in ``design.json``.
 Results
 =======
 
-Figures from ``signoff run signoff/kwdr.toml --only design,bench,mutants``
-at commit 51296d8, and ``--only mutants,coverage`` at commit b33b4b5 for
-the coverage figures.
+Figures from ``signoff run signoff/kwdr.toml --only
+design,bench,coverage,mutants`` on the RTL of commit fcda638.
 
 .. list-table::
    :header-rows: 1
@@ -91,17 +90,24 @@ the coverage figures.
    * - check
      - result
    * - bench, 11 runs
-     - pass, 2.2 s together
+     - pass
    * - ``bench_cycles_per_tile``
      - 2,048 (the specification's limit is 2,176)
    * - line coverage
-     - 99.7% (638 of 640)
+     - 99.7% (725 of 727)
    * - branch coverage
-     - 99.1% (321 of 324)
+     - 99.0% (302 of 305)
    * - mutants, all modules
      - 30 of 30 caught
    * - mutants, control logic
      - 16 of 20 caught
+   * - four-state reset run (``make xprop``, Icarus)
+     - no unknown control output after reset
+
+The four-state run also prints four assertion messages from the drain's
+sequence checks before reset has acted, because the registers they read are
+unknown then. The run does not judge them; the RTL runs of sign-off start
+from zeros and do not show them.
 
 Surviving mutants
 =================
