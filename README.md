@@ -17,9 +17,9 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cycles per tile, sustained workload | at most 2,176 | 2,048 | bench `test=workload`, 6debd35 and fcda638 |
-| bench runs | all pass | 11 of 11 | `signoff --only design,bench`, 6debd35 |
-| line and branch coverage | at least 90% | 99.7% and 99.0% | `signoff --only coverage`, 6debd35 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, 6debd35 |
+| bench runs | all pass | 11 of 11 | `signoff --only design,bench`, fcda638 |
+| line and branch coverage | at least 90% | 99.7% and 99.0% | `signoff --only coverage`, fcda638 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, fcda638 |
 | clock-domain crossings | listed and structured | pass | `signoff --only crossings` on R2's netlist, d822879 |
 | cells (planned size) | 64,000 (lock) | 58,309 with scan flops | R7, 7f47e97 |
 | starting utilization of the free area | 46% | 46.0% | R7 |
@@ -27,6 +27,7 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 | slew, capacitance and fanout at placement | no miss | no miss | R9 |
 | global-route overflow | none | 4,424 | R9 |
 | own checks: scan shift, four-state reset, clock leaves, clock report | pass | pass on R5's trees; four-state reset on 39800ec | R5, 078e12c |
+| CI (`make ci` from a clean clone, empty HOME) | pass | 7 passed, 0 failed | 0e42b4a |
 | sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run | |
 
 ## State
