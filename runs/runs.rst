@@ -110,3 +110,13 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R9 <r09_lookup_in_strip.rst>`_
+   * - R10
+     - trial on e95767c
+     - placement, global route (not kept)
+     - +0.020
+     - 0
+     - not run
+     - 5,624
+     - not run
+     - 
+     - `R10 <r10_write_band.rst>`_
