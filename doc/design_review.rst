@@ -333,7 +333,7 @@ with the testbench of the same change.
      - minor
      - Widen the band to span the buffer pair.
      - placement density report
-     - open
+     - open: a band under the whole pair raised the overflow (R10)
    * - FR-6
      - The ECO's new flop also loads the scan enable, reset and the sign
        and segment nets, all of which electrical repair fills up to the
