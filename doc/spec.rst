@@ -226,8 +226,8 @@ drives only the queue's head and read side, and the head registers drive
 tile leaves 14 cycles after ``tile_done``.
 
 The knot and noise tables reach the drain once, in the shared lookup
-``kwdr_drain_lookup``, which is to be placed in the strip below the turned
-buffers. Each path's pick stage registers the segment s as a 32-bit one-hot
+``kwdr_drain_lookup``, which sits with the drain paths in the drain column
+west of the output buffers. Each path's pick stage registers the segment s as a 32-bit one-hot
 and the noise index j as an 8-bit one-hot of j[3] and j[1:0], and sends both
 with j[2] to the lookup. The lookup selects K[s], K[s+1] and N[j] for both
 paths and registers them as the paths' group stage, so the pipeline depth and
@@ -253,8 +253,8 @@ where its group stage holds no valid pixel.
 
 After synthesis without wires at the slow corner, the group stage has about
 1.6 ns of logic and the gain-select stage about 3.1 ns, in the subtraction
-``K[s+1] - K[s]``. Each of the two stages crosses between a channel and the
-strip once, and the rest of the 8.474 ns period is left for that wire.
+``K[s+1] - K[s]``. Each of the two stages may cross the drain column once, and the
+rest of the 8.474 ns period is left for that wire.
 
 The gain-select stage compares abs(D) with N[j] and registers the chosen
 detail gain (``select_gain``) one stage before the detail multiply. The
@@ -735,23 +735,32 @@ complex to the output region and the south pins.
 * Input region, upper west leg. The input stage sits next to the west pins,
   and the four input buffers form a 2x2 group whose pins face a channel that
   opens toward channel B.
-* Output region, east end of the long leg. The output buffers are turned R90
-  and R270 into two facing pairs side by side, buffers 0 and 1 around the
-  vertical channel of drain path 0, buffers 2 and 3 around that of drain path
-  1. The region is about 1.1 mm wide and 0.85 mm tall. The output port
-  registers and the output queue sit on the south edge below it.
+* Output region, east end of the long leg. The four output buffers stand
+  upright in one stack against the east edge, as two facing pairs around a
+  horizontal drain channel each: from the south, buffer 3 (pins up) on the
+  south edge, drain channel 1, buffer 2 (pins down), a 20 um halo, buffer 1
+  (pins up), drain channel 0 and buffer 0 (pins down) against the notch
+  line. The channels hold the buffers' pin wiring and capture registers.
+  The drain logic (both drain paths, the shared lookup, the output queue and
+  the port registers) has a column of its own between the east bank column
+  and the stack, and the output pins sit on the south edge below it.
 
-A stack of four output buffers would need 765 um of macro and 160 um of
-halos, leaving about 93 um of the 1,018 um long leg for two drain channels
-that need about 100 um each (DR-8). Turned, the four buffers need 765 um of width plus
-160 um of halos, which leaves about 186 um of the region's 1,111 um for the two
-drain channels. The turned macros have their signal pins on a vertical edge,
-reached on Metal3, and their Metal4 supply pins run horizontally, so they
-are joined through Metal5 straps that lie on a few of those pins (section
-Power grid). The first floorplan run
-proves both (power grid check, pin access at global route, DRC on a trial
-GDS). If either fails, the floorplan is redesigned and reviewed again before
-the trial netlist is closed.
+A stack of four output buffers needs 765 um of macro. The first plan
+counted a 20 um halo on each side of each buffer (160 um) and drain logic
+inside the channels, which left about 93 um of the 1,018 um long leg for two
+channels that need about 100 um each (DR-8), so it turned the buffers R90
+and R270 into two facing pairs side by side. Turned, the buffers' Metal4
+supply pins run across Metal4's vertical tracks and the macro obstructs
+Metal2 and Metal3, so nothing can cross a turned buffer vertically, and the
+global router overflowed over the buffers and in their channels (R2 to R10,
+design review FR-2). The stack replaces it (R11): facing buffers share the
+halos inside their channel, buffers back to back share one halo, and the
+drain logic moves out of the channels into the column. At the outline of the
+first synthesis the long leg is 1,096 um tall, which leaves two channels of
+155 um (115 um of rows each) and a column of 370 um. Upright, the buffers'
+Metal2 signal pins face the channels on their own vertical tracks, Metal5
+crosses each buffer horizontally and the macro grid reaches the supply pins
+as on every other SRAM.
 
 The west leg's height is shared between the input group and the bank complex
 (DR-12). The input group needs about 530 um (two buffer rows of 191 um, halos
@@ -775,21 +784,13 @@ not fit.
   with the tie on the register's reset. Legalization then gives them rows.
   The read paths have 0.6 ns of slack at placement with ideal clocks, so
   they do not depend on the early SRAM clock.
-* Output-buffer write registers. The ``low_pixel`` and ``high_pixel``
-  registers of each output buffer, with the cells that drive only them, fill
-  a 40 um band of the strip below the drain channel that the buffer's pins
-  face (buffers 0 and 1 below channel 0, buffers 2 and 3 below channel 1).
-  Their wires then run up the channel instead of across a buffer. They are
-  placed before global placement, each followed by half its width of free
-  row, held in place while the rest is placed around them, and legalized with
-  everything else. The configuration registers are left to the placer,
-  because a band of them in the strip between the channels overflowed the
-  strip in global routing.
-* Drain channels. Global placement sees a partial blockage of 40% over each
-  drain channel, which leaves the channels a quarter to a third full (0.36
-  and 0.26 of their area, against 0.62 and 0.57 without it) for the buffers'
-  pin wiring. The blockages are removed before legalization, because the
-  legalizer takes a partial blockage for a full one.
+* Drain channels. Global placement sees a partial blockage of 40% over the
+  rows of each drain channel between the output buffers, which leaves the
+  channels partly free for the buffers' pin wiring. The blockages are removed
+  before legalization, because the legalizer takes a partial blockage for a
+  full one. The output-buffer write registers and the shared lookup, which
+  the turned floorplan had to hold in a strip below the buffers (R9), are
+  left to the placer.
 * Test controls. Port buffering and electrical repair skip a net that is held
   by case analysis, so the case analysis on ``test_mode`` and ``scan_en`` is
   lifted until the first electrical repair has built their buffer trees. The
@@ -839,52 +840,20 @@ The grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip.
 
 * Metal1 rails follow the standard-cell rows and rise to TopMetal1 through
   stacked vias wherever a strap crosses them.
-* Metal5 straps (2 um wide, 20 um pitch) run over each upright SRAM and its
+* Metal5 straps (2 um wide, 20 um pitch) run over each SRAM and its
   halo to its Metal4 supply pins, and join TopMetal1. ``VDDARRAY!`` joins
   ``VDD``. The rows have no Metal5 straps, which leaves Metal5 to the signals
   that cross the banks.
 * TopMetal1 straps run north-south over the whole L in ``VDD`` and ``VSS``
-  pairs (4 um wide, 4 um apart, 75.6 um pitch) and are the block's supply
-  pins.
-* A turned output buffer has its Metal4 supply pins as horizontal rows, a
-  ``VDD!`` or ``VDDARRAY!`` row and a ``VSS!`` row every 11.24 um, which cover
-  half of its height. Metal5 straps lie on eight ``VDD`` rows and on the
-  ``VSS`` row next to each, spread evenly along the buffer. Each strap joins
-  its row over the row's length and the TopMetal1 straps of its net that
-  cross it. Each of the three supply pins of a buffer so has eight
-  connections, and the macro joins its other rows inside.
-* A 20 um row strip between the east bank column's halo and the first output
-  buffer's halo carries one strap pair. It joins the rails below the output
-  buffers and in the drain channels to the rails of channel A, so the grid is
-  connected inside the block. Without it the output region would hang on the
-  chip's TopMetal2 alone, and the block's grid check fails.
+  pairs (4 um wide, 4 um apart, 75.6 um pitch, one pair centred in each
+  pitch) and are the block's supply pins. The rows run unbroken from the
+  west leg into the output region, so the grid is one piece inside the
+  block.
 * The notch has no strap on any layer.
 
-Metal5 is the only layer that crosses a turned buffer, horizontally. Stacks
-from every crossing TopMetal1 strap down to every row would close Metal5 over
-each row. With the straps on a few rows, most global-routing cells (7.2 um)
-along a buffer keep all their Metal5 tracks:
-
-=================================== ==================== ==================
-turned output buffer                stacks at crossings  Metal5 straps
-=================================== ==================== ==================
-connections of ``VDD!``             0 (68 on buffer 3)   8
-connections of ``VDDARRAY!``        136                  8
-connections of ``VSS!``             136 to 204           8
-free Metal5 tracks per cell (of 17) 6.9 mean, 4 least    15.9 mean, 5 least
-cells with every track free         2 of 108             91 of 108
-=================================== ==================== ==================
-
-These are physical tracks. The global router sees only about a quarter of
-Metal5's capacity over a turned buffer, because the macro's Metal4
-obstruction runs across it once the macro is turned (R6), so the routing
-budget counts no Metal5 over the turned buffers (design review FR-2).
-
-Note that the stacks at the crossings left ``VDD!`` of buffers 0 to 2 without
-a connection, because it lies along the pin edge, where no ``VDD`` strap of
-TopMetal1 crossed it, and ``check_power_grid`` did not report that. The
-straps now join it on every buffer. If the buffers' IR drop exceeds the limit
-below, more rows get a strap.
+Every SRAM stands upright, so the one macro grid serves all 16. A turned
+macro would find no grid, and the floorplan's power-grid check would fail
+on it.
 
 The first pitch is 75.6 um for the TopMetal1 pairs. IR drop is analysed once
 the design is routed, and the pitch then changes if the drop exceeds the limit

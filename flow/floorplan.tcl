@@ -90,12 +90,16 @@ set channel_b $channel_a
 set input_channel [expr {$channel_space - $channel_a - $channel_b}]
 set spine [expr {$notch_x - 2 * $bank_width}]
 
-# Widths in the long leg: a supply strip along the notch line, four turned output buffers and two
-# drain channels. The strip carries rows from channel A into the output region, and the power grid
-# puts a strap pair on it, so the output region's rails join the rest of the grid inside the block.
-set turned_width $output_height
-set turned_height $output_width
-set drain_channel [expr {($notch_width - 3 * $macro_halo - $supply_strip - 4 * $turned_width) / 2.0}]
+# Heights in the long leg: the four output buffers stand upright in a stack at the east end, as two
+# facing pairs around the horizontal channel of their drain path (buffers 0 and 1 for path 0 at the
+# top, 2 and 3 for path 1 at the bottom), back to back between the pairs. The channels carry the
+# buffers' pin wiring and capture registers; the drain logic has a column of its own west of the
+# stack, between the bank complex and the buffers. Turned buffers (R90 and R270) were tried first
+# and left no vertical routing over them, since their Metal4 supply pins then run across the
+# vertical tracks.
+set output_x [expr {$width - $output_width}]
+set drain_channel [expr {($notch_y - 4 * $output_height - $macro_halo) / 2.0}]
+set logic_column [expr {$output_x - $notch_x - 2 * $macro_halo}]
 
 set fit [open build/floorplan/fit.rpt w]
 set misses 0
@@ -104,9 +108,8 @@ foreach {label value least} [list \
     "channel B height" $channel_b [expr {2 * $macro_halo + 60}] \
     "input channel height" $input_channel [expr {2 * $macro_halo + 30}] \
     "spine width" $spine [expr {2 * $macro_halo + 200}] \
-    "drain channel width" $drain_channel [expr {2 * $macro_halo + 60}] \
-    "supply strip width" $supply_strip [expr {2 * $strap_tm1_width + $strap_tm1_spacing + 4}] \
-    "long leg over turned buffers" $notch_y $turned_height \
+    "drain channel height" $drain_channel [expr {2 * $macro_halo + 60}] \
+    "drain logic column width" $logic_column 200 \
     "west leg over input group" [expr {$notch_x - 2 * $input_width - $spine}] [expr {2 * $macro_halo}]] {
   set verdict [expr {$value >= $least ? "fits" : "DOES NOT FIT"}]
   if {$value < $least} { incr misses }
@@ -143,28 +146,27 @@ foreach buffer $inputs index {0 1 2 3} {
     [lindex $input_orient [expr {$index / 2}]]
 }
 
-# Output buffers: turned as two facing pairs at the east end of the long leg, each pair around the
-# vertical channel of its drain path (buffers 0 and 1 for path 0, 2 and 3 for path 1).
-set output_y [expr {$notch_y - $turned_height}]
-set supply_strip_x [expr {$notch_x + $macro_halo}]
-set pair_x [expr {$supply_strip_x + $supply_strip + $macro_halo}]
-set output_x [list \
-  $pair_x \
-  [expr {$pair_x + $turned_width + $drain_channel}] \
-  [expr {$pair_x + 2 * $turned_width + $drain_channel + $macro_halo}] \
-  [expr {$pair_x + 3 * $turned_width + 2 * $drain_channel + $macro_halo}]]
-set output_orient {R90 R270 R90 R270}
+# Output buffers, from the south: buffer 3 with its pins up, buffer 2 with its pins down, then buffer
+# 1 with its pins up and buffer 0 with its pins down, so that buffer 3 stands on the south edge and
+# buffer 0 reaches the notch line.
+set output_y [list \
+  [expr {3 * $output_height + 2 * $drain_channel + $macro_halo}] \
+  [expr {2 * $output_height + $drain_channel + $macro_halo}] \
+  [expr {$output_height + $drain_channel}] \
+  0.0]
+set output_orient {R0 MX R0 MX}
 foreach buffer $outputs index {0 1 2 3} {
-  place $buffer [lindex $output_x $index] $output_y [lindex $output_orient $index]
+  place $buffer $output_x [lindex $output_y $index] [lindex $output_orient $index]
 }
+set drain_channel_y [list [expr {[lindex $output_y 1] + $output_height}] [expr {[lindex $output_y 3] + $output_height}]]
 
 # HALOS
 # Rows go under the macros and their halos, so no cell or filler can be placed there.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# West group beside the input region, clocks and resets nearest the bank complex. Output stream below
-# the output region. Every pin sits on a routing track of its layer.
+# West group beside the input region, clocks and resets nearest the bank complex. Output stream on
+# the south edge below the drain logic column, since buffer 3 stands on the edge. Every pin sits on a routing track of its layer.
 proc spread_pins {ports side layer low high pitch} {
   set step [expr {floor(($high - $low) / [llength $ports] / $pitch) * $pitch}]
   set position [expr {ceil($low / $pitch) * $pitch}]
@@ -189,8 +191,8 @@ set west_ports [concat clk rst_n [bus s_axis_tdata 64] s_axis_tvalid s_axis_tuse
 set south_ports [concat m_axis_tready m_axis_tvalid m_axis_tlast [bus m_axis_tdata 32]]
 set west_low [expr {$input_bottom - $macro_halo}]
 set west_high [expr {$height - $pin_corner_keepout}]
-set south_low $pair_x
-set south_high [expr {$width - $pin_corner_keepout}]
+set south_low [expr {$notch_x + $macro_halo + $pin_corner_keepout}]
+set south_high [expr {$output_x - $macro_halo}]
 spread_pins $west_ports west $west_pin_layer $west_low $west_high $track_pitch_y
 spread_pins $south_ports south $south_pin_layer $south_low $south_high $track_pitch_x
 
@@ -227,9 +229,12 @@ foreach name $placed {
 report_design_area
 
 set summary [open build/floorplan/floorplan.tcl w]
-foreach name {channel_a channel_b input_channel spine drain_channel supply_strip_x turned_width bank_height macro_halo input_bottom output_y pair_x \
-    west_low west_high south_low south_high} {
+foreach name {channel_a channel_b input_channel spine drain_channel logic_column output_x output_width output_height \
+    bank_height macro_halo input_bottom west_low west_high south_low south_high} {
   puts $summary [format "set %s %.3f" $name [set $name]]
+}
+foreach index {0 1} {
+  puts $summary [format "set drain_channel_y%d %.3f" $index [lindex $drain_channel_y $index]]
 }
 close $summary
 

@@ -26,79 +26,17 @@ unset_case_analysis $test_controls
 buffer_ports
 
 # DRAIN CHANNELS
-# Global placement sees a partial blockage over each drain channel, so that it fills the channels
-# only to about a quarter and leaves them to the buffers' pin wiring. The blockages are removed
-# before legalization, because the legalizer takes a partial blockage for a full one.
+# Global placement sees a partial blockage over each drain channel between the output buffers, so
+# that it fills the channels only partly and leaves them to the buffers' pin wiring and capture
+# registers. The blockages are removed before legalization, because the legalizer takes a partial
+# blockage for a full one.
 set channel_blockages {}
-foreach channel_x [list [expr {$pair_x + $turned_width}] [expr {$pair_x + 3 * $turned_width + $drain_channel + $macro_halo}]] {
-  set blockage [odb::dbBlockage_create $block [to_dbu [expr {$channel_x + $macro_halo}]] [to_dbu $output_y] \
-    [to_dbu [expr {$channel_x + $drain_channel - $macro_halo}]] [to_dbu $notch_y]]
+foreach channel_y [list $drain_channel_y0 $drain_channel_y1] {
+  set blockage [odb::dbBlockage_create $block [to_dbu $output_x] [to_dbu [expr {$channel_y + $macro_halo}]] \
+    [to_dbu $width] [to_dbu [expr {$channel_y + $drain_channel - $macro_halo}]]]
   $blockage setMaxDensity $drain_channel_density
   lappend channel_blockages $blockage
 }
-
-# OUTPUT WRITE REGISTERS
-# The write registers of each output buffer, with the cells that drive only them, go to the strip
-# below the drain channel that the buffer's pins face. Their wires then run up the channel instead
-# of across the turned buffers, where only Metal5 passes. They are held in place through global
-# placement, so that the rest is placed around them, and legalized with everything else.
-proc private_drivers {inst} {
-  set found {}
-  foreach input [$inst getITerms] {
-    set net [$input getNet]
-    if {![$input isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} continue
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} { lappend found [$driver getInst] }
-    }
-  }
-  return $found
-}
-
-proc fill_box {pattern x0 y0 x1 y1} {
-  global block row_height held_register_gap
-  set insts {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    foreach cell [concat [list $inst] [private_drivers $inst]] { dict set insts [$cell getName] $cell }
-  }
-  if {![dict size $insts]} { error "no instance matches $pattern" }
-  # A gap after each cell leaves room for the logic that the placer puts between them
-  set x $x0
-  set y [expr {$y1 - $row_height}]
-  foreach name [lsort -dictionary [dict keys $insts]] {
-    set inst [dict get $insts $name]
-    set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
-    if {$x + $width > $x1} {
-      set x $x0
-      set y [expr {$y - $row_height}]
-    }
-    if {$y < $y0} { error "[dict size $insts] cells of $pattern do not fit their box" }
-    $inst setLocation [to_dbu $x] [to_dbu $y]
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + (1.0 + $held_register_gap) * $width}]
-  }
-  return [dict values $insts]
-}
-
-set strip_top [expr {floor(($output_y - $macro_halo) / $row_height) * $row_height}]
-set held {}
-foreach pair {0 1} {
-  set channel_x [expr {$pair_x + $turned_width + $pair * (2 * $turned_width + $drain_channel + $macro_halo)}]
-  foreach buffer [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set top [expr {$strip_top - ($buffer % 2) * $write_register_depth}]
-    lappend held {*}[fill_box "u_filter.u_output.g_buffer?\\\[$buffer?\\\]*" \
-      $channel_x [expr {$top - $write_register_depth}] [expr {$channel_x + $drain_channel}] $top]
-  }
-}
-
-# SHARED LOOKUP
-# The drain's knot and noise lookup takes the 687 table bits and sends each path only its knots and
-# threshold, so its reply registers go to the strip under the two middle buffers, between the
-# channels, where the tables' wires need not cross a turned buffer.
-set lookup_x0 [expr {$pair_x + $turned_width + $drain_channel}]
-set lookup_x1 [expr {$lookup_x0 + 2 * $turned_width + $macro_halo}]
-set lookup_top [expr {$strip_top - 2 * $write_register_depth}]
-lappend held {*}[fill_box "u_drain.u_lookup.*" $lookup_x0 [expr {$lookup_top - $lookup_depth}] $lookup_x1 $lookup_top]
 
 # GLOBAL PLACEMENT
 # Timing-driven placement is left off because its resizing fails on IHP scan flops.
@@ -108,7 +46,6 @@ if {$routability_driven} {
   global_placement -density $place_density -pad_left 1 -pad_right 1
 }
 foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
-foreach inst $held { $inst setPlacementStatus PLACED }
 
 # SRAM CAPTURE REGISTERS
 # Every SRAM read path is the access time plus the wire to the wrapper's capture register, and the

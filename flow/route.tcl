@@ -40,6 +40,7 @@ write_slack_table build/routed/timing_global.rpt
 set diode sg13g2_antennanp
 repair_antennas $diode -iterations 5 -ratio_margin 30
 check_placement -verbose
+write_db build/routed/global.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc build/routed/drc.rpt -output_maze build/routed/maze.log -verbose 1

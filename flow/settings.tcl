@@ -47,7 +47,6 @@ set aspect_ratio 1.5
 set notch_width_fraction 0.40
 set notch_height_fraction 0.45
 set macro_halo 20.0
-set supply_strip 20.0
 set manufacturing_grid 0.005
 set row_height 3.78
 set site_width 0.48
@@ -67,7 +66,6 @@ set strap_tm1_spacing 4.0
 set strap_tm1_pitch 75.6
 set macro_strap_m5_width 2.0
 set macro_strap_m5_pitch 20.0
-set turned_bands 8
 
 # ROUTING
 set min_routing_layer Metal2
@@ -81,7 +79,4 @@ set place_density 0.65
 set routability_driven 0
 set max_wire_length 1000
 set drain_channel_density 40
-set write_register_depth 40
-set lookup_depth 40.0
-set held_register_gap 0.5
 set setup_repair_passes 200

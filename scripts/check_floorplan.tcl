@@ -98,7 +98,7 @@ foreach inst $macros {
     check {$orient in {MX R0}} "$name faces the input channel ($orient)"
     check {[um [$box yMin]] >= $notch_y} "$name lies in the upper west leg"
   } elseif {$master eq $output_buffer_master} {
-    check {$orient in {R90 R270}} "$name is turned ($orient)"
+    check {$orient in {MX R0}} "$name stands upright ($orient)"
     check {[um [$box xMin]] >= $notch_x && [um [$box yMax]] <= $notch_y} "$name lies at the east end of the long leg"
     set drain_macros [expr {$drain_macros + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
   }
@@ -118,15 +118,23 @@ foreach column {0 1} {
   check {$orients eq $row_orients} "bank column $column from the south: $orients"
 }
 
-# Turned output buffers face each other in pairs, from the west: R90 R270 R90 R270.
-set row {}
+# Output buffers stand in one stack against the east edge, facing each other in pairs across the
+# drain channels: from the south MX R0 MX R0.
+set stack {}
+set east_edges {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne $output_buffer_master} continue
-  lappend row [list [um [[$inst getBBox] xMin]] [$inst getOrient]]
+  lappend stack [list [um [[$inst getBBox] yMin]] [$inst getOrient]]
+  lappend east_edges [um [[$inst getBBox] xMax]]
 }
 set orients {}
-foreach entry [lsort -real -index 0 $row] { lappend orients [lindex $entry 1] }
-check {$orients eq {R90 R270 R90 R270}} "output buffers from the west: $orients"
+foreach entry [lsort -real -index 0 $stack] { lappend orients [lindex $entry 1] }
+check {$orients eq $row_orients} "output buffers from the south: $orients"
+set off_edge 0
+foreach edge $east_edges {
+  if {abs($edge - $width) > 0.001} { incr off_edge }
+}
+check {$off_edge == 0} "output buffers against the east edge ($east_edges)"
 
 # HALOS
 set intruders 0
