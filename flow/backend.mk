@@ -12,7 +12,7 @@ ICARUS := iverilog -g2012 -DFUNCTIONAL
 SCAN_NETLIST ?= build/stitch/$(DESIGN).v
 CLOCK_DB ?= build/cts/$(DESIGN).odb
 
-.PHONY: stitch cts route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
+.PHONY: power-sources stitch cts route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
   clock-leaves clock-leaves-fault clock-report clock-report-fault
 
 # STAMPS
@@ -147,5 +147,13 @@ own-checks: build/$(DESIGN)/final.odb
 own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault
 
 # SIGN-OFF
-signoff: build/$(DESIGN)/final.gds own-checks
+signoff: power-sources build/$(DESIGN)/final.gds own-checks
 	signoff run signoff/$(DESIGN).toml
+
+# IR-DROP FEED POINTS
+# signoff/kwdr_power.toml is generated from the floorplan database by scripts/power_sources.tcl and
+# committed, because sign-off reads it. The target fails when the committed copy is out of date.
+power-sources: build/floorplan/$(DESIGN).odb
+	CHECK_DB=build/floorplan/$(DESIGN).odb OUT_FILE=build/floorplan/power.toml $(BACKEND) scripts/power_sources.tcl
+	@cmp -s build/floorplan/power.toml signoff/$(DESIGN)_power.toml || \
+	  (echo "signoff/$(DESIGN)_power.toml differs from the floorplan's feed points: copy build/floorplan/power.toml"; exit 1)

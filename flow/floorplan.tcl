@@ -85,8 +85,11 @@ lassign [master_size $output_buffer_master] output_width output_height
 # backs to each other, and three channels (A, B and the input channel) sharing the rest.
 set fixed_height [expr {4 * $bank_height + 2 * $input_height + 2 * $macro_halo}]
 set channel_space [expr {$height - $fixed_height}]
-set channel_a [expr {$channel_space * 2.0 / 5.0}]
-set channel_b $channel_a
+# Channel B gets the larger share: besides its own lanes' crossbar wiring it carries everything that
+# enters the west bank column's half of it from the spine, the input buffers' words among them, and
+# in R11 its mouth west of the spine was the only place that overflowed in global routing.
+set channel_a [expr {$channel_space * 0.36}]
+set channel_b [expr {$channel_space * 0.44}]
 set input_channel [expr {$channel_space - $channel_a - $channel_b}]
 set spine [expr {$notch_x - 2 * $bank_width}]
 

@@ -70,7 +70,9 @@ set macro_strap_m5_pitch 20.0
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 are reduced less than the kit's custom, since the channels between the bank
+# columns are short of tracks (R11: 3,809 overflow at 0.65 and 0.5, 147 at 0.5 and 0.25).
+set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 10
 
 # PLACEMENT

@@ -120,3 +120,13 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R10 <r10_write_band.rst>`_
+   * - R11
+     - 6a2dee2
+     - placement, global route (output buffers in one upright stack)
+     - +0.011
+     - 0
+     - not run
+     - 3,809
+     - not run
+     - 
+     - `R11 <r11_upright_stack.rst>`_
