@@ -1,4 +1,4 @@
-include = "signoff/kwdr.limits.toml"
+include = ["signoff/kwdr.limits.toml", "signoff/kwdr_power.toml"]
 design = "design.json"
 
 [vars]
