@@ -68,6 +68,15 @@ check-fault: build/place/$(DESIGN).odb
 	  else \
 	    echo "check_floorplan missed the pin on the north edge or failed for another reason"; exit 1; \
 	  fi
+	CHECK_DB=build/place/$(DESIGN).odb $(OPENROAD) tests/faults/macro_vias_removed.tcl
+	CHECK_DB=build/faults/macro_vias_removed.odb $(OPENROAD) scripts/check_floorplan.tcl > build/faults/macro_vias_removed.log 2>&1; \
+	  status=$$?; grep '^FAIL' build/faults/macro_vias_removed.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  every SRAM supply pin has at least" build/faults/macro_vias_removed.log \
+	    && [ "$$(grep -c '^FAIL' build/faults/macro_vias_removed.log)" = 1 ]; then \
+	    echo "check_floorplan caught the output buffer without grid vias, and only that"; \
+	  else \
+	    echo "check_floorplan missed the output buffer without grid vias or failed for another reason"; exit 1; \
+	  fi
 
 early: build/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early build/place/$(DESIGN).odb

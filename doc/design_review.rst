@@ -101,11 +101,18 @@ with the testbench of the same change.
        halos, and no room is left for two drain channels. Side by side they
        need 1,648 um of 1,110 um.
      - serious
-     - The buffers are turned R90 and R270 as two facing pairs with vertical
-       drain channels.
+     - First fix: the buffers turned R90 and R270 as two facing pairs with
+       vertical drain channels. It failed global routing (R2 to R10, FR-2),
+       so the floorplan was redesigned (R11): the buffers stand upright in
+       one stack against the east edge, facing buffers share the halos of
+       their channel, back-to-back buffers share one halo, and the drain
+       logic has a 370 um column beside the stack instead of the channels.
      - first floorplan run: power grid check, pin access at global route,
-       DRC on a trial GDS
-     - open: grid and trial DRC pass, global route overflows in the drain channels (R2)
+       DRC on a trial GDS; for the stack: grid check, global route and the
+       routed design's sign-off
+     - open: the stack passes the grid check and has no overflow in the
+       output region (R11, R12); routing and DRC of the routed design are
+       still to run
    * - DR-9
      - All traffic between channels A and B crosses the spine on Metal2 and
        Metal4. With 32-bit words that is 640 wires on the 500 tracks of a
@@ -114,7 +121,7 @@ with the testbench of the same change.
      - The bank columns sit against the die edge and the notch line for a
        wider spine, and only used bits cross (528 wires).
      - global-route congestion map of the spine
-     - closed: spine 8 overflow in 9,203 gcells (R2)
+     - closed: spine 8 overflow in 9,203 gcells (R2); 0 in 11,782 (R12)
    * - DR-10
      - A configuration packet waits for the drain of the tile before it and
        the next tile loads behind it, so that tile starts about 2,400 cycles
@@ -295,9 +302,10 @@ with the testbench of the same change.
      - Proposed: one shared knot and noise lookup with two read ports in
        the strip, so that each path sends its segment and receives two
        knots and a threshold (about 46 wires). Built (fcda638), with the
-       lookup held in the strip between the channels.
+       lookup held in the strip between the channels until R10 and left to
+       the placer in the drain column since R11.
      - global route of the output region
-     - open: overflow 4,424 after the change (R9), from 10,392 (R7)
+     - closed: 0 overflow in the output region (R12), from 10,392 (R7)
    * - FR-2
      - The specification counted 15.9 of 17 free Metal5 tracks per gcell
        over a turned buffer, but the global router sees about a quarter of
@@ -306,9 +314,10 @@ with the testbench of the same change.
      - serious
      - Budget Metal5 over the turned buffers at zero and take every drain-
        channel wire through the strip, or judge DR-8 by a detailed-route
-       trial of the region.
-     - global route, detailed-route trial
-     - open
+       trial of the region. Superseded: the buffers no longer turn (DR-8).
+     - global route
+     - closed by the redesign: no turned macro; 0 overflow over the output
+       buffers (R11, R12)
    * - FR-3
      - The integration notes gave the block the whole 3% of static drop,
        with the chip's drop on top, so any chip drop broke the
@@ -324,16 +333,20 @@ with the testbench of the same change.
        derated track density, more than the 100 um of DR-8.
      - minor
      - The channel is 149 um at the current outline. The width is to be
-       derived from the pin count whenever the outline changes.
-     - floorplan check
-     - open
+       derived from the pin count whenever the outline changes. Since R11
+       the channels are horizontal, 155 um tall, between upright buffers,
+       and Metal5 over the buffers adds horizontal tracks beside them.
+     - floorplan check, global route
+     - closed: 0 overflow in both drain channels (R11, R12); the floorplan
+       checks the channel height against 100 um, not the pin count
    * - FR-5
      - A 40 um band under a drain channel cannot hold the 108 or more write
        registers of two buffers with the half-width spacing of placement.
      - minor
      - Widen the band to span the buffer pair.
      - placement density report
-     - open: a band under the whole pair raised the overflow (R10)
+     - closed by the redesign: the write registers are no longer held in a
+       band (R11); a band under the whole pair had raised the overflow (R10)
    * - FR-6
      - The ECO's new flop also loads the scan enable, reset and the sign
        and segment nets, all of which electrical repair fills up to the
@@ -357,15 +370,21 @@ with the testbench of the same change.
        halo and the Metal5 straps over it reach into the notch, which the
        notes keep free of straps.
      - minor
-     - Stop those straps at the notch line or leave 20 um of clearance.
-     - floorplan check (notch empty)
-     - open
+     - Stop those straps at the notch line or leave 20 um of clearance. The
+       grid script obstructs Metal1 to TopMetal1 over the notch before the
+       grid is built, so pdngen ends every strap at the notch line; output
+       buffer 0 also stands on the notch line since R11. The halos are
+       placement keep-outs only and hold no shape.
+     - floorplan check (no grid shape in the notch)
+     - closed: no grid shape in the notch (R12)
    * - FR-9
      - ``check_power_grid`` passed while ``VDD!`` of three turned buffers
        had no connection, so nothing would catch a lost connection of the
        eight per pin.
      - minor
      - Count the connections of every macro supply pin from the database in
-       the floorplan check.
-     - floorplan check
-     - open
+       the floorplan check: the grid's Metal4-Metal5 vias on the pin's
+       shapes, at least 8 per pin.
+     - floorplan check and its fault (``make check-fault``: output buffer 0
+       with its vias removed fails, and only that)
+     - closed: fewest vias on one pin 100 (input buffer ``VDD!``), R12

@@ -130,3 +130,13 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R11 <r11_upright_stack.rst>`_
+   * - R12
+     - 42db5d3
+     - placement, global route
+     - +0.013
+     - 0
+     - not run
+     - 2
+     - not run
+     - 
+     - `R12 <r12_channel_share.rst>`_

@@ -152,6 +152,63 @@ foreach inst [$block getInsts] {
 }
 check {$intruders == 0} "no cell within the $macro_halo um halo of a macro ($intruders found)"
 
+# MACRO SUPPLY CONNECTIONS
+# check_power_grid passes a macro supply pin that has no via at all, so every Metal4 supply pin of
+# every SRAM is counted here: the grid's Metal4-Metal5 vias that land on the pin's shapes.
+set least_connections 8
+set bin [expr {20 * $units_per_um}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} { set via [$wire getTechVia] }
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal4"} continue
+      lappend vias($net,[expr {[$wire xMin] / $bin}]) [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+}
+set weakest {}
+set unconnected {}
+foreach inst $macros {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] origin_x origin_y
+  set master_height [$master getHeight]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set iterm [$inst findITerm [$mterm getName]]
+    set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    set count 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal4"} continue
+        # R0 and MX only, as checked above
+        set x0 [expr {$origin_x + [$box xMin]}]
+        set x1 [expr {$origin_x + [$box xMax]}]
+        if {[$inst getOrient] eq "MX"} {
+          set y0 [expr {$origin_y + $master_height - [$box yMax]}]
+          set y1 [expr {$origin_y + $master_height - [$box yMin]}]
+        } else {
+          set y0 [expr {$origin_y + [$box yMin]}]
+          set y1 [expr {$origin_y + [$box yMax]}]
+        }
+        for {set b [expr {$x0 / $bin - 1}]} {$b <= $x1 / $bin} {incr b} {
+          if {![info exists vias($net,$b)]} continue
+          foreach via $vias($net,$b) {
+            lassign $via vx0 vy0 vx1 vy1
+            if {$vx0 < $x1 && $vx1 > $x0 && $vy0 < $y1 && $vy1 > $y0} { incr count }
+          }
+        }
+      }
+    }
+    set key "[[$inst getMaster] getName]/[$mterm getName]"
+    if {![dict exists $weakest $key] || $count < [dict get $weakest $key]} { dict set weakest $key $count }
+    if {$count < $least_connections} { lappend unconnected "[$inst getName]/[$mterm getName] ($count)" }
+  }
+}
+dict for {key count} $weakest { puts [format "      %-48s fewest grid vias on one instance: %d" $key $count] }
+check {[dict size $weakest] > 0 && ![llength $unconnected]} "every SRAM supply pin has at least $least_connections grid vias[expr {[llength $unconnected] ? ": [lrange $unconnected 0 4]" : ""}]"
+
 # NOTCH
 set notch_cells 0
 foreach inst [$block getInsts] {
