@@ -18,6 +18,16 @@ bank, and a hardened lane would cut exactly the wires that need flat
 placement. The ports, packet formats, register map, framing errors and reset
 behaviour are specified in the Kampenwand-WDR interface document.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fcda638 (``rtl/`` and ``design.json``; the bench
+in ``tb/`` is unchanged since). Placement, global routing and the clock trees
+of R12 met the slow corner's setup with ideal and then propagated clocks and
+called for no RTL change, and the bench, coverage and mutants passed on it.
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, written in its commit.
+
 
 Data flow
 =========

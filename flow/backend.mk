@@ -1,6 +1,8 @@
 # The back end shares the machine with other runs, so it takes at most six threads.
 BACKEND_CORES ?= 6
 BACKEND := NUM_CORES=$(BACKEND_CORES) openroad -no_init -exit
+# Detailed routing runs alone and takes twelve, pinned so that a rebuild repeats it exactly.
+ROUTE_CORES := 12
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
@@ -12,7 +14,7 @@ ICARUS := iverilog -g2012 -DFUNCTIONAL
 SCAN_NETLIST ?= build/stitch/$(DESIGN).v
 CLOCK_DB ?= build/cts/$(DESIGN).odb
 
-.PHONY: power-sources stitch cts route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
+.PHONY: handoff power-sources stitch cts route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
   clock-leaves clock-leaves-fault clock-report clock-report-fault
 
 # STAMPS
@@ -44,7 +46,7 @@ build/cts/$(DESIGN).odb: build/stamps/cts
 route: build/routed/$(DESIGN).odb
 build/routed/$(DESIGN).odb: build/stamps/routed
 	mkdir -p build/routed
-	$(BACKEND) -log build/routed/route.log flow/route.tcl
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/routed/route.log flow/route.tcl
 
 # FINAL DATABASE
 finish: build/$(DESIGN)/final.odb
@@ -147,7 +149,7 @@ own-checks: build/$(DESIGN)/final.odb
 own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault
 
 # SIGN-OFF
-signoff: power-sources build/$(DESIGN)/final.gds own-checks
+signoff: power-sources build/$(DESIGN)/final.gds build/handoff/$(DESIGN).lef own-checks
 	signoff run signoff/$(DESIGN).toml
 
 # IR-DROP FEED POINTS
@@ -157,3 +159,12 @@ power-sources: build/floorplan/$(DESIGN).odb
 	CHECK_DB=build/floorplan/$(DESIGN).odb OUT_FILE=build/floorplan/power.toml $(BACKEND) scripts/power_sources.tcl
 	@cmp -s build/floorplan/power.toml signoff/$(DESIGN)_power.toml || \
 	  (echo "signoff/$(DESIGN)_power.toml differs from the floorplan's feed points: copy build/floorplan/power.toml"; exit 1)
+
+# HAND-OFF VIEWS
+# Abstract LEF and a Liberty model a corner, each corner in a session of its own. The committed copies
+# under views/ are held to these by sign-off's rebuilt check.
+handoff: build/handoff/$(DESIGN).lef
+build/handoff/$(DESIGN).lef: build/$(DESIGN)/final.odb flow/handoff.tcl
+	mkdir -p build/handoff
+	CORNER=fast $(BACKEND) -log build/handoff/fast.log flow/handoff.tcl
+	CORNER=slow $(BACKEND) -log build/handoff/slow.log flow/handoff.tcl
