@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/views.tcl
-read_db build/routed/$design.odb
+read_db build/post_route/$design.odb
 source $platform_dir/setRC.tcl
 set out build/$design
 file mkdir $out

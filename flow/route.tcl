@@ -41,10 +41,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file build/routed/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+# Hold is repaired on placement estimates: on global routes every hold buffer reroutes its
+# neighbourhood, and R12's first route spent over 25 minutes there without ending. The trees were
+# hold-repaired to the same margin after clock tree synthesis; what the extracted routes still
+# miss is left to the post-route repair.
+# The hold buffers are legalized and everything is routed globally afresh, since an incremental
+# round after the change of parasitics source crashed in the router's callbacks (R12).
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file build/routed/congestion_repair_timing.rpt
+global_route -allow_congestion -congestion_report_file build/routed/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 source flow/procs.tcl
 write_slack_table build/routed/timing_global.rpt

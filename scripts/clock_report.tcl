@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 source flow/procs.tcl
+source flow/port_clocks.tcl
 read_db $::env(CHECK_DB)
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
@@ -23,51 +24,9 @@ read_sdc $sdc_file
 # Clock arrivals are read from the timer's paths, which exist only once both checks were asked for.
 find_timing_paths -path_delay min_max -group_path_count 1
 
-# CLOCK ARRIVALS
-# {corner {early late}} of the rising clock edge at a clock pin, in ns from the clock's edge
-proc arrivals {pin_name} {
-  set pin [get_pins $pin_name]
-  set vertex [lindex [$pin vertices] 0]
-  set found {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
-      set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
-      if {[dict exists $found $clock $corner $side]} {
-        set time [tcl::mathfunc::$side $time [dict get $found $clock $corner $side]]
-      }
-      dict set found $clock $corner $side $time
-    }
-    $paths finish
-  }
-  return $found
-}
-
-proc register_clock_pin {pin} {
-  if {[$pin is_top_level_port]} { return "" }
-  set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "lib_pin_name==CLK"]
-  return [expr {[llength $clock_pin] ? [get_full_name $clock_pin] : ""}]
-}
-
 # PORT REGISTERS
 # Registers that a port reaches, or that reach a port, in the functional mode
-set port_pins {}
-set inputs {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name in {clk s_axis_aclk rst_n s_axis_aresetn test_mode scan_en}} continue
-  lappend inputs $port
-}
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [register_clock_pin [get_property $path endpoint]]
-  if {$pin ne ""} { dict set port_pins $pin 1 }
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [register_clock_pin [get_property $path startpoint]]
-  if {$pin ne ""} { dict set port_pins $pin 1 }
-}
+set port_pins [port_register_clock_pins]
 
 # SRAM CLOCK PINS AND CAPTURE REGISTERS
 # A capture register takes a macro's read data straight into its D pin.

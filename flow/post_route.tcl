@@ -1,0 +1,172 @@
+source flow/settings.tcl
+source flow/views.tcl
+read_db build/routed/$design.odb
+source $platform_dir/setRC.tcl
+source flow/procs.tcl
+source flow/port_clocks.tcl
+file mkdir build/post_route
+set block [ord::get_db_block]
+set units_per_um [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+# TIMING ON THE EXTRACTED ROUTES
+proc extract_and_time {} {
+  global platform_dir sdc_file
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  find_timing_paths -path_delay min_max -group_path_count 1
+}
+define_process_corner -ext_model_index 0 X
+extract_and_time
+write_slack_table build/post_route/timing_before.rpt
+
+# The edits below are routed incrementally: every instance that is new or has moved, and every net
+# whose pins changed, loses its wires and is routed again.
+proc snapshot {} {
+  global block
+  set places {}
+  foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+  return $places
+}
+set before [snapshot]
+set touched_nets {}
+global_route -start_incremental
+
+# PORT-REGISTER CLOCKS
+# Port budgets count from the mean clock arrival of the registers on port paths, and sign-off holds
+# each of them within 500 ps of that mean. A register more than 350 ps off the mean goes to the
+# nearest leaf whose registers lie within 150 ps of the mean and that has a free sink, and moves
+# next to that leaf's buffer when the leaf is farther than 80 um. SRAM capture registers keep their
+# leaves, since their late clocks are the SRAMs' read lead.
+set window 0.35
+set leaf_window 0.15
+set reach 80.0
+set fanout_limit 8
+proc middle_arrival {pin clock corner} {
+  set found [arrivals $pin]
+  if {![dict exists $found $clock $corner]} { return "" }
+  set sides [dict get $found $clock $corner]
+  return [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
+}
+# {net driver-instance mean} of every leaf with a free sink, by clock
+proc free_leaves {clock} {
+  global block fanout_limit
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} continue
+    set driver NULL
+    set times {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[[$term getMTerm] getName] eq "CLK" && [[$term getInst] findITerm SCD] ne "NULL"} {
+        set time [middle_arrival "[[$term getInst] getName]/CLK" $clock slow]
+        if {$time ne ""} { lappend times $time }
+      }
+    }
+    if {$driver eq "NULL" || ![llength $times] || [llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    lappend leaves [list $net $driver [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]]
+  }
+  return $leaves
+}
+
+set captures {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach port {A B} {
+    foreach capture [captures_of [read_nets $macro $port]] { dict set captures $capture 1 }
+  }
+}
+
+set report [open build/post_route/port_clocks.rpt w]
+set port_pins [dict keys [port_register_clock_pins]]
+foreach clock {clk s_axis_aclk} {
+  set times {}
+  foreach pin $port_pins {
+    set time [middle_arrival $pin $clock slow]
+    if {$time ne ""} { dict set times $pin $time }
+  }
+  if {![dict size $times]} continue
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times])}]
+  puts $report [format "%-12s port registers %d, mean slow arrival %.3f ns" $clock [dict size $times] $mean]
+  set leaves ""
+  dict for {pin time} $times {
+    if {abs($time - $mean) <= $window} continue
+    set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    if {[dict exists $captures $inst]} {
+      puts $report [format "  %-60s %.3f ns: SRAM capture register, left" $pin $time]
+      continue
+    }
+    if {$leaves eq ""} { set leaves [free_leaves $clock] }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net driver leaf_mean
+      if {abs($leaf_mean - $mean) > $leaf_window} continue
+      lassign [$driver getLocation] dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units_per_um)}]
+      if {$best eq "" || $distance < [lindex $best 3]} { set best [list $net $driver $leaf_mean $distance] }
+    }
+    if {$best eq ""} {
+      puts $report [format "  %-60s %.3f ns: no free leaf near the mean" $pin $time]
+      continue
+    }
+    lassign $best net driver leaf_mean distance
+    set clock_term [$inst findITerm CLK]
+    lappend touched_nets [$clock_term getNet] $net
+    $clock_term disconnect
+    $clock_term connect $net
+    if {$distance > $reach} {
+      lassign [$driver getLocation] dx dy
+      $inst setLocation $dx [expr {$dy + round($row_height * $units_per_um)}]
+    }
+    puts $report [format "  %-60s %.3f ns -> %s (%.3f ns), %.0f um away%s" $pin $time [$net getName] $leaf_mean \
+      $distance [expr {$distance > $reach ? ", register moved" : ""}]]
+  }
+}
+close $report
+puts [exec cat build/post_route/port_clocks.rpt]
+
+# HOLD AND SETUP ON THE EXTRACTED ROUTES
+# Shift paths keep their hold repair, as after the tree.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
+# INCREMENTAL ROUTE
+set after [snapshot]
+dict for {name place} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+  foreach term [[$block findInst $name] getITerms] {
+    if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} { lappend touched_nets [$term getNet] }
+  }
+}
+set destroyed 0
+foreach net [lsort -unique $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "rerouting $destroyed nets"
+global_route -end_incremental -allow_congestion -congestion_report_file build/post_route/congestion.rpt
+detailed_route -output_drc build/post_route/drc.rpt -verbose 1
+set diode sg13g2_antennanp
+set rounds 0
+while {[check_antennas -report_file build/post_route/antennas.rpt] && $rounds < 3} {
+  repair_antennas $diode
+  detailed_route -output_drc build/post_route/drc.rpt -verbose 1
+  incr rounds
+}
+
+extract_and_time
+write_slack_table build/post_route/timing_after.rpt
+write_db build/post_route/$design.odb
