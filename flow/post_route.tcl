@@ -1,6 +1,8 @@
 source flow/settings.tcl
 source flow/views.tcl
 read_db build/routed/$design.odb
+# The detailed router reroutes the nets that get diodes along the global routes of the route stage.
+read_guides build/routed/$design.guide
 source $platform_dir/setRC.tcl
 source flow/procs.tcl
 source flow/port_clocks.tcl
@@ -13,6 +15,17 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use_cells
+
+# ANTENNAS
+# Repaired here, before any global route exists in the session, so that each round of diodes is
+# only routed in detail.
+set diode sg13g2_antennanp
+set antenna_rounds 0
+while {[check_antennas -report_file build/post_route/antennas_before.rpt] && $antenna_rounds < 3} {
+  repair_antennas $diode
+  detailed_route -output_drc build/post_route/drc_antennas.rpt -verbose 1
+  incr antenna_rounds
+}
 
 # TIMING ON THE EXTRACTED ROUTES
 proc extract_and_time {} {
@@ -159,13 +172,18 @@ foreach net [lsort -unique $touched_nets] {
 puts "rerouting $destroyed nets"
 global_route -end_incremental -allow_congestion -congestion_report_file build/post_route/congestion.rpt
 detailed_route -output_drc build/post_route/drc.rpt -verbose 1
-set diode sg13g2_antennanp
-set rounds 0
-while {[check_antennas -report_file build/post_route/antennas.rpt] && $rounds < 3} {
-  repair_antennas $diode
-  detailed_route -output_drc build/post_route/drc.rpt -verbose 1
-  incr rounds
-}
+
+# CHECKS
+set channel [open build/post_route/drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file build/post_route/antennas.rpt]
+set summary [open build/post_route/post_route.rpt w]
+puts $summary "antenna rounds before the repair  $antenna_rounds"
+puts $summary "router markers                    $markers"
+puts $summary "antenna violations                $antennas"
+close $summary
+puts [exec cat build/post_route/post_route.rpt]
 
 extract_and_time
 write_slack_table build/post_route/timing_after.rpt

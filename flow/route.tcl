@@ -25,7 +25,8 @@ proc overflow_of {file} {
   return $total
 }
 pin_access
-global_route -allow_congestion -congestion_report_file build/routed/congestion.rpt
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file build/routed/congestion.rpt
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -51,7 +52,8 @@ repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -allow_congestion -congestion_report_file build/routed/congestion_repair_timing.rpt
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file build/routed/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 source flow/procs.tcl
 write_slack_table build/routed/timing_global.rpt
@@ -59,23 +61,16 @@ set overflow [overflow_of build/routed/congestion_repair_timing.rpt]
 puts "global-route overflow after repair: $overflow"
 if {$overflow > $overflow_limit} { error "global route overflows by $overflow, more than $overflow_limit" }
 
-# ANTENNAS ON GLOBAL ROUTES
-set diode sg13g2_antennanp
-repair_antennas $diode -iterations 5 -ratio_margin 30
+# ANTENNAS
+# Repaired on the detailed routes, in the next stage: in a session with global routes each round of
+# diodes reroutes the design incrementally, and the zero-capacity gcells at the macro edges kept
+# R12's first round going for over 25 minutes.
 check_placement -verbose
 write_db build/routed/global.odb
+write_guides build/routed/$design.guide
 
 # DETAILED ROUTE
 detailed_route -output_drc build/routed/drc.rpt -output_maze build/routed/maze.log -verbose 1
-
-# ANTENNAS ON DETAILED ROUTES
-# Each repair reroutes the nets that got a diode.
-set rounds 0
-while {[check_antennas -report_file build/routed/antennas.rpt] && $rounds < 3} {
-  repair_antennas $diode
-  detailed_route -output_drc build/routed/drc.rpt -verbose 1
-  incr rounds
-}
 
 # CHECKS
 set channel [open build/routed/drc.rpt]
@@ -86,7 +81,6 @@ set summary [open build/routed/route.rpt w]
 puts $summary "global overflow     $overflow"
 puts $summary "router markers      $markers"
 puts $summary "antenna violations  $antennas"
-puts $summary "antenna rounds      $rounds"
 close $summary
 puts [exec cat build/routed/route.rpt]
 
