@@ -25,8 +25,8 @@ proc overflow_of {file} {
   return $total
 }
 pin_access
-global_route -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file build/routed/congestion.rpt
+# The router's full 50 rip-up rounds: with 10 the first global route of R12 overflowed by 406
+global_route -allow_congestion -congestion_report_file build/routed/congestion.rpt
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -52,8 +52,7 @@ repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file build/routed/congestion_repair_timing.rpt
+global_route -allow_congestion -congestion_report_file build/routed/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 source flow/procs.tcl
 write_slack_table build/routed/timing_global.rpt
