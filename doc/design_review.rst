@@ -87,7 +87,7 @@ with the testbench of the same change.
        synthesis.
      - free-sink script after clock tree synthesis, frozen check of the
        ECO revision
-     - open: the clock-leaf check passes on the first trees (R5); the ECO's frozen check is not run yet
+     - open: the clock-leaf check passes on the first trees (R5) and on R13; the ECO's frozen check is not run yet
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.

@@ -140,3 +140,13 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R12 <r12_channel_share.rst>`_
+   * - R13
+     - 42db5d3 (trees), 631dd85 (route stage)
+     - scan chains, clock trees; route stage
+     - met (placement parasitics)
+     - 0
+     - met
+     - 11 and 9 in the route stage
+     - not finished
+     - 
+     - `R13 <r13_clock_trees_and_route.rst>`_

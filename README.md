@@ -8,7 +8,7 @@ the base by a 33-knot curve, puts the detail back and sends one 16-bit gain
 per interior pixel on a 32-bit AXI4-Stream. It is one flat block (`kwdr`) on
 IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline.
 
-![Placed block, run R9](runs/layout.png)
+![Placed block, run R12](runs/layout.png)
 
 ## Targets and results
 
@@ -22,15 +22,22 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, fcda638 |
 | clock-domain crossings | listed and structured | pass | `signoff --only crossings` on R2's netlist, d822879 |
 | cells (planned size) | 64,000 (lock) | 58,309 with scan flops | R7, 7f47e97 |
-| starting utilization of the free area | 46% | 46.0% | R7 |
-| placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns (-0.42 ns) | +0.040 ns | R9, e95767c |
-| slew, capacitance and fanout at placement | no miss | no miss | R9 |
-| global-route overflow | none | 4,424 | R9 |
-| own checks: scan shift, four-state reset, clock leaves, clock report | pass | pass on R5's trees; four-state reset on 39800ec | R5, 078e12c |
-| CI (`make ci` from a clean clone, empty HOME) | pass | 7 passed, 0 failed | 0e42b4a |
-| sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run | |
+| starting utilization of the free area | 46% | 46.0% | R7; R12 |
+| placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns (-0.42 ns) | +0.013 ns | R12, 42db5d3 |
+| slew, capacitance and fanout at placement | no miss | one SRAM address pin at 0.67 of 0.60 ns | R12 |
+| global-route overflow | none | 2 gcells, both of zero capacity at a macro edge | R12 |
+| constraints and taps on the placed design | `signoff --early` passes | pass | R12, 20f7768 |
+| setup and hold after the clock trees, both corners | met | met (placement parasitics) | R13 |
+| drain-path clock leaves with a free sink (DR-6) | at most 7 sinks, a free one near each gain-select register | pass | R13 |
+| SRAM clock lead over its capture registers, slow | about 0.4 ns | 0.37 to 0.62 ns | R13 |
+| detailed routing, extraction, GDS | clean | not finished | R13 |
+| sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run in full | |
 
 ## State
+
+The RTL is frozen at fcda638 (see the specification, section RTL freeze).
+The figures above come from the runs named in each row; the flow and
+documents are those of the commit that carries this README.
 
 Closed:
 
@@ -40,22 +47,29 @@ Closed:
 - Full RTL at eight lanes with all 16 macros, and the self-checking testbench
   with coverage and mutants in CI.
 - Constraints for the `func` and `shift` modes, and the flow through
-  placement with its floorplan check. Placed timing meets the slow corner.
-- Back-end scripts for scan stitching, clock trees, routing, fill and GDS,
-  and the own checks with their failing demonstrations.
+  placement with its floorplan check (now also counting every SRAM supply
+  pin's grid vias). Placed timing meets the slow corner.
+- The floorplan routes globally: the output buffers now stand upright in one
+  stack with a drain column beside them (R11), and channel B has the larger
+  share of the west leg (R12). Global-route overflow fell from 4,424 (R9) to
+  2 gcells at macro edges.
+- Scan stitching, clock trees with hold repair, and the own checks with their
+  failing demonstrations; the clock trees meet setup and hold at both corners
+  on placement parasitics (R13).
 
 Open:
 
-- The placement does not route yet: global routing still overflows by 4,424
-  (R9), mostly vertically over the turned output buffers, in drain channel 1
-  and in the spine (design review DR-8, FR-2). The shared knot and noise
-  lookup (FR-1) is built and placed in the strip, which cut the overflow by
-  more than half.
-- No routed database exists, so there is no GDS, extraction, full sign-off
-  run, IR-drop figure or hand-off view yet. The design is not signed off, and
-  `signoff/pending` is not written yet because no full run has been made.
+- Detailed routing: the route stage was made to run through (R13: hold and
+  antenna repair moved off the global routes, full rip-up rounds), and a
+  detailed route of R12's trees was started; its result, the repair stage on
+  the extracted routes, fill and GDS are not finished at this commit.
+- No full sign-off run, so no `signoff/pending`, `runs/signoff.csv`, IR-drop
+  figure or hand-off views yet. The design is not signed off.
+- `u_reset.core_out_enable` sits 0.57 ns above the mean clock arrival of the
+  port registers (R13), over sign-off's 500 ps; the repair stage moves it.
+- `make signoff` exists (clean checkout to GDS, then sign-off and the own
+  checks) but has not run to its end.
 - The ECO revision (dark-halo suppression) is not started.
-- The RTL is not frozen.
 
 ## Use
 
@@ -65,10 +79,12 @@ Icarus Verilog, Python 3 with pytest, and the IHP SG13G2 kit at `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants, the flow through placement, the floorplan check and its failing demonstration, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants, the flow through placement, the floorplan check and its two failing demonstrations, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make global-route congestion` | global routing and the congestion map by region |
-| `make stitch cts route finish gds` | the back end after placement (not yet run to the end) |
+| `make stitch cts route post-route finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, fill and final database, GDS, hand-off views (not yet run to the end) |
+| `make signoff` | everything from the committed files to GDS and hand-off views, the own checks, then `signoff run signoff/kwdr.toml` |
+| `make power-sources` | checks that `signoff/kwdr_power.toml` (IR-drop feed points, generated by `scripts/power_sources.tcl`) matches the floorplan |
 | `make own-checks`, `make own-faults` | scan shift, four-state reset, clock-leaf and clock report, and their failing demonstrations |
 | `make lint` | Verilator lint of the RTL |
 
