@@ -43,14 +43,15 @@ edge         pins    ports
 west         90      ``clk``, ``rst_n``, ``s_axis_aclk``, ``s_axis_aresetn``,
                      ``s_axis_*`` (68), ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
                      ``scan_out[7:0]``, on Metal3
-south        35      ``m_axis_*``, below the output region
+south        35      ``m_axis_*``, on Metal4, below the drain logic column of the output
+                     region, x = 1,852 to 2,182 um at the outline of R12
 ============ ======= =================================================================
 
 The input stream comes from the DMA read buffer across the die and is budgeted
 at 4.5 ns of external input delay. The output stream goes to the abutting color
 stage at 3.4 ns of external output delay. Each port is timed with an
-``sg13g2_buf_4`` driver and a 20 fF load. The port registers sit within about
-100 um of their pins.
+``sg13g2_buf_4`` driver and a 20 fF load. The output buffers stand in a stack
+against the east edge, so the south edge east of x = 2,182 um has no pin.
 
 
 Power
