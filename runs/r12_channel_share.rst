@@ -52,3 +52,30 @@ The layout picture ``layout.png`` is R12's placement: bank complex and
 input group in the west leg, the drain column and the stack of output
 buffers in the long leg. Scan chains stitched on it: 1,158 flops on chain 0
 (``s_axis_aclk``), 1,108 or 1,109 on chains 1 to 7.
+
+Trial DRC of the output region
+==============================
+
+``make trial-drc`` on R12's placement: the kit's KLayout deck (without the
+front-end and density tables) on a GDS clipped from the placed design, from
+the notch line to the east edge and from buffer 1's lower halo to the notch
+(1,791.84 to 2,986.56 um by 548.10 to 1,096.20 um). It reported 525 markers
+and fails. Read by rule and cell:
+
+* every cell-level marker lies in a clipped copy of a standard cell or of a
+  grid via (cells named with a ``$`` suffix by the clip): the clip's lower
+  edge runs through the drain column's rows, which the turned layout's clip
+  did not, because its edges lay in halos;
+* 2,048 ``metal1_pin_Offgrid`` markers lie on the SRAM layout's own pins, as
+  in R2;
+* the top-level ``NW.a``, ``NW.e``, ``pSD.a`` and ``pSD.e`` markers lie at
+  or near the clip edges; 21 ``pSD.b`` markers lie inside the region, in the
+  drain column and channel 0 of the placement, which has no fill cells yet;
+  their cause was not read further;
+* 50 markers each of ``M2.c`` to ``M5.c`` and 5 each of ``M2.a`` to
+  ``M4.a`` at the top level lie at the clip edges; their cause was not read
+  further.
+
+So the trial says nothing against the stack, and nothing for it either: the
+DRC of the routed and filled GDS in the full sign-off run is the judge of
+DR-8.
