@@ -21,7 +21,8 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 | line and branch coverage | at least 90% | 99.7% and 99.0% | `signoff --only coverage`, fcda638 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, fcda638 |
 | clock-domain crossings | listed and structured | pass | `signoff --only crossings` on R2's netlist, d822879 |
-| cells (planned size) | 64,000 (lock) | 58,309 with scan flops | R7, 7f47e97 |
+| cells (planned size) | 64,000 (lock) | 58,309 with scan flops, without buffers and ties | R7, 7f47e97 |
+| sign-off's size check | at most 1.5 times the planned cells | pass (its count `synth_cells` 121,640, buffers and ties included) | `signoff --only size`, b9ac30c |
 | starting utilization of the free area | 46% | 46.0% | R7; R12 |
 | placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns (-0.42 ns) | +0.013 ns | R12, 42db5d3 |
 | slew, capacitance and fanout at placement | no miss | one SRAM address pin at 0.67 of 0.60 ns | R12 |
@@ -32,6 +33,7 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 | SRAM clock lead over its capture registers, slow | about 0.4 ns | 0.37 to 0.62 ns | R13 |
 | detailed routing, extraction, GDS | clean | not finished | R13 |
 | sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run in full | |
+| CI (`make ci`, the test command) | pass | passed at e2ba3f0 (821 s); the flow steps it runs changed since | |
 
 ## State
 
