@@ -72,3 +72,31 @@ hold buffers and the fresh global route, the global-route estimate read
 the fast one (timing on global routes counts the clock nets' estimated
 wires, which the trees were not built against); the extracted routes are the
 judge.
+
+Detailed route
+==============
+
+``make route`` with the route stage of a66349f (full rip-up rounds), twelve
+threads, 71 minutes in all, of which 31 in detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - global-route overflow before detailed routing
+     - 9 gcells (limit of the stage: 10)
+   * - detailed-router violations by iteration
+     - 30,273, 10,301, 8,619, 159, 3, 2, then 0 at the 25th
+   * - router markers at the end
+     - 0
+   * - antenna violations (``check_antennas``)
+     - 375 nets, 406 pins, left to the repair stage
+   * - signal wire length
+     - 6.01 m: Metal2 1.41 m, Metal3 2.44 m, Metal4 1.03 m, Metal5 1.13 m
+   * - vias
+     - 578,882
+
+The stacked output region and the rest of the L route without a marker, so
+the floorplan routes in detail. The repair stage on the extracted routes,
+fill and GDS follow.

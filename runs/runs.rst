@@ -141,12 +141,12 @@ edges. Area is standard-cell area without macros.
      - 
      - `R12 <r12_channel_share.rst>`_
    * - R13
-     - 42db5d3 (trees), 631dd85 (route stage)
-     - scan chains, clock trees; route stage
-     - met (placement parasitics)
+     - 42db5d3 (trees), a66349f (route stage)
+     - scan chains, clock trees, detailed route
+     - met after the trees (placement parasitics)
      - 0
      - met
-     - 11 and 9 in the route stage
-     - not finished
+     - 9 in the route stage
+     - 0 router markers; 375 antenna nets
      - 
      - `R13 <r13_clock_trees_and_route.rst>`_
