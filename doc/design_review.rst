@@ -111,8 +111,9 @@ with the testbench of the same change.
        DRC on a trial GDS; for the stack: grid check, global route and the
        routed design's sign-off
      - open: the stack passes the grid check and has no overflow in the
-       output region (R11, R12); routing and DRC of the routed design are
-       still to run
+       output region (R11, R12), and the whole block routes in detail with
+       no router marker (R13, sign-off's routing check in R14); DRC of the
+       routed GDS is still to run
    * - DR-9
      - All traffic between channels A and B crosses the spine on Metal2 and
        Metal4. With 32-bit words that is 640 wires on the 500 tracks of a

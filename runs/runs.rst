@@ -150,3 +150,13 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; 375 antenna nets
      - 
      - `R13 <r13_clock_trees_and_route.rst>`_
+   * - R14
+     - 3fffecd (R13's routed database)
+     - sign-off's layout and timing checks on the routed database
+     - -2.984 (extracted)
+     - -576.7
+     - -1.148 slow, -0.927 fast
+     - 
+     - routing check passes; 375 antenna nets
+     - 1.265 cell area
+     - `R14 <r14_routed_checks.rst>`_

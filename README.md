@@ -31,15 +31,19 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 | setup and hold after the clock trees, both corners | met | met (placement parasitics) | R13 |
 | drain-path clock leaves with a free sink (DR-6) | at most 7 sinks, a free one near each gain-select register | pass | R13 |
 | SRAM clock lead over its capture registers, slow | about 0.4 ns | 0.37 to 0.62 ns | R13 |
-| detailed routing, extraction, GDS | clean | not finished | R13 |
-| sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run in full | |
+| detailed routing | no marker | 0 router markers after 25 iterations; sign-off's routing check passes | R13, R14 |
+| antennas | none | 375 nets (the repair stage repairs them; not run yet) | R13, R14 |
+| setup and hold on the extracted routes | met | setup -2.984 ns, hold -1.148 ns slow and -0.927 ns fast (routed database before repair) | R14 |
+| fill, final database, GDS, hand-off views | built | not built | |
+| sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run in full; 10 of its layout and timing checks on the routed database: 5 pass, 5 fail | R14 |
 | CI (`make ci`, the test command) | pass | passed at e2ba3f0 (821 s); the flow steps it runs changed since | |
 
 ## State
 
 The RTL is frozen at fcda638 (see the specification, section RTL freeze).
-The figures above come from the runs named in each row; the flow and
-documents are those of the commit that carries this README.
+The figures above come from the runs named in each row, on the flow of
+the commits named there; the documents are those of the commit that
+carries this README.
 
 Closed:
 
@@ -61,14 +65,19 @@ Closed:
 
 Open:
 
-- Detailed routing: the route stage was made to run through (R13: hold and
-  antenna repair moved off the global routes, full rip-up rounds), and a
-  detailed route of R12's trees was started; its result, the repair stage on
-  the extracted routes, fill and GDS are not finished at this commit.
-- No full sign-off run, so no `signoff/pending`, `runs/signoff.csv`, IR-drop
-  figure or hand-off views yet. The design is not signed off.
-- `u_reset.core_out_enable` sits 0.57 ns above the mean clock arrival of the
-  port registers (R13), over sign-off's 500 ps; the repair stage moves it.
+- Timing after routing: the block routes in detail with no marker (R13),
+  but on the extracted routes setup misses by 2.98 ns and hold by 1.15 ns
+  (R14). The worst paths have nets, clock-tree nets among them, far heavier
+  than their estimates: a leaf buffer takes 1.3 ns, an SRAM clock that led
+  its capture registers by 0.4 ns after the trees now trails its address
+  registers by 1 ns. The cause (detours in detailed routing, or the trees'
+  nets routed around the SRAMs) is not found yet.
+- Antennas (375 nets), the grid's supply connections of late cells (finish
+  stage), electrical misses and the port-register clock spread are listed in
+  R14; the repair stage, fill, final database, GDS and hand-off views have
+  not run.
+- No full sign-off run, so no `signoff/pending`, `runs/signoff.csv` or
+  IR-drop figure yet. The design is not signed off.
 - `make signoff` exists (clean checkout to GDS, then sign-off and the own
   checks) but has not run to its end.
 - The ECO revision (dark-halo suppression) is not started.
