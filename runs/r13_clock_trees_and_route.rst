@@ -32,6 +32,11 @@ Scan chains and clock trees
    * - port-register clock arrival, ``s_axis_aclk``, slow corner
      - 1.693 to 2.200 ns, mean 1.723 ns
 
+The clock-tree stage was rebuilt once from the same content before the route
+stage (a stamp had moved while a shared script was briefly edited); the
+rebuild again met setup and hold at both corners, and the route stage used
+it. The figures above are from the first build.
+
 Sign-off holds registers on port paths within 500 ps of their mean (with
 macros). ``u_reset.core_out_enable``, which gates ``m_axis_tvalid``, sits in
 the input region at 4.253 ns, 0.57 ns above the mean, on a leaf whose buffer
