@@ -60,9 +60,15 @@ heavier than their estimates:
   SRAM clocks led their capture registers by 0.37 to 0.62 ns (R13); after
   routing they trail.
 
-Both point at clock and data nets that the detailed router made much longer
-than the global routes, or at tree nets routed around the SRAMs; which one
-was not read further. The repair stage on the extracted routes
+Both point at clock and data nets that are much slower on the extracted
+routes than on the estimates the trees and repairs were built with. A first
+look at the two slow leaf buffers' inputs in the routed database: the input
+of ``clkbuf_leaf_3_clk_regs`` is ``clknet_7_0_0_clk_regs``, 7 pins spread
+over a half-perimeter of 940 um, and the input of ``clkbuf_leaf_8_clk`` is
+``delaynet_77_clk``, a net of the macro tree's latency-balancing buffers with
+3 pins over 1,421 um. So the trees have single-buffer spans of about 1 to
+1.4 mm; whether the routed wires are longer still (detours around the SRAMs)
+was not measured. The repair stage on the extracted routes
 (``flow/post_route.tcl``) is not built for misses of this size. The next
 run has to find the long nets first, by comparing routed against
 global-route length per net, and the clock nets' routes in particular.
