@@ -150,7 +150,16 @@ puts [exec cat build/post_route/port_clocks.rpt]
 # Shift paths keep their hold repair, as after the tree.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03
-repair_timing -setup -setup_margin 0.0
+# Setup is repaired here only for the last small misses. A larger miss goes back to the tree or the
+# routes: with R13's -2.98 ns and 932 failing endpoints the repair would restructure the routed
+# design for hours, so the stage reports the miss and leaves it.
+set setup_repair_limit -0.5
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+if {$worst_setup >= $setup_repair_limit} {
+  repair_timing -setup -setup_margin 0.0
+} else {
+  puts [format "setup repair skipped: worst setup slack %.3f ns is below %.1f ns" $worst_setup $setup_repair_limit]
+}
 detailed_placement
 check_placement -verbose
 
