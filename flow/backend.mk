@@ -19,19 +19,19 @@ CLOCK_DB ?= build/cts/$(DESIGN).odb
 
 # STAMPS
 build/stamps/stitch: build/place/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/place/$(DESIGN).odb flow/stitch.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/place/$(DESIGN).odb flow/stitch.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/cts: build/stitch/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/stitch/$(DESIGN).odb flow/cts.tcl flow/procs.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/stitch/$(DESIGN).odb flow/cts.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/routed: build/cts/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/post_route: build/routed/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/routed/$(DESIGN).odb flow/post_route.tcl flow/procs.tcl flow/port_clocks.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/routed/$(DESIGN).odb flow/post_route.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/finish: build/post_route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 # SCAN STITCHING
 stitch: build/stitch/$(DESIGN).odb

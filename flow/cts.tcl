@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/views.tcl
 read_db build/stitch/$design.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 file mkdir build/cts
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -10,6 +10,24 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use_cells
+
+# SRAM CLOCK PINS
+# The tree builder puts the SRAM clock pins on a macro tree of their own and balances it against the
+# register tree with delay buffers: R13 got 90 of them in a chain across the die, whose nets routed
+# up to 5.2 mm (1.0 pF), so that the SRAM clocks came 1 ns after their address registers' on the
+# extracted routes. The SRAM clock pins are taken off before the tree and hung on register-tree
+# leaves near each macro after it, so that they share the latency of the registers around them.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getName] ni {A_CLK B_CLK} || [$term getNet] eq "NULL"} continue
+    lappend sram_clock_pins $term [[$term getNet] getName]
+    $term disconnect
+  }
+}
+puts "took [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins off their nets"
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds clock nets too. Leaves take at most 7 sinks, so that every
@@ -51,6 +69,71 @@ foreach gate [$block getInsts] {
   }
 }
 puts "removed $dummy_loads dummy loads below the drain path gates"
+
+# LEAF BUFFERS AND LONG TREE NETS
+# Two faults of the builder's topology showed on R13's routes (R14). Some leaf buffers stand far
+# from their registers (one 490 um, at the die's top edge): 192 leaves spread over more than
+# 150 um. And the H-tree gives each last branch an equal share of leaf clusters, so in the sparse
+# parts of the L a branch gathers leaves from far apart: one net over 940 um routed 3.35 mm around
+# the SRAMs, 744 fF, with 1.65 ns of slew at the slow corner. Leaf buffers go to the centre of
+# their registers, and long tree nets are split into local groups behind buffers (flow/procs.tcl).
+source flow/procs.tcl
+set leaf_reach 30.0
+set split_span 600.0
+set split_group 250.0
+puts "moved [centre_leaf_buffers $block $leaf_reach] leaf buffers to their registers"
+puts "split long tree nets with [split_tree_nets $block $split_span $split_group] buffers"
+
+# Each SRAM clock pin goes on the nearest leaf of its clock's ungated register tree that has a sink
+# to spare under Liberty's fanout limit of 8. A leaf is a net of clock buffers that drives
+# registers; it is ungated when the way up to the clock port passes buffers only.
+set units_per_um [$block getDbUnitsPerMicron]
+set fanout_limit 8
+proc ungated_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$net getName] }
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set root [ungated_root $net]
+  if {$root eq ""} continue
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  dict lappend leaves $root [list $net $driver]
+}
+set hooked 0
+foreach {term original} $sram_clock_pins {
+  set root [ungated_root [$block findNet $original]]
+  if {$root eq "" || ![dict exists $leaves $root]} { error "[[$term getInst] getName]/[[$term getMTerm] getName]: no ungated tree for $original" }
+  lassign [$term getAvgXY] found x y
+  set best ""
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net driver
+    if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  if {$best eq ""} { error "no leaf of $root with a free sink" }
+  $term connect [lindex $best 0]
+  puts [format "%s/%s on %s, %.0f um from its buffer" [[$term getInst] getName] [[$term getMTerm] getName] \
+    [[lindex $best 0] getName] [expr {[lindex $best 1] / double($units_per_um)}]]
+  incr hooked
+}
+puts "hung $hooked SRAM clock pins on register-tree leaves"
 estimate_parasitics -placement
 detailed_placement
 
@@ -68,7 +151,6 @@ estimate_parasitics -placement
 # the rest of the tree stays balanced. Buffers and nets get names of their own, because
 # insert_buffer crashes while naming a buffer for a single load pin, and a net named like its
 # buffer makes the netlist illegal.
-source flow/procs.tcl
 set block [ord::get_db_block]
 set read_lead 0.4
 set skew_buffer sg13g2_buf_2

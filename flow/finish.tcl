@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 read_db build/post_route/$design.odb
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set out build/$design
 file mkdir $out
 set block [ord::get_db_block]
@@ -24,12 +24,10 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/final.v
 
 # TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
+source flow/procs.tcl
+extract_corners $out/final.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source flow/procs.tcl
 write_slack_table $out/timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.rpt

@@ -13,7 +13,8 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_db build/$design/final.odb
-read_spef build/$design/final.spef
+# The SPEF copy of this corner, with its capacitance scale (flow/procs.tcl, extract_corners)
+read_spef build/$design/final.spef.$corner
 
 set channel [open $sdc_file]
 set constraints [read $channel]

@@ -3,7 +3,7 @@ source flow/views.tcl
 read_db build/routed/$design.odb
 # The detailed router reroutes the nets that get diodes along the global routes of the route stage.
 read_guides build/routed/$design.guide
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 source flow/procs.tcl
 source flow/port_clocks.tcl
 file mkdir build/post_route
@@ -28,16 +28,16 @@ while {[check_antennas -report_file build/post_route/antennas_before.rpt] && $an
 }
 
 # TIMING ON THE EXTRACTED ROUTES
-proc extract_and_time {} {
-  global platform_dir sdc_file
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+proc extract_and_time {spef} {
+  global sdc_file
+  extract_corners $spef
   set ::clock_tree_built 1
   read_sdc $sdc_file
   find_timing_paths -path_delay min_max -group_path_count 1
 }
-define_process_corner -ext_model_index 0 X
-extract_and_time
+extract_and_time build/post_route/before.spef
 write_slack_table build/post_route/timing_before.rpt
+clock_slew_report build/post_route/clock_slew_before.rpt 0.25
 
 # The edits below are routed incrementally: every instance that is new or has moved, and every net
 # whose pins changed, loses its wires and is routed again.
@@ -194,6 +194,6 @@ puts $summary "antenna violations                $antennas"
 close $summary
 puts [exec cat build/post_route/post_route.rpt]
 
-extract_and_time
+extract_and_time build/post_route/after.spef
 write_slack_table build/post_route/timing_after.rpt
 write_db build/post_route/$design.odb

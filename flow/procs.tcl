@@ -59,3 +59,180 @@ proc read_nets {inst port} {
   }
   return $nets
 }
+
+# EXTRACTION
+# The kit's extraction rules with 20 ohm a via cut, as sign-off extracts. Wire capacitance is
+# scaled for each corner as in flow/rc.tcl, through the capacitance unit of a copy of the SPEF.
+proc extract_corners {spef} {
+  global corner_scale
+  set tech [ord::get_db_tech]
+  foreach via {Via1 Via2 Via3 Via4} { [$tech findLayer $via] setResistance 20.0 }
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\*C_UNIT\s+(\S+)\s+PF} $text -> unit]} { error "$spef has no capacitance unit in pF" }
+  dict for {corner scale} $corner_scale {
+    set scaled [regsub {\*C_UNIT\s+\S+\s+PF} $text "*C_UNIT [expr {$unit * $scale}] PF"]
+    set channel [open $spef.$corner w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $spef.$corner
+  }
+}
+
+# CLOCK TREE CLEAN-UP
+# The pins of a net with their locations: {driver-iterm {load-iterm x y ...}}
+proc net_pins {net} {
+  set driver NULL
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term; continue }
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    if {!$found} { lassign [[$term getInst] getLocation] x y }
+    lappend loads [list $term $x $y]
+  }
+  return [list $driver $loads]
+}
+
+# Moves the buffer of every leaf (clknet_leaf_*) that stands more than min_um from the centre of its
+# registers to that centre, with the tree builder's dummy loads on the leaf. Returns the count.
+proc centre_leaf_buffers {block min_um} {
+  set units [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    lassign [net_pins $net] driver loads
+    if {$driver eq "NULL"} continue
+    set dummies {}
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign $load term x y
+      if {[string match clkload* [[$term getInst] getName]]} {
+        lappend dummies [$term getInst]
+      } else {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set buffer [$driver getInst]
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $cx) + abs($by - $cy) < $min_um * $units} continue
+    foreach inst [concat [list $buffer] $dummies] {
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  return $moved
+}
+
+# Splits every tree net (driven by a clkbuf_* buffer, loads all buffers) whose pins spread over more
+# than span_um and that has at least three loads: its loads are grouped from the farthest one
+# inward, each group within group_um of its first load, and each group gets a buffer of the
+# driver's cell at its centre, driven by the net, whose driver becomes a sg13g2_buf_16. Every load of
+# the net then passes one more buffer, so the net's subtree stays balanced in itself. Returns the
+# count of new buffers.
+proc split_tree_nets {block span_um group_um} {
+  set units [$block getDbUnitsPerMicron]
+  set added 0
+  set long {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lassign [net_pins $net] driver loads
+    if {$driver eq "NULL" || [llength $loads] < 3} continue
+    if {![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set buffers_only 1
+    foreach load $loads {
+      if {![string match sg13g2_buf_* [[[[lindex $load 0] getInst] getMaster] getName]]} { set buffers_only 0 }
+    }
+    if {!$buffers_only} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set xs [list $dx]
+    set ys [list $dy]
+    foreach load $loads { lappend xs [lindex $load 1]; lappend ys [lindex $load 2] }
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$spread > $span_um} { lappend long $net }
+  }
+  set strong [[ord::get_db] findMaster sg13g2_buf_16]
+  foreach net $long {
+    lassign [net_pins $net] driver loads
+    set master [[$driver getInst] getMaster]
+    # The trunk that is left still spans the net, so its driver takes the strongest buffer.
+    [$driver getInst] swapMaster $strong
+    lassign [[$driver getInst] getLocation] dx dy
+    set remaining $loads
+    while {[llength $remaining]} {
+      set far ""
+      foreach load $remaining {
+        set distance [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]
+        if {$far eq "" || $distance > [lindex $far 1]} { set far [list $load $distance] }
+      }
+      lassign [lindex $far 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach load $remaining {
+        if {abs([lindex $load 1] - $sx) + abs([lindex $load 2] - $sy) <= $group_um * $units} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set remaining $rest
+      set name clksplit_$added
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set xs {}
+      set ys {}
+      foreach load $group {
+        lassign $load term x y
+        $term disconnect
+        $term connect $output
+        lappend xs $x
+        lappend ys $y
+      }
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}
+
+# Writes the input pins of clock nets whose slew at the slow corner is over limit_ns, worst first
+proc clock_slew_report {file limit_ns} {
+  set block [ord::get_db_block]
+  set slews {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit_ns} { lappend slews [list $slew [get_full_name $pin] [$net getName]] }
+    }
+  }
+  set channel [open $file w]
+  puts $channel [format "clock input pins over %.3f ns of slew at the slow corner: %d" $limit_ns [llength $slews]]
+  foreach entry [lsort -real -decreasing -index 0 $slews] {
+    puts $channel [format "%8.3f  %-70s %s" {*}$entry]
+  }
+  close $channel
+  puts [exec head -12 $file]
+}

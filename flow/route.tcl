@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 read_db build/cts/$design.odb
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 file mkdir build/routed
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -35,9 +35,13 @@ unset_case_analysis [get_ports scan_en]
 report_wire_length -net * -global_route -summary > build/routed/wire_length.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# Slew and capacitance are repaired with a fifth in hand, because the detailed routes come out
+# longer than the global ones where they detour (R14: 129 capacitance misses on the extracted
+# routes, the worst 598 fF against 300).
 set setup_margin 0.05
 set hold_margin 0.05
-repair_design
+set electrical_margin 20
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file build/routed/congestion_repair_design.rpt
@@ -54,9 +58,22 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -allow_congestion -congestion_report_file build/routed/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
+# The fresh routes are not those that the first repair saw, so slew and capacitance are repaired
+# once more on them.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file build/routed/congestion_final.rpt
+estimate_parasitics -global_routing
 source flow/procs.tcl
 write_slack_table build/routed/timing_global.rpt
+clock_slew_report build/routed/clock_slew_global.rpt 0.25
 set overflow [overflow_of build/routed/congestion_repair_timing.rpt]
+# The incremental router of R13 wrote no congestion report; where this one writes one, its overflow
+# counts too.
+if {[file exists build/routed/congestion_final.rpt]} {
+  incr overflow [overflow_of build/routed/congestion_final.rpt]
+}
 puts "global-route overflow after repair: $overflow"
 if {$overflow > $overflow_limit} { error "global route overflows by $overflow, more than $overflow_limit" }
 

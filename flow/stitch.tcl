@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/views.tcl
 read_db build/place/$design.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_cells
 file mkdir build/stitch
 set block [ord::get_db_block]
@@ -151,6 +151,19 @@ proc chain_end {members} {
   return -1
 }
 
+# The first flop takes scan_in, a port, so the timer holds it to the port skew too: a chain starts
+# on a flop of the ungated clock that is no SRAM capture register where it can (R14: bank 0's
+# rdata[10] at the head of a chain, 1.26 ns from the port-register mean). That flop moves to the
+# front.
+proc chain_start {members} {
+  global gated_flops skewed_flops
+  for {set first 0} {$first < [llength $members] - 1} {incr first} {
+    set inst [lindex $members $first]
+    if {![dict exists $gated_flops $inst] && ![dict exists $skewed_flops $inst]} { return $first }
+  }
+  return 0
+}
+
 foreach chain [dict keys $chains] {
   set members [dict get $chains $chain]
   set scan_in [pin_centre "scan_in\[$chain\]"]
@@ -161,6 +174,8 @@ foreach chain [dict keys $chains] {
   set last [chain_end $members]
   if {$last < 0} { error "chain $chain holds only synchronizer first stages" }
   set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  set first [chain_start $members]
+  set members [concat [list [lindex $members $first]] [lreplace $members $first $first]]
   dict set chains $chain $members
 }
 

@@ -3,7 +3,7 @@ source flow/views.tcl
 source flow/procs.tcl
 source flow/port_clocks.tcl
 read_db $::env(CHECK_DB)
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set report_file $::env(REPORT_FILE)
 
