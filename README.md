@@ -90,7 +90,7 @@ Icarus Verilog, Python 3 with pytest, and the IHP SG13G2 kit at `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants, the flow through placement, the floorplan check and its two failing demonstrations, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants, the flow through placement, the floorplan check and its two failing demonstrations, `signoff run --early` on the placed database, scan stitching and the shift test through every chain with its failing demonstration |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make global-route congestion` | global routing and the congestion map by region |
 | `make stitch cts route post-route finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, fill and final database, GDS, hand-off views (not yet run to the end) |
