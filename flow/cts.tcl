@@ -76,13 +76,17 @@ puts "removed $dummy_loads dummy loads below the drain path gates"
 # 150 um. And the H-tree gives each last branch an equal share of leaf clusters, so in the sparse
 # parts of the L a branch gathers leaves from far apart: one net over 940 um routed 3.35 mm around
 # the SRAMs, 744 fF, with 1.65 ns of slew at the slow corner. Leaf buffers go to the centre of
-# their registers, and long tree nets are split into local groups behind buffers (flow/procs.tcl).
+# their registers, long tree nets are split into local groups behind buffers, and then every tree
+# buffer below the roots goes to the centre of its loads, the lowest first (flow/procs.tcl). The
+# first two alone (R16's trees) still left leaves in channel A fed from a branch in channel B, across
+# the west bank column: 2.7 ns of slew on the global routes.
 source flow/procs.tcl
 set leaf_reach 30.0
 set split_span 600.0
 set split_group 250.0
 puts "moved [centre_leaf_buffers $block $leaf_reach] leaf buffers to their registers"
 puts "split long tree nets with [split_tree_nets $block $split_span $split_group] buffers"
+puts "moved [centre_tree_buffers $block $leaf_reach] tree buffers to the centre of their loads"
 
 # Each SRAM clock pin goes on the nearest leaf of its clock's ungated register tree that has a sink
 # to spare under Liberty's fanout limit of 8. A leaf is a net of clock buffers that drives

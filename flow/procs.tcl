@@ -137,8 +137,8 @@ proc centre_leaf_buffers {block min_um} {
   return $moved
 }
 
-# Splits every tree net (driven by a clkbuf_* buffer, loads all buffers) whose pins spread over more
-# than span_um and that has at least three loads: its loads are grouped from the farthest one
+# Splits every tree net (driven by a clkbuf_* buffer) whose pins spread over more than span_um and
+# that has at least three loads: leaving out the builder's dummy loads, its loads are grouped from the farthest one
 # inward, each group within group_um of its first load, and each group gets a buffer of the
 # driver's cell at its centre, driven by the net, whose driver becomes a sg13g2_buf_16. Every load of
 # the net then passes one more buffer, so the net's subtree stays balanced in itself. Returns the
@@ -152,11 +152,6 @@ proc split_tree_nets {block span_um group_um} {
     lassign [net_pins $net] driver loads
     if {$driver eq "NULL" || [llength $loads] < 3} continue
     if {![string match clkbuf_* [[$driver getInst] getName]]} continue
-    set buffers_only 1
-    foreach load $loads {
-      if {![string match sg13g2_buf_* [[[[lindex $load 0] getInst] getMaster] getName]]} { set buffers_only 0 }
-    }
-    if {!$buffers_only} continue
     lassign [[$driver getInst] getLocation] dx dy
     set xs [list $dx]
     set ys [list $dy]
@@ -167,7 +162,11 @@ proc split_tree_nets {block span_um group_um} {
   }
   set strong [[ord::get_db] findMaster sg13g2_buf_16]
   foreach net $long {
-    lassign [net_pins $net] driver loads
+    lassign [net_pins $net] driver all_loads
+    set loads {}
+    foreach load $all_loads {
+      if {![string match clkload* [[[lindex $load 0] getInst] getName]]} { lappend loads $load }
+    }
     set master [[$driver getInst] getMaster]
     # The trunk that is left still spans the net, so its driver takes the strongest buffer.
     [$driver getInst] swapMaster $strong
@@ -235,4 +234,62 @@ proc clock_slew_report {file limit_ns} {
   }
   close $channel
   puts [exec head -12 $file]
+}
+
+# Moves every buffer of the trees (clkbuf_*, clksplit_*) below the roots to the centre of its loads,
+# the lowest first, so that each stands where its loads are and a long way lies on the net above,
+# which drives fewer pins. Roots (driven by a port or a clock gate), the builder's delay buffers and
+# dummy loads stay. Returns the count of moved buffers.
+proc centre_tree_buffers {block min_um} {
+  set units [$block getDbUnitsPerMicron]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clksplit_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]]} continue
+    set root 0
+    foreach term [$input getITerms] {
+      if {[$term isOutputSignal] && ![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} { set root 1 }
+    }
+    if {!$root} { dict set buffers $inst $output }
+  }
+  # height above the leaves: 0 for a buffer that drives no tree buffer
+  set height {}
+  proc height_of {inst buffers_name height_name} {
+    upvar 1 $buffers_name buffers $height_name height
+    if {[dict exists $height $inst]} { return [dict get $height $inst] }
+    set h 0
+    foreach term [[dict get $buffers $inst] getITerms] {
+      set load [$term getInst]
+      if {[$term isInputSignal] && [dict exists $buffers $load]} {
+        set h [expr {max($h, 1 + [height_of $load buffers height])}]
+      }
+    }
+    dict set height $inst $h
+    return $h
+  }
+  set order {}
+  dict for {inst net} $buffers { lappend order [list [height_of $inst buffers height] $inst] }
+  set moved 0
+  foreach entry [lsort -integer -index 0 $order] {
+    set inst [lindex $entry 1]
+    set xs {}
+    set ys {}
+    foreach load [lindex [net_pins [dict get $buffers $inst]] 1] {
+      lassign $load term x y
+      if {[string match clkload* [[$term getInst] getName]]} continue
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] bx by
+    if {abs($bx - $cx) + abs($by - $cy) < $min_um * $units} continue
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
 }

@@ -33,6 +33,8 @@ read_sdc $sdc_file
 # Shift paths keep their hold repair, as after the tree.
 unset_case_analysis [get_ports scan_en]
 report_wire_length -net * -global_route -summary > build/routed/wire_length.rpt
+source flow/procs.tcl
+clock_slew_report build/routed/clock_slew_first.rpt 0.25
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and capacitance are repaired with a fifth in hand, because the detailed routes come out
