@@ -14,7 +14,7 @@ ICARUS := iverilog -g2012 -DFUNCTIONAL
 SCAN_NETLIST ?= build/stitch/$(DESIGN).v
 CLOCK_DB ?= build/cts/$(DESIGN).odb
 
-.PHONY: handoff power-sources stitch cts route post-route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
+.PHONY: handoff power-sources stitch cts route antennas post-route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
   clock-leaves clock-leaves-fault clock-report clock-report-fault
 
 # STAMPS
@@ -27,8 +27,11 @@ build/stamps/cts: build/stitch/$(DESIGN).odb FORCE
 build/stamps/routed: build/cts/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
-build/stamps/post_route: build/routed/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/routed/$(DESIGN).odb flow/post_route.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+build/stamps/antennas: build/routed/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/routed/$(DESIGN).odb flow/antennas.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+
+build/stamps/post_route: build/antennas/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/antennas/$(DESIGN).odb flow/post_route.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/finish: build/post_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
@@ -50,6 +53,13 @@ route: build/routed/$(DESIGN).odb
 build/routed/$(DESIGN).odb: build/stamps/routed
 	mkdir -p build/routed
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/routed/route.log flow/route.tcl
+
+# ANTENNAS
+# Diodes and their detailed routes, in rounds, in a session of their own
+antennas: build/antennas/$(DESIGN).odb
+build/antennas/$(DESIGN).odb: build/stamps/antennas
+	mkdir -p build/antennas
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/antennas/antennas.log flow/antennas.tcl
 
 # REPAIR ON THE EXTRACTED ROUTES
 # Port-register clocks, hold and setup on the extracted routes, routed incrementally.

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/views.tcl
-read_db build/routed/$design.odb
-# The detailed router reroutes the nets that get diodes along the global routes of the route stage.
+read_db build/antennas/$design.odb
+# The incremental global router starts from the route stage's global routes.
 read_guides build/routed/$design.guide
 source flow/rc.tcl
 source flow/procs.tcl
@@ -15,17 +15,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use_cells
-
-# ANTENNAS
-# Repaired here, before any global route exists in the session, so that each round of diodes is
-# only routed in detail.
-set diode sg13g2_antennanp
-set antenna_rounds 0
-while {[check_antennas -report_file build/post_route/antennas_before.rpt] && $antenna_rounds < 3} {
-  repair_antennas $diode
-  detailed_route -output_drc build/post_route/drc_antennas.rpt -verbose 1
-  incr antenna_rounds
-}
 
 # TIMING ON THE EXTRACTED ROUTES
 proc extract_and_time {spef} {
@@ -188,7 +177,6 @@ set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file build/post_route/antennas.rpt]
 set summary [open build/post_route/post_route.rpt w]
-puts $summary "antenna rounds before the repair  $antenna_rounds"
 puts $summary "router markers                    $markers"
 puts $summary "antenna violations                $antennas"
 close $summary

@@ -1,0 +1,36 @@
+source flow/settings.tcl
+source flow/views.tcl
+read_db build/routed/$design.odb
+# The detailed router reroutes the nets that get diodes along the global routes of the route stage.
+read_guides build/routed/$design.guide
+source flow/rc.tcl
+source flow/procs.tcl
+file mkdir build/antennas
+set block [ord::get_db_block]
+set units_per_um [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+# ANTENNAS
+# Repaired in a session of their own, before any global route exists in it, so that each round of
+# diodes is only routed in detail. The timing repair that follows runs in a fresh session: after
+# these detailed routes, R15's hold repair in the same session crashed in the router (DRT-9419, an
+# instance missing from the router's own copy of the design).
+set diode sg13g2_antennanp
+set antenna_rounds 0
+while {[check_antennas -report_file build/antennas/antennas_before.rpt] && $antenna_rounds < 3} {
+  repair_antennas $diode
+  detailed_route -output_drc build/antennas/drc.rpt -verbose 1
+  incr antenna_rounds
+}
+
+set channel [open build/antennas/antennas.rpt w]
+puts $channel "antenna rounds  $antenna_rounds"
+puts $channel "antenna nets    [check_antennas -report_file build/antennas/antennas_after.rpt]"
+close $channel
+puts [exec cat build/antennas/antennas.rpt]
+write_db build/antennas/$design.odb
