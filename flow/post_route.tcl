@@ -138,6 +138,10 @@ puts [exec cat build/post_route/port_clocks.rpt]
 # HOLD AND SETUP ON THE EXTRACTED ROUTES
 # Shift paths keep their hold repair, as after the tree.
 unset_case_analysis [get_ports scan_en]
+# Slew and capacitance first: on R17's routes the scan-enable net of the eight lane clock gates (one
+# fanout buffer) had 3.76 ns of slew at the slow corner against a limit of 2.51, where its global
+# route had promised under 2.0.
+repair_design
 repair_timing -hold -hold_margin 0.03
 # Setup is repaired here only for the last small misses. A larger miss goes back to the tree or the
 # routes: with R13's -2.98 ns and 932 failing endpoints the repair would restructure the routed
