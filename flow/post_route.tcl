@@ -17,14 +17,14 @@ foreach {layer adjustment} $layer_adjustments {
 set_dont_use $dont_use_cells
 
 # TIMING ON THE EXTRACTED ROUTES
-proc extract_and_time {spef} {
+proc extract_and_time {db spef} {
   global sdc_file
-  extract_corners $spef
+  extract_elsewhere $db $spef [file rootname $spef]_extract.log
   set ::clock_tree_built 1
   read_sdc $sdc_file
   find_timing_paths -path_delay min_max -group_path_count 1
 }
-extract_and_time build/post_route/before.spef
+extract_and_time build/antennas/$design.odb build/post_route/before.spef
 write_slack_table build/post_route/timing_before.rpt
 clock_slew_report build/post_route/clock_slew_before.rpt 0.25
 
@@ -186,6 +186,6 @@ puts $summary "antenna violations                $antennas"
 close $summary
 puts [exec cat build/post_route/post_route.rpt]
 
-extract_and_time build/post_route/after.spef
-write_slack_table build/post_route/timing_after.rpt
 write_db build/post_route/$design.odb
+extract_and_time build/post_route/$design.odb build/post_route/after.spef
+write_slack_table build/post_route/timing_after.rpt
