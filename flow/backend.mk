@@ -31,7 +31,7 @@ build/stamps/antennas: build/routed/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/routed/$(DESIGN).odb flow/antennas.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/post_route: build/antennas/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/antennas/$(DESIGN).odb flow/post_route.tcl flow/extract.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/antennas/$(DESIGN).odb flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/finish: build/post_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)

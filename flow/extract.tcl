@@ -6,4 +6,5 @@ source flow/views.tcl
 read_db $::env(EXTRACT_DB)
 source flow/rc.tcl
 source flow/procs.tcl
+source flow/extraction.tcl
 extract_spefs $::env(EXTRACT_SPEF)

@@ -5,6 +5,7 @@ read_db build/antennas/$design.odb
 read_guides build/routed/$design.guide
 source flow/rc.tcl
 source flow/procs.tcl
+source flow/extraction.tcl
 source flow/port_clocks.tcl
 file mkdir build/post_route
 set block [ord::get_db_block]

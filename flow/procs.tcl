@@ -62,11 +62,8 @@ proc read_nets {inst port} {
 
 # EXTRACTION
 # The kit's extraction rules with 20 ohm a via cut, as sign-off extracts. Wire capacitance is
-# scaled for each corner as in flow/rc.tcl, through the capacitance unit of a copy of the SPEF
-# (SPEF.slow, SPEF.fast). Extraction reorders the database's wires, after which the detailed router
-# rejects some of them (R17: DRT-1010, non-orthogonal wires at SRAM pins), so a session that routes
-# afterwards extracts in a session of its own (flow/extract.tcl) and only reads the SPEF copies.
-proc extract_spefs {spef} {
+# scaled for each corner as in flow/rc.tcl, through the capacitance unit of a copy of the SPEF.
+proc extract_corners {spef} {
   global corner_scale
   set tech [ord::get_db_tech]
   foreach via {Via1 Via2 Via3 Via4} { [$tech findLayer $via] setResistance 20.0 }
@@ -85,26 +82,8 @@ proc extract_spefs {spef} {
     set channel [open $spef.$corner w]
     puts -nonewline $channel $scaled
     close $channel
-  }
-}
-
-proc read_spefs {spef} {
-  global corner_scale
-  dict for {corner scale} $corner_scale {
-    if {![file exists $spef.$corner]} { error "no SPEF copy $spef.$corner" }
     read_spef -corner $corner $spef.$corner
   }
-}
-
-proc extract_corners {spef} {
-  extract_spefs $spef
-  read_spefs $spef
-}
-
-# Extracts DB in a separate session and reads its SPEF copies here
-proc extract_elsewhere {db spef log} {
-  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -exit -log $log flow/extract.tcl >@ stdout 2>@ stderr
-  read_spefs $spef
 }
 
 # CLOCK TREE CLEAN-UP
