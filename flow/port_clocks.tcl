@@ -50,3 +50,23 @@ proc port_register_clock_pins {} {
   }
   return $port_pins
 }
+
+# The source of a clock net: the port that it reaches back through buffers, or the first other cell
+# on the way (a clock gate), as "port NAME" or "cell NAME". A register may only change to a leaf of
+# the same source.
+proc clock_net_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "cell [$inst getName]" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}

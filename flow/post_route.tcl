@@ -57,7 +57,7 @@ proc middle_arrival {pin clock corner} {
   set sides [dict get $found $clock $corner]
   return [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
 }
-# {net driver-instance mean} of every leaf with a free sink, by clock
+# {net driver-instance mean source} of every leaf with a free sink, by clock
 proc free_leaves {clock} {
   global block fanout_limit
   set leaves {}
@@ -74,7 +74,8 @@ proc free_leaves {clock} {
       }
     }
     if {$driver eq "NULL" || ![llength $times] || [llength [$net getITerms]] - 1 >= $fanout_limit} continue
-    lappend leaves [list $net $driver [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]]
+    lappend leaves [list $net $driver [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] \
+      [clock_net_source $net]]
   }
   return $leaves
 }
@@ -108,9 +109,13 @@ foreach clock {clk s_axis_aclk} {
     }
     if {$leaves eq ""} { set leaves [free_leaves $clock] }
     lassign [$inst getLocation] x y
+    # Only a leaf of the same source: a leaf behind a lane's clock gate would gate the register
+    # (R17's repair runs moved an ungated bank register onto lane 5's gated tree).
+    set source [clock_net_source [[$inst findITerm CLK] getNet]]
     set best ""
     foreach leaf $leaves {
-      lassign $leaf net driver leaf_mean
+      lassign $leaf net driver leaf_mean leaf_source
+      if {$leaf_source ne $source || $source eq ""} continue
       if {abs($leaf_mean - $mean) > $leaf_window} continue
       lassign [$driver getLocation] dx dy
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units_per_um)}]
