@@ -45,11 +45,13 @@ global_route -start_incremental
 # Port budgets count from the mean clock arrival of the registers on port paths, and sign-off holds
 # each of them within 500 ps of that mean. A register more than 350 ps off the mean goes to the
 # nearest leaf whose registers lie within 150 ps of the mean and that has a free sink, and moves
-# next to that leaf's buffer when the leaf is farther than 80 um. SRAM capture registers keep their
+# next to that leaf's buffer when the leaf is farther than 80 um (at most 150 um). SRAM capture registers keep their
 # leaves, since their late clocks are the SRAMs' read lead.
 set window 0.35
 set leaf_window 0.15
 set reach 80.0
+# A register goes no farther than this: in R17 one moved 860 um from its logic.
+set max_reach 150.0
 set fanout_limit 8
 proc middle_arrival {pin clock corner} {
   set found [arrivals $pin]
@@ -121,8 +123,8 @@ foreach clock {clk s_axis_aclk} {
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units_per_um)}]
       if {$best eq "" || $distance < [lindex $best 3]} { set best [list $net $driver $leaf_mean $distance] }
     }
-    if {$best eq ""} {
-      puts $report [format "  %-60s %.3f ns: no free leaf near the mean" $pin $time]
+    if {$best eq "" || [lindex $best 3] > $max_reach} {
+      puts $report [format "  %-60s %.3f ns: no free leaf near the mean within %.0f um" $pin $time $max_reach]
       continue
     }
     lassign $best net driver leaf_mean distance
@@ -144,10 +146,9 @@ puts [exec cat build/post_route/port_clocks.rpt]
 # HOLD AND SETUP ON THE EXTRACTED ROUTES
 # Shift paths keep their hold repair, as after the tree.
 unset_case_analysis [get_ports scan_en]
-# Slew and capacitance first: on R17's routes the scan-enable net of the eight lane clock gates (one
-# fanout buffer) had 3.76 ns of slew at the slow corner against a limit of 2.51, where its global
-# route had promised under 2.0.
-repair_design
+# No slew, capacitance or fanout repair here: in R17 it placed 30 sg13g2_buf_1 fanout buffers
+# whose new nets routed long, and setup fell from -0.35 to -2.50 ns (a configuration write path
+# through fanout22825, 2.69 ns).
 repair_timing -hold -hold_margin 0.03
 # Setup is repaired here only for the last small misses. A larger miss goes back to the tree or the
 # routes: with R13's -2.98 ns and 932 failing endpoints the repair would restructure the routed
