@@ -44,9 +44,9 @@ global_route -start_incremental
 # PORT-REGISTER CLOCKS
 # Port budgets count from the mean clock arrival of the registers on port paths, and sign-off holds
 # each of them within 500 ps of that mean. A register more than 350 ps off the mean goes to the
-# nearest leaf whose registers lie within 150 ps of the mean and that has a free sink, and moves
-# next to that leaf's buffer when the leaf is farther than 80 um (at most 150 um). SRAM capture registers keep their
-# leaves, since their late clocks are the SRAMs' read lead.
+# nearest leaf of its own clock source whose registers lie within 150 ps of the mean and that has a
+# free sink, at most 150 um away, and moves next to that leaf's buffer when the leaf is farther than
+# 80 um. SRAM capture registers keep their leaves, since their late clocks are the SRAMs' read lead.
 set window 0.35
 set leaf_window 0.15
 set reach 80.0

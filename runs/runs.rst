@@ -160,3 +160,23 @@ edges. Area is standard-cell area without macros.
      - routing check passes; 375 antenna nets
      - 1.265 cell area
      - `R14 <r14_routed_checks.rst>`_
+   * - R15
+     - 0e811aa (R13's routed database)
+     - repair stage: antenna rounds, then crashed in the hold repair
+     - 
+     - 
+     - 
+     - 
+     - antenna nets 375, 20, 3 before each round
+     - 
+     - `R15 <r15_repair_stage_crash.rst>`_
+   * - R16
+     - 176db8a
+     - scan chains, clock trees, route stage to detailed routing (stopped)
+     - -0.332 (final global route)
+     - -5.272
+     - -1.256 slow, -1.036 fast (global route)
+     - 3
+     - not run
+     - 
+     - `R16 <r16_tree_faults.rst>`_
