@@ -182,12 +182,22 @@ puts "rerouting $destroyed nets"
 global_route -end_incremental -allow_congestion -congestion_report_file build/post_route/congestion.rpt
 detailed_route -output_drc build/post_route/drc.rpt -verbose 1
 
+# ANTENNAS ON THE REROUTED NETS
+# R17's reroute left 24 antenna nets, which the antenna stage had cleared; the same rounds follow.
+set antenna_rounds 0
+while {[check_antennas -report_file build/post_route/antennas_rerouted.rpt] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp
+  detailed_route -output_drc build/post_route/drc.rpt -verbose 1
+  incr antenna_rounds
+}
+
 # CHECKS
 set channel [open build/post_route/drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file build/post_route/antennas.rpt]
 set summary [open build/post_route/post_route.rpt w]
+puts $summary "antenna rounds after the reroute  $antenna_rounds"
 puts $summary "router markers                    $markers"
 puts $summary "antenna violations                $antennas"
 close $summary
