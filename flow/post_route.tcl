@@ -132,6 +132,14 @@ foreach clock {clk s_axis_aclk} {
     lappend touched_nets [$clock_term getNet] $net
     $clock_term disconnect
     $clock_term connect $net
+    # A leaf that is now full takes no more (R17: three registers went to one leaf, 10 sinks).
+    if {[llength [$net getITerms]] - 1 >= $fanout_limit} {
+      set kept {}
+      foreach leaf $leaves {
+        if {[lindex $leaf 0] ne $net} { lappend kept $leaf }
+      }
+      set leaves $kept
+    }
     if {$distance > $reach} {
       lassign [$driver getLocation] dx dy
       $inst setLocation $dx [expr {$dy + round($row_height * $units_per_um)}]
