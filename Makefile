@@ -15,7 +15,7 @@ SETTINGS := flow/settings.tcl flow/views.tcl
 SDC := flow/kwdr_func.sdc flow/kwdr_shift.sdc
 STAMP := scripts/hash_stamp
 
-.PHONY: all synth floorplan place check check-fault early model-test bench image global-route congestion trial-drc ci mutants lint clean FORCE
+.PHONY: all synth floorplan place check check-fault early model-test bench image image-final global-route congestion trial-drc ci mutants lint clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -97,6 +97,11 @@ ci:
 image: build/place/$(DESIGN).odb
 	klayout -b -r scripts/layout_image.py -rd def_file=build/place/$(DESIGN).def \
 	  -rd png_file=$(CURDIR)/build/place/$(DESIGN).png -rd width=2400 -rd height=1700
+
+# The routed block's picture in runs/layout.png comes from this target.
+image-final: build/$(DESIGN)/final.odb
+	klayout -b -r scripts/layout_image.py -rd def_file=build/$(DESIGN)/final.def \
+	  -rd png_file=$(CURDIR)/build/$(DESIGN)/final.png -rd width=1400 -rd height=1000
 
 # GLOBAL ROUTE
 # Outside CI, because rip-up on an overflowing placement takes several times the placement's run time.
