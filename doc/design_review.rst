@@ -87,7 +87,8 @@ with the testbench of the same change.
        synthesis.
      - free-sink script after clock tree synthesis, frozen check of the
        ECO revision
-     - open: the clock-leaf check passes on the first trees (R5) and on R13; the ECO's frozen check is not run yet
+     - open: the clock-leaf check passes on the first trees (R5), on R13 and
+       on R17's final database; the ECO's frozen check is not run yet
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
@@ -110,10 +111,9 @@ with the testbench of the same change.
      - first floorplan run: power grid check, pin access at global route,
        DRC on a trial GDS; for the stack: grid check, global route and the
        routed design's sign-off
-     - open: the stack passes the grid check and has no overflow in the
-       output region (R11, R12), and the whole block routes in detail with
-       no router marker (R13, sign-off's routing check in R14); DRC of the
-       routed GDS is still to run
+     - closed: the stack passes the grid check and has no overflow in the
+       output region (R11, R12); the block routes in detail with no router
+       marker (R17), and the routed GDS passes sign-off's DRC and LVS (R18)
    * - DR-9
      - All traffic between channels A and B crosses the spine on Metal2 and
        Metal4. With 32-bit words that is 640 wires on the 500 tracks of a
@@ -122,7 +122,9 @@ with the testbench of the same change.
      - The bank columns sit against the die edge and the notch line for a
        wider spine, and only used bits cross (528 wires).
      - global-route congestion map of the spine
-     - closed: spine 8 overflow in 9,203 gcells (R2); 0 in 11,782 (R12)
+     - closed: spine 8 overflow in 9,203 gcells (R2); 0 in 11,782 (R12);
+       the block routes in detail with no router marker (R17) and passes
+       sign-off's routing check (R18)
    * - DR-10
      - A configuration packet waits for the drain of the tile before it and
        the next tile loads behind it, so that tile starts about 2,400 cycles
@@ -327,7 +329,8 @@ with the testbench of the same change.
      - The 3% is split in halves. The block holds 1.5% by a sign-off goal
        on ``ir_drop_pct``.
      - sign-off ``ir`` and goal
-     - open: not run
+     - closed: worst static drop 0.75% (VSS) and 0.14% (VDD) in sign-off's
+       ``ir`` check on the final database (R18)
    * - FR-4
      - The drain channel width had no track budget. About 147 pin wires per
        output buffer, 294 per channel, need 118 um of channel at the

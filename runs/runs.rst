@@ -180,3 +180,23 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R16 <r16_tree_faults.rst>`_
+   * - R17
+     - 8c4e45e (trees, route), c92f26c (antennas), 9c82f99 (repair)
+     - clock trees, route, antennas, repair on the extracted routes, fill, GDS
+     - -2.501 (extracted, after the repair); -0.445 before it
+     - -122.4
+     - -0.006 fast, met slow (after the repair)
+     - 5 in the route stage
+     - 0 router markers; antenna nets 339, 12, 2, 0 in the antenna stage, 24 after the repair
+     - 
+     - `R17 <r17_centred_trees.rst>`_
+   * - R18
+     - 9c82f99 (R17's final database)
+     - full sign-off run, both modes
+     - -2.501
+     - -122.4
+     - -0.006 fast
+     - 
+     - DRC and LVS pass; 24 antenna nets
+     - 1.282 cell area
+     - `R18 <r18_first_full_signoff.rst>`_

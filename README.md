@@ -8,7 +8,7 @@ the base by a 33-knot curve, puts the detail back and sends one 16-bit gain
 per interior pixel on a 32-bit AXI4-Stream. It is one flat block (`kwdr`) on
 IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline.
 
-![Placed block, run R12](runs/layout.png)
+![Routed block, run R17](runs/layout.png)
 
 ## Targets and results
 
@@ -28,22 +28,28 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 | slew, capacitance and fanout at placement | no miss | one SRAM address pin at 0.67 of 0.60 ns | R12 |
 | global-route overflow | none | 2 gcells, both of zero capacity at a macro edge | R12 |
 | constraints and taps on the placed design | `signoff --early` passes | pass | R12, 20f7768 |
-| setup and hold after the clock trees, both corners | met | met (placement parasitics) | R13 |
-| drain-path clock leaves with a free sink (DR-6) | at most 7 sinks, a free one near each gain-select register | pass | R13 |
-| SRAM clock lead over its capture registers, slow | about 0.4 ns | 0.37 to 0.62 ns | R13 |
-| detailed routing | no marker | 0 router markers after 25 iterations; sign-off's routing check passes | R13, R14 |
-| antennas | none | 375 nets (the repair stage repairs them; not run yet) | R13, R14 |
-| setup and hold on the extracted routes | met | setup -2.984 ns, hold -1.148 ns slow and -0.927 ns fast (routed database before repair) | R14 |
-| fill, final database, GDS, hand-off views | built | not built | |
-| sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | not run in full; 10 of its layout and timing checks on the routed database: 5 pass, 5 fail | R14 |
-| CI (`make ci`, the test command) | pass | passed at e2ba3f0 (821 s); the flow steps it runs changed since | |
+| setup and hold after the clock trees, both corners | met | met (placement parasitics) | R13; R17 |
+| drain-path clock leaves with a free sink (DR-6) | at most 7 sinks, a free one near each gain-select register | pass on the trees and on the final database | R13; R17 |
+| SRAM clock lead over its capture registers, slow | about 0.4 ns | 0.405 to 0.484 ns after the trees | R17 |
+| detailed routing | no marker | 0 router markers; sign-off's routing check passes | R17, R18 |
+| antennas | none | 24 nets over the ratio (the antenna stage had cleared all 339; the repair stage's reroute broke these) | R17, R18 |
+| setup on the extracted routes, slow | met | -2.501 ns at 114 endpoints after the repair stage (-0.445 ns at 7 before it) | R17, R18 |
+| hold on the extracted routes | met | -0.006 ns at 3 endpoints, fast corner (slow met) | R17, R18 |
+| port-register clock spread (sign-off's clocks check) | within 0.5 ns of the mean | pass | R18 |
+| slew, capacitance, fanout (sign-off's electrical check) | no miss | fails: 99 slew and 18 capacitance misses at the slow corner (the worst capacitance on a fanout buffer of the repair stage), two clock leaves with 9 and 10 sinks | R18 |
+| static IR drop | 3% (the block's goal 1.5%) | 0.75% on VSS, 0.14% on VDD | R18 |
+| fill, final database, GDS | built | built by `make gds` | R17 |
+| DRC and LVS of the GDS (sign-off) | pass | pass: no marker in the kit's decks, LVS 12 of 12 | R18 |
+| sign-off (`signoff run signoff/kwdr.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; antenna, electrical and slack fail (listed in `signoff/pending`) | R18, 9c82f99 |
+| CI (`make ci`, the test command) | pass | passed at 1349b43 (594 s); scan stitching and the shift tests were added since (b8e503f) and have not run in CI yet | |
 
 ## State
 
 The RTL is frozen at fcda638 (see the specification, section RTL freeze).
 The figures above come from the runs named in each row, on the flow of
 the commits named there; the documents are those of the commit that
-carries this README.
+carries this README. The last full sign-off run is R18, on the final
+database of R17 (flow of 9c82f99); the flow has changed since (below).
 
 Closed:
 
@@ -53,34 +59,36 @@ Closed:
 - Full RTL at eight lanes with all 16 macros, and the self-checking testbench
   with coverage and mutants in CI.
 - Constraints for the `func` and `shift` modes, and the flow through
-  placement with its floorplan check (now also counting every SRAM supply
-  pin's grid vias). Placed timing meets the slow corner.
-- The floorplan routes globally: the output buffers now stand upright in one
-  stack with a drain column beside them (R11), and channel B has the larger
-  share of the west leg (R12). Global-route overflow fell from 4,424 (R9) to
-  2 gcells at macro edges.
-- Scan stitching, clock trees with hold repair, and the own checks with their
-  failing demonstrations; the clock trees meet setup and hold at both corners
-  on placement parasitics (R13).
+  placement with its floorplan check (also counting every SRAM supply pin's
+  grid vias). Placed timing meets the slow corner.
+- The floorplan routes globally (R12) and in detail with no router marker
+  (R13, R17).
+- Scan stitching (CI now stitches and shifts through all eight chains),
+  clock trees, antenna repair, repair on the extracted routes, fill, final
+  database and GDS, all by make (R17).
+- A full sign-off run in both modes (R18): 26 checks pass, DRC, LVS, IR drop,
+  gate-level simulation on the final netlist and equivalence among them;
+  its misses are in `signoff/pending`, its figures in `runs/signoff.csv`.
 
 Open:
 
-- Timing after routing: the block routes in detail with no marker (R13),
-  but on the extracted routes setup misses by 2.98 ns and hold by 1.15 ns
-  (R14). The worst paths have nets, clock-tree nets among them, far heavier
-  than their estimates: a leaf buffer takes 1.3 ns, an SRAM clock that led
-  its capture registers by 0.4 ns after the trees now trails its address
-  registers by 1 ns. The cause (detours in detailed routing, or the trees'
-  nets routed around the SRAMs) is not found yet.
-- Antennas (375 nets), the grid's supply connections of late cells (finish
-  stage), electrical misses and the port-register clock spread are listed in
-  R14; the repair stage, fill, final database, GDS and hand-off views have
-  not run.
-- No full sign-off run, so no `signoff/pending`, `runs/signoff.csv` or
-  IR-drop figure yet. The design is not signed off.
-- `make signoff` exists (clean checkout to GDS, then sign-off and the own
-  checks) but has not run to its end.
-- The ECO revision (dark-halo suppression) is not started.
+- The design is not signed off. R18 fails antenna (24 nets), electrical
+  (slew, capacitance, two clock leaves over the fanout limit) and slack
+  (setup -2.501 ns at 114 endpoints, hold -0.006 ns at 3).
+  The first three come from the repair stage on the extracted routes:
+  before it, sign-off read setup -0.445 ns at 7 endpoints and 9 slew misses
+  on one net (R17). The stage's fixes (no fanout repair there, at most
+  150 um for a moved register, full leaves taken no more, antenna rounds
+  after its reroute) are committed; R19 tried the first two.
+- The clock trees still have slow nets inside: the roots of lanes 1 and 5's
+  gated trees and the `clk` port's net reach 0.8 to 1.4 ns of slew at the
+  slow corner on the global routes (R17). They pass sign-off's clock checks
+  but spread the lanes' clock arrivals.
+- The hand-off views are built (`make handoff`) but not committed, so
+  sign-off's `rebuilt` check has nothing to compare.
+- The ECO revision (dark-halo suppression, FR-6, FR-7) is not started.
+- `make signoff` has not run from a clean checkout to its end in one go;
+  its stages have run one by one (R17, R18).
 
 ## Use
 
@@ -93,7 +101,8 @@ Icarus Verilog, Python 3 with pytest, and the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants, the flow through placement, the floorplan check and its two failing demonstrations, `signoff run --early` on the placed database, scan stitching and the shift test through every chain with its failing demonstration |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make global-route congestion` | global routing and the congestion map by region |
-| `make stitch cts route post-route finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, fill and final database, GDS, hand-off views (not yet run to the end) |
+| `make stitch cts route antennas post-route finish gds handoff` | the back end after placement: scan chains, clock trees, routing, antenna repair, repair on the extracted routes, fill and final database, GDS, hand-off views |
+| `make image-final` | the routed block's picture (`runs/layout.png`) |
 | `make signoff` | everything from the committed files to GDS and hand-off views, the own checks, then `signoff run signoff/kwdr.toml` |
 | `make power-sources` | checks that `signoff/kwdr_power.toml` (IR-drop feed points, generated by `scripts/power_sources.tcl`) matches the floorplan |
 | `make own-checks`, `make own-faults` | scan shift, four-state reset, clock-leaf and clock report, and their failing demonstrations |
