@@ -157,3 +157,15 @@ The repair closed hold but broke setup: the worst paths run through
 record: no slew, capacitance or fanout repair in this stage, port registers
 move at most 150 um (aa3f87f), and antenna rounds after the reroute
 (3696aae).
+
+Build notes
+===========
+
+A stage started by mistake after 2cf9205 (whose change to
+``flow/procs.tcl``, an input of the tree, route and antenna stamps, was then
+moved to ``flow/extraction.tcl`` in 534119d) rewrote the tree stage's stamp
+and emptied its log before it was stopped. The stamps of the tree, route and
+antenna stages were then written again by ``scripts/hash_stamp`` from the
+committed files that built them, dated before their outputs, so that make
+kept R17's databases; the tree stage's log was put back from a copy of the
+run's output.

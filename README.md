@@ -17,9 +17,9 @@ Figures from the runs in [runs/](runs/runs.rst), at the commits named there.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | cycles per tile, sustained workload | at most 2,176 | 2,048 | bench `test=workload`, 6debd35 and fcda638 |
-| bench runs | all pass | 11 of 11 | `signoff --only design,bench`, fcda638 |
-| line and branch coverage | at least 90% | 99.7% and 99.0% | `signoff --only coverage`, fcda638 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, fcda638 |
+| bench runs | all pass | 11 of 11; sign-off's bench check 15 of 15 items in R18 | `signoff --only design,bench`, fcda638; R18 |
+| line and branch coverage | at least 90% | 99.7% and 99.0%; the check passes again in R18 | `signoff --only coverage`, fcda638; R18 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20; the check passes again in R18 | `signoff --only mutants`, fcda638; R18 |
 | clock-domain crossings | listed and structured | pass | `signoff --only crossings` on R2's netlist, d822879 |
 | cells (planned size) | 64,000 (lock) | 58,309 with scan flops, without buffers and ties | R7, 7f47e97 |
 | sign-off's size check | at most 1.5 times the planned cells | pass (its count `synth_cells` 121,640, buffers and ties included) | `signoff --only size`, b9ac30c |
