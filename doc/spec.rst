@@ -28,6 +28,14 @@ called for no RTL change, and the bench, coverage and mutants passed on it.
 From here on an RTL change needs a reason from a report, a review finding or
 a failing test, written in its commit.
 
+One change has been made since, for a review finding: the base revision kept
+two registers in each drain path's group stage (``group_noise_index``, four
+flops in all) that no logic of the revision read, held by a keep attribute
+for the ECO. Every cell of the base revision now serves its function. The ECO
+revision adds its own flops, which join existing clock leaves and scan chains
+(section ECO revision); what the base revision keeps for the ECO is room:
+free clock sinks, free loads and density near the gain-select stage.
+
 
 Data flow
 =========
@@ -268,10 +276,9 @@ rest of the 8.474 ns period is left for that wire.
 
 The gain-select stage compares abs(D) with N[j] and registers the chosen
 detail gain (``select_gain``) one stage before the detail multiply. The
-detail's sign (``group_detail[15]``) and s >= 24 (both bits of
-``group_noise_index``) are registers of the group stage, which is where the
-ECO revision forms its flag. No logic of the base revision reads
-``group_noise_index``, so it carries a keep attribute to survive synthesis.
+detail's sign (``group_detail[15]``) is a register of the group stage. The
+ECO revision adds the flops that hold s >= 24 in the group stage; the base
+revision has none that only the ECO would read.
 
 
 Sequencer and configuration
@@ -1059,11 +1066,3 @@ is read. Own scripts cover scan shift through all eight chains, a four-state
 Icarus run with no unknown control output after reset, the floorplan and scan
 check in CI, and the figures that sign-off does not measure (utilization,
 clock skew and insertion delay, the ECO's cell count).
-
-
-RTL freeze
-==========
-
-The RTL is not frozen yet. At freeze the outline joins the locked limits and
-coverage joins CI. The ECO of section ECO revision is made only after netlist
-freeze.

@@ -48,11 +48,6 @@ module kwdr_drain_path (
   logic [15:0] detail_up;
   logic [14:0] detail_down;
 
-  // Nothing in this revision reads the index. It is kept for the flag that the ECO revision
-  // forms from it and the detail sign, so that the ECO needs no flop in the group stage.
-  // verilator lint_off UNUSEDSIGNAL
-  (* keep *) logic [1:0] group_noise_index;  // j[3:2], so s >= 24 when both are set
-  // verilator lint_on UNUSEDSIGNAL
   logic [15:0] group_detail;             // D, sign in bit 15
   logic [14:0] group_magnitude;          // |D|
   logic [9:0]  group_fraction;
@@ -151,7 +146,6 @@ module kwdr_drain_path (
   assign detail_down = pick_base - luma_scaled;
 
   always_ff @(posedge path_clk) begin
-    group_noise_index <= pick_base[14:13];
     group_detail <= detail_up;
     group_magnitude <= detail_up[15] ? detail_down : detail_up[14:0];
     group_fraction <= pick_base[9:0];
@@ -160,8 +154,7 @@ module kwdr_drain_path (
 
   // GAIN SELECT
   // The detail gain is chosen one stage before it is applied. The detail sign
-  // (group_detail[15]) and s >= 24 (both bits of group_noise_index) are registers of the
-  // stage before, so a flag for this stage can be formed from them.
+  // (group_detail[15]) is a register of the stage before.
   assign below_noise = group_magnitude < {3'd0, noise_threshold};
 
   always_ff @(posedge path_clk) begin

@@ -45,3 +45,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_cycles_per_tile"
 max = 2176
+
+# Outline at RTL freeze: the 1.5:1 rectangle around the L, at 46% starting utilization of the free area
+[[goal]]
+figure = "die_area_um2"
+max = 5950000
