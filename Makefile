@@ -1,5 +1,6 @@
-NUM_CORES ?= 8
-SYNTH_HIERARCHICAL ?= 0
+# Thread counts are pinned, because placement and routing repeat exactly only at a fixed count.
+NUM_CORES := 8
+SYNTH_HIERARCHICAL := 0
 export NUM_CORES SYNTH_HIERARCHICAL
 
 # A stage piped through tee fails when its tool fails.

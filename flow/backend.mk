@@ -1,5 +1,5 @@
 # The back end shares the machine with other runs, so it takes at most six threads.
-BACKEND_CORES ?= 6
+BACKEND_CORES := 6
 BACKEND := NUM_CORES=$(BACKEND_CORES) openroad -no_init -exit
 # Detailed routing runs alone and takes twelve, pinned so that a rebuild repeats it exactly.
 ROUTE_CORES := 12

@@ -26,34 +26,44 @@ foreach inst [$block getInsts] {
 dict for {name number} $macro_count { say $report [format "macros %-34s %3d" $name $number] }
 
 # AREAS
-set free_area [expr {$cell_area / $target_utilization}]
-set l_area [expr {$free_area + $macro_area + $halo_area}]
+set target_free_area [expr {$cell_area / $target_utilization}]
+set l_area [expr {$target_free_area + $macro_area + $halo_area}]
 set l_fraction [expr {1.0 - $notch_width_fraction * $notch_height_fraction}]
 set rectangle_area [expr {$l_area / $l_fraction}]
 say $report [format "cell area A (scan flops)        %12.0f um2" $cell_area]
-say $report [format "free area A / %.2f              %12.0f um2" $target_utilization $free_area]
+say $report [format "free area A / %.2f              %12.0f um2" $target_utilization $target_free_area]
 say $report [format "macro area                      %12.0f um2" $macro_area]
 say $report [format "halo rings (%.0f um)              %12.0f um2" $macro_halo $halo_area]
 say $report [format "L area                          %12.0f um2" $l_area]
 say $report [format "rectangle L / %.2f              %12.0f um2" $l_fraction $rectangle_area]
 
-# OUTLINE
+# DERIVED OUTLINE
 # Width on the site grid, height and notch on the row grid, so that rows end at every edge.
 set pitch_y [expr {$row_height}]
-set width [expr {ceil(sqrt($rectangle_area * $aspect_ratio) / $site_width) * $site_width}]
-set height [expr {ceil($width / $aspect_ratio / $pitch_y) * $pitch_y}]
-set notch_width [expr {round($notch_width_fraction * $width / $site_width) * $site_width}]
-set notch_height [expr {round($notch_height_fraction * $height / $pitch_y) * $pitch_y}]
+set derived_width [expr {ceil(sqrt($rectangle_area * $aspect_ratio) / $site_width) * $site_width}]
+set derived_height [expr {ceil($derived_width / $aspect_ratio / $pitch_y) * $pitch_y}]
+say $report [format "derived rectangle               %8.2f x %8.2f um" $derived_width $derived_height]
+
+# FROZEN OUTLINE
+set width $frozen_width
+set height $frozen_height
+set notch_width $frozen_notch_width
+set notch_height $frozen_notch_height
 set notch_x [expr {$width - $notch_width}]
 set notch_y [expr {$height - $notch_height}]
+foreach {name value grid} [list width $width $site_width height $height $pitch_y \
+    notch_width $notch_width $site_width notch_height $notch_height $pitch_y] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} { error "frozen $name $value is off the $grid um grid" }
+}
 set outline_area [expr {$width * $height - $notch_width * $notch_height}]
-say $report [format "rectangle                       %8.2f x %8.2f um" $width $height]
+set free_area [expr {$outline_area - $macro_area - $halo_area}]
+say $report [format "frozen rectangle                %8.2f x %8.2f um" $width $height]
 say $report [format "notch (north-east)              %8.2f x %8.2f um" $notch_width $notch_height]
 say $report [format "long leg height                 %8.2f um" $notch_y]
 say $report [format "west leg width                  %8.2f um" $notch_x]
 say $report [format "outline area                    %12.0f um2" $outline_area]
-say $report [format "utilization of the free area    %8.1f %%" \
-  [expr {100.0 * $cell_area / ($outline_area - $macro_area - $halo_area)}]]
+say $report [format "free area                       %12.0f um2" $free_area]
+say $report [format "utilization of the free area    %8.1f %%" [expr {100.0 * $cell_area / $free_area}]]
 close $report
 
 set outline [open build/floorplan/outline.tcl w]

@@ -50,6 +50,12 @@ set macro_halo 20.0
 set manufacturing_grid 0.005
 set row_height 3.78
 set site_width 0.48
+# The outline was frozen with the RTL. flow/outline.tcl still derives it from the synthesized area
+# and reports how far the two differ, but the floorplan takes these figures.
+set frozen_width 2986.56
+set frozen_height 1992.06
+set frozen_notch_width 1194.72
+set frozen_notch_height 895.86
 # Tracks on the cells' grid, so that the router needs no off-grid access.
 set track_pitch_x 0.48
 set track_pitch_y 0.42

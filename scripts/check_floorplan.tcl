@@ -58,7 +58,7 @@ foreach blockage [$block getBlockages] {
 check {$notch_blocked > 0} "notch blocked for placement"
 
 # UTILIZATION
-# The outline is sized for the synthesized area. Rounding to the row grid moves it by well under a point.
+# The outline is frozen. The synthesized area must still fill its free area to the target within a point.
 set start [expr {$cell_area / $free_area}]
 check {abs($start - $target_utilization) <= 0.01} "starting utilization [format %.3f $start] of the free area, target $target_utilization +- 0.01"
 set outline_area [expr {$width * $height - $notch_width * $notch_height}]
