@@ -97,12 +97,13 @@ ci:
 # PICTURES AND TRIALS
 image: build/place/$(DESIGN).odb
 	klayout -b -r scripts/layout_image.py -rd def_file=build/place/$(DESIGN).def \
-	  -rd png_file=$(CURDIR)/build/place/$(DESIGN).png -rd width=2400 -rd height=1700
+	  -rd png_file=$(CURDIR)/build/place/$(DESIGN).png -rd width=1800 -rd height=1200
 
-# The routed block's picture in runs/layout.png comes from this target.
+# The pictures runs/layout.png (units) and runs/layout_routing.png (signal wires) come from this target.
 image-final: build/$(DESIGN)/final.odb
 	klayout -b -r scripts/layout_image.py -rd def_file=build/$(DESIGN)/final.def \
-	  -rd png_file=$(CURDIR)/build/$(DESIGN)/final.png -rd width=1400 -rd height=1000
+	  -rd png_file=$(CURDIR)/build/$(DESIGN)/final.png -rd width=900 -rd height=600 \
+	  -rd routing_file=$(CURDIR)/build/$(DESIGN)/final_routing.png -rd routing_width=2400 -rd routing_height=1600
 
 # GLOBAL ROUTE
 # Outside CI, because rip-up on an overflowing placement takes several times the placement's run time.

@@ -200,3 +200,17 @@ edges. Area is standard-cell area without macros.
      - DRC and LVS pass; 24 antenna nets
      - 1.282 cell area
      - `R18 <r18_first_full_signoff.rst>`_
+
+
+Pictures
+========
+
+``runs/layout.png`` and ``runs/layout_routing.png`` show R18's database, R17's
+routed block after the repair stage of commit 9c82f99. ``make image-final``
+draws them from ``build/kwdr/final.def``. The first shows the macros by role
+and the standard cells coloured by unit, the second the signal wires by layer.
+Neither shows the power grid. The drawn signal wires add up to 6.03 m, the
+length that R18 reports. Synthesis flattens the block, so only flops and a
+few other cells keep their unit in the name. ``scripts/layout_image.py``
+gives every other cell the unit that most of its neighbours on nets of at
+most 24 pins belong to.
