@@ -1,4 +1,5 @@
 import argparse
+import collections
 import pathlib
 import random
 import sys
@@ -124,6 +125,87 @@ TILES = [
 ]
 
 
+# DARK-HALO TILE
+# Rows of one kind each: textured bands in segments 23 and 24, 24 and 31 with dark pits of 3 to
+# 45 log units, flat blocks, and flat separator rows far enough from every neighbour that the
+# vertical passes do not blend across them.
+HALO_SEPARATOR = 3400
+HALO_ROWS = (
+    [("band", 3000, 2)] * 14 + [("flat", HALO_SEPARATOR, 0)]
+    + [("flat", 3100, 4)] * 4 + [("flat", HALO_SEPARATOR, 0)]
+    + [("flat", 2990, 4)] * 3 + [("flat", HALO_SEPARATOR, 0)]
+    + [("flat", 3120, -4)] * 3 + [("flat", HALO_SEPARATOR, 0)]
+    + [("flat", 4000, 0)] * 3 + [("flat", HALO_SEPARATOR, 0)]
+    + [("flat", 4060, 4)] * 3 + [("flat", HALO_SEPARATOR, 0)]
+    + [("band", 3136, 0.75)] * 10 + [("flat", HALO_SEPARATOR, 0)]
+    + [("band", 3980, 0.5)] * 17
+)
+
+
+# A flat block starts with four lead-in columns a few log units brighter or darker. Under packet
+# H the rightward pass carries the step into the block and leaves the base exactly one unit
+# above or below L << 3 from column 9 on, which gives D = -1 or +1 across the interior.
+def tile_halo():
+    generator = random.Random(5)
+    tile = []
+    for r, (kind, level, slope) in enumerate(HALO_ROWS):
+        row = []
+        for c in range(SIZE):
+            if kind == "flat":
+                value = level + (slope if c < 4 else 0)
+            else:
+                value = level + int(slope * c) + generator.getrandbits(2)
+                if (3 * r + c) % 7 == 0:
+                    value -= 3 + 6 * ((r + 2 * c) % 8)
+            row.append(from_log(value))
+        tile.append(row)
+    return tile
+
+
+HALO_CASES = [
+    "negative detail in segment 23",
+    "negative detail in segment 24",
+    "negative detail in segment 31",
+    "zero detail in segment 24 or above",
+    "detail -1 in segment 24 or above, gain changed",
+    "truncation seen with gain_low",
+    "truncation seen with gain_high",
+]
+
+
+# The cases of HALO_CASES that a tile reaches, counted for each drain path (column parity).
+# Truncation is seen where rounding the half gain up would change the pixel's gain.
+def halo_coverage(samples, config):
+    luma = model.tile_luma(samples)
+    base = model.filter_tile(luma, config)
+    found = collections.Counter()
+    for r in model.INTERIOR:
+        for c in model.INTERIOR:
+            b, l = base[r][c], luma[r][c]
+            detail = (l << 3) - b
+            segment = b >> 10
+            path = c % 2
+            if detail < 0 and segment in (23, 24, 31):
+                found[(path, f"negative detail in segment {segment}")] += 1
+            if segment < 24:
+                continue
+            halved = model.drain_pixel(b, l, config, dark_halo=True)
+            if detail == 0:
+                found[(path, "zero detail in segment 24 or above")] += 1
+            if detail == -1 and halved != model.drain_pixel(b, l, config):
+                found[(path, "detail -1 in segment 24 or above, gain changed")] += 1
+            if detail < 0:
+                field = "gain_low" if abs(detail) < config["noise"][b >> 11] else "gain_high"
+                rounded = dict(config, **{field: config[field] + 1})
+                if config[field] % 2 == 1 and halved != model.drain_pixel(b, l, rounded, dark_halo=True):
+                    found[(path, f"truncation seen with {field}")] += 1
+    return found
+
+
+def halo_misses(found):
+    return [f"path {path}: {case}" for path in (0, 1) for case in HALO_CASES if found[(path, case)] == 0]
+
+
 # CONFIGURATION PACKETS
 
 PACKET_A_WEIGHTS = [
@@ -170,6 +252,18 @@ def packet_b():
     ]
 
 
+# Odd gains, so that halving truncates. The noise threshold of segments 24 and 25 is raised so
+# that pits there take either gain. A weight of 600 for the smallest steps of pass 1 lets an
+# offset along a flat run decay to exactly one unit and stay there.
+def packet_h():
+    return [
+        config_beat(0x00, 600),
+        config_beat(0xCC, 200),
+        config_beat(0xD0, 333),
+        config_beat(0xD1, 1021),
+    ]
+
+
 def config_after(beats):
     config = model.default_config()
     for tdata in beats:
@@ -190,6 +284,8 @@ def main():
                         help="output folder (default tests/cases)")
     out = parser.parse_args().out
     out.mkdir(parents=True, exist_ok=True)
+    eco_out = out / "eco"
+    eco_out.mkdir(exist_ok=True)
 
     tiles = [make() for make, _ in TILES]
     for n, samples in enumerate(tiles):
@@ -217,6 +313,37 @@ def main():
         write_hex(out / file_name, model.process_tile(tiles[n], config), 8)
         lines.append(f"{file_name} {n} {name} {TILES[n][1]}, {config_text}")
     (out / "cases.txt").write_text("\n".join(lines) + "\n")
+
+    # ECO REVISION
+    # The same tiles and packets with the dark-halo change, and the dark-halo tile, which the
+    # base revision's bench does not send.
+    halo = tile_halo()
+    beats_h = packet_h()
+    configs["cfgh"] = (config_after(beats_h), "packet H")
+    found = halo_coverage(halo, configs["cfgh"][0])
+    misses = halo_misses(found)
+    if misses:
+        sys.exit("the dark-halo tile misses: " + "; ".join(misses))
+    write_hex(eco_out / "tile_h0.hex", model.tile_beats(halo), 16)
+    write_hex(eco_out / "cfg_h.hex", beats_h, 16)
+
+    lines = ["# Generated by tests/gen_cases.py, do not edit.",
+             "# Expected packets of the ECO revision (dark-halo suppression).",
+             "# file tile configuration description"]
+    for n, name in expectations:
+        config, config_text = configs[name]
+        file_name = f"expect_t{n}_{name}.hex"
+        write_hex(eco_out / file_name, model.process_tile(tiles[n], config, dark_halo=True), 8)
+        lines.append(f"{file_name} {n} {name} {TILES[n][1]}, {config_text}")
+    for name in ["default", "cfgh"]:
+        config, config_text = configs[name]
+        file_name = f"expect_h0_{name}.hex"
+        write_hex(eco_out / file_name, model.process_tile(halo, config, dark_halo=True), 8)
+        lines.append(f"{file_name} h0 {name} dark-halo bands and flat blocks, {config_text}")
+    lines.append("# pixels of tile h0 under packet H, path 0 and path 1")
+    for case in HALO_CASES:
+        lines.append(f"# {case}: {found[(0, case)]} and {found[(1, case)]}")
+    (eco_out / "cases.txt").write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,9 @@ import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import gen_cases
 import kwdr_model as model
 
 
@@ -95,6 +97,47 @@ def test_drain_dark_halo():
         assert model.drain_pixel(base, luma, config, dark_halo=True) == plain
 
 
+def test_dark_halo_smallest_negative_detail():
+    # B = 24577, L = 3072: D = -1, s = 24, u = 1, C = K[24] = 23552. The gain of 333 gives
+    # S = -2, and its half 166 gives S = -1, so gain_log is -1026 against -1025.
+    config = model.default_config()
+    config["gain_low"] = 333
+    assert model.drain_pixel(24577, 3072, config) == 2894
+    assert model.drain_pixel(24577, 3072, config, dark_halo=True) == 2895
+
+
+def test_dark_halo_is_the_halved_gain():
+    config = model.default_config()
+    config["gain_low"] = 333
+    config["gain_high"] = 1021
+    halved = dict(config, gain_low=166, gain_high=510)
+    rounded = dict(config, gain_low=167, gain_high=511)
+    truncation_seen = False
+    checked = 0
+    for segment in [22, 23, 24, 25, 30, 31]:
+        for detail in [-300, -64, -63, -20, -2, -1, 0, 1, 63]:
+            for offset in [0, 504, 1016]:
+                base = 1024 * segment + offset + (-detail) % 8
+                luma = (base + detail) >> 3
+                if luma > 4095:
+                    continue
+                checked += 1
+                seen = model.drain_pixel(base, luma, config, dark_halo=True)
+                if detail < 0 and segment >= 24:
+                    assert seen == model.drain_pixel(base, luma, halved)
+                    truncation_seen |= seen != model.drain_pixel(base, luma, rounded)
+                else:
+                    assert seen == model.drain_pixel(base, luma, config)
+    assert checked == 160
+    assert truncation_seen
+
+
+def test_dark_halo_off_by_default():
+    samples = [[(r * 64 + c) * 15 + 1 for c in range(64)] for r in range(64)]
+    config = model.default_config()
+    assert model.process_tile(samples, config) == model.process_tile(samples, config, dark_halo=False)
+
+
 # CONFIGURATION
 
 def test_apply_beat_fields():
@@ -142,6 +185,23 @@ def test_tile_beat_layout():
     assert len(beats) == 1024
     assert beats[0] == 0x0003000200010000
     assert beats[17] == 0x0047004600450044
+
+
+# GENERATED CASES
+
+def test_halo_tile_reaches_every_case():
+    config = gen_cases.config_after(gen_cases.packet_h())
+    found = gen_cases.halo_coverage(gen_cases.tile_halo(), config)
+    assert gen_cases.halo_misses(found) == []
+
+
+def test_halo_coverage_rejects_a_flat_tile():
+    config = gen_cases.config_after(gen_cases.packet_h())
+    found = gen_cases.halo_coverage(gen_cases.tile_all_ones(), config)
+    misses = gen_cases.halo_misses(found)
+    assert "path 0: negative detail in segment 24" in misses
+    assert "path 1: truncation seen with gain_high" in misses
+    assert "path 0: zero detail in segment 24 or above" not in misses
 
 
 # TABLES

@@ -1,0 +1,1152 @@
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
+04010401
