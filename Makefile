@@ -138,5 +138,6 @@ clean:
 
 # BACK END
 include flow/backend.mk
+include flow/eco.mk
 
 FORCE:

@@ -1,0 +1,24 @@
+# ECO REVISION
+# The ECO's RTL and bench are the frozen ones with the patches in eco/, applied to a copy,
+# so that the base revision's files and databases stay as they are.
+ECO_TREE := build/eco/tree
+ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py eco/*.patch) \
+  $(shell find tests -type f -not -path '*/__pycache__/*') scripts/tree_design
+
+.PHONY: eco-tree eco-bench eco-mutants
+
+eco-tree: $(ECO_TREE)/design.json
+
+$(ECO_TREE)/design.json: $(ECO_SOURCES)
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	rsync -a --exclude __pycache__ rtl tb tests model design.json $(ECO_TREE)/
+	patch -p1 --fuzz=0 --batch -d $(ECO_TREE) < eco/rtl.patch
+	patch -p1 --fuzz=0 --batch -d $(ECO_TREE) < eco/tb.patch
+	scripts/tree_design $(ECO_TREE)
+
+eco-bench: $(ECO_TREE)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench
+
+eco-mutants: $(ECO_TREE)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only coverage,mutants -j 4 --out build/signoff/$(DESIGN)_eco.mutants
