@@ -22,7 +22,7 @@ build/stamps/stitch: build/place/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/place/$(DESIGN).odb flow/stitch.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/cts: build/stitch/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/stitch/$(DESIGN).odb flow/cts.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/stitch/$(DESIGN).odb flow/cts.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/routed: build/cts/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
@@ -34,7 +34,7 @@ build/stamps/post_route: build/antennas/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/antennas/$(DESIGN).odb flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/finish: build/post_route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/extraction.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 # SCAN STITCHING
 stitch: build/stitch/$(DESIGN).odb
@@ -159,18 +159,25 @@ clock-report-fault: $(CLOCK_DB)
 	@echo "clock_report caught the SRAM without a clock"
 
 # OWN CHECKS
+# Every check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS := check xprop "scan-test SCAN_NETLIST=build/$(DESIGN)/final.v" "clock-leaves CLOCK_DB=build/$(DESIGN)/final.odb" \
+  "clock-report CLOCK_DB=build/cts/$(DESIGN).odb" "clock-report CLOCK_DB=build/$(DESIGN)/final.odb"
 own-checks: build/$(DESIGN)/final.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xprop
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-test SCAN_NETLIST=build/$(DESIGN)/final.v
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-leaves CLOCK_DB=build/$(DESIGN)/final.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report CLOCK_DB=build/cts/$(DESIGN).odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-report CLOCK_DB=build/$(DESIGN)/final.odb
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then echo "=== $$check passed"; \
+	  else echo "=== $$check FAILED"; failed=$$((failed + 1)); fi; \
+	done; echo "own checks failed: $$failed"; [ $$failed -eq 0 ]
 
 own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault
 
 # SIGN-OFF
-signoff: power-sources build/$(DESIGN)/final.gds build/handoff/$(DESIGN).lef own-checks
-	signoff run signoff/$(DESIGN).toml
+# The own checks' failures don't keep sign-off from running: both are reported, and either fails the target.
+signoff: power-sources build/$(DESIGN)/final.gds build/handoff/$(DESIGN).lef
+	@status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks 2>&1 | tee build/own_checks.log || status=1; \
+	signoff run signoff/$(DESIGN).toml --record || status=1; \
+	exit $$status
 
 # IR-DROP FEED POINTS
 # signoff/kwdr_power.toml is generated from the floorplan database by scripts/power_sources.tcl and

@@ -36,7 +36,7 @@ puts "took [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins off their net
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set leaf_sinks 7
 set leaf_diameter 60
-set buffer_distance 100
+set buffer_distance 250
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
   -distance_between_buffers $buffer_distance -repair_clock_nets -apply_ndr none
@@ -70,6 +70,37 @@ foreach gate [$block getInsts] {
 }
 puts "removed $dummy_loads dummy loads below the drain path gates"
 
+# CLOCK GATES
+# A gate (sg13g2_slgcp_1, the weakest cell in the tree) stays where placement put it, beside its
+# enable logic, while the builder puts its tree's root buffer at the centre of the tree's sinks. In
+# R17 lane 1's gate drove its root buffer 400 um away, 0.8 to 1.4 ns of slew at the slow corner on
+# the global routes. Each gate goes next to the loads of its output, and the buffer above it, a
+# sg13g2_buf_16, drives the longer wire instead.
+set units_per_um [$block getDbUnitsPerMicron]
+set gate_reach 20.0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {!$loads} continue
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  lassign [$gate getLocation] gate_x gate_y
+  set distance [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($units_per_um)}]
+  if {$distance <= $gate_reach} continue
+  $gate setLocation $x [expr {$y + round($row_height * $units_per_um)}]
+  $gate setPlacementStatus PLACED
+  puts [format "moved %s %.0f um to the loads of its output" [$gate getName] $distance]
+}
+
 # LEAF BUFFERS AND LONG TREE NETS
 # Two faults of the builder's topology showed on R13's routes (R14). Some leaf buffers stand far
 # from their registers (one 490 um, at the die's top edge): 192 leaves spread over more than
@@ -87,6 +118,28 @@ set split_group 250.0
 puts "moved [centre_leaf_buffers $block $leaf_reach] leaf buffers to their registers"
 puts "split long tree nets with [split_tree_nets $block $split_span $split_group] buffers"
 puts "moved [centre_tree_buffers $block $leaf_reach] tree buffers to the centre of their loads"
+
+# ROOT BUFFERS
+# Centred on their loads, the roots stand far from the west pins (R17: clk's register root 1.9 mm
+# from its pin), and the port drives that wire alone. A sg13g2_buf_16 at each clock pin takes it.
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach port {clk s_axis_aclk} {
+  set term [$block findBTerm $port]
+  set outer [$term getNet]
+  set inner [odb::dbNet_create $block ${port}_root]
+  $inner setSigType CLOCK
+  foreach load [$outer getITerms] {
+    $load disconnect
+    $load connect $inner
+  }
+  set buffer [odb::dbInst_create $block $root_master clkroot_$port]
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm X] connect $inner
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$box xMax], [$core xMin])}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
 
 # Each SRAM clock pin goes on the nearest leaf of its clock's ungated register tree that has a sink
 # to spare under Liberty's fanout limit of 8. A leaf is a net of clock buffers that drives
@@ -198,17 +251,30 @@ for {set round 0} {$round <= $skew_rounds} {incr round} {
 close $skew_report
 detailed_placement
 
+# PORT-REGISTER CLOCKS
+# Registers on port paths far from the mean arrival change to leaves near it now, so that the
+# repair stage after routing changes no clock net (flow/port_clocks.tcl).
+source flow/port_clocks.tcl
+find_timing_paths -path_delay min_max -group_path_count 1
+balance_port_registers build/cts/port_clocks.rpt
+detailed_placement
+estimate_parasitics -placement
+
 # SHIFT PATHS
 # The functional SDC holds scan_en at 0. Freed here, the shift paths between neighbouring flops
 # get hold repair as well, since both modes share the tree.
 unset_case_analysis [get_ports scan_en]
 
 # REPAIR
-# Hold is repaired to 50 ps, because a 30 ps margin left nothing at sign-off.
+# Hold is repaired to 50 ps, because a 30 ps margin left nothing at sign-off. The repair skips a net
+# under case analysis, so test_mode, which reaches every clock gate and reset bypass, is freed for
+# the electrical repair only.
 estimate_parasitics -placement
 set setup_margin 0.05
 set hold_margin 0.05
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # REBUFFER CHAINS

@@ -1,4 +1,4 @@
-# Extraction in a session of its own, for stages that route after they time (flow/procs.tcl,
+# Extraction in a session of its own, for stages that route after they time (flow/extraction.tcl,
 # extract_spefs).
 # Usage: EXTRACT_DB=database EXTRACT_SPEF=file openroad -no_init -exit flow/extract.tcl
 source flow/settings.tcl

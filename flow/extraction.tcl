@@ -1,9 +1,10 @@
-# EXTRACTION FOR STAGES THAT ROUTE AFTER THEY TIME
+# EXTRACTION
 # The kit's extraction rules with 20 ohm a via cut, as sign-off extracts. Wire capacitance is
 # scaled for each corner as in flow/rc.tcl, through the capacitance unit of a copy of the SPEF
 # (SPEF.slow, SPEF.fast). Extraction reorders the database's wires, after which the detailed router
 # rejects some of them (R17: DRT-1010, non-orthogonal wires at SRAM pins), so a session that routes
 # afterwards extracts in a session of its own (flow/extract.tcl) and only reads the SPEF copies.
+# The final stage routes no more and extracts in its own session.
 proc extract_spefs {spef} {
   global corner_scale
   set tech [ord::get_db_tech]

@@ -25,7 +25,9 @@ write_verilog -remove_cells $physical $out/final.v
 
 # TIMING
 source flow/procs.tcl
-extract_corners $out/final.spef
+source flow/extraction.tcl
+extract_spefs $out/final.spef
+read_spefs $out/final.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
 write_slack_table $out/timing.rpt

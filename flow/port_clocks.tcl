@@ -70,3 +70,124 @@ proc clock_net_source {net} {
   }
   return ""
 }
+
+# PORT-REGISTER BALANCE
+# Port budgets count from the mean clock arrival of the registers on port paths, and sign-off holds
+# each of them within 500 ps of that mean. A register more than 350 ps off the mean goes to the
+# nearest leaf of its own clock source whose registers lie within 150 ps of the mean and that has a
+# free sink, at most 150 um away, and moves next to that leaf's buffer when the leaf is farther than
+# 80 um. SRAM capture registers keep their leaves, since their late clocks are the SRAMs' read lead.
+# Returns the clock nets that changed. The timer's paths must exist.
+proc middle_arrival {pin clock corner} {
+  set found [arrivals $pin]
+  if {![dict exists $found $clock $corner]} { return "" }
+  set sides [dict get $found $clock $corner]
+  return [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
+}
+
+# {net driver-instance mean source} of every leaf with a free sink, by clock
+proc free_leaves {clock fanout_limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} continue
+    set driver NULL
+    set times {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[[$term getMTerm] getName] eq "CLK" && [[$term getInst] findITerm SCD] ne "NULL"} {
+        set time [middle_arrival "[[$term getInst] getName]/CLK" $clock slow]
+        if {$time ne ""} { lappend times $time }
+      }
+    }
+    if {$driver eq "NULL" || ![llength $times] || [llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    lappend leaves [list $net $driver [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] \
+      [clock_net_source $net]]
+  }
+  return $leaves
+}
+
+proc balance_port_registers {report_file} {
+  global row_height
+  set window 0.35
+  set leaf_window 0.15
+  set reach 80.0
+  # A register goes no farther than this: in R17 one moved 860 um from its logic.
+  set max_reach 150.0
+  set fanout_limit 8
+  set block [ord::get_db_block]
+  set units_per_um [$block getDbUnitsPerMicron]
+  set touched_nets {}
+
+  set captures {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach port {A B} {
+      foreach capture [captures_of [read_nets $macro $port]] { dict set captures $capture 1 }
+    }
+  }
+
+  set report [open $report_file w]
+  set port_pins [dict keys [port_register_clock_pins]]
+  foreach clock {clk s_axis_aclk} {
+    set times {}
+    foreach pin $port_pins {
+      set time [middle_arrival $pin $clock slow]
+      if {$time ne ""} { dict set times $pin $time }
+    }
+    if {![dict size $times]} continue
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times])}]
+    puts $report [format "%-12s port registers %d, mean slow arrival %.3f ns" $clock [dict size $times] $mean]
+    set leaves ""
+    dict for {pin time} $times {
+      if {abs($time - $mean) <= $window} continue
+      set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+      if {[dict exists $captures $inst]} {
+        puts $report [format "  %-60s %.3f ns: SRAM capture register, left" $pin $time]
+        continue
+      }
+      if {$leaves eq ""} { set leaves [free_leaves $clock $fanout_limit] }
+      lassign [$inst getLocation] x y
+      # Only a leaf of the same source: a leaf behind a lane's clock gate would gate the register
+      # (R17's repair runs moved an ungated bank register onto lane 5's gated tree).
+      set source [clock_net_source [[$inst findITerm CLK] getNet]]
+      set best ""
+      foreach leaf $leaves {
+        lassign $leaf net driver leaf_mean leaf_source
+        if {$leaf_source ne $source || $source eq ""} continue
+        if {abs($leaf_mean - $mean) > $leaf_window} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units_per_um)}]
+        if {$best eq "" || $distance < [lindex $best 3]} { set best [list $net $driver $leaf_mean $distance] }
+      }
+      if {$best eq "" || [lindex $best 3] > $max_reach} {
+        puts $report [format "  %-60s %.3f ns: no free leaf near the mean within %.0f um" $pin $time $max_reach]
+        continue
+      }
+      lassign $best net driver leaf_mean distance
+      set clock_term [$inst findITerm CLK]
+      lappend touched_nets [$clock_term getNet] $net
+      $clock_term disconnect
+      $clock_term connect $net
+      # A leaf that is now full takes no more (R17: three registers went to one leaf, 10 sinks).
+      if {[llength [$net getITerms]] - 1 >= $fanout_limit} {
+        set kept {}
+        foreach leaf $leaves {
+          if {[lindex $leaf 0] ne $net} { lappend kept $leaf }
+        }
+        set leaves $kept
+      }
+      if {$distance > $reach} {
+        lassign [$driver getLocation] dx dy
+        $inst setLocation $dx [expr {$dy + round($row_height * $units_per_um)}]
+      }
+      puts $report [format "  %-60s %.3f ns -> %s (%.3f ns), %.0f um away%s" $pin $time [$net getName] $leaf_mean \
+        $distance [expr {$distance > $reach ? ", register moved" : ""}]]
+    }
+  }
+  puts $report "registers moved to other leaves: [expr {[llength $touched_nets] / 2}]"
+  close $report
+  puts [exec cat $report_file]
+  return $touched_nets
+}

@@ -42,114 +42,9 @@ set touched_nets {}
 global_route -start_incremental
 
 # PORT-REGISTER CLOCKS
-# Port budgets count from the mean clock arrival of the registers on port paths, and sign-off holds
-# each of them within 500 ps of that mean. A register more than 350 ps off the mean goes to the
-# nearest leaf of its own clock source whose registers lie within 150 ps of the mean and that has a
-# free sink, at most 150 um away, and moves next to that leaf's buffer when the leaf is farther than
-# 80 um. SRAM capture registers keep their leaves, since their late clocks are the SRAMs' read lead.
-set window 0.35
-set leaf_window 0.15
-set reach 80.0
-# A register goes no farther than this: in R17 one moved 860 um from its logic.
-set max_reach 150.0
-set fanout_limit 8
-proc middle_arrival {pin clock corner} {
-  set found [arrivals $pin]
-  if {![dict exists $found $clock $corner]} { return "" }
-  set sides [dict get $found $clock $corner]
-  return [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
-}
-# {net driver-instance mean source} of every leaf with a free sink, by clock
-proc free_leaves {clock} {
-  global block fanout_limit
-  set leaves {}
-  foreach net [$block getNets] {
-    if {![string match clknet* [$net getName]]} continue
-    set driver NULL
-    set times {}
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      } elseif {[[$term getMTerm] getName] eq "CLK" && [[$term getInst] findITerm SCD] ne "NULL"} {
-        set time [middle_arrival "[[$term getInst] getName]/CLK" $clock slow]
-        if {$time ne ""} { lappend times $time }
-      }
-    }
-    if {$driver eq "NULL" || ![llength $times] || [llength [$net getITerms]] - 1 >= $fanout_limit} continue
-    lappend leaves [list $net $driver [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] \
-      [clock_net_source $net]]
-  }
-  return $leaves
-}
-
-set captures {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach port {A B} {
-    foreach capture [captures_of [read_nets $macro $port]] { dict set captures $capture 1 }
-  }
-}
-
-set report [open build/post_route/port_clocks.rpt w]
-set port_pins [dict keys [port_register_clock_pins]]
-foreach clock {clk s_axis_aclk} {
-  set times {}
-  foreach pin $port_pins {
-    set time [middle_arrival $pin $clock slow]
-    if {$time ne ""} { dict set times $pin $time }
-  }
-  if {![dict size $times]} continue
-  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times])}]
-  puts $report [format "%-12s port registers %d, mean slow arrival %.3f ns" $clock [dict size $times] $mean]
-  set leaves ""
-  dict for {pin time} $times {
-    if {abs($time - $mean) <= $window} continue
-    set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
-    if {[dict exists $captures $inst]} {
-      puts $report [format "  %-60s %.3f ns: SRAM capture register, left" $pin $time]
-      continue
-    }
-    if {$leaves eq ""} { set leaves [free_leaves $clock] }
-    lassign [$inst getLocation] x y
-    # Only a leaf of the same source: a leaf behind a lane's clock gate would gate the register
-    # (R17's repair runs moved an ungated bank register onto lane 5's gated tree).
-    set source [clock_net_source [[$inst findITerm CLK] getNet]]
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf net driver leaf_mean leaf_source
-      if {$leaf_source ne $source || $source eq ""} continue
-      if {abs($leaf_mean - $mean) > $leaf_window} continue
-      lassign [$driver getLocation] dx dy
-      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units_per_um)}]
-      if {$best eq "" || $distance < [lindex $best 3]} { set best [list $net $driver $leaf_mean $distance] }
-    }
-    if {$best eq "" || [lindex $best 3] > $max_reach} {
-      puts $report [format "  %-60s %.3f ns: no free leaf near the mean within %.0f um" $pin $time $max_reach]
-      continue
-    }
-    lassign $best net driver leaf_mean distance
-    set clock_term [$inst findITerm CLK]
-    lappend touched_nets [$clock_term getNet] $net
-    $clock_term disconnect
-    $clock_term connect $net
-    # A leaf that is now full takes no more (R17: three registers went to one leaf, 10 sinks).
-    if {[llength [$net getITerms]] - 1 >= $fanout_limit} {
-      set kept {}
-      foreach leaf $leaves {
-        if {[lindex $leaf 0] ne $net} { lappend kept $leaf }
-      }
-      set leaves $kept
-    }
-    if {$distance > $reach} {
-      lassign [$driver getLocation] dx dy
-      $inst setLocation $dx [expr {$dy + round($row_height * $units_per_um)}]
-    }
-    puts $report [format "  %-60s %.3f ns -> %s (%.3f ns), %.0f um away%s" $pin $time [$net getName] $leaf_mean \
-      $distance [expr {$distance > $reach ? ", register moved" : ""}]]
-  }
-}
-close $report
-puts [exec cat build/post_route/port_clocks.rpt]
+# The tree stage balances the port registers' clocks on placement parasitics. Any register that the
+# extracted routes still put more than 350 ps off the mean is moved here, with the same rules.
+lappend touched_nets {*}[balance_port_registers build/post_route/port_clocks.rpt]
 
 # HOLD AND SETUP ON THE EXTRACTED ROUTES
 # Shift paths keep their hold repair, as after the tree.
@@ -158,6 +53,39 @@ unset_case_analysis [get_ports scan_en]
 # whose new nets routed long, and setup fell from -0.35 to -2.50 ns (a configuration write path
 # through fanout22825, 2.69 ns).
 repair_timing -hold -hold_margin 0.03
+
+# HOLD DELAY CELLS
+# The hold repair can stop within its margin (RSZ-0064), as R19's did at -0.494 ns on a scan shift
+# path. Each endpoint still short of hold gets a delay cell in front of its pin, a round at a time:
+# the short one for a small miss, the long one otherwise, and none where setup has less than 1 ns.
+set hold_rounds 4
+set setup_reserve 1.0
+set delay_cells 0
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
+    dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  if {![dict size $endpoints]} break
+  set index 0
+  dict for {pin slack} $endpoints {
+    set pin_object [get_pins -quiet $pin]
+    if {![llength $pin_object]} continue
+    set setup_path [lindex [find_timing_paths -to $pin_object -path_delay max] 0]
+    if {$setup_path ne "" && [get_property $setup_path slack] < $setup_reserve} {
+      puts [format "no hold delay cell before %s (%.3f ns): setup slack %.3f ns" $pin $slack [get_property $setup_path slack]]
+      continue
+    }
+    set hold_cell [expr {$slack > -0.15 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+    set net [get_nets -of_objects $pin_object]
+    insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin_object \
+      -buffer_name hold_delay_${round}_$index -net_name hold_delay_net_${round}_$index
+    puts [format "hold delay cell before %s (%.3f ns)" $pin $slack]
+    incr index
+    incr delay_cells
+  }
+}
+puts "hold delay cells: $delay_cells in $round rounds"
 # Setup is repaired here only for the last small misses. A larger miss goes back to the tree or the
 # routes: with R13's -2.98 ns and 932 failing endpoints the repair would restructure the routed
 # design for hours, so the stage reports the miss and leaves it.

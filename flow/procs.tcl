@@ -60,32 +60,6 @@ proc read_nets {inst port} {
   return $nets
 }
 
-# EXTRACTION
-# The kit's extraction rules with 20 ohm a via cut, as sign-off extracts. Wire capacitance is
-# scaled for each corner as in flow/rc.tcl, through the capacitance unit of a copy of the SPEF.
-proc extract_corners {spef} {
-  global corner_scale
-  set tech [ord::get_db_tech]
-  foreach via {Via1 Via2 Via3 Via4} { [$tech findLayer $via] setResistance 20.0 }
-  if {![info exists ::extraction_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::extraction_corner X
-  }
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $spef
-  set channel [open $spef]
-  set text [read $channel]
-  close $channel
-  if {![regexp {\*C_UNIT\s+(\S+)\s+PF} $text -> unit]} { error "$spef has no capacitance unit in pF" }
-  dict for {corner scale} $corner_scale {
-    set scaled [regsub {\*C_UNIT\s+\S+\s+PF} $text "*C_UNIT [expr {$unit * $scale}] PF"]
-    set channel [open $spef.$corner w]
-    puts -nonewline $channel $scaled
-    close $channel
-    read_spef -corner $corner $spef.$corner
-  }
-}
-
 # CLOCK TREE CLEAN-UP
 # The pins of a net with their locations: {driver-iterm {load-iterm x y ...}}
 proc net_pins {net} {

@@ -43,7 +43,12 @@ clock_slew_report build/routed/clock_slew_first.rpt 0.25
 set setup_margin 0.05
 set hold_margin 0.05
 set electrical_margin 20
+# test_mode is freed for the electrical repairs only, because the repair skips a net under case
+# analysis (R19: 3.80 ns of slew on the lane clock gates' test enable, limit 2.51).
+set test_mode [get_ports test_mode]
+unset_case_analysis $test_mode
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 $test_mode
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file build/routed/congestion_repair_design.rpt
@@ -62,7 +67,9 @@ global_route -allow_congestion -congestion_report_file build/routed/congestion_r
 estimate_parasitics -global_routing
 # The fresh routes are not those that the first repair saw, so slew and capacitance are repaired
 # once more on them.
+unset_case_analysis $test_mode
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 $test_mode
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file build/routed/congestion_final.rpt

@@ -9,14 +9,14 @@ set block [ord::get_db_block]
 
 # CLOCK DOMAINS
 # A flop belongs to the clock port that its clock pin reaches back through buffers, inverters and
-# clock gates. The number of inverters on the way tells its edge.
+# clock gates. The number of inverters on the way tells its edge, and the last gate its tree.
 proc clock_source {iterm} {
   set inversions 0
-  set gated 0
+  set gate {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inversions $gated] }
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inversions $gate] }
     }
     set driver NULL
     foreach term [$net getITerms] {
@@ -26,7 +26,7 @@ proc clock_source {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_inv_* $master]} { incr inversions }
-    if {$master eq "sg13g2_slgcp_1"} { set gated 1 }
+    if {$master eq "sg13g2_slgcp_1" && $gate eq ""} { set gate [$inst getName] }
     set input NULL
     foreach name {A CLK} {
       set term [$inst findITerm $name]
@@ -35,7 +35,7 @@ proc clock_source {iterm} {
     if {$input eq "NULL"} break
     set net [$input getNet]
   }
-  return [list {} $inversions $gated]
+  return [list {} $inversions $gate]
 }
 
 # Scan flops are the cells with a scan data pin. The clock gate has a scan enable only.
@@ -43,11 +43,11 @@ set domains {}
 set gated_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
-  lassign [clock_source [$inst findITerm CLK]] clock inversions gated
+  lassign [clock_source [$inst findITerm CLK]] clock inversions gate
   if {$clock eq ""} { error "[$inst getName] has no clock from a port" }
   if {$inversions % 2} { error "[$inst getName] is clocked on the falling edge of $clock" }
   dict lappend domains $clock $inst
-  if {$gated} { dict set gated_flops $inst 1 }
+  if {$gate ne ""} { dict set gated_flops $inst $gate }
 }
 foreach clock {clk s_axis_aclk} {
   if {![dict exists $domains $clock]} { error "no scan flop on $clock" }
@@ -94,10 +94,44 @@ proc by_location {insts} {
   return $ordered
 }
 
+# A shift from one clock tree into another holds only by the two trees' latencies, which differ
+# by the gate and by how each tree was balanced (R17: -1.146 ns from lane 0 into lane 5's tree).
+# The flops of each gate's tree therefore stay together, and the trees follow each other in the
+# order of their centres along the curve, so that a chain crosses from one tree to the next only
+# where a tree ends.
+proc by_tree {insts} {
+  global gated_flops curve_step curve_size
+  set trees {}
+  foreach inst $insts {
+    set gate [expr {[dict exists $gated_flops $inst] ? [dict get $gated_flops $inst] : "ungated"}]
+    dict lappend trees $gate $inst
+  }
+  set keyed {}
+  dict for {gate members} $trees {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {min($curve_size - 1, int($sum_x / [llength $members] / $curve_step))}]
+    set y [expr {min($curve_size - 1, int($sum_y / [llength $members] / $curve_step))}]
+    lappend keyed [list [hilbert_index $x $y] $gate]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    set gate [lindex $pair 1]
+    puts [format "scan order: %-48s %5d flops" $gate [llength [dict get $trees $gate]]]
+    set ordered [concat $ordered [by_location [dict get $trees $gate]]]
+  }
+  return $ordered
+}
+
 # CHAINS
 # Chain 0 takes every flop on s_axis_aclk. The flops on clk are cut into equal runs for the others.
 set chains [dict create 0 [by_location [dict get $domains s_axis_aclk]]]
-set core_flops [by_location [dict get $domains clk]]
+set core_flops [by_tree [dict get $domains clk]]
 set core_chains [expr {$scan_chains - 1}]
 set start 0
 for {set chain 1} {$chain <= $core_chains} {incr chain} {

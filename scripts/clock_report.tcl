@@ -123,6 +123,62 @@ foreach pin [lsort -dictionary [dict keys $sram_pins]] {
       [expr {$capture_time - $pin_time}]]
   }
 }
+
+# TREES
+# Each tree starts at a clock port or a clock gate. Insertion delay and skew are taken over its
+# registers, midway between early and late arrival, and its slew over every input pin that its
+# clock nets reach.
+set tree_pins {}
+foreach inst [$block getInsts] {
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL" || [$inst findITerm SCD] eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+  dict lappend tree_pins [clock_net_source [$clock_term getNet]] "[$inst getName]/CLK"
+}
+set tree_slews {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set source [clock_net_source $net]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {![dict exists $tree_slews $source] || $slew > [lindex [dict get $tree_slews $source] 0]} {
+      dict set tree_slews $source [list $slew [$net getName]]
+    }
+  }
+}
+if {![dict size $tree_pins]} { fail "no register on a clock tree" }
+puts $channel ""
+puts $channel [format "%-52s %-5s %5s %9s %9s %9s %9s %9s  %s" tree corner regs "min ns" "max ns" "mean ns" \
+  "skew ns" "slew ns" "slowest net"]
+foreach source [lsort [dict keys $tree_pins]] {
+  if {$source eq ""} {
+    fail "[llength [dict get $tree_pins $source]] registers reach no clock port or gate"
+    continue
+  }
+  set by_corner {}
+  foreach pin [dict get $tree_pins $source] {
+    foreach corner {slow fast} {
+      set time [middle $pin $corner]
+      if {$time eq ""} {
+        fail "$pin has no propagated clock arrival"
+        continue
+      }
+      dict lappend by_corner $corner $time
+    }
+  }
+  lassign [expr {[dict exists $tree_slews $source] ? [dict get $tree_slews $source] : {0.0 -}}] slew slow_net
+  foreach corner {slow fast} {
+    if {![dict exists $by_corner $corner]} continue
+    set times [dict get $by_corner $corner]
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    puts $channel [format "%-52s %-5s %5d %9.3f %9.3f %9.3f %9.3f %9s  %s" $source $corner [llength $times] \
+      $least $most [mean $times] [expr {$most - $least}] \
+      [expr {$corner eq "slow" ? [format %.3f $slew] : ""}] [expr {$corner eq "slow" ? $slow_net : ""}]]
+  }
+}
 close $channel
 puts [exec cat $report_file]
 
