@@ -430,3 +430,46 @@ after either reset ends. It is taken once ``s_axis_tready`` rises.
 After a core reset the color stage receives a packet cut short, followed by
 the packet of the first tile taken after the reset. It must drop the cut
 packet, for example by being reset with the core.
+
+
+Revisions
+=========
+
+The block ships in two revisions, base and ECO, with the same ports, packet
+formats, register map, latencies and reset behaviour. They differ only in the
+gains of some pixels. The ECO revision adds dark-halo suppression: where the
+detail D is negative and the base lies in the curve's top 8 of 32 segments
+(s >= 24), the detail gain is halved with truncation (specification, section
+ECO revision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - base revision
+     - ECO revision
+   * - detail gain where D < 0 and s >= 24
+     - ``gain_low`` or ``gain_high`` by the noise threshold
+     - the same gain shifted right by one bit
+   * - detail gain elsewhere
+     - ``gain_low`` or ``gain_high`` by the noise threshold
+     - the same
+   * - tile rejected for framing
+     - unity gains
+     - unity gains
+   * - ports, registers, configuration timing, latencies
+     - as in this document
+     - the same
+
+No configuration field switches the change, and neither revision has an
+identification or revision register. The registers cannot be read and the
+requirements define no ID value, so nothing at the ports tells the revisions
+apart. The chip top chooses a revision by the views it instantiates. Both
+are handed over as complete sets of views under the one module name ``kwdr``,
+with the same outline, pins and abstract (integration notes, section Views),
+and the GDS, netlist, Liberty and SPEF of the set that the chip reads fix the
+revision. A chip-level test that must confirm the revision can compare gains:
+under the reset configuration the dark-halo tile of the test cases (tile h0)
+gives 271 of its 1,152 output beats differently in the two revisions, while a
+flat tile gives none.

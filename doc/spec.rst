@@ -277,8 +277,8 @@ rest of the 8.474 ns period is left for that wire.
 The gain-select stage compares abs(D) with N[j] and registers the chosen
 detail gain (``select_gain``) one stage before the detail multiply. The
 detail's sign (``group_detail[15]``) is a register of the group stage. The
-ECO revision adds the flops that hold s >= 24 in the group stage; the base
-revision has none that only the ECO would read.
+ECO revision adds one flag flop a path in the group stage (section ECO
+revision). The base revision has none that only the ECO would read.
 
 
 Sequencer and configuration
@@ -1003,29 +1003,85 @@ ECO revision
 
 After netlist freeze one functional ECO adds dark-halo suppression. Both
 revisions ship, because the change awaits the customer's image-quality
-approval. The change is in both drain paths:
+approval. In both drain paths the detail gain of section Drain path becomes
 
 ::
 
+   G = gain_low if abs(D) < N[j] else gain_high
    if D < 0 and s >= 24:  G = G >> 1
 
-It applies where the detail is negative and the base lies in the curve's top 8
-of 32 segments, halves the detail gain with truncation and adds no
-configuration field. A rejected tile still gets unity gains.
+Where the detail is negative and the base lies in the curve's top 8 of 32
+segments, the gain that the noise threshold chose is halved with truncation,
+so an odd gain loses its lowest bit (333 becomes 166). Zero detail is not
+negative and keeps its gain, which makes no difference because S is then 0.
+No configuration field is added. A rejected tile still gets unity gains,
+because its log gain is forced to 0 in the sum stage, after the detail gain.
+Throughput, latencies, ports and registers are those of the base revision.
+The model takes the change as its ``dark_halo`` option, which is off for the
+base revision.
 
-The change goes into the gain-select stage of each drain path. That stage
-already has the detail's sign and the segment one stage before the detail gain
-is applied, so the ECO adds one flag register per path and a one-bit shift of
-the chosen gain, about 50 gates and two flops in all. The drain region is
+
+Changed stages
+--------------
+
+Both paths are instances of ``kwdr_drain_path``, so one change serves both.
+The segment s >= 24 is base bits 14 and 13 both set, and the sign of D is the
+borrow of the group stage's subtraction ``detail_up``.
+
+=========== ================ ======================================================
+stage       register         ECO revision
+=========== ================ ======================================================
+group       ``group_halve``  new flop, loads ``detail_up[15] & pick_base[14] &
+                             pick_base[13]``
+gain select ``select_gain``  loads the chosen gain shifted right by one (bit 9
+                             cleared) while ``group_halve`` is set, else the chosen
+                             gain as in the base revision
+=========== ================ ======================================================
+
+The flag is formed in the group stage, where the base and the sign are both
+at hand, because the base revision keeps no segment bits past that stage.
+It adds an AND3 behind the sign bit in the group stage (about 1.6 ns of logic)
+and one mux level behind the noise compare in the gain-select stage, whose
+longest path is the knot subtraction (about 3.1 ns), so both stages stay well
+inside their 7.83 ns.
+
+=================================== ======== =====
+cells                               per path both
+=================================== ======== =====
+flag flop ``group_halve``           1        2
+flag gate (AND3)                    1        2
+shift (9 mux2, an AND2 for bit 9)   10       20
+buffer on the flag                  1        2
+total                               13       26
+=================================== ======== =====
+
+The flag drives 10 mux selects and the kit's fanout limit is 8, so it needs a
+buffer. We expect about 26 cells, 2 of them flops (scan flops once stitched),
+against the limit of 200 added or moved cells, which leaves room for hold and
+electrical repair. The requirements estimated about 50 gates and two flops.
+Note that a resynthesis of the whole ``kwdr_drain_path`` with Yosys and ABC
+differs from the base by 57 cells a path, because ABC restructures the
+multipliers around the changed gain bits. That is not the ECO's size, since
+the physical ECO inserts the gates into the frozen netlist.
+
+The new flops have no reset, like the other data registers of the path, since
+a pixel's flag is written on the edge on which the pixel enters the group
+stage. They take the gated clock of their drain path on the free sink left for
+them and join the scan chain that runs through that path. The drain region is
 placed below 60% density so that the new gates fit without moving others.
-The new flops take the gated clock of their drain path on the free sink left
-for them and join the scan chain that runs through that path.
 
-SRAM placement and the clock tree stay frozen, at most 200 cells are added
-or moved, and the ECO revision is proved equivalent to the changed RTL and signed off with the same limits as
-the base revision. The frozen design's RTL and scripts stay as they are. The
-ECO is a script on the routed database, with the RTL and test change as a
-patch in eco/.
+
+Constraints and files
+---------------------
+
+SRAM placement and the clock tree stay frozen, at most 200 cells are added or
+moved, and the ECO revision is proved equivalent to the changed RTL and signed
+off with the same limits as the base revision. The frozen design's RTL, bench
+and scripts stay as they are, so that make rebuilds the base database. The ECO
+is a script on the routed database. The RTL change is ``eco/rtl.patch`` and
+the bench change ``eco/tb.patch``. ``make eco-tree`` copies the sources to
+``build/eco/tree``, applies both patches without fuzz and points the copy's
+``design.json`` at the copy, and ``signoff/kwdr_eco.toml`` judges that tree.
 
 
 Verification
