@@ -1112,6 +1112,9 @@ run                            case
 ``test=framing``               short, long and tuser-rising tiles, lost tlast
 ``test=bus_reset_in_config``   bus reset inside a configuration packet, inside a
                                discard and inside a long tile's discard
+``test=dark_halo``             ECO revision only: the dark-halo tile under the
+                               reset values and under odd gains, and a short
+                               tile that must give unity gains
 ============================== ===============================================
 
 A further run stalls both streams at random. Assertions check in every run

@@ -143,3 +143,88 @@ Not covered
   the derivation in the specification, section Resets.
 * The reset values of knot 1 and noise threshold 0 cannot be seen through
   the stream under the reset weights, so the bench does not observe them.
+
+
+ECO revision
+============
+
+The ECO revision's bench is this bench with ``eco/tb.patch``, run on the
+patched tree that ``make eco-tree`` builds. It reads its expected packets
+from tests/cases/eco/, where ``tests/gen_cases.py`` writes every expectation
+above again with the model's ``dark_halo`` option, and it adds tile h0,
+packet H and the run ``test=dark_halo``:
+
+* Tile h0 has textured bands across segments 23 and 24, in segment 24 and in
+  segment 31 with dark pits of 3 to 45 log units, and flat blocks in which the
+  base ends exactly one unit above, on or below ``L << 3`` (D = -1, 0, +1).
+* Packet H sets odd gains (``gain_low`` 333, ``gain_high`` 1021 with bit 9
+  set), raises N[12] to 200 so that pits in segments 24 and 25 take either
+  gain, and sets W_0[0] to 600, which lets the offsets in the flat blocks
+  settle at exactly one unit.
+* The run sends tile h0 under the reset values, packet H, tile h0, a short
+  tile h0 (unity gains), tile h0 again, the reset values and tile h0.
+
+The generator stops if tile h0 under packet H misses a case on either drain
+path. The pixel counts are:
+
+=============================================== ====== ======
+case (s is the segment of the base)             path 0 path 1
+=============================================== ====== ======
+D < 0, s = 23 (gain kept)                       132    126
+D < 0, s = 24                                   256    313
+D < 0, s = 31                                   122    117
+D = 0, s >= 24                                  246    248
+D = -1, s >= 24, gain changed                   79     73
+truncation visible with ``gain_low``            36     43
+truncation visible with ``gain_high``           26     27
+=============================================== ====== ======
+
+Truncation counts as visible where rounding the half gain up would change
+the pixel's output gain.
+
+Figures from ``signoff run signoff/kwdr_eco.toml --only lock,design,bench``
+and ``--only coverage,mutants -j 4`` on the tree of commit 34d1e31, logs in
+/var/cache/kwdr/eco_bench and /var/cache/kwdr/eco_mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design
+     - pass
+   * - bench, 12 runs
+     - pass
+   * - ``bench_cycles_per_tile``
+     - 2,048, as in the base revision
+   * - line coverage
+     - 99.7% (726 of 728)
+   * - branch coverage
+     - 99.0% (304 of 307)
+   * - mutants, all modules
+     - 30 of 30 caught
+   * - mutants, control logic
+     - 16 of 20 caught, the four survivors of the base revision
+   * - ECO bench on the base revision's RTL
+     - all 12 runs fail
+
+No mutant of the draw falls on the changed lines, so we built thirteen by hand
+in copies of the tree and ran the whole bench on each (logs in
+/var/cache/kwdr/eco_hand):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - mutant
+     - caught by
+   * - flag stuck at 0, flag without the sign, sign inverted, flag of
+       the previous pixel's sign, s >= 16, s >= 28, bit 12 in place of bit 13,
+       only ``gain_low`` halved, only ``gain_high`` halved
+     - every run
+   * - half gain rounded up, bit 9 kept (arithmetic shift), bit 1 dropped in
+       place of bit 0
+     - ``test=dark_halo`` only, because every other gain ends in two zero
+       bits, and the one above 511 (packet B) meets no changed pixel
+   * - D <= 0 in place of D < 0
+     - none; equivalent, because S is 0 when D is 0
