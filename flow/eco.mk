@@ -12,7 +12,8 @@ eco-tree: $(ECO_TREE)/design.json
 $(ECO_TREE)/design.json: $(ECO_SOURCES)
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
-	rsync -a --exclude __pycache__ rtl tb tests model design.json $(ECO_TREE)/
+	cp -r rtl tb tests model design.json $(ECO_TREE)/
+	find $(ECO_TREE) -name __pycache__ -prune -exec rm -rf {} +
 	patch -p1 --fuzz=0 --batch -d $(ECO_TREE) < eco/rtl.patch
 	patch -p1 --fuzz=0 --batch -d $(ECO_TREE) < eco/tb.patch
 	scripts/tree_design $(ECO_TREE)
