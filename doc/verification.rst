@@ -208,6 +208,10 @@ and ``--only coverage,mutants -j 4`` on the tree of commit 34d1e31, logs in
    * - ECO bench on the base revision's RTL
      - all 12 runs fail
 
+Gate-level simulation, equivalence, the frozen check and the layout and
+timing checks of the ECO revision need the physical ECO's netlist and
+database, and have not been run.
+
 No mutant of the draw falls on the changed lines, so we built thirteen by hand
 in copies of the tree and ran the whole bench on each (logs in
 /var/cache/kwdr/eco_hand):
