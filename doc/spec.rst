@@ -886,10 +886,11 @@ Clock structure
 ===============
 
 ``clk`` enters on the west edge, and a trunk runs to the bank complex, where
-most of its sinks are. From the trunk:
+most of its sinks are. A ``sg13g2_buf_16`` stands at each clock pin and drives
+the trunk, whose buffers are 250 um apart. From the trunk:
 
-* Each lane has its own ``kwdr_clock_gate``, placed at the lane, enabled while
-  a pass is running. The sequencer, the crossbars and the SRAM wrappers run on
+* Each lane has its own ``kwdr_clock_gate``, placed next to its tree's root
+  buffer, enabled while a pass is running. The sequencer, the crossbars and the SRAM wrappers run on
   the ungated clock.
 * Each drain path has its own ``kwdr_clock_gate``, enabled while the path
   holds a tile. The output queue and the output port registers run on the
@@ -904,8 +905,14 @@ most of its sinks are. From the trunk:
   register.
 
 Every clock-gate enable comes from a register on ``clk``. The ``s_axis_aclk``
-tree stays in the input region. Port registers sit on short branches near the
-pins, which keeps the insertion delay in the port budgets small.
+tree stays in the input region. Port budgets count from the mean clock
+arrival at the port registers, and a port register more than 350 ps from that
+mean is moved to a leaf near it when the tree is built.
+
+In scan shift every clock gate is open, so a shift from one gate's tree into
+another holds only by the two trees' latencies. The chains keep the flops of
+each tree together and cross from one tree to the next only where a tree
+ends.
 
 
 Timing budgets
