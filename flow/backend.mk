@@ -188,10 +188,43 @@ power-sources: build/floorplan/$(DESIGN).odb
 	  (echo "signoff/$(DESIGN)_power.toml differs from the floorplan's feed points: copy build/floorplan/power.toml"; exit 1)
 
 # HAND-OFF VIEWS
-# Abstract LEF and a Liberty model a corner, each corner in a session of its own. The committed copies
-# under views/ are held to these by sign-off's rebuilt check.
-handoff: build/handoff/$(DESIGN).lef
-build/handoff/$(DESIGN).lef: build/$(DESIGN)/final.odb flow/handoff.tcl
-	mkdir -p build/handoff
-	CORNER=fast $(BACKEND) -log build/handoff/fast.log flow/handoff.tcl
-	CORNER=slow $(BACKEND) -log build/handoff/slow.log flow/handoff.tcl
+# One set of rules a revision, each from its own routed database into its own folder. The base
+# revision's views are held to the committed copies in views/ by sign-off's rebuilt check.
+HANDOFF_SOURCE ?= build/$(DESIGN)
+HANDOFF_OUT ?= build/handoff
+ECO_HANDOFF_SOURCE ?= build/eco
+ECO_HANDOFF_OUT ?= build/handoff_eco
+
+# Arguments: target, database folder, output folder. The Liberty models are written one corner a
+# session, slow last, since that session also writes the abstract.
+define handoff_views
+.PHONY: $(1)
+$(1): $(3)/$(DESIGN).lef $(3)/$(DESIGN).gds $(3)/$(DESIGN).v $(3)/$(DESIGN)_slow.spef $(3)/$(DESIGN)_fast.spef \
+  $(3)/$(DESIGN)_func.sdc $(3)/$(DESIGN)_shift.sdc
+
+$(3)/$(DESIGN).lef $(3)/$(DESIGN)_slow.lib $(3)/$(DESIGN)_fast.lib &: $(2)/final.odb $(2)/final.spef.slow \
+    $(2)/final.spef.fast flow/handoff.tcl scripts/abstract_outline.py $(SDC)
+	mkdir -p $(3)
+	CORNER=fast HANDOFF_SOURCE=$(2) HANDOFF_OUT=$(3) HANDOFF_TARGET=$(1) $(BACKEND) -log $(3)/fast.log flow/handoff.tcl
+	CORNER=slow HANDOFF_SOURCE=$(2) HANDOFF_OUT=$(3) HANDOFF_TARGET=$(1) $(BACKEND) -log $(3)/slow.log flow/handoff.tcl
+
+$(3)/$(DESIGN).gds: $(2)/final.gds
+	mkdir -p $(3)
+	cp $$< $$@
+
+$(3)/$(DESIGN).v: $(2)/final.v
+	mkdir -p $(3)
+	cp $$< $$@
+
+$(3)/$(DESIGN)_%.spef: $(2)/final.spef.%
+	mkdir -p $(3)
+	cp $$< $$@
+
+$(3)/$(DESIGN)_%.sdc: flow/$(DESIGN)_%.sdc
+	mkdir -p $(3)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_views,handoff,$(HANDOFF_SOURCE),$(HANDOFF_OUT)))
+# The ECO flow writes build/eco. Without it, handoff-eco stops for want of the database.
+$(eval $(call handoff_views,handoff-eco,$(ECO_HANDOFF_SOURCE),$(ECO_HANDOFF_OUT)))
