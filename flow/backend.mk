@@ -228,3 +228,22 @@ endef
 $(eval $(call handoff_views,handoff,$(HANDOFF_SOURCE),$(HANDOFF_OUT)))
 # The ECO flow writes build/eco. Without it, handoff-eco stops for want of the database.
 $(eval $(call handoff_views,handoff-eco,$(ECO_HANDOFF_SOURCE),$(ECO_HANDOFF_OUT)))
+
+# NOTCH CHECK
+PYTHON_EXE ?= python3
+NOTCH_GDS ?= $(HANDOFF_OUT)/$(DESIGN).gds
+.PHONY: notch-check notch-check-fault
+
+notch-check: $(NOTCH_GDS)
+	$(PYTHON_EXE) scripts/check_notch.py $(NOTCH_GDS)
+
+# Cells that overhang the notch line also fail the check, so the fault looks for the planted
+# layer's own line.
+notch-check-fault: $(NOTCH_GDS)
+	mkdir -p build/faults
+	$(PYTHON_EXE) tests/faults/notch_shape.py $(NOTCH_GDS) build/faults/notch_shape.gds
+	if $(PYTHON_EXE) scripts/check_notch.py build/faults/notch_shape.gds > build/faults/notch_check.log; then \
+	  cat build/faults/notch_check.log; echo "check_notch passed a Metal2 square in the notch"; exit 1; \
+	fi
+	grep '^FAIL  10/0 ' build/faults/notch_check.log
+	@echo "check_notch caught the Metal2 square in the notch"
