@@ -5,6 +5,7 @@ design = "design.json"
 netlist = "build/synth/kwdr.v"
 database = "build/kwdr/final.odb"
 layout = "build/kwdr/final.gds"
+handoff = "build/handoff"
 
 [files]
 synth = "$netlist"
@@ -66,3 +67,17 @@ reason = "FIFO words, read only at slots that the synchronized write pointer has
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# HAND-OFF VIEWS
+# The committed copies in views/ against those that make handoff has just written
+[[rebuilt]]
+committed = "views/kwdr.lef"
+built = "$handoff/kwdr.lef"
+
+[[rebuilt]]
+committed = "views/kwdr_slow.lib"
+built = "$handoff/kwdr_slow.lib"
+
+[[rebuilt]]
+committed = "views/kwdr_fast.lib"
+built = "$handoff/kwdr_fast.lib"
