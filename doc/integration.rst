@@ -2,106 +2,231 @@
 Kampenwand-WDR integration notes
 ==================================
 
-These notes give what the chip top needs to place, feed and time the
-``kwdr`` block. The block's ports and their behaviour are in the
-Kampenwand-WDR interface document, and its floorplan and budgets in the
-specification.
+The ``kwdr`` block is one flat hard macro with 16 SRAMs, an L-shaped
+outline and one supply pair. It is handed to the chip top in two revisions,
+the base revision and the ECO revision, with the same footprint and pins.
+These notes give what the chip needs to place, feed, time and swap it. The
+ports and their behaviour are in the Kampenwand-WDR interface document, and
+the floorplan and budgets in the Kampenwand-WDR specification.
+
+The figures below name the run that produced them. The current final
+database is the one that R18 signed off (built at commit 9c82f99). A clean
+build will replace it, and the pin table is then regenerated (section Pins).
 
 
 Outline
 =======
 
-The block is an L inside a 1.5:1 rectangle. The north-east corner of the
-rectangle, 40% of its width and 45% of its height, is a notch that the
-statistics engine occupies. The rectangle's size comes from the first
-synthesis (specification, section Outline from the first synthesis). At the
-planning estimate it is 2.78 x 1.85 mm with a 1.11 x 0.83 mm notch.
+The outline was frozen with the RTL. The die area is a rectangle of
+2,986.56 x 1,992.06 um, and its north-east corner is a notch of
+1,194.72 x 895.86 um that the statistics engine occupies. With the origin at
+the block's south-west corner, the notch spans x = 1,791.84 to 2,986.56 um and
+y = 1,096.20 to 1,992.06 um. The long (south) leg is therefore 1,096.20 um
+tall and the west leg 1,791.84 um wide, and the L covers 4.879 mm2 of the
+rectangle's 5.949 mm2. The planning estimate of the specification (2.78 x
+1.85 mm) no longer applies.
 
-The rectangle is the block's die area, and the notch is kept empty inside it:
+The flow keeps the block's cells, wires and pins out of the notch:
 
-* no cells (a placement blockage),
-* no signal or supply wires on Metal1 to TopMetal1 (routing blockages),
-* no pins, and no power grid.
+* a hard placement blockage, so no cell, filler or tap is placed there,
+* routing obstructions on Metal1 to TopMetal1, so no signal wire or strap
+  enters it,
+* no pin on either notch edge.
 
-The abstract carries the shape. Its ``SIZE`` is the rectangle, an
-``OVERLAP`` polygon gives the L, and its obstructions on Metal1 to TopMetal1
-cover the L only. Nothing of the block is in the notch, so the statistics
-engine can be placed and routed there. TopMetal2 is not obstructed anywhere
-over the block.
+TopMetal2 is not used anywhere in the block and is left to the chip.
+
+The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
+``OVERLAP`` polygon gives the L, and the obstructions on Metal1 to TopMetal1
+are two rectangles a layer that leave the notch out, so the statistics
+engine can be placed and routed in the notch. From the abstract written from
+R18's database:
+
+::
+
+   OBS
+     LAYER OVERLAP ;
+      POLYGON  0 0 2986.56 0 2986.56 1096.2 1791.84 1096.2 1791.84 1992.06 0 1992.06 ;
+     LAYER Metal1 ;
+      RECT  0 -0.63 2986.56 1096.2 ;
+      RECT  0 1096.2 1791.84 1992.69 ;
+
+The obstructions extend 0.63 um past the south and north edges because the
+TopMetal1 straps end there, as do some of the supply pins.
+
+Shapes at the notch lines
+-------------------------
+
+``make notch-check`` reads the hand-off GDS and lists every layer that has
+area inside the notch. On R18's GDS it fails:
+
+=================== ==================================== ================
+layer (GDS)         where                                reach into notch
+=================== ==================================== ================
+Metal1 8/0, 8/2     south line, x = 1,791.84 to 2,182    0.22 um
+Metal1 labels 8/25  35 ``VSS`` labels of the same rails
+Activ 1/0           south line                           0.15 um
+Cont 6/0            south line                           0.08 um
+pSD 14/0            both lines                           0.24 um
+NWell 31/0          west line                            0.24 um
+prBoundary 189/4    the whole notch                      895.86 um
+=================== ==================================== ================
+
+The rows of the long leg and of the west leg end exactly on the notch lines,
+and the cells' rails, wells and implants reach up to 0.24 um past their
+rows. The same overhang of 0.24 um appears at the west and east die edges.
+The boundary marker is the DEF's die area, which is the full rectangle.
+
+Until the floorplan ends the rows short of the notch lines, the chip must
+treat the notch as starting 0.24 um further in, and keep its own Metal1,
+wells and diffusion at the kit's spacing from there. Its DRC must also
+accept the block's boundary marker over the notch, or drop it at the merge.
+``make notch-check-fault`` draws a Metal2 square in the notch of a copy of
+the GDS and passes only if the check reports it.
 
 
 Pins
 ====
 
-All pins are on the west and south edges of the L. The north edge, the east
-edge and the two edges of the notch have none. The LEF gives each pin's layer
-and position.
+Every signal pin is on the west or the south edge of the L. The north edge,
+the east edge and the two notch edges have none.
 
-============ ======= =================================================================
-edge         pins    ports
-============ ======= =================================================================
-west         90      ``clk``, ``rst_n``, ``s_axis_aclk``, ``s_axis_aresetn``,
-                     ``s_axis_*`` (68), ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-                     ``scan_out[7:0]``, on Metal3
-south        35      ``m_axis_*``, on Metal4, below the drain logic column of the output
-                     region, x = 1,852 to 2,182 um at the outline of R12
-============ ======= =================================================================
+============ ===== ======== =============================================================
+edge         pins  layer    ports
+============ ===== ======== =============================================================
+west         90    Metal3   ``clk``, ``rst_n``, ``s_axis_aclk``, ``s_axis_aresetn``,
+                            ``s_axis_*`` (68), ``test_mode``, ``scan_en``,
+                            ``scan_in[7:0]``, ``scan_out[7:0]``, at y = 1,451 to 1,938 um
+south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1,851 to
+                            2,162 um
+============ ===== ======== =============================================================
 
-The input stream comes from the DMA read buffer across the die and is budgeted
-at 4.5 ns of external input delay. The output stream goes to the abutting color
-stage at 3.4 ns of external output delay. Each port is timed with an
-``sg13g2_buf_4`` driver and a 20 fF load. The output buffers stand in a stack
-against the east edge, so the south edge east of x = 2,182 um has no pin.
+The table below is generated from the final database by
+``make pin-table RUN=R18`` (scripts/pin_table.tcl) and must not be edited by
+hand. After a new final database is built, it is regenerated with that run's
+name and committed.
+
+.. include:: integration_pins.rst
 
 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, with the SRAM array supply
-joined to ``VDD`` inside. Its grid uses Metal1, Metal5 and TopMetal1. The
-north-south TopMetal1 straps over the L are the block's supply pins. TopMetal2
-is left to the chip.
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply
+(``VDDARRAY!``) is joined to ``VDD`` inside. The grid uses Metal1 rails,
+Metal5 straps over the SRAMs, and TopMetal1 straps that run north-south over
+the L in ``VDD`` and ``VSS`` pairs at a pitch of 75.6 um. The TopMetal1
+straps are the supply pins (supply table above).
 
-We assume that the chip's TopMetal2 grid runs east-west over the block, with a
-``VDD`` strap and a ``VSS`` strap each every 200 um, and that the chip drops
-vias onto every block TopMetal1 strap of the same net that it crosses. The
-block's IR-drop analysis feeds the grid only at those crossings. A chip grid
-with a coarser pitch, or with straps that miss the block, needs the block's
-drop checked again.
+Feed points
+-----------
 
-The static drops of the two levels add, and together they must stay within
-the specification's 3% per rail. We split it in halves: the block takes 1.5%
-(18 mV of the 1.2 V typical supply) from the TopMetal2 crossings down to its
-cells, and the chip's drop from its supply pads to those crossings must stay
-within the other 1.5%. The block's sign-off configuration holds its drop to 1.5% by a goal on the
-figure ``ir_drop_pct``.
+We assume that the chip's TopMetal2 grid runs east-west over the block, with
+a ``VDD`` strap every 200 um from y = 50 um and a ``VSS`` strap 100 um above
+each ``VDD`` strap, and that the chip drops vias onto every block strap of the
+same net that it crosses. The block's IR-drop analysis feeds the grid only at
+those crossings: 336 points on ``VDD`` and 315 on ``VSS``
+(signoff/kwdr_power.toml, generated from the floorplan database by
+scripts/power_sources.tcl). A chip grid with a coarser pitch, or with straps
+that miss the block, needs the block's drop checked again.
+
+IR drop
+-------
+
+The static drops of the chip and the block add, and together they must stay
+within the specification's 3% per rail. We split it in halves: the block
+takes 1.5% (18 mV of the 1.2 V typical supply) from the TopMetal2 crossings
+down to its cells, and the chip's drop from its supply pads to those
+crossings must stay within the other 1.5%. The block's sign-off
+configuration holds its share by a goal on ``ir_drop_pct``.
+
+============ ============ ============================
+rail         block share  measured, R18 (157.8 mW)
+============ ============ ============================
+``VDD``      1.5%         0.14%
+``VSS``      1.5%         0.75%
+============ ============ ============================
 
 
-Clocks and resets
-=================
+Clocks and port budgets
+=======================
 
-=============== ========= ===============================================
-clock           period    note
-=============== ========= ===============================================
-``clk``         8.474 ns  core clock, 118 MHz
-``s_axis_aclk`` 10 ns     bus clock, 100 MHz, asynchronous to ``clk``
-shift mode      20 ns     both clocks, 50 MHz
-=============== ========= ===============================================
+The block's constraints are flow/kwdr_func.sdc (functional mode) and
+flow/kwdr_shift.sdc (scan shift), handed over as copies.
 
-No phase relation between the two clocks is needed, and the block has its own
-synchronizers for every crossing.
+============= =============== ========= ============= ============
+mode          clock           period    setup uncert. hold uncert.
+============= =============== ========= ============= ============
+functional    ``clk``         8.474 ns  0.255 ns      0.05 ns
+functional    ``s_axis_aclk`` 10 ns     0.30 ns       0.05 ns
+shift         both            20 ns     0.60 ns       0.05 ns
+============= =============== ========= ============= ============
+
+The two clocks are asynchronous to each other, and the block synchronizes
+every crossing itself. In functional mode ``test_mode`` and ``scan_en`` are
+held at 0, and in shift mode at 1.
+
+The port budgets are the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``
+     - ``s_axis_aclk``
+     - 4.5 ns, min 0
+     -
+   * - ``s_axis_tready``
+     - ``s_axis_aclk``
+     -
+     - 3.4 ns, min 0
+   * - ``m_axis_tready``
+     - ``clk``
+     - 4.5 ns, min 0
+     -
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
+     - ``clk``
+     -
+     - 3.4 ns, min 0
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``s_axis_aclk``
+     - 4.5 ns, min 0
+     - 3.4 ns, min 0
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - ``clk``
+     - 4.5 ns, min 0
+     - 3.4 ns, min 0
+
+Each delay counts from the mean arrival of its clock at the block's
+registers. The chip must deliver every input within 4.5 ns of that arrival,
+and its path from an output pin to its capturing register, setup included,
+must fit in 3.4 ns. The SDC drives every input with an ``sg13g2_buf_4``, loads
+every output with 20 fF, and applies 5% early and late derates. ``rst_n``
+and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
+the pin with clock latency ignored, and have no hold check.
+
+The Liberty models of R18's database give the clock insertion delay as a
+minimum and a maximum clock-tree path:
+
+=============== ================ ================
+clock           slow corner      fast corner
+=============== ================ ================
+``clk``         2.72 to 5.62 ns  1.21 to 2.69 ns
+``s_axis_aclk`` 1.42 to 1.90 ns  0.64 to 0.82 ns
+=============== ================ ================
+
+
+Resets
+======
 
 ``rst_n`` and ``s_axis_aresetn`` are asynchronous and active low, and the chip
 need not synchronize them. Both clocks must run while either reset is
-asserted, because the FIFO is flushed by a handshake between the two domains.
-In particular a core reset enters the core logic only after the bus side has
-acknowledged it, so it does not complete while ``s_axis_aclk`` is stopped.
-
-At power-up both resets are asserted together. They can be released in any
-order. The block orders its own exit: the core leaves reset first, and the
-bus side raises ``s_axis_tready`` once both sides have flushed. A reset pulse
-of any length takes full effect. The outcome of each reset alone is given in
-the interface document, section Resets.
+asserted, because the FIFO is flushed by a handshake between the two
+domains. At power-up both resets are asserted together and can be released
+in any order. The outcome of each reset alone and the least pulse width are
+given in the interface document, section Resets.
 
 
 Scan
@@ -116,34 +241,84 @@ chain     clock            ports
 1 to 7    ``clk``          ``scan_in[7:1]``, ``scan_out[7:1]``
 ========= ================ =========================================
 
-During shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 ns.
-``test_mode`` opens every clock gate and bypasses the reset synchronizers, so
-the reset pins control the resets directly. The chain lengths are in the scan
-run record in runs/. The SRAM macros are not on the chains and their BIST
-ports are tied off inside the block, so the chip cannot reach them for memory
-test.
+During shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+20 ns. ``test_mode`` opens every clock gate and bypasses the reset
+synchronizers, so the reset pins control the resets directly. The SRAMs are
+not on the chains and their BIST ports are tied off inside the block, so the
+chip cannot reach them for memory test.
 
 
-Views
-=====
+Revisions and views
+===================
 
-Both revisions, base and ECO, are handed over with the same outline, pins and
-abstract, so the chip can take either one.
+The base revision is the frozen design. The ECO revision adds dark-halo
+suppression (specification, section ECO revision). It changes the logic of
+two drain-path stages, the group stage and the gain-select stage, in both
+drain paths, and adds one flop a path on an existing clock leaf and scan
+chain. Its ports, pins, outline, SRAM placement and clock tree are those of
+the base revision.
 
-========== ===================================================================
-view       contents
-========== ===================================================================
-GDS        the whole layout, with the SRAM macros' layout merged in
-LEF        abstract: rectangle, ``OVERLAP`` polygon of the L, pins,
-           obstructions on Metal1 to TopMetal1 over the L
-Liberty    timing model at the slow (1.08 V, 125 C) and fast corners, one
-           file a corner, written from the block's own constraints
-netlist    routed Verilog netlist, SRAMs as kit macro instances
-SPEF       parasitics of the routed block, one file a corner
-SDC        the block's constraints in functional and shift mode
-========== ===================================================================
+Each revision's views are written from its own routed database by one make
+target into its own folder:
 
-The Liberty views time the paths from the ports to the port registers and back
-with the block's clock insertion delay included. Paths inside the block are
-not in them, so a flat timing run with the netlist and SPEF is the check of
-the whole chip path.
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - base revision (``make handoff``, build/handoff/)
+     - ECO revision (``make handoff-eco``, build/handoff_eco/)
+   * - GDS
+     - ``kwdr.gds``
+     - the final GDS, with the SRAM layouts merged
+     - differs
+   * - LEF
+     - ``kwdr.lef``
+     - abstract of the L
+     - the same below its first line (compared before a swap, below)
+   * - Liberty
+     - ``kwdr_slow.lib``, ``kwdr_fast.lib``
+     - timing model of each corner
+     - written from the ECO database
+   * - netlist
+     - ``kwdr.v``
+     - routed netlist, SRAMs as kit macros, without filler and diode cells
+     - differs
+   * - SPEF
+     - ``kwdr_slow.spef``, ``kwdr_fast.spef``
+     - parasitics of the routed block at each corner
+     - differs
+   * - SDC
+     - ``kwdr_func.sdc``, ``kwdr_shift.sdc``
+     - the block's constraints by mode
+     - the same
+
+Each generated view names its make target and generator in its first line.
+The base revision's LEF and Liberty models are also committed in views/, and
+sign-off's rebuilt check compares them with the ones just built. The views in
+views/ were written from R18's database. The ECO revision's views are not
+built yet, since its database does not exist.
+
+The Liberty models are written from the functional SDC without its driving
+cells, one corner in each session, with that corner's SPEF and propagated
+clocks. A session with both corners loaded would give the fast model the
+slow corner's clock-to-output and hide hold misses at the chip. The models
+hold the port arcs and the clock insertion only, so the chip's flat timing
+with the netlist, the SPEF and the two SDCs is the check of paths through the
+block and of shift mode. Note that both SDCs source the sign-off tool's
+``sdc.tcl`` for the mean clock arrival.
+
+Swapping revisions
+------------------
+
+The two revisions have the same footprint, pins and obstructions, so the
+chip's floorplan, pin access and routing over the block stay as they are
+when one replaces the other. To swap, the chip top exchanges the Liberty
+models of both corners, the netlist, the GDS and the SPEF files, and keeps
+the LEF and the SDCs. It then repeats its timing run and its GDS merge, DRC
+and LVS. Before a swap, the two abstracts can be compared below their first
+line:
+
+::
+
+   diff <(tail -n +2 build/handoff/kwdr.lef) <(tail -n +2 build/handoff_eco/kwdr.lef)

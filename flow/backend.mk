@@ -232,7 +232,7 @@ $(eval $(call handoff_views,handoff-eco,$(ECO_HANDOFF_SOURCE),$(ECO_HANDOFF_OUT)
 # NOTCH CHECK
 PYTHON_EXE ?= python3
 NOTCH_GDS ?= $(HANDOFF_OUT)/$(DESIGN).gds
-.PHONY: notch-check notch-check-fault
+.PHONY: notch-check notch-check-fault pin-table
 
 notch-check: $(NOTCH_GDS)
 	$(PYTHON_EXE) scripts/check_notch.py $(NOTCH_GDS)
@@ -247,3 +247,9 @@ notch-check-fault: $(NOTCH_GDS)
 	fi
 	grep '^FAIL  10/0 ' build/faults/notch_check.log
 	@echo "check_notch caught the Metal2 square in the notch"
+
+# PIN TABLE
+# The integration notes include this table, committed. RUN names the run that built the database.
+pin-table: $(HANDOFF_SOURCE)/final.odb
+	@test -n "$(RUN)" || (echo "name the run that built $(HANDOFF_SOURCE)/final.odb: make pin-table RUN=..."; exit 1)
+	CHECK_DB=$(HANDOFF_SOURCE)/final.odb RUN="$(RUN)" OUT_FILE=doc/integration_pins.rst $(BACKEND) scripts/pin_table.tcl
