@@ -1,6 +1,7 @@
 # The back end shares the machine with other runs, so it takes at most six threads.
 BACKEND_CORES := 6
 BACKEND := NUM_CORES=$(BACKEND_CORES) openroad -no_init -exit
+PYTHON_EXE ?= python3
 # Detailed routing runs alone and takes twelve, pinned so that a rebuild repeats it exactly.
 ROUTE_CORES := 12
 
@@ -84,6 +85,7 @@ build/$(DESIGN)/final.gds: build/$(DESIGN)/final.odb
 	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(wildcard $(KIT)/sg13g2_sram/gds/RM_IHPSG13_*P_512x*_c2_bm_bist.gds)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=build/$(DESIGN)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$(DESIGN)/gds.log 2>&1 || (tail -20 build/$(DESIGN)/gds.log; exit 1)
+	$(PYTHON_EXE) scripts/gds_boundary.py $@ >> build/$(DESIGN)/gds.log
 
 # FOUR-STATE RESET TEST
 # RTL_FILES names another copy of the RTL for the fault below.
@@ -161,7 +163,7 @@ clock-report-fault: $(CLOCK_DB)
 # OWN CHECKS
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check xprop "scan-test SCAN_NETLIST=build/$(DESIGN)/final.v" "clock-leaves CLOCK_DB=build/$(DESIGN)/final.odb" \
-  "clock-report CLOCK_DB=build/cts/$(DESIGN).odb" "clock-report CLOCK_DB=build/$(DESIGN)/final.odb"
+  "clock-report CLOCK_DB=build/cts/$(DESIGN).odb" "clock-report CLOCK_DB=build/$(DESIGN)/final.odb" notch-check
 own-checks: build/$(DESIGN)/final.odb
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
@@ -169,7 +171,7 @@ own-checks: build/$(DESIGN)/final.odb
 	  else echo "=== $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks failed: $$failed"; [ $$failed -eq 0 ]
 
-own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault
+own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault notch-check-fault
 
 # SIGN-OFF
 # The own checks' failures don't keep sign-off from running: both are reported, and either fails the target.
@@ -230,7 +232,6 @@ $(eval $(call handoff_views,handoff,$(HANDOFF_SOURCE),$(HANDOFF_OUT)))
 $(eval $(call handoff_views,handoff-eco,$(ECO_HANDOFF_SOURCE),$(ECO_HANDOFF_OUT)))
 
 # NOTCH CHECK
-PYTHON_EXE ?= python3
 NOTCH_GDS ?= $(HANDOFF_OUT)/$(DESIGN).gds
 .PHONY: notch-check notch-check-fault pin-table
 
