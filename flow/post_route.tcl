@@ -52,18 +52,20 @@ unset_case_analysis [get_ports scan_en]
 # No slew, capacitance or fanout repair here: in R17 it placed 30 sg13g2_buf_1 fanout buffers
 # whose new nets routed long, and setup fell from -0.35 to -2.50 ns (a configuration write path
 # through fanout22825, 2.69 ns).
-repair_timing -hold -hold_margin 0.03
+set hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
 
 # HOLD DELAY CELLS
 # The hold repair can stop within its margin (RSZ-0064), as R19's did at -0.494 ns on a scan shift
-# path. Each endpoint still short of hold gets a delay cell in front of its pin, a round at a time:
+# path. Each endpoint still within the margin gets a delay cell in front of its pin, a round at a time:
 # the short one for a small miss, the long one otherwise, and none where setup has less than 1 ns.
 set hold_rounds 4
 set setup_reserve 1.0
 set delay_cells 0
 for {set round 0} {$round < $hold_rounds} {incr round} {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
+  # The reroute moves hold by about 10 ps (R21: -0.011 ns at the fast corner with no margin).
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
     dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   if {![dict size $endpoints]} break

@@ -6,7 +6,7 @@ Two trials of the tree stage of commit 5b3fffc, each on the same stitch
 database, at 5 threads: the stitch stage of 5b3fffc run on R17's placement
 (the base RTL before the removal of ``group_noise_index``), in a scratch
 folder. Neither went further than the tree stage. They decided the settings
-of the clean build (R21).
+of the clean build (R22).
 
 What changed in the tree stage, and why:
 
