@@ -139,5 +139,6 @@ clean:
 # BACK END
 include flow/backend.mk
 include flow/eco.mk
+include flow/eco_backend.mk
 
 FORCE:

@@ -1,0 +1,72 @@
+# ECO BACK END
+# The ECO revision's layout is the base revision's final database with the changed cones of the
+# patched RTL copied in. Its stages take four threads, pinned so that a rerun repeats them.
+ECO_CORES := 4
+ECO_OPENROAD := NUM_CORES=$(ECO_CORES) openroad -no_init -exit
+ECO_BUILD := build/eco
+ECO_BASE := build/$(DESIGN)/final.odb
+ECO_STAGE := ECO_BASE=$(ECO_BASE) ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).odb \
+  ECO_CHAINS=build/stitch/chains.txt ECO_OUT=$(ECO_BUILD)
+
+.PHONY: eco-synth eco eco-gds eco-scan-test eco-scan-fault
+
+# SYNTHESIS OF THE PATCHED RTL
+# flow/synth.tcl and flow/scan.tcl write to build/synth, so they run in a folder of their own in
+# which build/synth links to build/eco/synth and flow/ to the project's.
+ECO_SYNTH_RUN := $(ECO_BUILD)/synth_run
+ECO_RTL_FILES = $$(python3 -c 'import glob, json, os; \
+  print(" ".join(os.path.abspath(name) for pattern in json.load(open("$(ECO_TREE)/design.json"))["files"] \
+  for name in sorted(glob.glob(pattern))))')
+
+eco-synth: $(ECO_BUILD)/synth/$(DESIGN).odb
+$(ECO_BUILD)/synth/$(DESIGN).odb: $(ECO_TREE)/design.json flow/synth.tcl flow/scan.tcl $(SETTINGS) $(SDC)
+	rm -rf $(ECO_BUILD)/synth $(ECO_SYNTH_RUN)
+	mkdir -p $(ECO_BUILD)/synth $(ECO_SYNTH_RUN)/build
+	ln -s $(CURDIR)/flow $(ECO_SYNTH_RUN)/flow
+	ln -s $(CURDIR)/$(ECO_BUILD)/synth $(ECO_SYNTH_RUN)/build/synth
+	files="$(ECO_RTL_FILES)"; cd $(ECO_SYNTH_RUN) && \
+	  RTL_FILES="$$files" NUM_CORES=$(ECO_CORES) yosys -q -c flow/synth.tcl -l build/synth/yosys.log
+	cd $(ECO_SYNTH_RUN) && $(ECO_OPENROAD) flow/scan.tcl 2>&1 | tee build/synth/scan.log
+
+# EDIT, PLACEMENT AND ROUTING
+eco: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chains.txt flow/eco.tcl \
+    flow/extraction.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+	$(ECO_STAGE) $(ECO_OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
+
+# HOLD, FINAL DATABASE AND REPORT
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb flow/eco_finish.tcl flow/extract.tcl
+	$(ECO_STAGE) $(ECO_OPENROAD) -log $(ECO_BUILD)/finish.log flow/eco_finish.tcl
+
+# GDS
+# The base revision's run-time technology file names the LEF files by absolute path.
+eco-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	cp build/$(DESIGN)/klayout.lyt $(ECO_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_BUILD)/final.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(wildcard $(KIT)/sg13g2_sram/gds/RM_IHPSG13_*P_512x*_c2_bm_bist.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+
+# SCAN SHIFT TEST OF THE ECO REVISION
+# The base revision's bench, with the chain lengths after the new flops joined their chains.
+ECO_SCAN_NETLIST ?= $(ECO_BUILD)/final.v
+eco-scan-test: build/scan/sg13g2_stdcell.v $(ECO_BUILD)/final.odb
+	mkdir -p $(ECO_BUILD)/scan
+	rm -f $(ECO_BUILD)/scan/scan.log
+	$(ICARUS) -o $(ECO_BUILD)/scan/scan.vvp -s kwdr_scan_tb tests/scan/kwdr_scan_tb.sv $(ECO_SCAN_NETLIST) \
+	  build/scan/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODELS) \
+	  2> $(ECO_BUILD)/scan/compile.log || (cat $(ECO_BUILD)/scan/compile.log; exit 1)
+	vvp -n $(ECO_BUILD)/scan/scan.vvp $$(awk 'NR > 1 { printf "+length%d=%d ", $$1, $$3 }' $(ECO_BUILD)/chains.rpt) \
+	  > $(ECO_BUILD)/scan/scan.log; status=$$?; tail -12 $(ECO_BUILD)/scan/scan.log; exit $$status
+
+eco-scan-fault: $(ECO_BUILD)/final.odb
+	mkdir -p build/faults
+	tests/faults/scan_chain_broken.py $(ECO_BUILD)/final.v $(ECO_BUILD)/chains.txt build/faults/eco_scan_broken.v
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-scan-test \
+	    ECO_SCAN_NETLIST=build/faults/eco_scan_broken.v; then \
+	  echo "eco-scan-test passed a netlist with chain 3 cut"; exit 1; \
+	fi
+	grep -q 'chain 3 .*mismatch' $(ECO_BUILD)/scan/scan.log
+	@echo "eco-scan-test caught chain 3 cut"
