@@ -200,6 +200,36 @@ edges. Area is standard-cell area without macros.
      - DRC and LVS pass; 24 antenna nets
      - 1.282 cell area
      - `R18 <r18_first_full_signoff.rst>`_
+   * - R19
+     - 86d64ed (trial, 4 threads)
+     - repair stage without its fanout repair, on R17's antenna-stage database
+     - met (extracted)
+     - 0
+     - -0.494 slow, -0.347 fast (scan shift)
+     - 
+     - 0 router markers; 15 antenna nets
+     - 
+     - `R19 <r19_repair_stage_trial.rst>`_
+   * - R20
+     - 5b3fffc (trials, 5 threads)
+     - clock trees on one stitch database, 100 and 250 um between trunk buffers
+     - met after the trees (placement parasitics)
+     - 0
+     - met
+     - not run
+     - not run
+     - 
+     - `R20 <r20_tree_trials.rst>`_
+   * - R21
+     - 5b3fffc (trial, 4 threads)
+     - repair stage with hold delay cells, on R17's antenna-stage database
+     - met (extracted)
+     - 0
+     - -0.011 fast, met slow
+     - 
+     - 0 router markers; 0 antenna nets
+     - 
+     - `R21 <r21_repair_stage_delay_cells.rst>`_
 
 
 Pictures
