@@ -8,7 +8,7 @@ ECO_BASE := build/$(DESIGN)/final.odb
 ECO_STAGE := ECO_BASE=$(ECO_BASE) ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).odb \
   ECO_CHAINS=build/stitch/chains.txt ECO_OUT=$(ECO_BUILD)
 
-.PHONY: eco-synth eco eco-gds eco-scan-test eco-scan-fault
+.PHONY: eco-synth eco eco-gds eco-scan-test eco-scan-fault eco-signoff
 
 # SYNTHESIS OF THE PATCHED RTL
 # flow/synth.tcl and flow/scan.tcl write to build/synth, so they run in a folder of their own in
@@ -28,6 +28,8 @@ $(ECO_BUILD)/synth/$(DESIGN).odb: $(ECO_TREE)/design.json flow/synth.tcl flow/sc
 	  RTL_FILES="$$files" NUM_CORES=$(ECO_CORES) yosys -q -c flow/synth.tcl -l build/synth/yosys.log
 	cd $(ECO_SYNTH_RUN) && $(ECO_OPENROAD) flow/scan.tcl 2>&1 | tee build/synth/scan.log
 
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/$(DESIGN).odb ;
+
 # EDIT, PLACEMENT AND ROUTING
 eco: $(ECO_BUILD)/final.odb
 $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chains.txt flow/eco.tcl \
@@ -37,6 +39,8 @@ $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stit
 # HOLD, FINAL DATABASE AND REPORT
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb flow/eco_finish.tcl flow/extract.tcl
 	$(ECO_STAGE) $(ECO_OPENROAD) -log $(ECO_BUILD)/finish.log flow/eco_finish.tcl
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef.slow $(ECO_BUILD)/final.spef.fast: $(ECO_BUILD)/final.odb ;
 
 # GDS
 # The base revision's run-time technology file names the LEF files by absolute path.
@@ -70,3 +74,12 @@ eco-scan-fault: $(ECO_BUILD)/final.odb
 	fi
 	grep -q 'chain 3 .*mismatch' $(ECO_BUILD)/scan/scan.log
 	@echo "eco-scan-test caught chain 3 cut"
+
+# SIGN-OFF OF THE ECO REVISION
+# The scan test's failure doesn't keep sign-off from running: both are reported, and either fails
+# the target.
+eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TREE)/design.json
+	@status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-scan-test || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	exit $$status

@@ -180,8 +180,7 @@ dict for {name cell} $before {
 proc fingerprint {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return "" }
-  set box [$wire getBBox]
-  return [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  return [list [$wire length] [$wire count]]
 }
 set rerouted 0
 set new_nets 0

@@ -66,3 +66,25 @@ reason = "FIFO words, read only at slots that the synchronized write pointer has
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# ECO ON THE BASE REVISION'S DATABASE
+# Flow/eco.tcl edits the base revision's final database. The two group_halve flops are new sinks
+# of existing drain-path leaves. The three gates are the base revision's logic in front of
+# select_gain[0] in each path, which the new cone doesn't read, so the ECO removes them.
+[frozen]
+start = "build/kwdr/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "u_drain.g_path[0].u_path.group_halve$_DFF_P_",
+  "u_drain.g_path[1].u_path.group_halve$_DFF_P_",
+  "_129473_",
+  "_129477_",
+  "_137231_",
+]
+reason = "the ECO adds one flag flop per drain path on a free leaf sink and removes the gates that its new cone leaves without a load; no cell of the base revision moves"
+
+# At most 200 cells added or moved by the ECO, fillers and antenna diodes aside
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 200
