@@ -230,6 +230,16 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; 0 antenna nets
      - 
      - `R21 <r21_repair_stage_delay_cells.rst>`_
+   * - E1
+     - 0d5241c (4 threads)
+     - ECO to GDS on R17's final database
+     - -1.882
+     - -52.2
+     - met
+     - 
+     - 0 router markers; 0 antenna nets
+     - 1.283 cell area
+     - `E1 <e01_eco_development.rst>`_
 
 
 Pictures
