@@ -174,11 +174,13 @@ own-checks: build/$(DESIGN)/final.odb
 own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault notch-check-fault
 
 # SIGN-OFF
-# The own checks' failures don't keep sign-off from running: both are reported, and either fails the target.
+# Both revisions: the base revision's own checks and sign-off, then the ECO revision's. No failure
+# keeps a later step from running, and any failure fails the target.
 signoff: power-sources build/$(DESIGN)/final.gds build/handoff/$(DESIGN).lef
 	@status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks 2>&1 | tee build/own_checks.log || status=1; \
 	signoff run signoff/$(DESIGN).toml --record || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # IR-DROP FEED POINTS

@@ -52,6 +52,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	  -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(wildcard $(KIT)/sg13g2_sram/gds/RM_IHPSG13_*P_512x*_c2_bm_bist.gds)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+	$(PYTHON_EXE) scripts/gds_boundary.py $@ >> $(ECO_BUILD)/gds.log
 
 # SCAN SHIFT TEST OF THE ECO REVISION
 # The base revision's bench, with the chain lengths after the new flops joined their chains.
@@ -81,5 +82,5 @@ eco-scan-fault: $(ECO_BUILD)/final.odb
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TREE)/design.json
 	@status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-scan-test || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
 	exit $$status
