@@ -119,6 +119,29 @@ puts "moved [centre_leaf_buffers $block $leaf_reach] leaf buffers to their regis
 puts "split long tree nets with [split_tree_nets $block $split_span $split_group] buffers"
 puts "moved [centre_tree_buffers $block $leaf_reach] tree buffers to the centre of their loads"
 
+# DUMMY LOADS
+# The builder's dummy loads stay where it put them while their drivers move to the centre of their
+# loads. In R22, 61 of 596 stood over 100 um from their driver (up to 1 mm), and the spur to
+# clkload0 gave clknet_7_5_0_clk_regs 2.2 ns of slew on the global routes. They only balance load,
+# so each goes next to its driver.
+set moved_loads 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  set driver ""
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] x y
+  $inst setLocation $x [expr {$y + round($row_height * $units_per_um)}]
+  $inst setPlacementStatus PLACED
+  incr moved_loads
+}
+puts "moved $moved_loads dummy loads next to their drivers"
+
 # ROOT BUFFERS
 # Centred on their loads, the roots stand far from the west pins (R17: clk's register root 1.9 mm
 # from its pin), and the port drives that wire alone. A sg13g2_buf_16 at each clock pin takes it.
