@@ -230,6 +230,16 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; 0 antenna nets
      - 
      - `R21 <r21_repair_stage_delay_cells.rst>`_
+   * - R23
+     - ac4e8db (trial, 3 threads)
+     - clock trees on R22's stitch database with the dummy loads moved, first global route
+     - met after the trees (placement parasitics)
+     - 0
+     - met
+     - not repaired
+     - not run
+     - 
+     - `R23 <r23_dummy_loads.rst>`_
    * - E1
      - 0d5241c (4 threads)
      - ECO to GDS on R17's final database
