@@ -88,15 +88,18 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
   }
 }
 puts "hold delay cells: $delay_cells in $round rounds"
-# Setup is repaired here only for the last small misses. A larger miss goes back to the tree or the
+# Setup is repaired here only for the last few misses. A larger miss goes back to the tree or the
 # routes: with R13's -2.98 ns and 932 failing endpoints the repair would restructure the routed
-# design for hours, so the stage reports the miss and leaves it.
-set setup_repair_limit -0.5
-set worst_setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-if {$worst_setup >= $setup_repair_limit} {
+# design for hours, so the stage reports the miss and leaves it. R22 came here with -0.695 ns at
+# 8 endpoints, which the first limit of -0.5 ns alone would have left.
+set setup_repair_limit -1.0
+set setup_endpoint_limit 50
+set failing [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
+set worst_setup [expr {[llength $failing] ? [get_property [lindex $failing 0] slack] : 0.0}]
+if {$worst_setup >= $setup_repair_limit && [llength $failing] <= $setup_endpoint_limit} {
   repair_timing -setup -setup_margin 0.0
 } else {
-  puts [format "setup repair skipped: worst setup slack %.3f ns is below %.1f ns" $worst_setup $setup_repair_limit]
+  puts [format "setup repair skipped: worst setup slack %.3f ns at %d endpoints" $worst_setup [llength $failing]]
 }
 detailed_placement
 check_placement -verbose
