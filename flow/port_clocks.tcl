@@ -113,8 +113,11 @@ proc balance_port_registers {report_file} {
   set window 0.35
   set leaf_window 0.15
   set reach 80.0
-  # A register goes no farther than this: in R17 one moved 860 um from its logic.
-  set max_reach 150.0
+  # A register goes no farther than this: in R17 one moved 860 um from its logic. A register with
+  # no such leaf within 150 um may go up to 300 um (R22: two s_axis_aclk port registers 0.55 ns
+  # after the mean, with no leaf near the mean within 150 um).
+  set max_reach 300.0
+  set near_reach 150.0
   set fanout_limit 8
   set block [ord::get_db_block]
   set units_per_um [$block getDbUnitsPerMicron]
@@ -160,6 +163,9 @@ proc balance_port_registers {report_file} {
         lassign [$driver getLocation] dx dy
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($units_per_um)}]
         if {$best eq "" || $distance < [lindex $best 3]} { set best [list $net $driver $leaf_mean $distance] }
+      }
+      if {$best ne "" && [lindex $best 3] > $near_reach} {
+        puts $report [format "  %-60s nearest leaf near the mean %.0f um away" $pin [lindex $best 3]]
       }
       if {$best eq "" || [lindex $best 3] > $max_reach} {
         puts $report [format "  %-60s %.3f ns: no free leaf near the mean within %.0f um" $pin $time $max_reach]
