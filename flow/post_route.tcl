@@ -29,12 +29,14 @@ extract_and_time build/antennas/$design.odb build/post_route/before.spef
 write_slack_table build/post_route/timing_before.rpt
 clock_slew_report build/post_route/clock_slew_before.rpt 0.25
 
-# The edits below are routed incrementally: every instance that is new or has moved, and every net
-# whose pins changed, loses its wires and is routed again.
+# The edits below are routed incrementally: every instance that is new, has moved or was resized,
+# and every net whose pins changed, loses its wires and is routed again.
 proc snapshot {} {
   global block
   set places {}
-  foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
   return $places
 }
 set before [snapshot]
@@ -93,11 +95,19 @@ puts "hold delay cells: $delay_cells in $round rounds"
 # design for hours, so the stage reports the miss and leaves it. R22 came here with -0.695 ns at
 # 8 endpoints, which the first limit of -0.5 ns alone would have left.
 set setup_repair_limit -1.0
+# The functional mode holds scan_en at 0, and so does sign-off's. Left free, the shift paths
+# through the hold delay cells would be timed and repaired for the functional period.
+set_case_analysis 0 [get_ports scan_en]
 set setup_endpoint_limit 50
 set failing [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
 set worst_setup [expr {[llength $failing] ? [get_property [lindex $failing 0] slack] : 0.0}]
 if {$worst_setup >= $setup_repair_limit && [llength $failing] <= $setup_endpoint_limit} {
-  repair_timing -setup -setup_margin 0.0
+  # The repair estimates a changed net from its global route, and a net with the antenna stage's
+  # diodes has none to them: R22's first try stopped with RSZ-0074 at -0.328 ns. The stage then
+  # keeps what the repair did and goes on.
+  if {[catch {repair_timing -setup -setup_margin 0.0} message]} {
+    puts "setup repair stopped: $message"
+  }
 } else {
   puts [format "setup repair skipped: worst setup slack %.3f ns at %d endpoints" $worst_setup [llength $failing]]
 }
