@@ -90,26 +90,17 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
   }
 }
 puts "hold delay cells: $delay_cells in $round rounds"
-# Setup is repaired here only for the last few misses. A larger miss goes back to the tree or the
-# routes: with R13's -2.98 ns and 932 failing endpoints the repair would restructure the routed
-# design for hours, so the stage reports the miss and leaves it. R22 came here with -0.695 ns at
-# 8 endpoints, which the first limit of -0.5 ns alone would have left.
-set setup_repair_limit -1.0
-# The functional mode holds scan_en at 0, and so does sign-off's. Left free, the shift paths
-# through the hold delay cells would be timed and repaired for the functional period.
+# SETUP
+# Setup is not repaired here. The repair estimates a changed net from its global route, and the
+# antenna stage's diodes have none: R22's repair stopped with RSZ-0074 on such a net, and the
+# incremental route after it was refused as congested (DRT-0352). Until the antenna stage leaves
+# global routes for its diodes, a setup miss on the extracted routes is reported and left. The
+# functional mode holds scan_en at 0, as sign-off's does.
 set_case_analysis 0 [get_ports scan_en]
-set setup_endpoint_limit 50
 set failing [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
-set worst_setup [expr {[llength $failing] ? [get_property [lindex $failing 0] slack] : 0.0}]
-if {$worst_setup >= $setup_repair_limit && [llength $failing] <= $setup_endpoint_limit} {
-  # The repair estimates a changed net from its global route, and a net with the antenna stage's
-  # diodes has none to them: R22's first try stopped with RSZ-0074 at -0.328 ns. The stage then
-  # keeps what the repair did and goes on.
-  if {[catch {repair_timing -setup -setup_margin 0.0} message]} {
-    puts "setup repair stopped: $message"
-  }
-} else {
-  puts [format "setup repair skipped: worst setup slack %.3f ns at %d endpoints" $worst_setup [llength $failing]]
+if {[llength $failing]} {
+  puts [format "setup not repaired: worst setup slack %.3f ns at %d endpoints" \
+    [get_property [lindex $failing 0] slack] [llength $failing]]
 }
 detailed_placement
 check_placement -verbose
