@@ -88,7 +88,9 @@ with the testbench of the same change.
      - free-sink script after clock tree synthesis, frozen check of the
        ECO revision
      - open: the clock-leaf check passes on the first trees (R5), on R13 and
-       on R17's final database; the ECO's frozen check is not run yet
+       on R17's final database; the ECO stages joined each new flop to a
+       drain leaf with a free sink (7 to 8 and 6 to 7 sinks, E1, on R17's
+       database); the ECO's frozen check on a clean base is not run yet
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
@@ -358,8 +360,9 @@ with the testbench of the same change.
      - minor
      - Reserve one free load on those nets near each gain-select stage and
        check it with the clock-leaf script.
-     - clock-leaf script after the tree
-     - open
+     - clock-leaf script after the tree, ECO run
+     - open: the ECO stages on R17's database needed no new buffer on the
+       nets that the new flops read (E1); not yet run on a clean base
    * - FR-7
      - The drain region's 60% density for the ECO is not set or measured,
        and whether refilled fillers count toward the ECO's 200-cell limit
@@ -368,7 +371,9 @@ with the testbench of the same change.
      - Measure the strip's density at placement and state the filler rule
        with the ECO.
      - ECO run
-     - open
+     - open: refilled fillers do not count toward the 200 cells and are
+       reported apart (E1: 88 cells added and 0 moved by sign-off's count);
+       the strip's density is not measured yet
    * - FR-8
      - The east bank column stands on the notch line, so its top bank's
        halo and the Metal5 straps over it reach into the notch, which the
@@ -379,8 +384,13 @@ with the testbench of the same change.
        grid is built, so pdngen ends every strap at the notch line; output
        buffer 0 also stands on the notch line since R11. The halos are
        placement keep-outs only and hold no shape.
-     - floorplan check (no grid shape in the notch)
-     - closed: no grid shape in the notch (R12)
+     - floorplan check (no grid shape in the notch), notch check of the
+       hand-off GDS
+     - open: no grid shape in the notch (R12), but the notch check of R18's
+       GDS found cell wells, implants and Metal1 rails up to 0.24 um inside
+       it and the boundary marker over it; the rows now end short of the
+       notch lines and the boundary is drawn as the L (R22), whose build has
+       not reached a GDS yet
    * - FR-9
      - ``check_power_grid`` passed while ``VDD!`` of three turned buffers
        had no connection, so nothing would catch a lost connection of the

@@ -10,8 +10,10 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database is the one that R18 signed off (built at commit 9c82f99). A clean
-build will replace it, and the pin table is then regenerated (section Pins).
+database is R17's, which the full sign-off run R18 checked (built at commit
+9c82f99). The clean build R22 has not reached a final database yet; when one
+is built, the pin table and the views are regenerated from it (section
+Pins).
 
 
 Outline
@@ -76,10 +78,14 @@ and the cells' rails, wells and implants reach up to 0.24 um past their
 rows. The same overhang of 0.24 um appears at the west and east die edges.
 The boundary marker is the DEF's die area, which is the full rectangle.
 
-Until the floorplan ends the rows short of the notch lines, the chip must
-treat the notch as starting 0.24 um further in, and keep its own Metal1,
-wells and diffusion at the kit's spacing from there. Its DRC must also
-accept the block's boundary marker over the notch, or drop it at the merge.
+The floorplan now ends the rows of the west leg one site short of the notch
+line and stops the row just below the notch at its west line, and the GDS
+stage draws the boundary marker as the L (d5c2c1f). No GDS has been built
+with these yet, so until the notch check passes on one, the chip must treat
+the notch as starting 0.24 um further in, keep its own Metal1, wells and
+diffusion at the kit's spacing from there, and drop the block's boundary
+marker over the notch at the merge.
+
 ``make notch-check-fault`` draws a Metal2 square in the notch of a copy of
 the GDS and passes only if the check reports it.
 

@@ -4,7 +4,7 @@ E1 The ECO stages on the development database
 
 The first run of the ECO stages end to end, before a clean build of the
 base revision existed. The base was R17's final database (the one that R18
-signed off, ``build/kwdr/final.odb`` with its chain order file), and the ECO
+checked, ``build/kwdr/final.odb`` with its chain order file), and the ECO
 netlist was the patched RTL of commit 157b4e5 synthesized by ``flow/synth.tcl``
 and ``flow/scan.tcl``. The scripts ran directly with their inputs and output
 folder given by ``ECO_BASE``, ``ECO_NETLIST``, ``ECO_CHAINS`` and ``ECO_OUT``,

@@ -230,6 +230,16 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; 0 antenna nets
      - 
      - `R21 <r21_repair_stage_delay_cells.rst>`_
+   * - R22
+     - d5c2c1f, repair stage f28615f (branch ``r22-build``)
+     - clean build by make: synthesis to the repair stage, which stopped in its antenna round (DRT-0352)
+     - -0.695 (extracted, before the repair stage)
+     - -1.964
+     - -1.405 slow, -1.048 fast (before the repair stage)
+     - 9 in the route stage
+     - 0 router markers; antenna nets 344, 9, 1, 0 in the antenna stage, 31 after the repair stage's reroute
+     - 
+     - `R22 <r22_clean_build.rst>`_
    * - R23
      - ac4e8db (trial, 3 threads)
      - clock trees on R22's stitch database with the dummy loads moved, first global route
