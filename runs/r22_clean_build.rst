@@ -15,7 +15,8 @@ A first clean build at 5b3fffc was stopped in its route stage when the
 notch fix (d5c2c1f) came, and this one started afresh. It did not go through
 in one go, and it did not reach the final database: the repair stage was
 started three times, each after a change to ``flow/post_route.tcl`` alone
-(branch ``r22-build`` holds the files of each start; the last is f28615f),
+(the last start ran ``flow/post_route.tcl`` of 943416f with every other
+file of d5c2c1f),
 and the third stopped in its antenna round.
 
 - 2966039 and e7b14b0: delay cells up to the hold margin, and setup repair

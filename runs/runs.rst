@@ -231,7 +231,7 @@ edges. Area is standard-cell area without macros.
      - 
      - `R21 <r21_repair_stage_delay_cells.rst>`_
    * - R22
-     - d5c2c1f, repair stage f28615f (branch ``r22-build``)
+     - d5c2c1f, ``flow/post_route.tcl`` of 943416f
      - clean build by make: synthesis to the repair stage, which stopped in its antenna round (DRT-0352)
      - -0.695 (extracted, before the repair stage)
      - -1.964

@@ -14,8 +14,8 @@ suppression on the routed base.
 
 ## Targets and results
 
-The design is **not signed off**. The last clean build, R22 (flow of d5c2c1f,
-repair stage of f28615f, branch `r22-build`), ran from synthesis to the repair
+The design is **not signed off**. The last clean build, R22 (flow of d5c2c1f, with
+`flow/post_route.tcl` of 943416f), ran from synthesis to the repair
 stage on the extracted routes and stopped there, so the last full sign-off run
 is still R18 (9c82f99, on R17's final database). Each row names its run;
 records are in [runs/](runs/runs.rst).
