@@ -118,6 +118,15 @@ R22):
   repair stopped with RSZ-0074, and the routes after a round of diodes were
   refused as congested (DRT-0352). Not fixed yet.
 
+Own checks run on R22's databases before the final one: ``make check``
+(floorplan, pins, macros, starting and placed utilization) passes on the
+placed database; ``make scan-test`` shifts through all eight chains of the
+stitched netlist with no mismatch (chains of 1,107 to 1,158 flops); ``make
+xprop`` passes (no unknown control output after reset); ``make clock-leaves``
+passes on the tree database (every gain-select register has a drain leaf
+with a free sink nearby); the clock report on the tree database gives the
+figures in the table above.
+
 Not run: fill, final database, GDS, hand-off views, the own checks on the
 final database and every sign-off check except ``--early`` on the placed
 database, which passed (exceptions, constrained and sdc). R18's full run
