@@ -2,14 +2,18 @@
 # The ECO's RTL and bench are the frozen ones with the patches in eco/, applied to a copy,
 # so that the base revision's files and databases stay as they are.
 ECO_TREE := build/eco/tree
-ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py eco/*.patch) \
-  $(shell find tests -type f -not -path '*/__pycache__/*') scripts/tree_design
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py eco/*.patch)) \
+  $(sort $(shell find tests -type f -not -path '*/__pycache__/*')) scripts/tree_design
 
 .PHONY: eco-tree eco-bench eco-mutants
 
 eco-tree: $(ECO_TREE)/design.json
 
-$(ECO_TREE)/design.json: $(ECO_SOURCES)
+# The copy is made again only when the content of its sources changes, as for the base's stages.
+build/stamps/eco_tree: FORCE
+	@$(STAMP) $@ $(ECO_SOURCES)
+
+$(ECO_TREE)/design.json: build/stamps/eco_tree
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cp -r rtl tb tests model design.json $(ECO_TREE)/

@@ -18,8 +18,21 @@ ECO_RTL_FILES = $$(python3 -c 'import glob, json, os; \
   print(" ".join(os.path.abspath(name) for pattern in json.load(open("$(ECO_TREE)/design.json"))["files"] \
   for name in sorted(glob.glob(pattern))))')
 
+# STAMPS
+# Each ECO stage, like the base's, is redone when the content of its inputs changes, not their dates.
+build/stamps/eco_synth: $(ECO_TREE)/design.json FORCE
+	@$(STAMP) $@ build/stamps/eco_tree flow/synth.tcl flow/scan.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
+
+build/stamps/eco: $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chains.txt FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chains.txt flow/eco.tcl \
+	  flow/extraction.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
+
+build/stamps/eco_finish: $(ECO_BUILD)/routed.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/routed.odb flow/eco_finish.tcl flow/extract.tcl flow/extraction.tcl \
+	  flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
+
 eco-synth: $(ECO_BUILD)/synth/$(DESIGN).odb
-$(ECO_BUILD)/synth/$(DESIGN).odb: $(ECO_TREE)/design.json flow/synth.tcl flow/scan.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/synth/$(DESIGN).odb: build/stamps/eco_synth
 	rm -rf $(ECO_BUILD)/synth $(ECO_SYNTH_RUN)
 	mkdir -p $(ECO_BUILD)/synth $(ECO_SYNTH_RUN)/build
 	ln -s $(CURDIR)/flow $(ECO_SYNTH_RUN)/flow
@@ -32,12 +45,11 @@ $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/$(DESIGN).odb ;
 
 # EDIT, PLACEMENT AND ROUTING
 eco: $(ECO_BUILD)/final.odb
-$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chains.txt flow/eco.tcl \
-    flow/extraction.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/routed.odb: build/stamps/eco
 	$(ECO_STAGE) $(ECO_OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
 
 # HOLD, FINAL DATABASE AND REPORT
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb flow/eco_finish.tcl flow/extract.tcl
+$(ECO_BUILD)/final.odb: build/stamps/eco_finish
 	$(ECO_STAGE) $(ECO_OPENROAD) -log $(ECO_BUILD)/finish.log flow/eco_finish.tcl
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef.slow $(ECO_BUILD)/final.spef.fast: $(ECO_BUILD)/final.odb ;
