@@ -1,8 +1,11 @@
 source flow/settings.tcl
 source flow/views.tcl
-read_db build/routed/$design.odb
-# The detailed router reroutes the nets that get diodes along the global routes of the route stage.
-read_guides build/routed/$design.guide
+read_db build/post_route/$design.odb
+# The detailed router reroutes the nets that get diodes along the global routes of the repair
+# stage, which this stage follows: the diodes are the last edit of the routes, so that no later
+# repair has to estimate a net through a diode without a global route (R22's RSZ-0074), and the
+# nets that the repair stage rerouted get their diodes here (R18 left 24 such nets).
+read_guides build/post_route/$design.guide
 source flow/rc.tcl
 source flow/procs.tcl
 file mkdir build/antennas

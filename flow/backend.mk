@@ -28,14 +28,14 @@ build/stamps/cts: build/stitch/$(DESIGN).odb FORCE
 build/stamps/routed: build/cts/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
-build/stamps/antennas: build/routed/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/routed/$(DESIGN).odb flow/antennas.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+build/stamps/post_route: build/routed/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/routed/$(DESIGN).odb build/routed/$(DESIGN).guide flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/port_trunks.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
-build/stamps/post_route: build/antennas/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/antennas/$(DESIGN).odb flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+build/stamps/antennas: build/post_route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/antennas.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
-build/stamps/finish: build/post_route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/extraction.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+build/stamps/finish: build/antennas/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/antennas/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/extraction.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 # SCAN STITCHING
 stitch: build/stitch/$(DESIGN).odb
@@ -56,14 +56,15 @@ build/routed/$(DESIGN).odb: build/stamps/routed
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/routed/route.log flow/route.tcl
 
 # ANTENNAS
-# Diodes and their detailed routes, in rounds, in a session of their own
+# Diodes and their detailed routes, in rounds, in a session of their own, after the repair stage
 antennas: build/antennas/$(DESIGN).odb
 build/antennas/$(DESIGN).odb: build/stamps/antennas
 	mkdir -p build/antennas
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/antennas/antennas.log flow/antennas.tcl
 
 # REPAIR ON THE EXTRACTED ROUTES
-# Port-register clocks, hold and setup on the extracted routes, routed incrementally.
+# Port-register clocks, setup and hold on the extracted routes of the route stage, routed
+# incrementally; the antenna stage follows.
 post-route: build/post_route/$(DESIGN).odb
 build/post_route/$(DESIGN).odb: build/stamps/post_route
 	mkdir -p build/post_route
@@ -113,7 +114,7 @@ build/scan/sg13g2_stdcell.v: $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	mkdir -p build/scan
 	sed 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' $< > $@
 
-build/stitch/chains.rpt: build/stitch/$(DESIGN).odb
+build/stitch/chains.rpt build/stitch/chains.txt: build/stitch/$(DESIGN).odb
 
 scan-test: build/scan/sg13g2_stdcell.v build/stitch/chains.rpt
 	rm -f build/scan/scan.log
@@ -174,13 +175,18 @@ own-checks: build/$(DESIGN)/final.odb
 own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault notch-check-fault
 
 # SIGN-OFF
-# Both revisions: the base revision's own checks and sign-off, then the ECO revision's. No failure
-# keeps a later step from running, and any failure fails the target.
-signoff: power-sources build/$(DESIGN)/final.gds build/handoff/$(DESIGN).lef
+# Both revisions, side by side: the base revision's own checks and sign-off beside the ECO revision's
+# stages, scan test and sign-off. Two jobs share the machine, so each sign-off run takes part of
+# the cores. No failure keeps another step from running, and any failure fails the target.
+SIGNOFF_CORES := 8
+signoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j 2 signoff-base eco-signoff
+
+.PHONY: signoff-base
+signoff-base: power-sources build/$(DESIGN)/final.gds build/handoff/$(DESIGN).lef
 	@status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks 2>&1 | tee build/own_checks.log || status=1; \
-	signoff run signoff/$(DESIGN).toml --record || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-signoff || status=1; \
+	signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 # IR-DROP FEED POINTS

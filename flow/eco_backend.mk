@@ -89,10 +89,15 @@ eco-scan-fault: $(ECO_BUILD)/final.odb
 	@echo "eco-scan-test caught chain 3 cut"
 
 # SIGN-OFF OF THE ECO REVISION
-# The scan test's failure doesn't keep sign-off from running: both are reported, and either fails
-# the target.
-eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TREE)/design.json
+# The scan test's and the notch check's failures don't keep sign-off from running: all are
+# reported, and any fails the target. It runs beside the base revision's sign-off (make signoff),
+# so it takes the cores that that one leaves.
+ECO_SIGNOFF_CORES := 6
+eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TREE)/design.json \
+    $(ECO_HANDOFF_OUT)/$(DESIGN).lef $(ECO_HANDOFF_OUT)/$(DESIGN).gds
 	@status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-scan-test || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml --record || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory notch-check \
+	  NOTCH_GDS=$(ECO_HANDOFF_OUT)/$(DESIGN).gds || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --record -j $(ECO_SIGNOFF_CORES) || status=1; \
 	exit $$status

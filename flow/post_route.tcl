@@ -1,12 +1,15 @@
 source flow/settings.tcl
 source flow/views.tcl
-read_db build/antennas/$design.odb
-# The incremental global router starts from the route stage's global routes.
+read_db build/routed/$design.odb
+# The incremental global router starts from the route stage's global routes. The antenna stage
+# follows this one, so that its diodes are the last edit of the routes.
 read_guides build/routed/$design.guide
 source flow/rc.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 source flow/port_clocks.tcl
+source flow/port_trunks.tcl
+source flow/setup_sizing.tcl
 file mkdir build/post_route
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
@@ -25,7 +28,7 @@ proc extract_and_time {db spef} {
   read_sdc $sdc_file
   find_timing_paths -path_delay min_max -group_path_count 1
 }
-extract_and_time build/antennas/$design.odb build/post_route/before.spef
+extract_and_time build/routed/$design.odb build/post_route/before.spef
 write_slack_table build/post_route/timing_before.rpt
 clock_slew_report build/post_route/clock_slew_before.rpt 0.25
 
@@ -47,8 +50,19 @@ global_route -start_incremental
 # The tree stage balances the port registers' clocks on placement parasitics. Any register that the
 # extracted routes still put more than 350 ps off the mean is moved here, with the same rules.
 lappend touched_nets {*}[balance_port_registers build/post_route/port_clocks.rpt]
+# A register that no leaf near the mean can take goes to a trunk net above its branch.
+lappend touched_nets {*}[balance_port_registers_on_trunks build/post_route/port_trunks.rpt]
 
-# HOLD AND SETUP ON THE EXTRACTED ROUTES
+# SETUP ON THE EXTRACTED ROUTES
+# By gate sizing (flow/setup_sizing.tcl), since repair_timing stops here (RSZ-0074). The functional
+# mode holds scan_en at 0, as sign-off's does; the hold repair below keeps the setup slack that this
+# step leaves. On R22's routed database it took setup from -0.682 ns at 5 endpoints to -0.026 ns at
+# 1 in four passes, resizing 20 gates.
+set_case_analysis 0 [get_ports scan_en]
+set setup_passes 10
+set resized [size_for_setup $setup_passes build/post_route/setup_sizing.rpt $dont_use_cells]
+
+# HOLD ON THE EXTRACTED ROUTES
 # Shift paths keep their hold repair, as after the tree.
 unset_case_analysis [get_ports scan_en]
 # No slew, capacitance or fanout repair here: in R17 it placed 30 sg13g2_buf_1 fanout buffers
@@ -90,17 +104,14 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
   }
 }
 puts "hold delay cells: $delay_cells in $round rounds"
-# SETUP
-# Setup is not repaired here. The repair estimates a changed net from its global route, and the
-# antenna stage's diodes have none: R22's repair stopped with RSZ-0074 on such a net, and the
-# incremental route after it was refused as congested (DRT-0352). Until the antenna stage leaves
-# global routes for its diodes, a setup miss on the extracted routes is reported and left. The
-# functional mode holds scan_en at 0, as sign-off's does.
+# Setup after the hold repair and its delay cells, in the functional mode.
 set_case_analysis 0 [get_ports scan_en]
 set failing [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]
 if {[llength $failing]} {
-  puts [format "setup not repaired: worst setup slack %.3f ns at %d endpoints" \
+  puts [format "setup after repair: worst %.3f ns at %d endpoints" \
     [get_property [lindex $failing 0] slack] [llength $failing]]
+} else {
+  puts "setup after repair: met"
 }
 detailed_placement
 check_placement -verbose
@@ -122,26 +133,20 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts "rerouting $destroyed nets"
 global_route -end_incremental -allow_congestion -congestion_report_file build/post_route/congestion.rpt
+# The antenna stage that follows routes its diodes in detail along these global routes.
+write_guides build/post_route/$design.guide
 detailed_route -output_drc build/post_route/drc.rpt -verbose 1
-
-# ANTENNAS ON THE REROUTED NETS
-# R17's reroute left 24 antenna nets, which the antenna stage had cleared; the same rounds follow.
-set antenna_rounds 0
-while {[check_antennas -report_file build/post_route/antennas_rerouted.rpt] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp
-  detailed_route -output_drc build/post_route/drc.rpt -verbose 1
-  incr antenna_rounds
-}
 
 # CHECKS
 set channel [open build/post_route/drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
+# Antennas are counted here and repaired in the next stage.
 set antennas [check_antennas -report_file build/post_route/antennas.rpt]
 set summary [open build/post_route/post_route.rpt w]
-puts $summary "antenna rounds after the reroute  $antenna_rounds"
-puts $summary "router markers                    $markers"
-puts $summary "antenna violations                $antennas"
+puts $summary "hold delay cells              $delay_cells"
+puts $summary "router markers                $markers"
+puts $summary "antenna violations to repair  $antennas"
 close $summary
 puts [exec cat build/post_route/post_route.rpt]
 

@@ -1,0 +1,126 @@
+# SETUP BY SIZING ON THE EXTRACTED ROUTES
+# The repair stage's setup step. repair_timing cannot run on the routed database: every move
+# re-estimates the nets that it touches from global routes, and on R22's routed database the
+# router gave some nets routes that miss their pins (RSZ-0074: net16219 with the route stage's
+# guides read back, u_filter.bank_read_data[37] with a fresh global route), while without an
+# incremental global route its pin swaps crashed in the router's callbacks. This step only changes
+# the drive strength of gates on the worst path, so no net gets new pins and each keeps its
+# extracted parasitics; the timer sees the new pin capacitances at once. A change stays only where
+# it raises the path's endpoint slack by at least 2 ps without lowering the worst slack or adding a
+# slew or capacitance miss.
+# Returns the instances that were resized.
+
+# Larger drives of the same function, smallest first: sg13g2_nand2_1 gives sg13g2_nand2_2.
+proc larger_drives {master dont_use} {
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive]} { return {} }
+  set found {}
+  foreach cell [get_lib_cells -quiet ${base}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other] || $other <= $drive} continue
+    set banned 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} { set banned 1 }
+    }
+    if {!$banned} { lappend found [list $other $name] }
+  }
+  return [lmap entry [lsort -integer -index 0 -unique $found] { lindex $entry 1 }]
+}
+
+proc endpoint_slack {pin_name} {
+  set path [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay max] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+# A larger gate loads its driver more: no change may add a slew or capacitance miss. Sizing
+# changes no fanout. (The timer's fanout count crashed here, in CheckFanouts.)
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Gates that the sizing may change: combinational cells of the logic, not the clock network,
+# not the hold delay cells and not the tie or physical cells.
+proc sizable {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master isSequential]} { return 0 }
+  foreach pattern {sg13g2_dlygate* sg13g2_tie* sg13g2_fill* sg13g2_decap* sg13g2_antenna* sg13g2_*lgcp* sg13g2_sdf* sg13g2_df* sg13g2_dl*} {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    set net [$term getNet]
+    if {$net ne "NULL" && ([string match clk* [$net getName]] || [$net getSigType] eq "CLOCK")} { return 0 }
+  }
+  return 1
+}
+
+# Size the gates on the path to each failing endpoint, worst first, for up to max_rounds passes over
+# the failing endpoints; a pass that changes nothing ends it.
+proc size_path {path dont_use report round resized_name} {
+  upvar $resized_name resized
+  # The path's objects are gone once a cell changes, so names are taken first.
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set drivers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    lappend drivers [get_full_name $pin]
+  }
+  set changes 0
+  set seen {}
+  foreach pin_name $drivers {
+    set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+    if {[dict exists $seen [$inst getName]] || ![sizable $inst]} continue
+    dict set seen [$inst getName] 1
+    set original [[$inst getMaster] getName]
+    set floor [sta::worst_slack -max]
+    set electrical [electrical_misses]
+    set best_cell ""
+    set best_slack [endpoint_slack $endpoint]
+    foreach cell [larger_drives $original $dont_use] {
+      replace_cell [$inst getName] $cell
+      set slack [endpoint_slack $endpoint]
+      if {$slack > $best_slack + 0.002 && [sta::worst_slack -max] >= $floor - 1e-4
+          && [electrical_misses] <= $electrical} {
+        set best_slack $slack
+        set best_cell $cell
+      }
+    }
+    replace_cell [$inst getName] [expr {$best_cell eq "" ? $original : $best_cell}]
+    if {$best_cell ne ""} {
+      puts $report [format "pass %d  %-45s %-20s -> %-20s %s %.3f ns" $round [$inst getName] \
+        $original $best_cell $endpoint $best_slack]
+      dict set resized [$inst getName] $best_cell
+      incr changes
+    }
+  }
+  return $changes
+}
+
+proc size_for_setup {max_rounds report_file dont_use} {
+  set report [open $report_file w]
+  set resized {}
+  set failing [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]
+  puts $report [format "worst setup slack before %.3f ns, %d failing endpoints" [sta::worst_slack -max] [llength $failing]]
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    set endpoints [lmap path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 \
+      -endpoint_path_count 1 -sort_by_slack] { get_full_name [get_property $path endpoint] }]
+    if {![llength $endpoints]} break
+    set changes 0
+    foreach endpoint $endpoints {
+      set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+      if {$path eq "" || [get_property $path slack] >= 0.0} continue
+      incr changes [size_path $path $dont_use $report $round resized]
+    }
+    if {!$changes} {
+      puts $report "pass $round: no larger drive helps any failing endpoint"
+      break
+    }
+  }
+  set failing [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]
+  puts $report [format "worst setup slack after %.3f ns, %d failing endpoints, %d gates resized" \
+    [sta::worst_slack -max] [llength $failing] [dict size $resized]]
+  close $report
+  puts [exec cat $report_file]
+  return [dict keys $resized]
+}
