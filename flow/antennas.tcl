@@ -2,9 +2,9 @@ source flow/settings.tcl
 source flow/views.tcl
 read_db build/post_route/$design.odb
 # The detailed router reroutes the nets that get diodes along the global routes of the repair
-# stage, which this stage follows: the diodes are the last edit of the routes, so that no later
-# repair has to estimate a net through a diode without a global route (R22's RSZ-0074), and the
-# nets that the repair stage rerouted get their diodes here (R18 left 24 such nets).
+# stage, which this stage follows: the diodes are the last edit of the routes, so the nets that the
+# repair stage rerouted get their diodes here (R18 left 24 such nets), in a session of their own
+# (R22's diode round in the repair stage's session was refused as congested, DRT-0352).
 read_guides build/post_route/$design.guide
 source flow/rc.tcl
 source flow/procs.tcl
