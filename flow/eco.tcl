@@ -15,6 +15,43 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use $dont_use_cells
 
+# DRAIN REGION DENSITY
+# The area of the standard cells, fillers and diodes aside, over the free area of the rectangle that
+# holds the drain paths' cells (u_drain.g_path*), where the ECO places its cells (FR-7). Macros'
+# areas inside the rectangle are not free.
+proc drain_density {block units} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match {u_drain.g_path*} [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} { error "no drain-path cell in the database" }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set free [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set w [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set h [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$w <= 0 || $h <= 0} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set free [expr {$free - double($w) * $h}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+      set used [expr {$used + double($w) * $h}]
+    }
+  }
+  return [list [expr {100.0 * $used / $free}] [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] \
+    [expr {$x1 / double($units)}] [expr {$y1 / double($units)}]]
+}
+set density_before [drain_density $block $units]
+
 # TIMING BEFORE
 # The base revision's own SPEF copies, so that the figures equal its final report.
 read_spefs [file rootname $::env(ECO_BASE)].spef
@@ -868,6 +905,9 @@ puts $channel "antenna rounds     $antenna_rounds"
 puts $channel "antenna nets       [check_antennas -report_file $out/antennas.rpt]"
 puts $channel "fillers removed    $fillers_removed"
 puts $channel "fillers placed     $fillers_placed"
+set density_after [drain_density $block $units]
+puts $channel [format "drain region       %.1f %.1f to %.1f %.1f um: density %.1f%% before, %.1f%% after" \
+  {*}[lrange $density_before 1 4] [lindex $density_before 0] [lindex $density_after 0]]
 puts $channel "\nclock leaves"
 foreach line $leaf_report { puts $channel "  $line" }
 puts $channel "\nscan chains"
