@@ -118,6 +118,15 @@ R22):
   repair stopped with RSZ-0074, and the routes after a round of diodes were
   refused as congested (DRT-0352). Not fixed yet.
 
+  Correction, from scratch sessions on R22's routed database (before the
+  antenna stage, so without diodes) in the next session: ``repair_timing
+  -setup`` stopped at its first move with RSZ-0074 there too, on
+  ``net16219`` with the route stage's guides read back and on
+  ``u_filter.bank_read_data[37]`` with a fresh global route. The diodes were
+  not the cause; the router's estimate of some routed nets is. The fix in
+  0f7a6d1 sizes gates for setup instead of calling ``repair_timing``, and
+  puts the antenna stage after the repair stage (R24).
+
 Own checks run on R22's databases before the final one: ``make check``
 (floorplan, pins, macros, starting and placed utilization) passes on the
 placed database; ``make scan-test`` shifts through all eight chains of the
