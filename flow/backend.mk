@@ -77,6 +77,8 @@ build/$(DESIGN)/final.odb: build/stamps/finish
 	cp build/synth/$(DESIGN).v build/$(DESIGN)/synth.v
 	$(BACKEND) -log build/$(DESIGN)/finish.log flow/finish.tcl
 
+$(foreach file,final.def final.v final.spef.slow final.spef.fast,build/$(DESIGN)/$(file)): build/$(DESIGN)/final.odb ;
+
 # GDS
 # The SRAM layouts hold empty views of their bit-cell parts, which the merge must accept.
 gds: build/$(DESIGN)/final.gds
