@@ -16,7 +16,7 @@ SETTINGS := flow/settings.tcl flow/views.tcl
 SDC := flow/kwdr_func.sdc flow/kwdr_shift.sdc
 STAMP := scripts/hash_stamp
 
-.PHONY: all synth floorplan place check check-fault early model-test bench image image-final global-route congestion trial-drc ci mutants lint clean FORCE
+.PHONY: all synth floorplan place check check-fault early model-test bench image image-final image-eco global-route congestion trial-drc ci mutants lint clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -104,6 +104,16 @@ image-final: build/$(DESIGN)/final.odb
 	klayout -b -r scripts/layout_image.py -rd def_file=build/$(DESIGN)/final.def \
 	  -rd png_file=$(CURDIR)/build/$(DESIGN)/final.png -rd width=900 -rd height=600 \
 	  -rd routing_file=$(CURDIR)/build/$(DESIGN)/final_routing.png -rd routing_width=2400 -rd routing_height=1600
+
+# Drain region before and after the ECO, its new cells marked in black in the second picture.
+ECO_WINDOW := 1339.7,241.9,2979.8,922.3
+image-eco: build/$(DESIGN)/final.def build/eco/final.def
+	awk '/^new cells *$$/ {section = 1; next} section && /^  / && NF {print $$1; count++; next} section {exit} END {exit !count}' \
+	  build/eco/edit.rpt > build/eco/new_cells.txt || { echo "build/eco/edit.rpt lists no new cells"; exit 1; }
+	klayout -b -r scripts/layout_image.py -rd def_file=build/$(DESIGN)/final.def -rd window=$(ECO_WINDOW) \
+	  -rd png_file=$(CURDIR)/build/eco/drain_before.png -rd width=1200 -rd height=600
+	klayout -b -r scripts/layout_image.py -rd def_file=build/eco/final.def -rd window=$(ECO_WINDOW) \
+	  -rd highlight_file=build/eco/new_cells.txt -rd png_file=$(CURDIR)/build/eco/drain_after.png -rd width=1200 -rd height=600
 
 # GLOBAL ROUTE
 # Outside CI, because rip-up on an overflowing placement takes several times the placement's run time.
