@@ -104,6 +104,14 @@ for {set round 0} {$round < $hold_rounds} {incr round} {
   }
 }
 puts "hold delay cells: $delay_cells in $round rounds"
+
+# SLEW AND CAPACITANCE
+# With both test controls free, since sign-off checks each mode and a repair skips a net under case
+# analysis. R24 left three SRAM address pins and one flop output over their limits.
+unset_case_analysis [get_ports test_mode]
+set electrical [size_for_electrical build/post_route/electrical.rpt $dont_use_cells]
+set_case_analysis 0 [get_ports test_mode]
+
 # Setup after the hold repair and its delay cells, in the functional mode.
 set_case_analysis 0 [get_ports scan_en]
 set failing [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]

@@ -124,3 +124,84 @@ proc size_for_setup {max_rounds report_file dont_use} {
   puts [exec cat $report_file]
   return [dict keys $resized]
 }
+
+# SLEW AND CAPACITANCE BY SIZING
+# The repair stage's electrical step, after the hold delay cells. R24's final database kept three
+# SRAM address pins over their 0.595 ns slew limit (buf_8 and o21ai_1 drivers on 0.35 pF of wire)
+# and one flop output at 302 fF against 300. The driver of each missing pin goes to the smallest
+# larger drive of its function (flops included) that clears the miss without adding another or
+# lowering the worst setup slack. A macro input that no larger driver serves gets a buffer beside
+# it. Returns the instances that were resized or added.
+proc electrical_violators {} {
+  set file [file join [pwd] build/post_route/electrical_violators.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+proc net_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} { return "" }
+  if {[get_property $pin direction] eq "output"} { return [[sta::sta_to_db_pin $pin] getInst] }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return ""
+}
+
+proc size_for_electrical {report_file dont_use} {
+  set report [open $report_file w]
+  set resized {}
+  set violators [electrical_violators]
+  puts $report "slew and capacitance misses before: [llength $violators]"
+  foreach pin $violators {
+    set inst [net_driver $pin]
+    if {$inst eq "" || [[$inst getMaster] isBlock]} {
+      puts $report "  $pin: no driver that can be sized"
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    set misses [electrical_misses]
+    set floor [expr {min(0.0, [sta::worst_slack -max])}]
+    set chosen ""
+    foreach cell [larger_drives $original $dont_use] {
+      replace_cell [$inst getName] $cell
+      if {[electrical_misses] < $misses && [sta::worst_slack -max] >= $floor - 1e-4} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell [$inst getName] $original
+      set term [sta::sta_to_db_pin [get_pins $pin]]
+      if {[get_property [get_pins $pin] direction] eq "input" && [[$term getInst] getMaster] ne "NULL"
+          && [[[$term getInst] getMaster] isBlock]} {
+        # A macro pin at the end of a long wire: a buffer beside the pin takes the wire's end.
+        set box [$term getBBox]
+        set index [dict size $resized]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
+          -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
+          -buffer_name electrical_buffer_$index -net_name electrical_net_$index
+        puts $report [format "  %-60s %s: no larger drive clears it; electrical_buffer_%d beside the pin" $pin $original $index]
+        dict set resized electrical_buffer_$index sg13g2_buf_4
+      } else {
+        puts $report [format "  %-60s %s: no larger drive clears it" $pin $original]
+      }
+    } else {
+      puts $report [format "  %-60s %s -> %s (%s)" $pin $original $chosen [$inst getName]]
+      dict set resized [$inst getName] $chosen
+    }
+  }
+  puts $report "slew and capacitance misses after: [llength [electrical_violators]]"
+  close $report
+  puts [exec cat $report_file]
+  return [dict keys $resized]
+}
