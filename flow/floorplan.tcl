@@ -24,19 +24,14 @@ set units_per_um [$block getDbUnitsPerMicron]
 # NOTCH
 # No cell may be placed in the notch, and the power grid script blocks every routing layer there.
 # The cells' wells and implants reach 0.24 um past their outlines (R18's GDS), so the rows of the
-# west leg end one site short of the notch line, and the row just below the notch stops at the
-# notch's west line. The notch then holds no shape of the block.
+# west leg and the row just below the notch end one site short of the notch's west line. In R24
+# that row ran up to the line, and its last filler's pSD reached 0.07 um into the notch's corner.
 odb::dbBlockage_create $block [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $width] [to_dbu $height]
 set notch_row_end [to_dbu [expr {$notch_x - $site_width}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [to_dbu $notch_y]} {
-    set row_end $notch_row_end
-  } elseif {[$box yMax] == [to_dbu $notch_y]} {
-    set row_end [to_dbu $notch_x]
-  } else {
-    continue
-  }
+  if {[$box yMax] < [to_dbu $notch_y]} continue
+  set row_end $notch_row_end
   if {[$box xMax] <= $row_end} continue
   lassign [$row getOrigin] origin_x origin_y
   set sites [expr {($row_end - $origin_x) / [$row getSpacing]}]
