@@ -87,10 +87,11 @@ with the testbench of the same change.
        synthesis.
      - free-sink script after clock tree synthesis, frozen check of the
        ECO revision
-     - open: the clock-leaf check passes on the first trees (R5), on R13 and
-       on R17's final database; the ECO stages joined each new flop to a
-       drain leaf with a free sink (7 to 8 and 6 to 7 sinks, E1, on R17's
-       database); the ECO's frozen check on a clean base is not run yet
+     - open: the clock-leaf check passes on the first trees (R5), on R13,
+       on R17's final database and on R24's (the clean build); the ECO
+       stages joined each new flop to a drain leaf with a free sink (7 to 8
+       and 6 to 7 sinks, E1, on R17's database); the ECO's frozen check on
+       R24's database is in E2
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
@@ -125,7 +126,8 @@ with the testbench of the same change.
        wider spine, and only used bits cross (528 wires).
      - global-route congestion map of the spine
      - closed: spine 8 overflow in 9,203 gcells (R2); 0 in 11,782 (R12);
-       the block routes in detail with no router marker (R17) and passes
+       the block routes in detail with no router marker (R17, and R24 from
+       a clean build with 7 gcells of overflow at macro edges) and passes
        sign-off's routing check (R18)
    * - DR-10
      - A configuration packet waits for the drain of the tile before it and
@@ -388,9 +390,10 @@ with the testbench of the same change.
        hand-off GDS
      - open: no grid shape in the notch (R12), but the notch check of R18's
        GDS found cell wells, implants and Metal1 rails up to 0.24 um inside
-       it and the boundary marker over it; the rows now end short of the
-       notch lines and the boundary is drawn as the L (R22), whose build has
-       not reached a GDS yet
+       it and the boundary marker over it; with the west leg's rows one site
+       short and the boundary drawn as the L, R24's GDS has one pSD polygon
+       0.07 um inside the notch's corner, from the row just below the notch,
+       which now also ends one site short (c4152d0, not yet built)
    * - FR-9
      - ``check_power_grid`` passed while ``VDD!`` of three turned buffers
        had no connection, so nothing would catch a lost connection of the

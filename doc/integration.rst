@@ -10,10 +10,8 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database is R17's, which the full sign-off run R18 checked (built at commit
-9c82f99). The clean build R22 has not reached a final database yet; when one
-is built, the pin table and the views are regenerated from it (section
-Pins).
+database is R24's, a clean build by make with the flow of commit 634b976.
+The pin table and the views in views/ are generated from it.
 
 
 Outline
@@ -41,7 +39,7 @@ The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
 ``OVERLAP`` polygon gives the L, and the obstructions on Metal1 to TopMetal1
 are two rectangles a layer that leave the notch out, so the statistics
 engine can be placed and routed in the notch. From the abstract written from
-R18's database:
+R24's database (the same as R18's):
 
 ::
 
@@ -59,32 +57,24 @@ Shapes at the notch lines
 -------------------------
 
 ``make notch-check`` reads the hand-off GDS and lists every layer that has
-area inside the notch. On R18's GDS it fails:
+area inside the notch. On R18's GDS, whose rows ran up to the notch lines,
+Metal1 rails, Activ, Cont, pSD and NWell reached up to 0.24 um into the
+notch, and the boundary marker covered all of it. Since d5c2c1f the rows of
+the west leg end one site short of the notch line, and the GDS stage draws
+the boundary marker as the L. On R24's GDS one shape is left:
 
-=================== ==================================== ================
-layer (GDS)         where                                reach into notch
-=================== ==================================== ================
-Metal1 8/0, 8/2     south line, x = 1,791.84 to 2,182    0.22 um
-Metal1 labels 8/25  35 ``VSS`` labels of the same rails
-Activ 1/0           south line                           0.15 um
-Cont 6/0            south line                           0.08 um
-pSD 14/0            both lines                           0.24 um
-NWell 31/0          west line                            0.24 um
-prBoundary 189/4    the whole notch                      895.86 um
-=================== ==================================== ================
+=================== ======================================== ================
+layer (GDS)         where                                    reach into notch
+=================== ======================================== ================
+pSD 14/0            the notch's corner, x = 1,791.84 to      0.07 um
+                    1,791.91, y = 1,096.20 to 1,096.38
+=================== ======================================== ================
 
-The rows of the long leg and of the west leg end exactly on the notch lines,
-and the cells' rails, wells and implants reach up to 0.24 um past their
-rows. The same overhang of 0.24 um appears at the west and east die edges.
-The boundary marker is the DEF's die area, which is the full rectangle.
-
-The floorplan now ends the rows of the west leg one site short of the notch
-line and stops the row just below the notch at its west line, and the GDS
-stage draws the boundary marker as the L (d5c2c1f). No GDS has been built
-with these yet, so until the notch check passes on one, the chip must treat
-the notch as starting 0.24 um further in, keep its own Metal1, wells and
-diffusion at the kit's spacing from there, and drop the block's boundary
-marker over the notch at the merge.
+It is the implant of the last filler in the row just below the notch, which
+still ran up to the notch line. That row now also ends one site short
+(c4152d0), which the next build will show. Until the check passes on a
+hand-off GDS, the chip must keep its own implants and wells at the kit's
+spacing from a point 0.07 um inside the notch's corner.
 
 ``make notch-check-fault`` draws a Metal2 square in the notch of a copy of
 the GDS and passes only if the check reports it.
@@ -107,7 +97,7 @@ south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R18`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R24`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -213,15 +203,15 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R18's database give the clock insertion delay as a
-minimum and a maximum clock-tree path:
+The Liberty models of R24's database give the clock insertion delay as a
+minimum and a maximum clock-tree path (R18's in brackets):
 
-=============== ================ ================
-clock           slow corner      fast corner
-=============== ================ ================
-``clk``         2.72 to 5.62 ns  1.21 to 2.69 ns
-``s_axis_aclk`` 1.42 to 1.90 ns  0.64 to 0.82 ns
-=============== ================ ================
+=============== ============================== ==============================
+clock           slow corner                    fast corner
+=============== ============================== ==============================
+``clk``         1.89 to 4.81 ns (2.72 to 5.62) 0.88 to 2.39 ns (1.21 to 2.69)
+``s_axis_aclk`` 1.18 to 1.81 ns (1.42 to 1.90) 0.52 to 0.78 ns (0.64 to 0.82)
+=============== ============================== ==============================
 
 
 Resets
