@@ -224,6 +224,16 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# CLOCK BUFFER DRIVE
+# The builder sizes its buffers for the load it estimates, and some drive long nets: in R24
+# clkbuf_5_0_0_clk_regs, a sg13g2_buf_8 on 0.56 pF, gave its loads 1.0 ns of slew on the routes,
+# and bank 0's write_address[5] (the end of chain 2, so a port register) came 1.08 ns after the
+# port registers' mean, against sign-off's 0.5 ns. Drivers of nets with more than 150 ps at a load
+# go up a size, a round at a time.
+puts "sized up [size_clock_drivers 0.15 3] clock buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM READ PORTS
 # Every SRAM read port needs its macro clocked about 0.4 ns ahead of its capture registers, and the
 # tree clocks both alike. Buffers on the capture registers' clock pins delay them, one a leaf per

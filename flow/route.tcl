@@ -45,6 +45,9 @@ set hold_margin 0.05
 set electrical_margin 20
 # test_mode is freed for the electrical repairs only, because the repair skips a net under case
 # analysis (R19: 3.80 ns of slew on the lane clock gates' test enable, limit 2.51).
+# The clock buffers are sized once more on the global routes, which give long tree nets two to
+# four times the slew of the placement estimate (R24: 1.0 ns at clkbuf_7_1_0_clk_regs/A).
+puts "sized up [size_clock_drivers 0.3 3] clock buffers on the global routes"
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
