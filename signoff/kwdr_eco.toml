@@ -5,6 +5,7 @@ design = "build/eco/tree/design.json"
 netlist = "build/eco/synth/kwdr.v"
 database = "build/eco/final.odb"
 layout = "build/eco/final.gds"
+handoff = "build/handoff_eco"
 
 [files]
 synth = "$netlist"
@@ -61,6 +62,19 @@ scheme = "qualified"
 from = ["u_input.u_fifo.entry"]
 to = ["u_input.u_fifo.head_word"]
 reason = "FIFO words, read only at slots that the synchronized write pointer has passed"
+
+# The committed copies in views/eco/ against those that make handoff-eco has just written
+[[rebuilt]]
+committed = "views/eco/kwdr.lef"
+built = "$handoff/kwdr.lef"
+
+[[rebuilt]]
+committed = "views/eco/kwdr_slow.lib"
+built = "$handoff/kwdr_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/kwdr_fast.lib"
+built = "$handoff/kwdr_fast.lib"
 
 # The block's share of the 3% static drop; the chip's grid takes the other half
 [[goal]]
