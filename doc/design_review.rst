@@ -363,8 +363,12 @@ with the testbench of the same change.
      - Reserve one free load on those nets near each gain-select stage and
        check it with the clock-leaf script.
      - clock-leaf script after the tree, ECO run
-     - open: the ECO stages on R17's database needed no new buffer on the
-       nets that the new flops read (E1); not yet run on a clean base
+     - open: on R24's database (E2) the nets that the new flops read took
+       them without a new buffer, but each new ``group_halve`` flop drove 13
+       loads of the copied cones against the limit of 8, which sign-off's
+       electrical check failed; the ECO stage now puts the farthest loads
+       of such a net behind a buffer (two buffers on R24's database, not yet
+       in a sign-off run)
    * - FR-7
      - The drain region's 60% density for the ECO is not set or measured,
        and whether refilled fillers count toward the ECO's 200-cell limit
@@ -373,9 +377,10 @@ with the testbench of the same change.
      - Measure the strip's density at placement and state the filler rule
        with the ECO.
      - ECO run
-     - open: refilled fillers do not count toward the 200 cells and are
-       reported apart (E1: 88 cells added and 0 moved by sign-off's count);
-       the strip's density is not measured yet
+     - closed: refilled fillers do not count toward the 200 cells and are
+       reported apart (E2: 62 cells added and 0 moved by sign-off's count,
+       121,496 fillers out and 121,455 back); the drain region's density is
+       38.5% before the ECO and 38.6% after it (E2), under the specification's 60%
    * - FR-8
      - The east bank column stands on the notch line, so its top bank's
        halo and the Metal5 straps over it reach into the notch, which the
