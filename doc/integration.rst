@@ -136,10 +136,10 @@ crossings must stay within the other 1.5%. The block's sign-off
 configuration holds its share by a goal on ``ir_drop_pct``.
 
 ============ ============ ============================
-rail         block share  measured, R18 (157.8 mW)
+rail         block share  measured, R24 (154.2 mW)
 ============ ============ ============================
-``VDD``      1.5%         0.14%
-``VSS``      1.5%         0.75%
+``VDD``      1.5%         0.15%
+``VSS``      1.5%         0.65%
 ============ ============ ============================
 
 
@@ -290,10 +290,11 @@ target into its own folder:
      - the same
 
 Each generated view names its make target and generator in its first line.
-The base revision's LEF and Liberty models are also committed in views/, and
-sign-off's rebuilt check compares them with the ones just built. The views in
-views/ were written from R18's database. The ECO revision's views are not
-built yet, since its database does not exist.
+The LEF and Liberty models of both revisions are also committed, the base
+revision's in views/ and the ECO revision's in views/eco/, and each sign-off
+configuration's rebuilt check compares them with the ones just built. They
+were written from R24's database and from E2's, the ECO on it. The two LEF
+files are the same below their first line.
 
 The Liberty models are written from the functional SDC without its driving
 cells, one corner in each session, with that corner's SPEF and propagated

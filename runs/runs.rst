@@ -260,17 +260,38 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; 0 antenna nets
      - 1.283 cell area
      - `E1 <e01_eco_development.rst>`_
+   * - R24
+     - c763785 (to the route stage), 634b976 (repair stage on); sign-off at b8d9516
+     - clean build by make to GDS and views of both revisions; full sign-off run (SIGNOFF FAIL: clocks; electrical open)
+     - +0.059 (sign-off); -0.646 before the repair stage
+     - 0
+     - +0.020 fast (sign-off)
+     - 7 in the route stage
+     - DRC and LVS pass; 0 router markers; antenna nets 374, 14, 1, 0 in the antenna stage after the repair stage
+     - 1.266 cell area
+     - `R24 <r24_clean_build.rst>`_
+   * - E2
+     - 67b0573 (4 threads), on R24's final database; sign-off at 74d2803
+     - ECO to GDS and views; full sign-off run (@E2_VERDICT@)
+     - met (the stages' extraction)
+     - 0
+     - met
+     - 
+     - 0 router markers; 0 antenna nets
+     - 
+     - `E2 <e02_eco_on_clean_base.rst>`_
 
 
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R18's database, R17's
-routed block after the repair stage of commit 9c82f99. ``make image-final``
-draws them from ``build/kwdr/final.def``. The first shows the macros by role
-and the standard cells coloured by unit, the second the signal wires by layer.
-Neither shows the power grid. The drawn signal wires add up to 6.03 m, the
-length that R18 reports. Synthesis flattens the block, so only flops and a
-few other cells keep their unit in the name. ``scripts/layout_image.py``
-gives every other cell the unit that most of its neighbours on nets of at
-most 24 pins belong to.
+``runs/layout.png`` and ``runs/layout_routing.png`` show R24's final
+database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
+first shows the macros by role and the standard cells coloured by unit, the
+second the signal wires by layer. Neither shows the power grid. Synthesis
+flattens the block, so only flops and a few other cells keep their unit in
+the name. ``scripts/layout_image.py`` gives every other cell the unit that
+most of its neighbours on nets of at most 24 pins belong to.
+``runs/e02_drain_before.png`` and ``runs/e02_drain_after.png`` show the
+drain region of R24's and E2's databases, with the ECO's cells in black
+(``make image-eco``).
