@@ -829,6 +829,53 @@ while {[llength $candidates]} {
 }
 puts "added [llength $added_cells] cells, removed [llength $removed_cells]"
 
+# NEW NETS OVER THE FANOUT LIMIT
+# The kit's limit of 8 loads holds for the new cells too: in E2 each group_halve flop drove 13, which
+# sign-off's electrical check failed. The loads of such a net farthest from its driver go behind a
+# buffer of their own at their centre, seven at a time.
+set fanout_limit 8
+set fanout_buffers 0
+foreach inst $added_cells {
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} continue
+    set net [$term getNet]
+    while {[load_count $net] > $fanout_limit} {
+      lassign [dict get $places $inst] dx dy
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [is_diode [$load getInst]]} continue
+        set target [expr {[dict exists $places [$load getInst]] ? [dict get $places [$load getInst]] : [[$load getInst] getLocation]}]
+        lappend loads [list $load [expr {abs([lindex $target 0] - $dx) + abs([lindex $target 1] - $dy)}] {*}$target]
+      }
+      set far [lrange [lsort -real -decreasing -index 1 $loads] 0 6]
+      set pins {}
+      set xs {}
+      set ys {}
+      foreach load $far {
+        lassign $load load_term distance x y
+        lappend pins [get_pins "[[$load_term getInst] getName]/[[$load_term getMTerm] getName]"]
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      set name eco_fanout_$fanout_buffers
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name $name -net_name ${name}_net
+      # The tool may append a number to the names, so the buffer is found through its loads.
+      set buffer_net [[lindex $far 0 0] getNet]
+      set buffer [[driver_of $buffer_net] getInst]
+      lappend added_cells $buffer
+      dict set places $buffer [list $x $y]
+      dict set touched_nets [$net getName] 1
+      dict set touched_nets [$buffer_net getName] 1
+      incr fanout_buffers
+    }
+  }
+}
+puts "buffers for new nets over the fanout limit: $fanout_buffers"
+
 # PLACEMENT
 # Fillers go, and only the new cells are legalized: every other cell is locked meanwhile.
 set fillers_removed 0
