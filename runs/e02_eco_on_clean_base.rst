@@ -93,8 +93,51 @@ Sign-off
 ========
 
 ``make eco-signoff`` in R24's checkout at commit 74d2803 (the views of
-both revisions and the pending list committed), from 18:39, beside the
-base revision's sign-off run.
+both revisions and the pending list committed), from 18:39 to 20:33,
+beside the base revision's sign-off run. The ECO revision's scan shift test
+passed through all eight chains (chain 7 with 1,110 flops). The notch check
+of its GDS failed as R24's did, on the same pSD polygon.
+
+Verdict ``SIGNOFF FAIL kwdr_eco (not signed off): 28 passed; failed: rtl,
+clocks; open: electrical``. The figures went to ``runs/signoff.csv``.
+
+=========== ====== ===========================================================
+check       result figure or what failed
+=========== ====== ===========================================================
+bench       pass   16 of 16; 2,048 cycles per tile
+coverage    pass   lines 99.7%, branches 99.0%
+mutants     pass   100% of all, 80% of control
+gatesim     pass   24 of 24
+equiv       pass   6 of 6, against the resynthesized patched RTL
+frozen      pass   7 of 7: ports, pins, pin order, outline, clock tree and
+                   placement, with 2 and 3 changes allowed by ``except``
+rtl         fail   525 of 9,178 registers' next states and 316 of 4,256
+                   macro inputs differ from the patched RTL, most outside the
+                   drain paths (``u_input.control_word[0]`` first); 393 RTL
+                   and 48 netlist registers have no partner
+slack       pass   39 of 39; worst setup +0.061 ns, worst hold +0.020 ns
+clocks      fail   the base revision's miss: ``write_address[5]`` of bank 0
+                   1.079 ns after the mean
+electrical  open   the base revision's misses, and each new ``group_halve``
+                   flop at fanout 13 against 8
+antenna     pass
+drc, lvs    pass   no marker; 12 of 12
+goals       pass   4 of 4: ``eco_cells`` 62 of at most 200, die area,
+                   cycles, IR drop
+=========== ====== ===========================================================
+
+Every other check passes: lock, rebuilt (the ECO revision's views
+committed from this run), design, size, structure, placement, grid,
+crossings, macros, parasitics, corners, power, ir, routing, constrained,
+exceptions and sdc.
+
+The ``rtl`` failure has the same counts as E1 on R17's database. The
+checker reads the patched tree's RTL with the same options as the base
+revision's, whose ``rtl`` check passes on the same netlist outside the
+drain paths, and ``equiv`` proves the ECO netlist equal to the netlist that
+synthesis makes from the patched RTL. The unpartnered netlist registers
+include ``u_input.g_log2[0].u_log2.table_base``, which the RTL computes
+combinationally. We have not found the cause.
 
 Trial: the ECO with the fanout step
 ===================================

@@ -272,13 +272,13 @@ edges. Area is standard-cell area without macros.
      - `R24 <r24_clean_build.rst>`_
    * - E2
      - 67b0573 (4 threads), on R24's final database; sign-off at 74d2803
-     - ECO to GDS and views; full sign-off run (@E2_VERDICT@)
-     - met (the stages' extraction)
+     - ECO to GDS and views; full sign-off run (SIGNOFF FAIL: rtl, clocks; electrical open)
+     - +0.061 (sign-off)
      - 0
-     - met
+     - +0.020 fast (sign-off)
      - 
-     - 0 router markers; 0 antenna nets
-     - 
+     - DRC and LVS pass; 0 router markers; 0 antenna nets
+     - 1.266 cell area
      - `E2 <e02_eco_on_clean_base.rst>`_
 
 

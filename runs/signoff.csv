@@ -1,15 +1,30 @@
 name,figure,value
 kwdr,bench_cycles_per_tile,2048
-kwdr,cell_area_um2,1.2824e+06
+kwdr,cell_area_um2,1.26584e+06
 kwdr,core_area_um2,5.94941e+06
 kwdr,die_area_um2,5.94941e+06
-kwdr,excepted_endpoints,3808
+kwdr,excepted_endpoints,3814
 kwdr,exceptions,16
-kwdr,hold_slack_ns,-0.006205
+kwdr,hold_slack_ns,0.020454
 kwdr,max_delays_ns,8.474
 kwdr,period_ns,8.474
-kwdr,power_mw,157.759
-kwdr,setup_slack_ns,-2.50136
-kwdr,synth_cells,121642
-kwdr,timed_endpoints,41064
-kwdr,wire_length_um,6.03009e+06
+kwdr,power_mw,154.218
+kwdr,setup_slack_ns,0.058606
+kwdr,synth_cells,121638
+kwdr,timed_endpoints,41051
+kwdr,wire_length_um,5.98485e+06
+kwdr_eco,bench_cycles_per_tile,2048
+kwdr_eco,cell_area_um2,1.26639e+06
+kwdr_eco,core_area_um2,5.94941e+06
+kwdr_eco,die_area_um2,5.94941e+06
+kwdr_eco,eco_cells,62
+kwdr_eco,excepted_endpoints,3814
+kwdr_eco,exceptions,16
+kwdr_eco,hold_slack_ns,0.020454
+kwdr_eco,max_delays_ns,8.474
+kwdr_eco,period_ns,8.474
+kwdr_eco,power_mw,154.227
+kwdr_eco,setup_slack_ns,0.061321
+kwdr_eco,synth_cells,121277
+kwdr_eco,timed_endpoints,41059
+kwdr_eco,wire_length_um,5.98952e+06
