@@ -87,11 +87,12 @@ with the testbench of the same change.
        synthesis.
      - free-sink script after clock tree synthesis, frozen check of the
        ECO revision
-     - open: the clock-leaf check passes on the first trees (R5), on R13,
+     - closed: the clock-leaf check passes on the first trees (R5), on R13,
        on R17's final database and on R24's (the clean build); the ECO
        stages joined each new flop to a drain leaf with a free sink (7 to 8
-       and 6 to 7 sinks, E1, on R17's database); the ECO's frozen check on
-       R24's database is in E2
+       and 6 to 7 sinks, E1, on R17's database; 3 to 4 and 4 to 5, E2, on
+       R24's), and sign-off's frozen check passes on E2 with the clock tree
+       unchanged but for the two new sinks
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
