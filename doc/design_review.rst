@@ -128,7 +128,8 @@ with the testbench of the same change.
      - global-route congestion map of the spine
      - closed: spine 8 overflow in 9,203 gcells (R2); 0 in 11,782 (R12);
        the block routes in detail with no router marker (R17, and R24 from
-       a clean build with 7 gcells of overflow at macro edges) and passes
+       a clean build, whose global route left 7 gcells one track over
+       capacity in a column at x = 1,159 um) and passes
        sign-off's routing check (R18)
    * - DR-10
      - A configuration packet waits for the drain of the tile before it and

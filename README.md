@@ -31,14 +31,14 @@ final database. Records are in [runs/](runs/runs.rst).
 | cycles per tile, sustained workload | at most 2,176 | 2,048, both revisions | R24, E2 (bench) |
 | bench, coverage, mutants, gate-level simulation | all pass | pass, both revisions; base lines 99.7%, branches 99.0%, mutants 100% and 80% of control | R24, E2 |
 | equivalence, final netlist against synthesis and RTL | proved | base: `equiv` and `rtl` pass; ECO: `equiv` passes, `rtl` fails (525 of 9,178 registers differ from the patched RTL, most outside the drain paths; cause not found) | R24, E2 |
-| die area (locked goal) | at most 5,950,000 um2 | 5,949,410 um2, the frozen outline | R24 |
+| die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | R24 |
 | starting utilization of the free area | 46% | 45.9% | R24 |
 | placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns | -0.133 ns | R24 |
 | setup and hold on the extracted routes, every corner | met | met, both revisions (sign-off `slack`, 39 of 39) | R24, E2 |
 | port-register clock spread (sign-off `clocks`) | within 0.5 ns of the mean | fails: bank 0's `write_address[5]`, the end of scan chain 2, 1.08 ns after the mean at the slow corner | R24, E2 |
 | slew, capacitance, fanout (sign-off `electrical`) | no miss | open: three SRAM address pins over their slew limit (worst 0.732 ns against 0.595) and one flop output at 301.7 fF against 300; in the ECO revision also the new `group_halve` flops at fanout 13 against 8 | R24, E2 |
 | antennas | none | none, both revisions | R24, E2 |
-| global-route overflow, router markers | none | 7 gcells of zero capacity at macro edges; 0 markers | R24 |
+| global-route overflow, router markers | none | overflow 7 by the route stage's count; 0 router markers | R24 |
 | static IR drop | 3% (the block's goal 1.5%) | 0.65% (7.8 mV) worst static drop at 154.2 mW | R24 |
 | DRC and LVS of the GDS | pass | pass, both revisions: no marker in the kit's decks, LVS 12 of 12 | R24, E2 |
 | notch free of the block's shapes (own check) | no shape on any layer | fails: one pSD polygon 0.07 um into the notch's corner | R24, E2 |
