@@ -92,8 +92,8 @@ The drain region before and after the ECO, with the ECO's cells in black
 Sign-off
 ========
 
-``make eco-signoff`` in R24's checkout at commit 74d2803 (the views of
-both revisions and the pending list committed), from 18:39 to 20:33,
+``make eco-signoff`` in R24's checkout at commit 74d2803, which is b8d9516
+with 6d9d68e (the ECO revision's views and the pending list) applied on top, from 18:39 to 20:33,
 beside the base revision's sign-off run. The ECO revision's scan shift test
 passed through all eight chains (chain 7 with 1,110 flops). The notch check
 of its GDS failed as R24's did, on the same pSD polygon.

@@ -271,7 +271,7 @@ edges. Area is standard-cell area without macros.
      - 1.266 cell area
      - `R24 <r24_clean_build.rst>`_
    * - E2
-     - 67b0573 (4 threads), on R24's final database; sign-off at 74d2803
+     - 67b0573 (4 threads), on R24's final database; sign-off at 74d2803 (b8d9516 with 6d9d68e)
      - ECO to GDS and views; full sign-off run (SIGNOFF FAIL: rtl, clocks; electrical open)
      - +0.061 (sign-off)
      - 0

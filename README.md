@@ -19,7 +19,7 @@ last build, R24, ran by make from an empty build folder to the GDS and
 hand-off views of both revisions: `make route` at c763785, then
 `make -j2 handoff handoff-eco` at 634b976 (no input of the stages up to
 routing differs between the two). Sign-off ran on both revisions in R24's
-checkout, the base revision at b8d9516 and the ECO revision at 74d2803
+checkout, the base revision at b8d9516 and the ECO revision at 74d2803 (b8d9516 with 6d9d68e, the ECO revision's views, applied on top)
 (`make signoff-base` and `make eco-signoff`, which `make signoff` runs side
 by side; no input of a flow stage changed between 634b976 and either). The ECO revision is E2, the ECO on R24's
 final database. Records are in [runs/](runs/runs.rst).
