@@ -53,6 +53,40 @@ R24's database (the same as R18's):
 The obstructions extend 0.63 um past the south and north edges because the
 TopMetal1 straps end there, as do some of the supply pins.
 
+Pin antenna areas
+-----------------
+
+Every signal pin of the abstract carries the antenna areas of the block's
+own cells on its port net, so the chip's router and antenna repair count them
+when they check the chip's wires to that pin. ``ANTENNAGATEAREA`` is the sum
+of the gate areas of the cell inputs on the net, and ``ANTENNADIFFAREA`` the
+sum of the diffusion areas of the net's driver and of any antenna diode on
+it, both in um2 as the cell LEF gives them. A pin without gate or diffusion
+area has no line for it. The abstract gives no area of the block's own wires
+on these nets. The chip's own metal on them is the chip's to repair.
+
+``make handoff`` reads the areas from the final database
+(scripts/pin_antenna.py). The abstract in views/ was written before the pins
+carried them, and the next build's copy will. R24's database gives:
+
+===================================================== ================= =================
+pins                                                  ANTENNAGATEAREA   ANTENNADIFFAREA
+===================================================== ================= =================
+``clk``, ``s_axis_aclk``                              1.4508
+``rst_n``                                             0.7254            2.0154
+``scan_en``, ``scan_in[2:0]``, ``scan_in[7:5]``       0.3146
+``scan_in[4:3]``                                      0.1092
+``s_axis_tdata[49]``                                  0.1092            2.0154
+``s_axis_tdata`` bits 7, 18, 35, 48 and 63            0.1807            2.0154
+other inputs (64 pins)                                0.1807
+``scan_out[7:0]``                                                       1.4136
+other outputs (35 pins)                                                 0.7086
+===================================================== ================= =================
+
+The 2.0154 um2 on seven inputs is an ``sg13g2_antennanp`` that the block's
+antenna stage placed on the port net. E2's database gives the same areas, so
+the abstracts of the two revisions are still the same below their first line.
+
 Shapes at the notch lines
 -------------------------
 

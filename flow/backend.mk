@@ -174,7 +174,7 @@ own-checks: build/$(DESIGN)/final.odb
 	  else echo "=== $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks failed: $$failed"; [ $$failed -eq 0 ]
 
-own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault notch-check-fault
+own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault notch-check-fault abstract-antenna-fault
 
 # SIGN-OFF
 # Both revisions, side by side: the base revision's own checks and sign-off beside the ECO revision's
@@ -215,7 +215,7 @@ $(1): $(3)/$(DESIGN).lef $(3)/$(DESIGN).gds $(3)/$(DESIGN).v $(3)/$(DESIGN)_slow
   $(3)/$(DESIGN)_func.sdc $(3)/$(DESIGN)_shift.sdc
 
 $(3)/$(DESIGN).lef $(3)/$(DESIGN)_slow.lib $(3)/$(DESIGN)_fast.lib &: $(2)/final.odb $(2)/final.spef.slow \
-    $(2)/final.spef.fast flow/handoff.tcl scripts/abstract_outline.py $(SDC)
+    $(2)/final.spef.fast flow/handoff.tcl scripts/pin_antenna.py scripts/abstract_outline.py $(SDC)
 	mkdir -p $(3)
 	CORNER=fast HANDOFF_SOURCE=$(2) HANDOFF_OUT=$(3) HANDOFF_TARGET=$(1) $(BACKEND) -log $(3)/fast.log flow/handoff.tcl
 	CORNER=slow HANDOFF_SOURCE=$(2) HANDOFF_OUT=$(3) HANDOFF_TARGET=$(1) $(BACKEND) -log $(3)/slow.log flow/handoff.tcl
@@ -240,6 +240,21 @@ endef
 $(eval $(call handoff_views,handoff,$(HANDOFF_SOURCE),$(HANDOFF_OUT)))
 # The ECO flow writes build/eco. Without it, handoff-eco stops for want of the database.
 $(eval $(call handoff_views,handoff-eco,$(ECO_HANDOFF_SOURCE),$(ECO_HANDOFF_OUT)))
+
+# ANTENNA AREAS OF THE ABSTRACT
+# The outline script runs on the rectangle abstract and port areas that the handoff rule has left in
+# its work folder, with the frozen outline of flow/settings.tcl.
+.PHONY: abstract-antenna-fault
+abstract-antenna-fault: $(HANDOFF_OUT)/$(DESIGN).lef
+	mkdir -p build/faults
+	$(PYTHON_EXE) tests/faults/lef_extra_pin.py $(HANDOFF_OUT)/work/$(DESIGN)_rectangle.lef build/faults/extra_pin.lef
+	if $(PYTHON_EXE) scripts/abstract_outline.py --die 0 0 2986.56 1992.06 --notch 1791.84 1096.2 \
+	    --antenna $(HANDOFF_OUT)/work/$(DESIGN)_antenna.json --header "extra PIN" build/faults/extra_pin.lef \
+	    build/faults/extra_pin_abstract.lef > build/faults/abstract_antenna.log 2>&1; then \
+	  cat build/faults/abstract_antenna.log; echo "abstract_outline passed a PIN without antenna areas"; exit 1; \
+	fi
+	grep '^abstract_outline: PIN spare_in has no entry' build/faults/abstract_antenna.log
+	@echo "abstract_outline caught the PIN without antenna areas"
 
 # NOTCH CHECK
 NOTCH_GDS ?= $(HANDOFF_OUT)/$(DESIGN).gds

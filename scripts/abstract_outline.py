@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
@@ -29,6 +30,7 @@ def outside_notch(rect, notch_x, notch_y):
 parser = argparse.ArgumentParser()
 parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
 parser.add_argument("--notch", nargs=2, type=float, required=True, metavar=("X", "Y"))
+parser.add_argument("--antenna", required=True, metavar="JSON")
 parser.add_argument("--header", required=True)
 parser.add_argument("rectangle_lef")
 parser.add_argument("out_lef")
@@ -67,6 +69,62 @@ for index in range(macros[0], start):
     if match and float(match[3]) > notch_x and float(match[4]) > notch_y:
         fail(f"line {index + 1} lies in the notch: {lines[index].strip()}")
 
+# PIN ANTENNA AREAS
+try:
+    with open(arguments.antenna) as source:
+        antenna = json.load(source)
+    areas = antenna["ports"]
+    design = antenna["design"]
+except (OSError, ValueError, KeyError, TypeError) as error:
+    fail(f"cannot read the port areas in {arguments.antenna}: {error}")
+if design != name:
+    fail(f"{arguments.antenna} holds the areas of {design}, not of {name}")
+
+head = []
+pins = []
+index = macros[0]
+while index < start:
+    line = lines[index]
+    words = line.split()
+    if words[:1] != ["PIN"]:
+        if words and words[0] not in ("MACRO", "FOREIGN", "CLASS", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PROPERTY"):
+            fail(f"line {index + 1} is outside every PIN: {line.strip()}")
+        head.append(line)
+        index += 1
+        continue
+    if not re.fullmatch(r"  PIN \S+", line):
+        fail(f"line {index + 1} is not a PIN line of the form written by the tool: {line.strip()}")
+    pin = words[1]
+    if pin in pins:
+        fail(f"PIN {pin} appears twice")
+    pins.append(pin)
+    close = next((other for other in range(index + 1, start) if lines[other] == f"  END {pin}"), None)
+    ports = [other for other in range(index + 1, close or start) if lines[other].strip() == "PORT"]
+    if close is None or not ports:
+        fail(f"PIN {pin} at line {index + 1} has no {'END' if close is None else 'PORT'}")
+    statements = [lines[other].split() for other in range(index + 1, ports[0])]
+    keywords = [statement[0] for statement in statements]
+    if any(len(statement) != 3 or statement[2] != ";" or statement[0] not in ("DIRECTION", "USE", "SHAPE")
+           for statement in statements) or keywords.count("DIRECTION") != 1 or keywords.count("USE") != 1:
+        fail(f"PIN {pin} at line {index + 1} does not open with one DIRECTION and one USE before its PORT")
+    if any("PIN" in lines[other].split() or lines[other].strip().startswith("ANTENNA")
+           for other in range(index + 1, close)):
+        fail(f"PIN {pin} at line {index + 1} holds another PIN or antenna values already")
+    if pin not in areas:
+        fail(f"PIN {pin} has no entry in {arguments.antenna}")
+    head.extend(lines[index:ports[0]])
+    for keyword, key in (("ANTENNAGATEAREA", "gate_area"), ("ANTENNADIFFAREA", "diff_area")):
+        area = areas[pin].get(key) if isinstance(areas[pin], dict) else None
+        if not isinstance(area, (int, float)) or area < 0:
+            fail(f"port {pin} has no {key} in {arguments.antenna}")
+        if round(area, 4) > 0:
+            head.append(f"    {keyword} {area:.4f} ;")
+    head.extend(lines[ports[0]:close + 1])
+    index = close + 1
+missing = sorted(set(areas) - set(pins))
+if missing:
+    fail(f"{arguments.antenna} names ports that the LEF lacks: {' '.join(missing)}")
+
 # OBSTRUCTIONS
 stop = next(index for index in range(start, end) if lines[index].strip() == "END")
 layers = {}
@@ -95,6 +153,8 @@ for layer, rects in layers.items():
 obstructions.append("  END")
 
 with open(arguments.out_lef, "w") as out:
-    out.write("\n".join([f"# {arguments.header}"] + lines[:start] + obstructions + lines[stop + 1:]) + "\n")
+    out.write("\n".join([f"# {arguments.header}"] + lines[:macros[0]] + head + obstructions + lines[stop + 1:]) + "\n")
 print(f"abstract_outline: {name}, OVERLAP polygon of the L, notch from {number(notch_x)} {number(notch_y)} "
       f"cut out of {len(layers)} obstructed layers")
+print(f"abstract_outline: {len(pins)} pins, {sum(line.startswith('    ANTENNAGATEAREA ') for line in head)} "
+      f"with gate area, {sum(line.startswith('    ANTENNADIFFAREA ') for line in head)} with diffusion area")
