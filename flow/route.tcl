@@ -47,7 +47,13 @@ set electrical_margin 20
 # analysis (R19: 3.80 ns of slew on the lane clock gates' test enable, limit 2.51).
 # The clock buffers are sized once more on the global routes, which give long tree nets two to
 # four times the slew of the placement estimate (R24: 1.0 ns at clkbuf_7_1_0_clk_regs/A).
+# The resized buffers are legalized and their nets rerouted before the parasitics are estimated
+# again, because the repair below stops with EST-0104 on the stale ones (R25).
+global_route -start_incremental
 puts "sized up [size_clock_drivers 0.3 3] clock buffers on the global routes"
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file build/routed/congestion_clock_sizing.rpt
+estimate_parasitics -global_routing
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
