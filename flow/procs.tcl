@@ -271,33 +271,45 @@ proc centre_tree_buffers {block min_um} {
 # Takes the driver of every clock net whose slowest load pin sees more than limit_ns of slew at the
 # slow corner up to the next larger buffer, up to sg13g2_buf_16, for up to rounds rounds. The timer
 # must have parasitics. Returns the count of resized buffers.
-proc size_clock_drivers {limit_ns rounds} {
+proc slow_clock_drivers {limit_ns} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set worst 0.0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        continue
+      }
+      set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$driver ne "NULL" && $worst > $limit_ns} { lappend names [$driver getName] }
+  }
+  return $names
+}
+
+proc upsize_clock_drivers {names} {
   set block [ord::get_db_block]
   set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set resized 0
+  foreach name $names {
+    set step [lsearch -exact $ladder [[[$block findInst $name] getMaster] getName]]
+    if {$step < 0 || $step == [llength $ladder] - 1} continue
+    replace_cell $name [lindex $ladder [expr {$step + 1}]]
+    incr resized
+  }
+  return $resized
+}
+
+proc size_clock_drivers {limit_ns rounds} {
+  set resized 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set changed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      set driver NULL
-      set worst 0.0
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver [$term getInst]
-          continue
-        }
-        set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-        if {$pin eq ""} continue
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-      if {$driver eq "NULL" || $worst <= $limit_ns} continue
-      set step [lsearch -exact $ladder [[$driver getMaster] getName]]
-      if {$step < 0 || $step == [llength $ladder] - 1} continue
-      replace_cell [$driver getName] [lindex $ladder [expr {$step + 1}]]
-      incr changed
-    }
-    incr resized $changed
+    set changed [upsize_clock_drivers [slow_clock_drivers $limit_ns]]
     if {!$changed} break
+    incr resized $changed
   }
   return $resized
 }
