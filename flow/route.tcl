@@ -35,11 +35,6 @@ unset_case_analysis [get_ports scan_en]
 report_wire_length -net * -global_route -summary > build/routed/wire_length.rpt
 source flow/procs.tcl
 clock_slew_report build/routed/clock_slew_first.rpt 0.25
-# The global routes give long tree nets two to four times the slew of the placement estimate
-# (R24: 1.0 ns at clkbuf_7_1_0_clk_regs/A). Their drivers are found here and sized up with the hold
-# buffers below, on placement parasitics, because a cell changed on the global routes stops the
-# next repair with EST-0104 (R25).
-set slow_drivers [slow_clock_drivers 0.3]
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and capacitance are repaired with a fifth in hand, because the detailed routes come out
@@ -50,6 +45,9 @@ set hold_margin 0.05
 set electrical_margin 20
 # test_mode is freed for the electrical repairs only, because the repair skips a net under case
 # analysis (R19: 3.80 ns of slew on the lane clock gates' test enable, limit 2.51).
+# Clock buffers are sized at the tree stage only. Resized here, with the global routes' parasitics
+# loaded, a buffer stopped the next repair with EST-0104 (R25), also when the sizing came after the
+# switch to placement parasitics.
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
@@ -66,7 +64,6 @@ repair_timing -setup -setup_margin $setup_margin
 # The hold buffers are legalized and everything is routed globally afresh, since an incremental
 # round after the change of parasitics source crashed in the router's callbacks (R12).
 estimate_parasitics -placement
-puts "sized up [upsize_clock_drivers $slow_drivers] of [llength $slow_drivers] clock drivers slow on the first global routes"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -allow_congestion -congestion_report_file build/routed/congestion_repair_timing.rpt

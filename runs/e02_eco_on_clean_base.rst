@@ -162,3 +162,35 @@ Setup and hold stayed met at both corners by the stage's extraction.
 only on the base revision's own misses, with no fanout miss. ``goals``
 reported an error for the figures that such a partial run does not
 measure. No GDS, views or full sign-off run were made from this trial.
+
+Trials: the rtl check on other netlist pairs
+============================================
+
+To find where the ``rtl`` failure comes from, we ran ``signoff run --only
+rtl`` with scratch copies of the ECO configuration that differ only in
+``design`` or ``database``, each in its own output folder, on R24's and
+E2's databases, from 21:10 to 22:18 on the same day:
+
+======================================= ======================== ==========================
+RTL                                     netlist                  result
+======================================= ======================== ==========================
+base                                    R24 final                pass (R24's sign-off)
+patched                                 E2 final                 fail, 525 registers (E2)
+patched, with ``[[retimed]]`` naming    E2 final                 fail, 525 registers
+the log2 ``index`` registers
+patched                                 ECO synthesis (scan      pass, 6 of 6 in 222 s
+                                        flops, no layout)
+patched                                 R24 final                fail, 521 registers
+base                                    E2 final                 fail, 529 registers
+======================================= ======================== ==========================
+
+The last two pairs really differ in the drain paths (``select_gain`` and
+the new ``group_halve`` flops), and the checker then also reports
+``u_input.control_word[0]`` as differing and leaves the log2 converters'
+``table_base`` and ``table_step`` registers and most SRAM write registers
+unpartnered, far from the change. E2's final netlist against the patched
+RTL fails in the same way. The resynthesized netlist passes against the
+same RTL, and ``equiv`` proves E2's final netlist equal to it, so by those
+two proofs the final netlist matches the patched RTL. We have not found
+what makes the checker fail to pair the drain registers on the final
+netlist, and the row ``kwdr_eco:rtl`` stays open with this evidence.
