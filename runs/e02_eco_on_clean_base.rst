@@ -191,6 +191,10 @@ the new ``group_halve`` flops), and the checker then also reports
 unpartnered, far from the change. E2's final netlist against the patched
 RTL fails in the same way. The resynthesized netlist passes against the
 same RTL, and ``equiv`` proves E2's final netlist equal to it, so by those
-two proofs the final netlist matches the patched RTL. We have not found
+two proofs the final netlist matches the patched RTL. The checker's last
+step shows the difference: in the passing runs it hands ABC a miter of about
+24 KB with a conflict limit of 3,000, in the failing ones about 97 KB with a
+limit of 100, so the registers that it cannot pair are decided before that
+step. We have not found
 what makes the checker fail to pair the drain registers on the final
 netlist, and the row ``kwdr_eco:rtl`` stays open with this evidence.
