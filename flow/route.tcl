@@ -3,6 +3,7 @@ source flow/views.tcl
 read_db build/cts/$design.odb
 source flow/rc.tcl
 file mkdir build/routed
+file delete {*}[glob -nocomplain build/routed/congestion*.rpt]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -15,7 +16,10 @@ set_dont_use $dont_use_cells
 # with one net each, which the detailed router has real tracks for. Any other overflow stops the
 # run before detailed routing.
 set overflow_limit 10
+# The router writes a congestion report only where a gcell overflows (R25: none after the hold
+# repair's full route), so a missing report counts as no overflow.
 proc overflow_of {file} {
+  if {![file exists $file]} { return 0 }
   set channel [open $file]
   set total 0
   foreach line [split [read $channel] \n] {
@@ -80,12 +84,8 @@ estimate_parasitics -global_routing
 source flow/procs.tcl
 write_slack_table build/routed/timing_global.rpt
 clock_slew_report build/routed/clock_slew_global.rpt 0.25
-set overflow [overflow_of build/routed/congestion_repair_timing.rpt]
-# The incremental router of R13 wrote no congestion report; where this one writes one, its overflow
-# counts too.
-if {[file exists build/routed/congestion_final.rpt]} {
-  incr overflow [overflow_of build/routed/congestion_final.rpt]
-}
+set overflow [expr {[overflow_of build/routed/congestion_repair_timing.rpt] + \
+  [overflow_of build/routed/congestion_final.rpt]}]
 puts "global-route overflow after repair: $overflow"
 if {$overflow > $overflow_limit} { error "global route overflows by $overflow, more than $overflow_limit" }
 
