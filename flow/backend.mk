@@ -63,12 +63,25 @@ build/antennas/$(DESIGN).odb: build/stamps/antennas
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/antennas/antennas.log flow/antennas.tcl
 
 # REPAIR ON THE EXTRACTED ROUTES
-# Port-register clocks, setup and hold on the extracted routes of the route stage, routed
-# incrementally; the antenna stage follows.
+# Port-register clocks, setup, hold, slew and capacitance on the extracted routes of the route
+# stage, routed incrementally; the antenna stage follows. Each pass reroutes what it changed, and
+# the new wires can cost slack again (R25: -0.089 ns of setup and -0.033 ns of fast hold after the
+# first pass), so passes follow on the last one's database until setup and hold are met.
+REPAIR_PASSES := 3
 post-route: build/post_route/$(DESIGN).odb
 build/post_route/$(DESIGN).odb: build/stamps/post_route
+	rm -rf build/post_route
 	mkdir -p build/post_route
-	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/post_route/post_route.log flow/post_route.tcl
+	source=build/routed; \
+	for pass in $$(seq $(REPAIR_PASSES)); do \
+	  out=build/post_route/pass$$pass; \
+	  mkdir -p $$out; \
+	  REPAIR_SOURCE=$$source REPAIR_OUT=$$out NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit \
+	    -log $$out/post_route.log flow/post_route.tcl || exit 1; \
+	  source=$$out; \
+	  if grep -qx met $$out/verdict.txt; then break; fi; \
+	done; \
+	cp $$source/$(DESIGN).odb $$source/$(DESIGN).guide build/post_route/
 
 # FINAL DATABASE
 finish: build/$(DESIGN)/final.odb

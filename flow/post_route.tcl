@@ -1,16 +1,20 @@
 source flow/settings.tcl
 source flow/views.tcl
-read_db build/routed/$design.odb
-# The incremental global router starts from the route stage's global routes. The antenna stage
-# follows this one, so that its diodes are the last edit of the routes.
-read_guides build/routed/$design.guide
+# The stage runs in passes, each in a session of its own on the last one's database and guides
+# (flow/backend.mk). The first reads the route stage's.
+set repair_source $::env(REPAIR_SOURCE)
+set repair_out $::env(REPAIR_OUT)
+read_db $repair_source/$design.odb
+# The incremental global router starts from the last global routes. The antenna stage follows
+# this one, so that its diodes are the last edit of the routes.
+read_guides $repair_source/$design.guide
 source flow/rc.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 source flow/port_clocks.tcl
 source flow/port_trunks.tcl
 source flow/setup_sizing.tcl
-file mkdir build/post_route
+file mkdir $repair_out
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 
@@ -28,9 +32,9 @@ proc extract_and_time {db spef} {
   read_sdc $sdc_file
   find_timing_paths -path_delay min_max -group_path_count 1
 }
-extract_and_time build/routed/$design.odb build/post_route/before.spef
-write_slack_table build/post_route/timing_before.rpt
-clock_slew_report build/post_route/clock_slew_before.rpt 0.25
+extract_and_time $repair_source/$design.odb $repair_out/before.spef
+write_slack_table $repair_out/timing_before.rpt
+clock_slew_report $repair_out/clock_slew_before.rpt 0.25
 
 # The edits below are routed incrementally: every instance that is new, has moved or was resized,
 # and every net whose pins changed, loses its wires and is routed again.
@@ -49,9 +53,9 @@ global_route -start_incremental
 # PORT-REGISTER CLOCKS
 # The tree stage balances the port registers' clocks on placement parasitics. Any register that the
 # extracted routes still put more than 350 ps off the mean is moved here, with the same rules.
-lappend touched_nets {*}[balance_port_registers build/post_route/port_clocks.rpt]
+lappend touched_nets {*}[balance_port_registers $repair_out/port_clocks.rpt]
 # A register that no leaf near the mean can take goes to a trunk net above its branch.
-lappend touched_nets {*}[balance_port_registers_on_trunks build/post_route/port_trunks.rpt]
+lappend touched_nets {*}[balance_port_registers_on_trunks $repair_out/port_trunks.rpt]
 
 # SETUP ON THE EXTRACTED ROUTES
 # By gate sizing (flow/setup_sizing.tcl), since repair_timing stops here (RSZ-0074). The functional
@@ -60,7 +64,7 @@ lappend touched_nets {*}[balance_port_registers_on_trunks build/post_route/port_
 # 1 in four passes, resizing 20 gates.
 set_case_analysis 0 [get_ports scan_en]
 set setup_passes 10
-set resized [size_for_setup $setup_passes build/post_route/setup_sizing.rpt $dont_use_cells]
+set resized [size_for_setup $setup_passes $repair_out/setup_sizing.rpt $dont_use_cells]
 
 # HOLD ON THE EXTRACTED ROUTES
 # Shift paths keep their hold repair, as after the tree.
@@ -109,7 +113,7 @@ puts "hold delay cells: $delay_cells in $round rounds"
 # With both test controls free, since sign-off checks each mode and a repair skips a net under case
 # analysis. R24 left three SRAM address pins and one flop output over their limits.
 unset_case_analysis [get_ports test_mode]
-set electrical [size_for_electrical build/post_route/electrical.rpt $dont_use_cells]
+set electrical [size_for_electrical $repair_out/electrical.rpt $dont_use_cells]
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup after the hold repair and its delay cells, in the functional mode.
@@ -140,24 +144,34 @@ foreach net [lsort -unique $touched_nets] {
   }
 }
 puts "rerouting $destroyed nets"
-global_route -end_incremental -allow_congestion -congestion_report_file build/post_route/congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $repair_out/congestion.rpt
 # The antenna stage that follows routes its diodes in detail along these global routes.
-write_guides build/post_route/$design.guide
-detailed_route -output_drc build/post_route/drc.rpt -verbose 1
+write_guides $repair_out/$design.guide
+detailed_route -output_drc $repair_out/drc.rpt -verbose 1
 
 # CHECKS
-set channel [open build/post_route/drc.rpt]
+set channel [open $repair_out/drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 # Antennas are counted here and repaired in the next stage.
-set antennas [check_antennas -report_file build/post_route/antennas.rpt]
-set summary [open build/post_route/post_route.rpt w]
+set antennas [check_antennas -report_file $repair_out/antennas.rpt]
+set summary [open $repair_out/post_route.rpt w]
 puts $summary "hold delay cells              $delay_cells"
 puts $summary "router markers                $markers"
 puts $summary "antenna violations to repair  $antennas"
 close $summary
-puts [exec cat build/post_route/post_route.rpt]
+puts [exec cat $repair_out/post_route.rpt]
 
-write_db build/post_route/$design.odb
-extract_and_time build/post_route/$design.odb build/post_route/after.spef
-write_slack_table build/post_route/timing_after.rpt
+write_db $repair_out/$design.odb
+extract_and_time $repair_out/$design.odb $repair_out/after.spef
+write_slack_table $repair_out/timing_after.rpt
+
+# VERDICT
+# Read by the make rule, which starts another pass on this one's database while setup or hold
+# fails at either corner.
+set channel [open $repair_out/timing_after.rpt]
+set met [expr {![regexp {failing endpoints\s+[1-9]} [read $channel]]}]
+close $channel
+set channel [open $repair_out/verdict.txt w]
+puts $channel [expr {$met ? "met" : "not met"}]
+close $channel

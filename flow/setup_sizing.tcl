@@ -133,7 +133,7 @@ proc size_for_setup {max_rounds report_file dont_use} {
 # lowering the worst setup slack. A macro input that no larger driver serves gets a buffer beside
 # it. Returns the instances that were resized or added.
 proc electrical_violators {} {
-  set file [file join [pwd] build/post_route/electrical_violators.rpt]
+  set file [file join [pwd] $::repair_out electrical_violators.rpt]
   report_check_types -max_slew -max_capacitance -violators > $file
   set channel [open $file]
   set pins {}
