@@ -129,7 +129,8 @@ with the testbench of the same change.
      - closed: spine 8 overflow in 9,203 gcells (R2); 0 in 11,782 (R12);
        the block routes in detail with no router marker (R17, and R24 from
        a clean build, whose global route left 7 gcells one track over
-       capacity in a column at x = 1,159 um) and passes
+       capacity in a column at x = 1,159 um; R25's global route overflowed
+       nowhere) and passes
        sign-off's routing check (R18)
    * - DR-10
      - A configuration packet waits for the drain of the tile before it and
@@ -395,12 +396,13 @@ with the testbench of the same change.
        placement keep-outs only and hold no shape.
      - floorplan check (no grid shape in the notch), notch check of the
        hand-off GDS
-     - open: no grid shape in the notch (R12), but the notch check of R18's
+     - closed: no grid shape in the notch (R12); the notch check of R18's
        GDS found cell wells, implants and Metal1 rails up to 0.24 um inside
        it and the boundary marker over it; with the west leg's rows one site
-       short and the boundary drawn as the L, R24's GDS has one pSD polygon
-       0.07 um inside the notch's corner, from the row just below the notch,
-       which now also ends one site short (c4152d0, not yet built)
+       short and the boundary drawn as the L, R24's GDS had one pSD polygon
+       0.07 um inside the notch's corner, from the row just below the notch;
+       with that row also one site short (c4152d0), R25's GDS has no shape
+       on any of 35 layers in the notch
    * - FR-9
      - ``check_power_grid`` passed while ``VDD!`` of three turned buffers
        had no connection, so nothing would catch a lost connection of the

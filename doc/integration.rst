@@ -10,8 +10,9 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database is R24's, a clean build by make with the flow of commit 634b976.
-The pin table and the views in views/ are generated from it.
+database is R25's, a clean build by make with the flow of commit 0b991cb.
+The pin table and the views in views/ are generated from it. The last full
+sign-off runs were made on R24 and on E2, the ECO on it.
 
 
 Outline
@@ -66,26 +67,27 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). The abstract in views/ was written before the pins
-carried them, and the next build's copy will. R24's database gives:
+(scripts/pin_antenna.py). R25's database gives:
 
 ===================================================== ================= =================
 pins                                                  ANTENNAGATEAREA   ANTENNADIFFAREA
 ===================================================== ================= =================
 ``clk``, ``s_axis_aclk``                              1.4508
 ``rst_n``                                             0.7254            2.0154
-``scan_en``, ``scan_in[2:0]``, ``scan_in[7:5]``       0.3146
-``scan_in[4:3]``                                      0.1092
+``scan_en``                                           0.4264            12.0924
+``scan_in[2:0]``, ``scan_in[7:5]``                    0.3146
+``s_axis_tdata`` bits 35 and 48                       0.1807            2.0154
+``s_axis_tdata[18]``                                  0.1807            4.0308
 ``s_axis_tdata[49]``                                  0.1092            2.0154
-``s_axis_tdata`` bits 7, 18, 35, 48 and 63            0.1807            2.0154
-other inputs (64 pins)                                0.1807
+other inputs, 32 of them                              0.1092
+other inputs, 36 of them                              0.1807
 ``scan_out[7:0]``                                                       1.4136
-other outputs (35 pins)                                                 0.7086
+``m_axis_tdata`` and the other outputs (35 pins)                        0.7086
 ===================================================== ================= =================
 
-The 2.0154 um2 on seven inputs is an ``sg13g2_antennanp`` that the block's
-antenna stage placed on the port net. E2's database gives the same areas, so
-the abstracts of the two revisions are still the same below their first line.
+The diffusion area on inputs is that of the ``sg13g2_antennanp`` diodes
+that the block's antenna stage placed on the port nets (2.0154 um2 each).
+The values follow the build, so the abstract of each build carries its own.
 
 Shapes at the notch lines
 -------------------------
@@ -131,7 +133,7 @@ south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R24`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R25`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -237,14 +239,14 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R24's database give the clock insertion delay as a
-minimum and a maximum clock-tree path (R18's in brackets):
+The Liberty models of R25's database give the clock insertion delay as a
+minimum and a maximum clock-tree path (R24's in brackets):
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         1.89 to 4.81 ns (2.72 to 5.62) 0.88 to 2.39 ns (1.21 to 2.69)
-``s_axis_aclk`` 1.18 to 1.81 ns (1.42 to 1.90) 0.52 to 0.78 ns (0.64 to 0.82)
+``clk``         1.89 to 4.00 ns (1.89 to 4.81) 0.88 to 2.15 ns (0.88 to 2.39)
+``s_axis_aclk`` 1.01 to 1.55 ns (1.18 to 1.81) 0.45 to 0.69 ns (0.52 to 0.78)
 =============== ============================== ==============================
 
 

@@ -280,6 +280,16 @@ edges. Area is standard-cell area without macros.
      - DRC and LVS pass; 0 router markers; 0 antenna nets
      - 1.266 cell area
      - `E2 <e02_eco_on_clean_base.rst>`_
+   * - R25
+     - c2c606c, route stage at 0b991cb after three stops
+     - clean build by make to GDS and views of both revisions; sign-off's slack, clocks and electrical only (electrical passes; slack and clocks fail)
+     - met (sign-off); -0.316 before the repair stage
+     - 0
+     - -0.011 fast (sign-off)
+     - 0 in the route stage
+     - 0 router markers; antenna nets 367, 6, 1, 0; notch clear; DRC and LVS not run
+     - 1.266 cell area
+     - `R25 <r25_clean_build.rst>`_
 
 
 Pictures

@@ -15,36 +15,38 @@ suppression on the routed base.
 ## Targets and results
 
 The design is **not signed off**, and release 1.0 has not been made. The
-last build, R24, ran by make from an empty build folder to the GDS and
-hand-off views of both revisions: `make route` at c763785, then
-`make -j2 handoff handoff-eco` at 634b976 (no input of the stages up to
-routing differs between the two). Sign-off ran on both revisions in R24's
-checkout, the base revision at b8d9516 and the ECO revision at 74d2803 (b8d9516 with 6d9d68e, the ECO revision's views, applied on top)
-(`make signoff-base` and `make eco-signoff`, which `make signoff` runs side
-by side; no input of a flow stage changed between 634b976 and either). The ECO revision is E2, the ECO on R24's
-final database. Records are in [runs/](runs/runs.rst).
+last full sign-off runs were made on R24, a clean build by make from an empty
+build folder (`make route` at c763785, then `make -j2 handoff handoff-eco` at
+634b976), in R24's checkout: the base revision at b8d9516 and the ECO
+revision (E2, the ECO on R24's final database) at 74d2803, which is b8d9516
+with 6d9d68e on top. The latest build, R25, ran by make from an empty build
+folder at c2c606c with the fixes that R24's sign-off called for, and reached
+the GDS and views of both revisions at 0b991cb after three stops of its
+route stage. R25 has had sign-off's `slack`, `clocks` and `electrical`
+checks only (`signoff run --only`), not a full run. The views in `views/`
+are R25's. Records are in [runs/](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, base revision (`signoff/kwdr.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` fails, `electrical` open | R24 |
+| sign-off, base revision (`signoff/kwdr.toml`) | SIGNOFF PASS | R24: SIGNOFF FAIL, 28 checks pass, `clocks` fails, `electrical` open. R25 (three checks): `electrical` passes, `slack` and `clocks` fail | R24, R25 |
 | sign-off, ECO revision (`signoff/kwdr_eco.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `rtl` and `clocks` fail, `electrical` open | E2 |
 | cycles per tile, sustained workload | at most 2,176 | 2,048, both revisions | R24, E2 (bench) |
 | bench, coverage, mutants, gate-level simulation | all pass | pass, both revisions; base lines 99.7%, branches 99.0%, mutants 100% and 80% of control | R24, E2 |
-| equivalence, final netlist against synthesis and RTL | proved | base: `equiv` and `rtl` pass; ECO: `equiv` passes, `rtl` fails (525 of 9,178 registers differ from the patched RTL, most outside the drain paths; cause not found) | R24, E2 |
-| die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | R24 |
-| starting utilization of the free area | 46% | 45.9% | R24 |
-| placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns | -0.133 ns | R24 |
-| setup and hold on the extracted routes, every corner | met | met, both revisions (sign-off `slack`, 39 of 39) | R24, E2 |
-| port-register clock spread (sign-off `clocks`) | within 0.5 ns of the mean | fails: bank 0's `write_address[5]`, the end of scan chain 2, 1.08 ns after the mean at the slow corner | R24, E2 |
-| slew, capacitance, fanout (sign-off `electrical`) | no miss | open: three SRAM address pins over their slew limit (worst 0.732 ns against 0.595) and one flop output at 301.7 fF against 300; in the ECO revision also the new `group_halve` flops at fanout 13 against 8 | R24, E2 |
-| antennas | none | none, both revisions | R24, E2 |
-| global-route overflow, router markers | none | overflow 7 by the route stage's count; 0 router markers | R24 |
+| equivalence, final netlist against synthesis and RTL | proved | base: `equiv` and `rtl` pass; ECO: `equiv` passes, `rtl` fails (525 of 9,178 registers differ from the patched RTL; it passes against the resynthesized patched netlist, which `equiv` proves equal to the final one) | R24, E2 |
+| die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | R24, R25 |
+| starting utilization of the free area | 46% | 45.9% | R25 |
+| placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns | +0.057 ns | R25 |
+| setup and hold on the extracted routes, every corner | met | R24: met, both revisions (sign-off `slack`, 39 of 39). R25: setup met, hold -0.011 ns at one SRAM data pin at the fast corner | R24, E2, R25 |
+| port-register clock spread (sign-off `clocks`) | within 0.5 ns of the mean | fails: bank 0's `write_address[5]`, the end of scan chain 2, 0.81 ns after the mean at the slow corner (R24 1.08 ns); R25 also has one clock pin at 513 ps of slew against 150 | R24, R25 |
+| slew, capacitance, fanout (sign-off `electrical`) | no miss | R25: pass. R24: three SRAM address pins over their slew limit and one flop output at 301.7 fF; E2 also the new `group_halve` flops at fanout 13 against 8 (fixed in the ECO stage, not yet signed off) | R24, E2, R25 |
+| antennas | none | none by the flow's check (R25); none by sign-off (R24, E2) | R24, E2, R25 |
+| global-route overflow, router markers | none | overflow 0, 0 router markers | R25 |
 | static IR drop | 3% (the block's goal 1.5%) | 0.65% (7.8 mV) worst static drop at 154.2 mW | R24 |
 | DRC and LVS of the GDS | pass | pass, both revisions: no marker in the kit's decks, LVS 12 of 12 | R24, E2 |
-| notch free of the block's shapes (own check) | no shape on any layer | fails: one pSD polygon 0.07 um into the notch's corner | R24, E2 |
+| notch free of the block's shapes (own check) | no shape on any layer | pass, no shape on any of 35 layers | R25 |
 | drain-path clock leaves with a free sink (DR-6) | at most 7 sinks, one free near each gain-select register | pass (own check on R24's final database); the ECO used two (E2) | R24, E2 |
 | ECO cells added plus moved | at most 200 | 62 added, 0 moved, no SRAM moved (fillers and diodes apart) | E2 |
-| CI (`make ci`, the test command) | pass | passed at c763785 (1,971 s); at 3a10be9 its flow steps (placement, floorplan check and faults, early sign-off, stitching, shift test and fault) and the ECO bench passed in a local run; model self-test, coverage and mutants not run locally | |
+| CI (`make ci`, the test command) | pass | passed at c2c606c (1,466 s) | |
 
 ## State
 
@@ -65,33 +67,36 @@ Closed:
   GDS and hand-off views of both revisions by make, with a frozen outline and
   pinned thread counts.
 - Timing: setup and hold met on the extracted routes at every corner in
-  sign-off's own extraction, for both revisions (R24, E2). The repair stage
-  after routing mends setup by gate sizing and hold by repair and delay
-  cells, and the antenna stage follows it.
+  sign-off's own extraction, for both revisions, in R24 and E2. The repair
+  stage after routing mends setup by gate sizing, hold by repair and delay
+  cells, and slew and capacitance at macro pins by sizing or a buffer, and
+  the antenna stage follows it.
+- Slew, capacitance and fanout (sign-off `electrical`) pass on R25, and the
+  notch is clear of shapes on R25's GDS.
+- The hand-off abstract carries each pin's antenna gate and diffusion areas.
 - Antennas, equivalence, gate-level simulation, routing, grid and IR: pass.
 - The ECO: 62 cells on R24's database, the clock tree, SRAMs and every base
-  cell in place (sign-off's `frozen` check), views of both revisions in
-  `views/` that sign-off's `rebuilt` check holds equal to a new build.
+  cell in place (sign-off's `frozen` check).
 
 Open (each in `signoff/pending` or listed here, with its cause):
 
-- `clocks`: one port register late by 1.08 ns. Its branch of the register
-  tree has a `sg13g2_buf_8` on 0.56 pF whose loads see 1.0 ns of slew. The
-  tree and route stages now size such drivers up (ad316b5); not yet built.
-- `electrical`: the repair stage repaired no slew or capacitance on the
-  extracted routes; it now sizes the drivers or buffers the macro pins
-  (a83affe). The ECO stage now buffers a new net over the fanout limit
-  (bfd12b8; in a trial on R24's database sign-off's electrical check then
-  found no fanout miss). Neither is in a full build yet.
-- The notch check: the row just below the notch ran up to the notch line;
-  it now ends one site short (c4152d0), not yet built.
-- The ECO revision's `rtl` check fails as it did on R17's database (E1),
-  with the same counts, while `equiv` proves its netlist equal to the
-  resynthesized patched RTL and the base revision's `rtl` check passes on
-  the same logic. The cause is not found.
-- `make signoff` has not run in one piece at one commit: R24 was built in
-  two make invocations and signed off in a third, and the three fixes above
-  came after it, so the next clean build starts from the floorplan.
+- `clocks`: bank 0's `write_address[5]`, which ends scan chain 2 and so
+  counts as a port register, is 0.81 ns late on R25 (1.08 on R24). Its
+  branch driver is already the largest buffer, and its two loads 500 um away
+  see 0.83 ns of slew, so the tree needs a repeater on that wire, or the
+  chain must end on a register near the mean. One port register that the
+  tree stage put on a trunk net sees 513 ps of clock slew at the typical
+  corner (limit 150).
+- `slack`: on R25, hold misses by 0.011 ns at one SRAM data pin at the fast
+  corner. The repair stage repairs hold before its reroute of 295 nets and
+  does not time again after it.
+- The ECO revision's `rtl` check fails (E1, E2), while it passes against the
+  resynthesized patched netlist, which `equiv` proves equal to the final
+  one. The cause is not found (E2's record has the trials).
+- R25 has had no full sign-off run, and neither has an ECO on it: the ECO
+  revision's views in `views/eco/` are E3's, the ECO on R25, and its last
+  sign-off run is E2's.
+- `make signoff` has not run in one piece at one commit.
 - Release 1.0 and `signoff run --release` wait for both revisions to pass.
 
 ## Use
@@ -108,7 +113,7 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make stitch cts route post-route antennas finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, antenna repair, fill and final database, GDS, hand-off views in `build/handoff` |
 | `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database, GDS, hand-off views in `build/handoff_eco` |
 | `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, notch check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
-| `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, skew and slew of each tree, SRAM lead), notch check of the GDS, and their failing demonstrations |
+| `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, skew and slew of each tree, SRAM lead), notch check of the GDS, and their failing demonstrations, with the abstract's pin antenna areas |
 | `make image-final`, `make image-eco` | the pictures in `runs/`: the block, its routing, and the drain region before and after the ECO |
 | `make pin-table RUN=...` | the pin table of the integration notes from the final database |
 | `make lint` | Verilator lint of the RTL |
