@@ -134,14 +134,41 @@ clocks      fail   11 of 16: port skew of ``write_address[5]`` 0.806 ns slow,
 ``make notch-check`` on R25's GDS passes: no shape on any of 35 layers lies
 in the notch. The row below the notch now ends one site short (c4152d0).
 
+Trial: a second repair pass
+===========================
+
+The repair stage's script ran once more in a scratch session (three
+threads, 00:43 to 01:26), on R25's repair-stage database and guides, with
+its paths pointed at a scratch folder::
+
+   worst setup slack before -0.089 ns, 9 failing endpoints
+   worst setup slack after 0.196 ns, 0 failing endpoints, 4 gates resized
+   Inserted 13 hold buffers.
+   rerouting 56 nets
+   router markers                0
+
+The extraction after its reroute met setup and hold at both corners, with
+no failing endpoint. 466d4dd makes this the flow: the make rule runs the
+repair script in passes, each in its own session and folder
+(``build/post_route/passN``), until a pass meets setup and hold on its
+extracted routes, at most three, and the antenna stage reads the last pass.
+
 Causes and next steps
 =====================
 
-- ``slack``: the repair stage must time again after its reroute and repair
-  what the new wires cost, or size in smaller steps so that legalization
-  moves fewer neighbours.
-- ``clocks``: a repeater on the long tree nets (``clknet_5_0_0_clk_regs``,
-  ``clknet_5_27_0_clk_regs``) at the tree stage, or a chain end on a
-  register near the mean at stitching; and no port register on a trunk net
-  whose wire gives more than the limit's slew.
+- ``slack``: the repair stage now runs in passes until the extracted routes
+  after its reroute meet setup and hold (466d4dd, above).
+- ``clocks``, the late port register: ``clkbuf_5_0_0_clk_regs`` stands at
+  (242, 953) um with two loads near it and two, ``clkbuf_7_0_0`` and
+  ``clkbuf_7_1_0``, at y = 438 um, 514 um south. The tree stage splits a
+  tree net that spans more than 600 um before it moves each tree buffer to
+  the centre of its loads, and this net's legs grew long in that move (it
+  now spans 892 um). Splitting again after the move, or a chain end on a
+  register near the mean at stitching, are the candidates; neither is
+  tried yet.
+- ``clocks``, the slow clock pin: ``head_word[20]`` of the input FIFO hangs
+  on ``clknet_7_11_0_clk_regs``, a trunk net that drives five leaf buffers,
+  330 um from its ``sg13g2_buf_8`` driver. The tree stage moved it there to
+  bring its arrival near the mean; a trunk move needs a limit on that
+  distance or on the pin's slew.
 - Sign-off in full on the next build.
