@@ -29,7 +29,8 @@ build/stamps/routed: build/cts/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/post_route: build/routed/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/routed/$(DESIGN).odb build/routed/$(DESIGN).guide flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/port_trunks.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/routed/$(DESIGN).odb build/routed/$(DESIGN).guide flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/port_trunks.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC) \
+	  REPAIR_PASSES=$(REPAIR_PASSES)
 
 build/stamps/antennas: build/post_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/antennas.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
