@@ -24,7 +24,7 @@ folder at c2c606c with the fixes that R24's sign-off called for, and reached
 the GDS and views of both revisions at 0b991cb after three stops of its
 route stage. R25 has had sign-off's `slack`, `clocks` and `electrical`
 checks only (`signoff run --only`), not a full run. The views in `views/`
-are R25's. Records are in [runs/](runs/runs.rst).
+are R25's, those in `views/eco/` E2's. Records are in [runs/](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -93,9 +93,9 @@ Open (each in `signoff/pending` or listed here, with its cause):
 - The ECO revision's `rtl` check fails (E1, E2), while it passes against the
   resynthesized patched netlist, which `equiv` proves equal to the final
   one. The cause is not found (E2's record has the trials).
-- R25 has had no full sign-off run, and neither has an ECO on it: the ECO
-  revision's views in `views/eco/` are E3's, the ECO on R25, and its last
-  sign-off run is E2's.
+- R25 has had no full sign-off run. The ECO on it (E3) ran by make, but
+  the ECO revision's views in `views/eco/` are still E2's, the ECO on R24,
+  and its last sign-off run is E2's.
 - `make signoff` has not run in one piece at one commit.
 - Release 1.0 and `signoff run --release` wait for both revisions to pass.
 
