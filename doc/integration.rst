@@ -329,10 +329,9 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R25's database. The ECO revision's are
-still E2's, from the ECO on R24, whose abstract has no pin antenna areas, so
-the two LEF files differ by those lines until the ECO revision's views are
-written again from an ECO on the current base.
+base revision's were written from R25's database and the ECO revision's
+from E3's, the ECO on it. The two LEF files are the same below their first
+line.
 
 The Liberty models are written from the functional SDC without its driving
 cells, one corner in each session, with that corner's SPEF and propagated

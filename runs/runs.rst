@@ -290,6 +290,26 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; antenna nets 367, 6, 1, 0; notch clear; DRC and LVS not run
      - 1.266 cell area
      - `R25 <r25_clean_build.rst>`_
+   * - E3
+     - R25's checkout (bfd12b8 in it), 4 threads, on R25's final database
+     - ECO to GDS and views; no sign-off run
+     - met (the stage's extraction)
+     - 0
+     - met (the stage's extraction)
+     - 
+     - 0 router markers; 0 antenna nets; 80 cells added, 15 of them hold delay cells
+     - 1.266 cell area
+     - `E3 <e03_eco_on_r25.rst>`_
+   * - R26
+     - 466d4dd, from R25's routed database
+     - repair stage in two passes, antennas, final database; sign-off's slack, clocks and electrical only (slack and electrical pass)
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 
+     - 0 router markers; antenna nets 365, 7, 0
+     - 1.266 cell area
+     - `R26 <r26_repair_passes.rst>`_
 
 
 Pictures

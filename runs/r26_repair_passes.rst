@@ -1,0 +1,33 @@
+=====================================================
+R26 Repair stage in passes, on R25's routed database
+=====================================================
+
+A test of the repair stage in passes (466d4dd) by make: a second checkout
+at 466d4dd with a build folder (``/var/cache/kwdr/r25b``) that holds copies
+of R25's folders up to the route stage, so that every stamp up to the
+route stage held and ``make finish`` started at the repair stage. Twelve
+threads, from 01:27 to 02:24.
+
+========================================= ============================ ============================
+figure                                    R25 (one pass)               R26
+========================================= ============================ ============================
+pass 1: setup before, after sizing         -0.316 ns, +0.002 ns (13)    the same
+pass 1: after its reroute (extracted)      -0.089 ns setup at 9, fast   the same; verdict not met
+                                           hold -0.033 ns at 3
+pass 2: sizing, hold buffers, reroute      (none)                       4 gates, 13 hold buffers,
+                                                                        56 nets
+pass 2: after its reroute (extracted)      (none)                       setup and hold met, both
+                                                                        corners; verdict met
+antenna stage rounds                       367, 6, 1, 0                 365, 7, 0
+final database, setup and hold             setup met, fast hold         met at both corners
+                                           -0.011 ns at 1
+sign-off ``slack`` (``--only``)            fail, hold -0.0115 ns        pass, 39 of 39
+sign-off ``electrical`` (``--only``)       pass                         pass
+========================================= ============================ ============================
+
+The first pass repeats R25's exactly. Sign-off's checks ran with
+``signoff run signoff/kwdr.toml --only slack,clocks,electrical --out`` in a
+folder of their own, with the pending list of 466d4dd, whose electrical row
+had nothing left to cover. ``clocks`` was still running when this record
+was written. No GDS, views or full sign-off run were made from R26, and no
+ECO on it.

@@ -24,7 +24,7 @@ folder at c2c606c with the fixes that R24's sign-off called for, and reached
 the GDS and views of both revisions at 0b991cb after three stops of its
 route stage. R25 has had sign-off's `slack`, `clocks` and `electrical`
 checks only (`signoff run --only`), not a full run. The views in `views/`
-are R25's, those in `views/eco/` E2's. Records are in [runs/](runs/runs.rst).
+are R25's, those in `views/eco/` E3's, the ECO on R25. R26 ran the repair stage in passes (466d4dd) on R25's routed database and passed sign-off's `slack` check. Records are in [runs/](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ are R25's, those in `views/eco/` E2's. Records are in [runs/](runs/runs.rst).
 | die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | R24, R25 |
 | starting utilization of the free area | 46% | 45.9% | R25 |
 | placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns | +0.057 ns | R25 |
-| setup and hold on the extracted routes, every corner | met | R24: met, both revisions (sign-off `slack`, 39 of 39). R25: setup met, hold -0.011 ns at one SRAM data pin at the fast corner | R24, E2, R25 |
+| setup and hold on the extracted routes, every corner | met | R24: met, both revisions (sign-off `slack`, 39 of 39). R25: setup met, hold -0.011 ns at one SRAM data pin at the fast corner. R26 (repair passes on R25's routes): met, 39 of 39 | R24, E2, R25, R26 |
 | port-register clock spread (sign-off `clocks`) | within 0.5 ns of the mean | fails: bank 0's `write_address[5]`, the end of scan chain 2, 0.81 ns after the mean at the slow corner (R24 1.08 ns); R25 also has one clock pin at 513 ps of slew against 150 | R24, R25 |
 | slew, capacitance, fanout (sign-off `electrical`) | no miss | R25: pass. R24: three SRAM address pins over their slew limit and one flop output at 301.7 fF; E2 also the new `group_halve` flops at fanout 13 against 8 (fixed in the ECO stage, not yet signed off) | R24, E2, R25 |
 | antennas | none | none by the flow's check (R25); none by sign-off (R24, E2) | R24, E2, R25 |
@@ -88,14 +88,16 @@ Open (each in `signoff/pending` or listed here, with its cause):
   tree stage put on a trunk net sees 513 ps of clock slew at the typical
   corner (limit 150).
 - `slack`: on R25, hold misses by 0.011 ns at one SRAM data pin at the fast
-  corner. The repair stage repairs hold before its reroute of 295 nets and
-  does not time again after it.
+  corner, because the repair stage repaired hold before its reroute of 295
+  nets and did not time again after it. The stage now runs in passes until
+  the extracted routes meet setup and hold (466d4dd); on R25's routed
+  database (R26) the second pass met both, and sign-off's `slack` check
+  passed, 39 of 39.
 - The ECO revision's `rtl` check fails (E1, E2), while it passes against the
   resynthesized patched netlist, which `equiv` proves equal to the final
   one. The cause is not found (E2's record has the trials).
-- R25 has had no full sign-off run. The ECO on it (E3) ran by make, but
-  the ECO revision's views in `views/eco/` are still E2's, the ECO on R24,
-  and its last sign-off run is E2's.
+- R25 has had no full sign-off run, nor has E3, the ECO on it, whose views
+  are in `views/eco/`; the ECO revision's last sign-off run is E2's.
 - `make signoff` has not run in one piece at one commit.
 - Release 1.0 and `signoff run --release` wait for both revisions to pass.
 
