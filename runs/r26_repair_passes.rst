@@ -23,11 +23,14 @@ final database, setup and hold             setup met, fast hold         met at b
                                            -0.011 ns at 1
 sign-off ``slack`` (``--only``)            fail, hold -0.0115 ns        pass, 39 of 39
 sign-off ``electrical`` (``--only``)       pass                         pass
+sign-off ``clocks`` (``--only``)           fail: write_address[5]       fail: the same, 0.807 ns;
+                                           0.806 ns; head_word[20]      head_word[20] 480 ps
+                                           513 ps                       
 ========================================= ============================ ============================
 
 The first pass repeats R25's exactly. Sign-off's checks ran with
 ``signoff run signoff/kwdr.toml --only slack,clocks,electrical --out`` in a
 folder of their own, with the pending list of 466d4dd, whose electrical row
-had nothing left to cover. ``clocks`` was still running when this record
-was written. No GDS, views or full sign-off run were made from R26, and no
+had nothing left to cover. The passes change no clock net, so ``clocks``
+fails on the same two registers. No GDS, views or full sign-off run were made from R26, and no
 ECO on it.
