@@ -31,6 +31,6 @@ sign-off ``clocks`` (``--only``)           fail: write_address[5]       fail: th
 The first pass repeats R25's exactly. Sign-off's checks ran with
 ``signoff run signoff/kwdr.toml --only slack,clocks,electrical --out`` in a
 folder of their own, with the pending list of 466d4dd, whose electrical row
-had nothing left to cover. The passes change no clock net, so ``clocks``
+had nothing left to cover. The passes move no clock sink, so ``clocks``
 fails on the same two registers. No GDS, views or full sign-off run were made from R26, and no
 ECO on it.
