@@ -7,12 +7,13 @@ read_db build/post_route/$design.odb
 # (R22's diode round in the repair stage's session was refused as congested, DRT-0352).
 read_guides build/post_route/$design.guide
 source flow/rc.tcl
+source flow/clock_layers.tcl
 source flow/procs.tcl
 file mkdir build/antennas
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

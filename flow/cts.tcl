@@ -3,9 +3,10 @@ source flow/views.tcl
 read_db build/stitch/$design.odb
 read_sdc $sdc_file
 source flow/rc.tcl
+source flow/clock_layers.tcl
 file mkdir build/cts
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -112,9 +113,17 @@ foreach gate [$block getInsts] {
 # first two alone (R16's trees) still left leaves in channel A fed from a branch in channel B, across
 # the west bank column: 2.7 ns of slew on the global routes.
 source flow/procs.tcl
+source flow/port_clocks.tcl
 set leaf_reach 30.0
 set split_span 600.0
 set split_group 250.0
+# Registers that the builder hung on trunk nets far from the trunk's driver go to leaves first
+# (flow/procs.tcl, registers_off_trunks), so that the leaf buffers are centred with them.
+set trunk_reach 100.0
+set trunk_leaf_reach 150.0
+foreach entry [registers_off_trunks $block $leaf_sinks $trunk_reach $trunk_leaf_reach] {
+  puts [format "register on a trunk net %s -> %s, nearest leaf %.0f um from its buffer" {*}$entry]
+}
 puts "moved [centre_leaf_buffers $block $leaf_reach] leaf buffers to their registers"
 puts "split long tree nets with [split_tree_nets $block $split_span $split_group] buffers"
 puts "moved [centre_tree_buffers $block $leaf_reach] tree buffers to the centre of their loads"

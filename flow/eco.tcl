@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/views.tcl
 read_db $::env(ECO_BASE)
 source flow/rc.tcl
+source flow/clock_layers.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 set out $::env(ECO_OUT)
@@ -9,7 +10,7 @@ file mkdir $out
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

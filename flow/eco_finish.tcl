@@ -3,12 +3,13 @@ source flow/views.tcl
 set out $::env(ECO_OUT)
 read_db $out/routed.odb
 source flow/rc.tcl
+source flow/clock_layers.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

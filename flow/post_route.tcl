@@ -9,6 +9,7 @@ read_db $repair_source/$design.odb
 # this one, so that its diodes are the last edit of the routes.
 read_guides $repair_source/$design.guide
 source flow/rc.tcl
+source flow/clock_layers.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 source flow/port_clocks.tcl
@@ -18,7 +19,7 @@ file mkdir $repair_out
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -75,6 +75,80 @@ proc net_pins {net} {
   return [list $driver $loads]
 }
 
+# Registers that the tree builder hangs on a net that also drives tree buffers, a trunk net, get the
+# trunk's long wire and its slew: R25's u_input.u_fifo.head_word[20] sat on clknet_7_11_0_clk_regs
+# 330 um from its driver, with 513 ps of slew at the typical corner on sign-off's extraction (limit
+# 150 ps). Each such register farther than near_um from the trunk's driver goes to the nearest leaf (clknet_leaf_*) of the same clock source
+# (clock_net_source, flow/port_clocks.tcl) that has fewer than max_loads loads besides the builder's
+# dummy loads, the nearest by its buffer, and takes the place of a dummy load there if the leaf has
+# one, since a dummy only evens out the leaf's load. A register whose nearest such leaf is farther
+# than reach_um stays. Returns {register leaf-or-"stays" distance-um} for each register so found.
+proc registers_off_trunks {block max_loads near_um reach_um} {
+  set units [$block getDbUnitsPerMicron]
+  set leaves {}
+  set trunk_registers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lassign [net_pins $net] driver loads
+    if {$driver eq "NULL"} continue
+    set buffers 0
+    set registers {}
+    foreach load $loads {
+      set term [lindex $load 0]
+      set inst [$term getInst]
+      # The builder's dummy loads are inverters or buffers named clkload*.
+      if {[string match clkload* [$inst getName]]} continue
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        incr buffers
+      } elseif {[[$term getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+        lappend registers $load
+      }
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    foreach load $registers {
+      if {$buffers && abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy) > $near_um * $units} {
+        lappend trunk_registers $load
+      }
+    }
+    if {!$buffers && [string match clknet_leaf_* [$net getName]]} {
+      lappend leaves [list $net [$driver getInst] [clock_net_source $net]]
+    }
+  }
+  set moved {}
+  foreach load $trunk_registers {
+    lassign $load term x y
+    set source [clock_net_source [$term getNet]]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net driver leaf_source
+      if {$leaf_source ne $source} continue
+      set sinks 0
+      foreach leaf_term [$net getITerms] {
+        if {[$leaf_term isInputSignal] && ![string match clkload* [[$leaf_term getInst] getName]]} { incr sinks }
+      }
+      if {$sinks >= $max_loads} continue
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    }
+    set register [[$term getInst] getName]
+    if {$best eq "" || [lindex $best 1] > $reach_um * $units} {
+      lappend moved [list $register stays [expr {$best eq "" ? -1 : [lindex $best 1] / double($units)}]]
+      continue
+    }
+    $term disconnect
+    $term connect [lindex $best 0]
+    foreach leaf_term [[lindex $best 0] getITerms] {
+      if {[$leaf_term isInputSignal] && [string match clkload* [[$leaf_term getInst] getName]]} {
+        odb::dbInst_destroy [$leaf_term getInst]
+        break
+      }
+    }
+    lappend moved [list $register [[lindex $best 0] getName] [expr {[lindex $best 1] / double($units)}]]
+  }
+  return $moved
+}
+
 # Moves the buffer of every leaf (clknet_leaf_*) that stands more than min_um from the centre of its
 # registers to that centre, with the tree builder's dummy loads on the leaf. Returns the count.
 proc centre_leaf_buffers {block min_um} {

@@ -2,10 +2,11 @@ source flow/settings.tcl
 source flow/views.tcl
 read_db build/cts/$design.odb
 source flow/rc.tcl
+source flow/clock_layers.tcl
 file mkdir build/routed
 file delete {*}[glob -nocomplain build/routed/congestion*.rpt]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
