@@ -12,6 +12,10 @@ proc routing_layers {} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_routing_layer-$::clock_max_routing_layer
 }
+# The detailed router takes the signal range unless told otherwise, and then stops on a clock
+# guide on TopMetal1 (DRT-0155, R27's first route). It gets the whole range; the guides keep
+# signal nets to Metal5.
+set detailed_route_layers [list -bottom_routing_layer $min_routing_layer -top_routing_layer $clock_max_routing_layer]
 
 # The estimates' layer figures (flow/rc.tcl) were fitted on routes without TopMetal1, so TopMetal1
 # takes the technology LEF's figures: 0.021 ohm/sq at its width of 1.64 um, area and edge

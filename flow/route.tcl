@@ -99,7 +99,7 @@ write_db build/routed/global.odb
 write_guides build/routed/$design.guide
 
 # DETAILED ROUTE
-detailed_route -output_drc build/routed/drc.rpt -output_maze build/routed/maze.log -verbose 1
+detailed_route {*}$detailed_route_layers -output_drc build/routed/drc.rpt -output_maze build/routed/maze.log -verbose 1
 
 # CHECKS
 set channel [open build/routed/drc.rpt]
