@@ -28,7 +28,9 @@ set diode sg13g2_antennanp
 set antenna_rounds 0
 while {[check_antennas -report_file build/antennas/antennas_before.rpt] && $antenna_rounds < 3} {
   repair_antennas $diode
-  detailed_route {*}$detailed_route_layers -output_drc build/antennas/drc.rpt -verbose 1
+  detailed_route_layers
+  detailed_route -output_drc build/antennas/drc.rpt -verbose 1
+  routing_layers
   incr antenna_rounds
 }
 

@@ -12,18 +12,11 @@ proc routing_layers {} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_routing_layer-$::clock_max_routing_layer
 }
-# The detailed router takes the signal range unless told otherwise, and then stops on a clock
-# guide on TopMetal1 (DRT-0155, R27's first route). It gets the whole range; the guides keep
-# signal nets to Metal5.
-set detailed_route_layers [list -bottom_routing_layer $min_routing_layer -top_routing_layer $clock_max_routing_layer]
-
-# The estimates' layer figures (flow/rc.tcl) were fitted on routes without TopMetal1, so TopMetal1
-# takes the technology LEF's figures: 0.021 ohm/sq at its width of 1.64 um, area and edge
-# capacitance at that width, and 4 ohm for a TopVia1 cut; units are the libraries' kohm and pF.
-set top_metal_r 0.0128e-3
-set top_metal_c 0.111e-3
-set top_via_r 0.004
-dict for {corner scale} $corner_scale {
-  set_layer_rc -corner $corner -layer TopMetal1 -resistance $top_metal_r -capacitance [expr {$top_metal_c * $scale}]
-  set_layer_rc -corner $corner -via TopVia1 -resistance $top_via_r
+# The detailed router takes the signal range of set_routing_layers (its own layer options are
+# refused, DRT-0509), and stopped on a clock guide on TopMetal1 (DRT-0155, R27's first route). It
+# runs between detailed_route_layers and routing_layers: the guides, made before, keep signal nets
+# on Metal5 and below.
+proc detailed_route_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::clock_max_routing_layer \
+    -clock $::min_routing_layer-$::clock_max_routing_layer
 }

@@ -920,12 +920,16 @@ dict for {name flag} $touched_nets {
 }
 puts "routing $rerouted nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-detailed_route {*}$detailed_route_layers -output_drc $out/drc.rpt -verbose 1
+detailed_route_layers
+detailed_route -output_drc $out/drc.rpt -verbose 1
+routing_layers
 
 set antenna_rounds 0
 while {[check_antennas -report_file $out/antennas_rerouted.rpt] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp
-  detailed_route {*}$detailed_route_layers -output_drc $out/drc.rpt -verbose 1
+  detailed_route_layers
+  detailed_route -output_drc $out/drc.rpt -verbose 1
+  routing_layers
   incr antenna_rounds
 }
 

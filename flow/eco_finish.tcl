@@ -83,11 +83,15 @@ if {$hold_misses} {
     incr hold_nets
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_hold.rpt
-  detailed_route {*}$detailed_route_layers -output_drc $out/drc.rpt -verbose 1
+  detailed_route_layers
+  detailed_route -output_drc $out/drc.rpt -verbose 1
+  routing_layers
   set antenna_rounds 0
   while {[check_antennas -report_file $out/antennas_hold.rpt] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp
-    detailed_route {*}$detailed_route_layers -output_drc $out/drc.rpt -verbose 1
+    detailed_route_layers
+    detailed_route -output_drc $out/drc.rpt -verbose 1
+    routing_layers
     incr antenna_rounds
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

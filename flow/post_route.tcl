@@ -148,7 +148,9 @@ puts "rerouting $destroyed nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $repair_out/congestion.rpt
 # The antenna stage that follows routes its diodes in detail along these global routes.
 write_guides $repair_out/$design.guide
-detailed_route {*}$detailed_route_layers -output_drc $repair_out/drc.rpt -verbose 1
+detailed_route_layers
+detailed_route -output_drc $repair_out/drc.rpt -verbose 1
+routing_layers
 
 # CHECKS
 set channel [open $repair_out/drc.rpt]

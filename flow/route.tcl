@@ -99,7 +99,9 @@ write_db build/routed/global.odb
 write_guides build/routed/$design.guide
 
 # DETAILED ROUTE
-detailed_route {*}$detailed_route_layers -output_drc build/routed/drc.rpt -output_maze build/routed/maze.log -verbose 1
+detailed_route_layers
+detailed_route -output_drc build/routed/drc.rpt -output_maze build/routed/maze.log -verbose 1
+routing_layers
 
 # CHECKS
 set channel [open build/routed/drc.rpt]
