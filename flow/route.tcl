@@ -29,7 +29,13 @@ proc overflow_of {file} {
   close $channel
   return $total
 }
+# The detailed router keeps the layer range that it first sees in a session, and pin access is its
+# first use here: with the signal range, it stopped at detailed routing on the clock guides on
+# TopMetal1 (DRT-0155, R27's second route). Pin access therefore runs with the detailed router's
+# range, and the global router with the stage's.
+detailed_route_layers
 pin_access
+routing_layers
 # The router's full 50 rip-up rounds: with 10 the first global route of R12 overflowed by 406
 global_route -allow_congestion -congestion_report_file build/routed/congestion.rpt
 estimate_parasitics -global_routing
