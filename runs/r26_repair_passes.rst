@@ -32,5 +32,33 @@ The first pass repeats R25's exactly. Sign-off's checks ran with
 ``signoff run signoff/kwdr.toml --only slack,clocks,electrical --out`` in a
 folder of their own, with the pending list of 466d4dd, whose electrical row
 had nothing left to cover. The passes move no clock sink, so ``clocks``
-fails on the same two registers. No GDS, views or full sign-off run were made from R26, and no
-ECO on it.
+fails on the same two registers. No ECO was run on R26.
+
+Full sign-off run
+=================
+
+On the next day ``make gds handoff power-sources`` in the same checkout
+(466d4dd, nothing else redone) wrote R26's GDS and views in 9 minutes, and
+``signoff run signoff/kwdr.toml -j 6 --record`` ran on them from 03:05 to
+04:34, with two local edits that were not committed there: ``views/`` held
+the committed views of R25 (6d50bf5), and ``signoff/pending`` the rows of
+6d50bf5 less ``kwdr:slack``. The run was made to see whether any class
+besides the clock tree still fails after the repair passes. Its result::
+
+   SIGNOFF FAIL kwdr (not signed off): 28 passed; failed: rebuilt; open: clocks
+
+- ``rebuilt`` fails as expected: R26's Liberty views against R25's
+  committed ones (60 and 61 entries differ, up to about 2%); the LEF is
+  equal.
+- ``clocks`` fails on R25's two registers: bank 0's ``write_address[5]``
+  0.807 ns after the clk port registers' mean at the slow corner (limit
+  0.5), and ``u_input.u_fifo.head_word[20]``'s clock pin at 480 ps of slew
+  at the typical corner (limit 150).
+- All other checks pass, among them ``drc`` (84 minutes, the longest),
+  ``lvs``, ``antenna``, ``routing``, ``ir``, ``electrical`` (19 of 19),
+  ``slack`` (39 of 39; setup +0.201 ns, hold +0.012 ns), ``equiv``, ``rtl``,
+  ``gatesim``, ``mutants`` (the four known control survivors, see the
+  verification notes) and ``goals`` (die area 5,949,407 um2).
+
+So after the repair passes the clock tree is the only class left; R27
+changes the tree stage for it.

@@ -302,7 +302,7 @@ edges. Area is standard-cell area without macros.
      - `E3 <e03_eco_on_r25.rst>`_
    * - R26
      - 466d4dd, from R25's routed database
-     - repair stage in two passes, antennas, final database; sign-off's slack, clocks and electrical only (slack and electrical pass)
+     - repair stage in two passes, antennas, final database, GDS and views; full sign-off: 28 checks pass, clocks open (two registers), rebuilt fails against R25's committed views
      - met (sign-off)
      - 0
      - met (sign-off)
