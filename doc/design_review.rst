@@ -88,7 +88,9 @@ with the testbench of the same change.
      - free-sink script after clock tree synthesis, frozen check of the
        ECO revision
      - closed: the clock-leaf check passes on the first trees (R5), on R13,
-       on R17's final database and on R24's (the clean build); the ECO
+       on R17's final database, on R24's (the clean build) and on R27's,
+       after the tree stage moved registers off trunk nets onto leaves of
+       at most 7 sinks; the ECO
        stages joined each new flop to a drain leaf with a free sink (7 to 8
        and 6 to 7 sinks, E1, on R17's database; 3 to 4 and 4 to 5, E2, on
        R24's), and sign-off's frozen check passes on E2 with the clock tree
@@ -129,8 +131,8 @@ with the testbench of the same change.
      - closed: spine 8 overflow in 9,203 gcells (R2); 0 in 11,782 (R12);
        the block routes in detail with no router marker (R17, and R24 from
        a clean build, whose global route left 7 gcells one track over
-       capacity in a column at x = 1,159 um; R25's global route overflowed
-       nowhere) and passes
+       capacity in a column at x = 1,159 um; R25's and R27's global routes
+       overflowed nowhere) and passes
        sign-off's routing check (R18)
    * - DR-10
      - A configuration packet waits for the drain of the tile before it and
@@ -401,7 +403,7 @@ with the testbench of the same change.
        it and the boundary marker over it; with the west leg's rows one site
        short and the boundary drawn as the L, R24's GDS had one pSD polygon
        0.07 um inside the notch's corner, from the row just below the notch;
-       with that row also one site short (c4152d0), R25's GDS has no shape
+       with that row also one site short (c4152d0), R25's and R27's GDS have no shape
        on any of 35 layers in the notch
    * - FR-9
      - ``check_power_grid`` passed while ``VDD!`` of three turned buffers

@@ -10,9 +10,11 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database is R25's, a clean build by make with the flow of commit 0b991cb.
-The pin table and the views in views/ are generated from it. The last full
-sign-off runs were made on R24 and on E2, the ECO on it.
+database of the base revision is R27's, rebuilt by make from the clock tree
+stage with the flow of commit 87e4193 (R25's synthesis, floorplan,
+placement and scan chains). The pin table and the views in views/ are
+generated from it. The last full sign-off run of the base revision was made
+on R27 and that of the ECO revision on E2, the ECO on R24.
 
 
 Outline
@@ -67,20 +69,20 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). R25's database gives:
+(scripts/pin_antenna.py). R27's database gives:
 
 ===================================================== ================= =================
 pins                                                  ANTENNAGATEAREA   ANTENNADIFFAREA
 ===================================================== ================= =================
 ``clk``, ``s_axis_aclk``                              1.4508
-``rst_n``                                             0.7254            2.0154
-``scan_en``                                           0.4264            12.0924
+``rst_n``                                             0.7254
+``scan_en``                                           0.3939            12.0924
 ``scan_in[2:0]``, ``scan_in[7:5]``                    0.3146
 ``s_axis_tdata`` bits 35 and 48                       0.1807            2.0154
 ``s_axis_tdata[18]``                                  0.1807            4.0308
 ``s_axis_tdata[49]``                                  0.1092            2.0154
-other inputs, 32 of them                              0.1092
-other inputs, 36 of them                              0.1807
+other inputs, 25 of them                              0.1092
+other inputs, 43 of them                              0.1807
 ``scan_out[7:0]``                                                       1.4136
 ``m_axis_tdata`` and the other outputs (35 pins)                        0.7086
 ===================================================== ================= =================
@@ -133,7 +135,7 @@ south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R25`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R27`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -239,14 +241,16 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R25's database give the clock insertion delay as a
-minimum and a maximum clock-tree path (R24's in brackets):
+The Liberty models of R27's database give the clock insertion delay as a
+minimum and a maximum clock-tree path (R25's in brackets). R27's clock
+trunks may route on TopMetal1, which took the longest ``clk`` path from
+4.00 to 3.30 ns at the slow corner:
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         1.89 to 4.00 ns (1.89 to 4.81) 0.88 to 2.15 ns (0.88 to 2.39)
-``s_axis_aclk`` 1.01 to 1.55 ns (1.18 to 1.81) 0.45 to 0.69 ns (0.52 to 0.78)
+``clk``         1.87 to 3.30 ns (1.89 to 4.00) 0.86 to 1.54 ns (0.88 to 2.15)
+``s_axis_aclk`` 1.04 to 1.51 ns (1.01 to 1.55) 0.47 to 0.67 ns (0.45 to 0.69)
 =============== ============================== ==============================
 
 
@@ -329,9 +333,9 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R25's database and the ECO revision's
-from E3's, the ECO on it. The two LEF files are the same below their first
-line.
+base revision's were written from R27's database and the ECO revision's
+from E3's, the ECO on R25; E3's LEF and R25's were the same below their
+first line.
 
 The Liberty models are written from the functional SDC without its driving
 cells, one corner in each session, with that corner's SPEF and propagated

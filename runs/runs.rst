@@ -310,13 +310,24 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; antenna nets 365, 7, 0
      - 1.266 cell area
      - `R26 <r26_repair_passes.rst>`_
+   * - R27
+     - 87e4193 (built from a second checkout, d92f908), from the tree stage on R26's scan database
+     - clock trunks on TopMetal1 and registers off trunk nets; tree stage to GDS and views, full sign-off
+     - +0.364 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router markers; antenna nets 360, 3, 0
+     - 1.266 cell area
+     - `R27 <r27_clock_layers.rst>`_
 
 
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R24's final
-database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
+``runs/layout.png`` and ``runs/layout_routing.png`` show R27's final
+database; ``make image-final`` draws them from ``build/kwdr/final.def`` (for
+R27 its klayout command ran directly in R27's checkout). The
 first shows the macros by role and the standard cells coloured by unit, the
 second the signal wires by layer. Neither shows the power grid. Synthesis
 flattens the block, so only flops and a few other cells keep their unit in
