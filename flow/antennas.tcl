@@ -7,13 +7,12 @@ read_db build/post_route/$design.odb
 # (R22's diode round in the repair stage's session was refused as congested, DRT-0352).
 read_guides build/post_route/$design.guide
 source flow/rc.tcl
-source flow/clock_layers.tcl
 source flow/procs.tcl
 file mkdir build/antennas
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 
-routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -28,9 +27,7 @@ set diode sg13g2_antennanp
 set antenna_rounds 0
 while {[check_antennas -report_file build/antennas/antennas_before.rpt] && $antenna_rounds < 3} {
   repair_antennas $diode
-  detailed_route_layers
   detailed_route -output_drc build/antennas/drc.rpt -verbose 1
-  routing_layers
   incr antenna_rounds
 }
 

@@ -23,17 +23,17 @@ build/stamps/stitch: build/place/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/place/$(DESIGN).odb flow/stitch.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/cts: build/stitch/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/stitch/$(DESIGN).odb flow/cts.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl flow/clock_layers.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/stitch/$(DESIGN).odb flow/cts.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/routed: build/cts/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl flow/rc.tcl flow/clock_layers.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/post_route: build/routed/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/routed/$(DESIGN).odb build/routed/$(DESIGN).guide flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/port_trunks.tcl flow/setup_sizing.tcl flow/rc.tcl flow/clock_layers.tcl $(SETTINGS) $(SDC) \
+	@$(STAMP) $@ build/routed/$(DESIGN).odb build/routed/$(DESIGN).guide flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/port_trunks.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC) \
 	  REPAIR_PASSES=$(REPAIR_PASSES)
 
 build/stamps/antennas: build/post_route/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/antennas.tcl flow/procs.tcl flow/rc.tcl flow/clock_layers.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/antennas.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/finish: build/antennas/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/antennas/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/extraction.tcl flow/rc.tcl $(SETTINGS) $(SDC)

@@ -3,10 +3,9 @@ source flow/views.tcl
 read_db build/stitch/$design.odb
 read_sdc $sdc_file
 source flow/rc.tcl
-source flow/clock_layers.tcl
 file mkdir build/cts
 
-routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

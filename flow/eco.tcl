@@ -2,7 +2,6 @@ source flow/settings.tcl
 source flow/views.tcl
 read_db $::env(ECO_BASE)
 source flow/rc.tcl
-source flow/clock_layers.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 set out $::env(ECO_OUT)
@@ -10,7 +9,7 @@ file mkdir $out
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -920,16 +919,12 @@ dict for {name flag} $touched_nets {
 }
 puts "routing $rerouted nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-detailed_route_layers
 detailed_route -output_drc $out/drc.rpt -verbose 1
-routing_layers
 
 set antenna_rounds 0
 while {[check_antennas -report_file $out/antennas_rerouted.rpt] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp
-  detailed_route_layers
   detailed_route -output_drc $out/drc.rpt -verbose 1
-  routing_layers
   incr antenna_rounds
 }
 

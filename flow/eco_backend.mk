@@ -25,11 +25,11 @@ build/stamps/eco_synth: $(ECO_TREE)/design.json FORCE
 
 build/stamps/eco: $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chains.txt FORCE
 	@$(STAMP) $@ $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chains.txt flow/eco.tcl \
-	  flow/extraction.tcl flow/procs.tcl flow/rc.tcl flow/clock_layers.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
+	  flow/extraction.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
 
 build/stamps/eco_finish: $(ECO_BUILD)/routed.odb FORCE
 	@$(STAMP) $@ $(ECO_BUILD)/routed.odb flow/eco_finish.tcl flow/extract.tcl flow/extraction.tcl \
-	  flow/procs.tcl flow/rc.tcl flow/clock_layers.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
+	  flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
 
 eco-synth: $(ECO_BUILD)/synth/$(DESIGN).odb
 $(ECO_BUILD)/synth/$(DESIGN).odb: build/stamps/eco_synth

@@ -3,13 +3,12 @@ source flow/views.tcl
 set out $::env(ECO_OUT)
 read_db $out/routed.odb
 source flow/rc.tcl
-source flow/clock_layers.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -83,15 +82,11 @@ if {$hold_misses} {
     incr hold_nets
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_hold.rpt
-  detailed_route_layers
   detailed_route -output_drc $out/drc.rpt -verbose 1
-  routing_layers
   set antenna_rounds 0
   while {[check_antennas -report_file $out/antennas_hold.rpt] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp
-    detailed_route_layers
     detailed_route -output_drc $out/drc.rpt -verbose 1
-    routing_layers
     incr antenna_rounds
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

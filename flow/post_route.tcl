@@ -9,7 +9,6 @@ read_db $repair_source/$design.odb
 # this one, so that its diodes are the last edit of the routes.
 read_guides $repair_source/$design.guide
 source flow/rc.tcl
-source flow/clock_layers.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 source flow/port_clocks.tcl
@@ -19,7 +18,7 @@ file mkdir $repair_out
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 
-routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -148,9 +147,7 @@ puts "rerouting $destroyed nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $repair_out/congestion.rpt
 # The antenna stage that follows routes its diodes in detail along these global routes.
 write_guides $repair_out/$design.guide
-detailed_route_layers
 detailed_route -output_drc $repair_out/drc.rpt -verbose 1
-routing_layers
 
 # CHECKS
 set channel [open $repair_out/drc.rpt]

@@ -2,11 +2,10 @@ source flow/settings.tcl
 source flow/views.tcl
 read_db build/cts/$design.odb
 source flow/rc.tcl
-source flow/clock_layers.tcl
 file mkdir build/routed
 file delete {*}[glob -nocomplain build/routed/congestion*.rpt]
 
-routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -29,13 +28,7 @@ proc overflow_of {file} {
   close $channel
   return $total
 }
-# The detailed router keeps the layer range that it first sees in a session, and pin access is its
-# first use here: with the signal range, it stopped at detailed routing on the clock guides on
-# TopMetal1 (DRT-0155, R27's second route). Pin access therefore runs with the detailed router's
-# range, and the global router with the stage's.
-detailed_route_layers
 pin_access
-routing_layers
 # The router's full 50 rip-up rounds: with 10 the first global route of R12 overflowed by 406
 global_route -allow_congestion -congestion_report_file build/routed/congestion.rpt
 estimate_parasitics -global_routing
@@ -105,9 +98,7 @@ write_db build/routed/global.odb
 write_guides build/routed/$design.guide
 
 # DETAILED ROUTE
-detailed_route_layers
 detailed_route -output_drc build/routed/drc.rpt -output_maze build/routed/maze.log -verbose 1
-routing_layers
 
 # CHECKS
 set channel [open build/routed/drc.rpt]

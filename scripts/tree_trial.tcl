@@ -4,14 +4,14 @@
 #                   also drive tree buffers
 #   clock_slew.rpt  clock input pins over 0.25 ns of slew at the slow corner on the global routes
 #   port_regs.rpt   slow-corner clock arrival of each port register against its clock's mean
-# R27's tree-stage changes were judged with it (runs/r27_clock_layers.rst). Usage:
+# R27's tree-stage changes were judged with it (runs/r27_clock_layers.rst), R27's TopMetal1 trials
+# with a clock layer range up to TopMetal1 in place of the line below. Usage:
 #   EVAL_DB=build/cts/kwdr.odb EVAL_OUT=DIR NUM_CORES=4 openroad -no_init -exit scripts/tree_trial.tcl
 source flow/settings.tcl
 source flow/views.tcl
 read_db $::env(EVAL_DB)
 source flow/rc.tcl
-source flow/clock_layers.tcl
-routing_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 source flow/procs.tcl
 source flow/port_clocks.tcl
