@@ -142,3 +142,82 @@ pending list of 87e4193 (rows ``kwdr:clocks`` and ``kwdr:slack``):
 
 Both rows were removed for the full run.
 
+Full sign-off run
+=================
+
+``make signoff-base`` in R27's checkout, moved to 603f40e (R27's views and
+the pending list without the two rows; no flow file changed since
+87e4193, so no stage was redone), from 06:30: the own checks, then
+``signoff run signoff/kwdr.toml --record -j 8`` from 06:37. The ECO
+stage (E4, below) ran beside the own checks until 06:43.
+
+Own checks (``build/own_checks.log``): floorplan and utilization (0.459 of
+the free area), four-state reset, scan shift through all eight chains of
+the final netlist, clock-leaf check (20 gain-select registers each with a
+leaf of at most 7 sinks within 13 um), both clock reports and the notch
+check pass; none failed.
+
+Result::
+
+   SIGNOFF FAIL kwdr (not signed off): 29 passed; failed: routing
+
+- ``routing`` fails its ``top_layer`` item: 352 nets above Metal5, the
+  locked ``top_layer`` (``_000000_`` on TopMetal1 at 1,574.66, 1,388.94 um
+  first). The specification's limit holds for clock nets as well as signal
+  nets; TopMetal1 is for supply only (``top_supply_layer``). The TopMetal1
+  range was added without reading that limit.
+- ``clocks`` passes, 16 of 16, and ``slack`` 39 of 39 (setup +0.364 ns,
+  hold +0.006 ns), ``electrical`` 19 of 19, ``rebuilt`` 3 of 3 against
+  R27's committed views.
+- ``drc`` passes 3 of 3 (4,579 s) and ``lvs`` 12 of 12.
+
+Consequence
+===========
+
+R27 cannot be signed off, and the flow gave up the TopMetal1 range
+(247f7b8): every stage again sets Metal2 to Metal5 for all nets. The tree
+stage keeps ``registers_off_trunks``. A trial of that tree stage
+(``scripts/tree_trial.tcl`` on a scratch tree-stage database from the same
+scan database, global route, four threads, 06:58 to 07:09) gives:
+
+========================================== ============ ============
+trial                                      R25's tree   Metal5 with
+                                                        trunk moves
+========================================== ============ ============
+clock pins over 0.25 ns of slew, slow      27           24
+worst of them                              0.834 ns     0.693 ns
+``write_address[5]`` against the mean      +0.818 ns    +0.744 ns
+``head_word[20]``                          on a trunk   on a leaf
+========================================== ============ ============
+
+So ``head_word[20]``'s clock slew is mended within the limits, and
+``write_address[5]`` is not: the row ``kwdr:clocks`` is back in the pending
+list with R26's figures.
+
+One Metal5 fix was tried and dropped, in the scratch checkout only (not
+committed): after the tree stage's port-register balance, a global route
+of the whole design, and for each port register still more than 0.35 ns
+late on its estimates a ``sg13g2_buf_8`` of its own beside it, driven from
+the net of its own clock path whose driver's output plus 0.25 ns came
+nearest the mean. It gave ``write_address[5]`` a buffer on
+``clknet_5_0_0_clk_regs`` (+0.640 ns on the tree stage's global route,
+-0.122 ns expected), but the trial's global route put it at +0.720 ns, and
+the extra detoured wire raised that net's slew from 0.68 to 1.37 ns. The
+lateness is in the detoured wire, not in the number of buffers, so a fix
+has to shorten or split that wire (a trunk routed through the channel east
+of the bank column, or repeaters at the detour), which has not been
+written.
+
+E4, the ECO on R27
+==================
+
+``make handoff-eco`` in the same run, from about 06:17 to 06:43: 64 cells
+added (60 gates, 2 flops, 2 tie cells, no hold buffer), 4 removed (the
+three gates of E2 and E3, and the base revision's antenna diode
+``ANTENNA_175``, which ``[frozen]`` in ``signoff/kwdr_eco.toml`` does not
+list), 0 moved; 64 new nets and 59
+existing nets rerouted; setup and hold met at both corners by the stage's
+extraction before and after. E4 is built on a database that fails the
+routing limit, so it had no sign-off run and its views were not committed;
+``views/eco/`` keeps E3's.
+

@@ -318,7 +318,7 @@ edges. Area is standard-cell area without macros.
      - +0.006 (sign-off)
      - 0
      - 0 router markers; antenna nets 360, 3, 0
-     - 1.266 cell area
+     - 1.255 cell area
      - `R27 <r27_clock_layers.rst>`_
 
 

@@ -10,43 +10,48 @@ IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline. It ships in
 two revisions: the base revision, and an ECO revision that adds dark-halo
 suppression on the routed base.
 
-![The block, R24's final database: macros by role, cells by unit](runs/layout.png)
+![The block, R27's final database: macros by role, cells by unit](runs/layout.png)
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.0 has not been made. The
-last full sign-off runs were made on R24, a clean build by make from an empty
-build folder (`make route` at c763785, then `make -j2 handoff handoff-eco` at
-634b976), in R24's checkout: the base revision at b8d9516 and the ECO
-revision (E2, the ECO on R24's final database) at 74d2803, which is b8d9516
-with 6d9d68e on top. The latest build, R25, ran by make from an empty build
-folder at c2c606c with the fixes that R24's sign-off called for, and reached
-the GDS and views of both revisions at 0b991cb after three stops of its
-route stage. R25 has had sign-off's `slack`, `clocks` and `electrical`
-checks only (`signoff run --only`), not a full run. The views in `views/`
-are R25's, those in `views/eco/` E3's, the ECO on R25. R26 ran the repair stage in passes (466d4dd) on R25's routed database and passed sign-off's `slack` check. Records are in [runs/](runs/runs.rst).
+The design is **not signed off**, and release 1.0 has not been made.
+
+The last full sign-off run of the base revision was made on R27 (commit
+603f40e, `make signoff-base` in R27's checkout): a build that make restarted
+from the clock tree stage on the synthesis, floorplan, placement and scan
+folders of R25, with clock nets allowed on TopMetal1. Its result is
+SIGNOFF FAIL (29 checks pass, `routing` fails). Every clock, timing and electrical check passed, but the
+routing check failed: 352 nets run on TopMetal1, against the locked
+`top_layer` of Metal5, which allows no signal or clock net above it. The
+TopMetal1 range was therefore taken out of the flow again (247f7b8), and
+the committed flow now builds clock trees on Metal2 to Metal5 as R25 did,
+keeping R27's other tree-stage change (registers moved off trunk nets).
+R27 is not a release candidate, and no build of the committed flow has yet
+run. The ECO revision's last full sign-off run is E2's, the ECO on R24
+(at 74d2803); E4, the ECO on R27, was built but not signed off. Records are
+in [runs/](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, base revision (`signoff/kwdr.toml`) | SIGNOFF PASS | R24: SIGNOFF FAIL, 28 checks pass, `clocks` fails, `electrical` open. R25 (three checks): `electrical` passes, `slack` and `clocks` fail | R24, R25 |
+| sign-off, base revision (`signoff/kwdr.toml`) | SIGNOFF PASS | R27: SIGNOFF FAIL, 29 checks pass, `routing` fails (352 nets on TopMetal1); R26: SIGNOFF FAIL, 28 checks pass, `clocks` open (two registers), `rebuilt` failed against R25's views | R27, R26 |
 | sign-off, ECO revision (`signoff/kwdr_eco.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `rtl` and `clocks` fail, `electrical` open | E2 |
-| cycles per tile, sustained workload | at most 2,176 | 2,048, both revisions | R24, E2 (bench) |
-| bench, coverage, mutants, gate-level simulation | all pass | pass, both revisions; base lines 99.7%, branches 99.0%, mutants 100% and 80% of control | R24, E2 |
-| equivalence, final netlist against synthesis and RTL | proved | base: `equiv` and `rtl` pass; ECO: `equiv` passes, `rtl` fails (525 of 9,178 registers differ from the patched RTL; it passes against the resynthesized patched netlist, which `equiv` proves equal to the final one) | R24, E2 |
-| die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | R24, R25 |
-| starting utilization of the free area | 46% | 45.9% | R25 |
-| placed setup slack, slow corner, ideal clocks | within 5% of 8.474 ns | +0.057 ns | R25 |
-| setup and hold on the extracted routes, every corner | met | R24: met, both revisions (sign-off `slack`, 39 of 39). R25: setup met, hold -0.011 ns at one SRAM data pin at the fast corner. R26 (repair passes on R25's routes): met, 39 of 39 | R24, E2, R25, R26 |
-| port-register clock spread (sign-off `clocks`) | within 0.5 ns of the mean | fails: bank 0's `write_address[5]`, the end of scan chain 2, 0.81 ns after the mean at the slow corner (R24 1.08 ns); R25 also has one clock pin at 513 ps of slew against 150 | R24, R25 |
-| slew, capacitance, fanout (sign-off `electrical`) | no miss | R25: pass. R24: three SRAM address pins over their slew limit and one flop output at 301.7 fF; E2 also the new `group_halve` flops at fanout 13 against 8 (fixed in the ECO stage, not yet signed off) | R24, E2, R25 |
-| antennas | none | none by the flow's check (R25); none by sign-off (R24, E2) | R24, E2, R25 |
-| global-route overflow, router markers | none | overflow 0, 0 router markers | R25 |
-| static IR drop | 3% (the block's goal 1.5%) | 0.65% (7.8 mV) worst static drop at 154.2 mW | R24 |
-| DRC and LVS of the GDS | pass | pass, both revisions: no marker in the kit's decks, LVS 12 of 12 | R24, E2 |
-| notch free of the block's shapes (own check) | no shape on any layer | pass, no shape on any of 35 layers | R25 |
-| drain-path clock leaves with a free sink (DR-6) | at most 7 sinks, one free near each gain-select register | pass (own check on R24's final database); the ECO used two (E2) | R24, E2 |
-| ECO cells added plus moved | at most 200 | 62 added, 0 moved, no SRAM moved (fillers and diodes apart) | E2 |
-| CI (`make ci`, the test command) | pass | passed at c2c606c (1,466 s) | |
+| cycles per tile, sustained workload | at most 2,176 | 2,048, both revisions | R27, E2 (bench) |
+| bench, coverage, mutants, gate-level simulation | all pass | pass, both revisions; mutants: the four known control survivors (verification notes) | R27, E2 |
+| equivalence, final netlist against synthesis and RTL | proved | base: `equiv` and `rtl` pass; ECO: `equiv` passes, `rtl` fails (525 registers; the same on E3, and 521 for the patched RTL against the base netlist) | R27, E2, E3 |
+| die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | R27 |
+| starting utilization of the free area | 46% | 45.9% | R27 (own check) |
+| setup and hold on the extracted routes, every corner | met | met: setup +0.364 ns, hold +0.006 ns (sign-off `slack`, 39 of 39); R26 +0.201 and +0.012 | R27, R26 |
+| port-register clock spread and clock pin slew (sign-off `clocks`) | within 0.5 ns of the mean; 150 ps | R27 (TopMetal1 trunks): pass. R25/R26 (Metal5): fail, bank 0's `write_address[5]` 0.81 ns after the mean, `head_word[20]` 480 to 513 ps | R27, R26 |
+| routing below the locked top layer (sign-off `routing`) | no net above Metal5 | R27: fails, 352 nets on TopMetal1; R26: pass | R27, R26 |
+| slew, capacitance, fanout (sign-off `electrical`) | no miss | pass | R27, R26 |
+| antennas | none | none (sign-off `antenna`) | R27, R26 |
+| global-route overflow, router markers | none | overflow 0, 0 router markers | R27 |
+| static IR drop | 3% (the block's goal 1.5%) | pass (sign-off `ir`); 0.65% (7.8 mV) worst static drop at 154.2 mW in R24 | R27, R24 |
+| DRC and LVS of the GDS | pass | pass: DRC 3 of 3 (4,579 s); LVS 12 of 12 | R27, R26 |
+| notch free of the block's shapes (own check) | no shape on any layer | pass, no shape on any of 35 layers | R27 |
+| drain-path clock leaves with a free sink (DR-6) | at most 7 sinks, one free near each gain-select register | pass (own check) | R27 |
+| ECO cells added plus moved | at most 200 | 64 added, 0 moved, no SRAM moved (fillers and diodes apart) | E4 |
+| CI (`make ci`, the test command) | pass | passed at the last landing (6d50bf5, 1,281 s) | |
 
 ## State
 
@@ -67,38 +72,37 @@ Closed:
   GDS and hand-off views of both revisions by make, with a frozen outline and
   pinned thread counts.
 - Timing: setup and hold met on the extracted routes at every corner in
-  sign-off's own extraction, for both revisions, in R24 and E2. The repair
-  stage after routing mends setup by gate sizing, hold by repair and delay
-  cells, and slew and capacitance at macro pins by sizing or a buffer, and
-  the antenna stage follows it.
-- Slew, capacitance and fanout (sign-off `electrical`) pass on R25, and the
-  notch is clear of shapes on R25's GDS.
+  sign-off's own extraction (R26, R27, E2). The repair stage after routing
+  runs in passes until its extracted routes meet setup and hold.
+- Slew, capacitance and fanout, antennas, equivalence, gate-level
+  simulation, grid and IR pass (R26, R27); the notch is clear of shapes.
 - The hand-off abstract carries each pin's antenna gate and diffusion areas.
-- Antennas, equivalence, gate-level simulation, routing, grid and IR: pass.
-- The ECO: 62 cells on R24's database, the clock tree, SRAMs and every base
-  cell in place (sign-off's `frozen` check).
+- The ECO: 64 cells on R27's database by make, the clock tree, SRAMs and
+  every base cell in place (the stage's own count); on R24's database (E2)
+  sign-off's `frozen` check passed.
 
 Open (each in `signoff/pending` or listed here, with its cause):
 
-- `clocks`: bank 0's `write_address[5]`, which ends scan chain 2 and so
-  counts as a port register, is 0.81 ns late on R25 (1.08 on R24). Its
-  branch driver is already the largest buffer, and its two loads 500 um away
-  see 0.83 ns of slew, so the tree needs a repeater on that wire, or the
-  chain must end on a register near the mean. One port register that the
-  tree stage put on a trunk net sees 513 ps of clock slew at the typical
-  corner (limit 150).
-- `slack`: on R25, hold misses by 0.011 ns at one SRAM data pin at the fast
-  corner, because the repair stage repaired hold before its reroute of 295
-  nets and did not time again after it. The stage now runs in passes until
-  the extracted routes meet setup and hold (466d4dd); on R25's routed
-  database (R26) the second pass met both, and sign-off's `slack` check
-  passed, 39 of 39.
-- The ECO revision's `rtl` check fails (E1, E2), while it passes against the
-  resynthesized patched netlist, which `equiv` proves equal to the final
-  one. The cause is not found (E2's record has the trials).
-- R25 has had no full sign-off run, nor has E3, the ECO on it, whose views
-  are in `views/eco/`; the ECO revision's last sign-off run is E2's.
-- `make signoff` has not run in one piece at one commit.
+- `clocks` with the committed flow: bank 0's `write_address[5]`, the end of
+  scan chain 2 and so a port register, came 0.81 ns after the clk port
+  registers' mean in R25 and R26, because its branch's trunk nets cross the
+  west bank column on Metal2 to Metal5 and route two to four times their
+  reach round it (0.8 ns of slew). R27 fixed it with TopMetal1 trunks,
+  which the locked limits forbid. On Metal5, a tree-stage trial with the
+  registers moved off trunk nets still puts it 0.74 ns late, and a trial
+  with a buffer of its own from an earlier tree net 0.72 ns late (R27's
+  record). The wire round the bank column has to be shortened or split;
+  that fix has not been written. The clock pin slew of `head_word[20]`
+  came from a register on a trunk net, which the tree stage now moves.
+- The committed views in `views/` are R27's and `views/eco/` E3's; the next
+  build of the committed flow will differ, so `rebuilt` needs the views of
+  that build committed before its sign-off run.
+- The ECO revision's `rtl` check fails (E1, E2, E3), while it passes against
+  the resynthesized patched netlist, which `equiv` proves equal to the final
+  one, and fails almost the same way for the patched RTL against the base
+  netlist. The cause is not found (E2's and E3's records have the trials).
+- `make signoff` has not run in one piece from an empty build folder at one
+  commit since R24; R27 reused R25's folders up to the scan stage.
 - Release 1.0 and `signoff run --release` wait for both revisions to pass.
 
 ## Use
