@@ -321,6 +321,16 @@ edges. Area is standard-cell area without macros.
      - 1.255 cell area
      - `R27 <r27_clock_layers.rst>`_
 
+   * - R28
+     - 4e8d478, clean build from an empty folder
+     - synthesis to views; full sign-off of the base revision (drc not ended at the commit)
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 router markers; 0 antenna nets after three rounds; clocks open (write_address[5] +0.988 ns), electrical 2 small misses
+     - 
+     - `R28 <r28_clean_build.rst>`_
 
 Pictures
 ========

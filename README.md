@@ -10,30 +10,27 @@ IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline. It ships in
 two revisions: the base revision, and an ECO revision that adds dark-halo
 suppression on the routed base.
 
-![The block, R27's final database: macros by role, cells by unit](runs/layout.png)
+![The block, R27's final database (R28's picture not drawn): macros by role, cells by unit](runs/layout.png)
 
 ## Targets and results
 
 The design is **not signed off**, and release 1.0 has not been made.
 
-The last full sign-off run of the base revision was made on R27 (commit
-603f40e, `make signoff-base` in R27's checkout): a build that make restarted
-from the clock tree stage on the synthesis, floorplan, placement and scan
-folders of R25, with clock nets allowed on TopMetal1. Its result is
-SIGNOFF FAIL (29 checks pass, `routing` fails). Every clock, timing and electrical check passed, but the
-routing check failed: 352 nets run on TopMetal1, against the locked
-`top_layer` of Metal5, which allows no signal or clock net above it. The
-TopMetal1 range was therefore taken out of the flow again (247f7b8), and
-the committed flow now builds clock trees on Metal2 to Metal5 as R25 did,
-keeping R27's other tree-stage change (registers moved off trunk nets).
-R27 is not a release candidate, and no build of the committed flow has yet
-run. The ECO revision's last full sign-off run is E2's, the ECO on R24
-(at 74d2803); E4, the ECO on R27, was built but not signed off. Records are
-in [runs/](runs/runs.rst).
+The last full build is R28 (records in [runs/](runs/runs.rst)): `make handoff` of the
+committed flow at 4e8d478 from an empty build folder, with its views committed at b9129ee.
+Its sign-off run (`make signoff-base`) passed every own check and 26 sign-off checks
+(rebuilt, slack 39 of 39, routing, equiv, rtl, lvs and the rest); `clocks` is open
+(bank 0's `write_address[5]` 0.988 ns after the port registers' mean, limit 0.5) and
+`electrical` fails on two small misses (an SRAM address pin at 0.617 ns of slew against
+0.595, one flop output at 302.7 fF against 300); `drc` had not ended when these figures
+were committed, and `runs/signoff.csv` still holds R27's record. The ECO revision was not
+signed off on R28. The rows below older than R28 keep their runs' figures. Earlier:
+R27 (603f40e) passed `clocks` with TopMetal1 trunks but failed `routing`, since the
+locked top layer is Metal5; that range was taken out of the flow (247f7b8).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, base revision (`signoff/kwdr.toml`) | SIGNOFF PASS | R27: SIGNOFF FAIL, 29 checks pass, `routing` fails (352 nets on TopMetal1); R26: SIGNOFF FAIL, 28 checks pass, `clocks` open (two registers), `rebuilt` failed against R25's views | R27, R26 |
+| sign-off, base revision (`signoff/kwdr.toml`) | SIGNOFF PASS | R28: not signed off, `clocks` open, `electrical` fails, `drc` not ended; R27: SIGNOFF FAIL, 29 checks pass, `routing` fails (352 nets on TopMetal1); R26: SIGNOFF FAIL, 28 checks pass, `clocks` open (two registers), `rebuilt` failed against R25's views | R27, R26 |
 | sign-off, ECO revision (`signoff/kwdr_eco.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `rtl` and `clocks` fail, `electrical` open | E2 |
 | cycles per tile, sustained workload | at most 2,176 | 2,048, both revisions | R27, E2 (bench) |
 | bench, coverage, mutants, gate-level simulation | all pass | pass, both revisions; mutants: the four known control survivors (verification notes) | R27, E2 |
