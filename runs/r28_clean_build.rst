@@ -34,8 +34,7 @@ The views of this build were committed (b9129ee) and ``make signoff-base``
 ran from about 14:41: own checks (floorplan and utilization, four-state
 reset, scan shift through all chains of the final netlist, clock leaves,
 both clock reports, notch) all passed; then ``signoff run signoff/kwdr.toml
---record -j 8``. At the time of this record every check but ``drc`` had
-ended:
+--record -j 8``. Its checks:
 
 - pass: lock, rebuilt (3 of 3), design, bench, structure, size, placement,
   antenna, crossings, grid, equiv, parasitics, slack (39 of 39), corners,
@@ -49,8 +48,10 @@ ended:
   cent over), and ``write_data[17]`` of lane 3 driving 302.7 fF against
   300 (slow). The repair stage's own report lists no miss; sign-off takes
   the slow capacitance at 1.12 times nominal. Both are now pending rows.
-- ``drc`` had not ended when this record was written; its result is not
-  recorded here, and ``runs/signoff.csv`` was not rewritten from this run.
+- ``drc`` passed, 3 of 3, in 2,409 s. Result line:
+  ``SIGNOFF FAIL kwdr (not signed off): 28 passed; failed: electrical;
+  open: clocks``. The run did not rewrite ``runs/signoff.csv``, which
+  keeps R27's record.
 
 The ECO stage on this database (``make handoff-eco``) was started beside
 the sign-off run and had not ended either; the ECO revision had no sign-off

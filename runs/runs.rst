@@ -323,7 +323,7 @@ edges. Area is standard-cell area without macros.
 
    * - R28
      - 4e8d478, clean build from an empty folder
-     - synthesis to views; full sign-off of the base revision (drc not ended at the commit)
+     - synthesis to views; full sign-off of the base revision: 28 pass, electrical fails, clocks open
      - met (sign-off)
      - 0
      - met (sign-off)
