@@ -50,8 +50,7 @@ both clock reports, notch) all passed; then ``signoff run signoff/kwdr.toml
   the slow capacitance at 1.12 times nominal. Both are now pending rows.
 - ``drc`` passed, 3 of 3, in 2,409 s. Result line:
   ``SIGNOFF FAIL kwdr (not signed off): 28 passed; failed: electrical;
-  open: clocks``. The run did not rewrite ``runs/signoff.csv``, which
-  keeps R27's record.
+  open: clocks``. ``runs/signoff.csv`` is this run's record.
 
 The ECO stage on this database (``make handoff-eco``) was started beside
 the sign-off run and had not ended either; the ECO revision had no sign-off

@@ -1,18 +1,18 @@
 name,figure,value
 kwdr,bench_cycles_per_tile,2048
-kwdr,cell_area_um2,1.25495e+06
+kwdr,cell_area_um2,1.26621e+06
 kwdr,core_area_um2,5.94941e+06
 kwdr,die_area_um2,5.94941e+06
-kwdr,excepted_endpoints,3828
+kwdr,excepted_endpoints,3814
 kwdr,exceptions,16
-kwdr,hold_slack_ns,0.005898
+kwdr,hold_slack_ns,0.014353
 kwdr,max_delays_ns,8.474
 kwdr,period_ns,8.474
-kwdr,power_mw,152.729
-kwdr,setup_slack_ns,0.363635
+kwdr,power_mw,154.717
+kwdr,setup_slack_ns,0.201839
 kwdr,synth_cells,121638
-kwdr,timed_endpoints,41058
-kwdr,wire_length_um,5.62286e+06
+kwdr,timed_endpoints,41051
+kwdr,wire_length_um,5.97349e+06
 kwdr_eco,bench_cycles_per_tile,2048
 kwdr_eco,cell_area_um2,1.26639e+06
 kwdr_eco,core_area_um2,5.94941e+06

@@ -23,7 +23,7 @@ Its sign-off run (`make signoff-base`) passed every own check and 26 sign-off ch
 (bank 0's `write_address[5]` 0.988 ns after the port registers' mean, limit 0.5) and
 `electrical` fails on two small misses (an SRAM address pin at 0.617 ns of slew against
 0.595, one flop output at 302.7 fF against 300); `drc` passed (3 of 3, 2,409 s). Result: SIGNOFF FAIL kwdr (not signed off),
-28 passed; `runs/signoff.csv` still holds R27's record. The ECO revision was not
+28 passed; `runs/signoff.csv` is R28's record. The ECO revision was not
 signed off on R28. The rows below older than R28 keep their runs' figures. Earlier:
 R27 (603f40e) passed `clocks` with TopMetal1 trunks but failed `routing`, since the
 locked top layer is Metal5; that range was taken out of the flow (247f7b8).
