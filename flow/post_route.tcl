@@ -111,9 +111,13 @@ puts "hold delay cells: $delay_cells in $round rounds"
 
 # SLEW AND CAPACITANCE
 # With both test controls free, since sign-off checks each mode and a repair skips a net under case
-# analysis. R24 left three SRAM address pins and one flop output over their limits.
+# analysis. R24 left three SRAM address pins and one flop output over their limits. Pins within 10%
+# of a limit are repaired too: R28's repair left none over a limit on its own extraction, and its
+# sign-off found an SRAM address pin's slew 3.7% and a flop output's load 0.9% over theirs, after
+# the incremental routes and the antenna stage's diodes.
+set electrical_margin 0.10
 unset_case_analysis [get_ports test_mode]
-set electrical [size_for_electrical $repair_out/electrical.rpt $dont_use_cells]
+set electrical [size_for_electrical $repair_out/electrical.rpt $dont_use_cells $electrical_margin]
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup after the hold repair and its delay cells, in the functional mode.

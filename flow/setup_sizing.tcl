@@ -132,16 +132,48 @@ proc size_for_setup {max_rounds report_file dont_use} {
 # larger drive of its function (flops included) that clears the miss without adding another or
 # lowering the worst setup slack. A macro input that no larger driver serves gets a buffer beside
 # it. Returns the instances that were resized or added.
-proc electrical_violators {} {
+# Pins whose slew or capacitance is over its limit, or within MARGIN of it (a fraction of the
+# limit): the timer's worst pins by slack, each line "pin limit value slack (MET|VIOLATED)".
+# The repair stage repairs on its own extraction, before its incremental routes and the antenna
+# stage's diodes; R28's sign-off found two pins that it had left within 4% of their limits over
+# them, so the repair takes a margin. A line of the report that does not parse stops the stage.
+proc electrical_violators {{margin 0.0}} {
   set file [file join [pwd] $::repair_out electrical_violators.rpt]
-  report_check_types -max_slew -max_capacitance -violators > $file
+  report_check_types -max_slew -max_capacitance -violators -digits 4 > $file
+  set pins [electrical_report_pins $file 0.0]
+  if {$margin > 0.0} {
+    # The worst 5000 pins of each check, by slack; a report whose last pin is still within the
+    # margin is cut short, and is said so in the log.
+    set file [file join [pwd] $::repair_out electrical_margin.rpt]
+    report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $file
+    lappend pins {*}[electrical_report_pins $file $margin]
+  }
+  return [lsort -unique $pins]
+}
+
+proc electrical_report_pins {file margin} {
   set channel [open $file]
   set pins {}
+  set count 0
   foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(Pin\s|-+$)} $line]} continue
+    if {[regexp {^max (slew|capacitance)$} $line]} {
+      set count 0
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit value slack status]} {
+      close $channel
+      error "electrical_violators: unparsed line in $file: $line"
+    }
+    incr count
+    if {$status eq "VIOLATED" || $slack < $margin * $limit} {
+      lappend pins $pin
+      if {$margin > 0.0 && $count >= 5000} { puts "electrical_violators: $file is cut short within the margin" }
+    }
   }
   close $channel
-  return [lsort -unique $pins]
+  return $pins
 }
 
 proc net_driver {pin_name} {
@@ -156,11 +188,11 @@ proc net_driver {pin_name} {
   return ""
 }
 
-proc size_for_electrical {report_file dont_use} {
+proc size_for_electrical {report_file dont_use {margin 0.0}} {
   set report [open $report_file w]
   set resized {}
-  set violators [electrical_violators]
-  puts $report "slew and capacitance misses before: [llength $violators]"
+  set violators [electrical_violators $margin]
+  puts $report [format "slew and capacitance misses before: %d; pins within %.0f%% of a limit or over it: %d" [llength [electrical_violators]] [expr {100 * $margin}] [llength $violators]]
   foreach pin $violators {
     set inst [net_driver $pin]
     if {$inst eq "" || [[$inst getMaster] isBlock]} {
@@ -169,11 +201,13 @@ proc size_for_electrical {report_file dont_use} {
     }
     set original [[$inst getMaster] getName]
     set misses [electrical_misses]
+    set near [llength [electrical_violators $margin]]
     set floor [expr {min(0.0, [sta::worst_slack -max])}]
     set chosen ""
     foreach cell [larger_drives $original $dont_use] {
       replace_cell [$inst getName] $cell
-      if {[electrical_misses] < $misses && [sta::worst_slack -max] >= $floor - 1e-4} {
+      if {[electrical_misses] <= $misses && [llength [electrical_violators $margin]] < $near
+          && [sta::worst_slack -max] >= $floor - 1e-4} {
         set chosen $cell
         break
       }
@@ -200,7 +234,7 @@ proc size_for_electrical {report_file dont_use} {
       dict set resized [$inst getName] $chosen
     }
   }
-  puts $report "slew and capacitance misses after: [llength [electrical_violators]]"
+  puts $report [format "slew and capacitance misses after: %d; pins within %.0f%% of a limit or over it: %d" [llength [electrical_violators]] [expr {100 * $margin}] [llength [electrical_violators $margin]]]
   close $report
   puts [exec cat $report_file]
   return [dict keys $resized]
