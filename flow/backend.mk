@@ -15,7 +15,7 @@ ICARUS := iverilog -g2012 -DFUNCTIONAL
 SCAN_NETLIST ?= build/stitch/$(DESIGN).v
 CLOCK_DB ?= build/cts/$(DESIGN).odb
 
-.PHONY: handoff power-sources stitch cts route antennas post-route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
+.PHONY: handoff power-sources stitch cts route antennas electrical post-route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
   clock-leaves clock-leaves-fault clock-report clock-report-fault
 
 # STAMPS
@@ -35,8 +35,11 @@ build/stamps/post_route: build/routed/$(DESIGN).odb FORCE
 build/stamps/antennas: build/post_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/antennas.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
-build/stamps/finish: build/antennas/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/antennas/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/extraction.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+build/stamps/electrical: build/antennas/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/antennas/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/electrical.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+
+build/stamps/finish: build/electrical/$(DESIGN).odb FORCE
+	@$(STAMP) $@ build/electrical/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/extraction.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 # SCAN STITCHING
 stitch: build/stitch/$(DESIGN).odb
@@ -62,6 +65,15 @@ antennas: build/antennas/$(DESIGN).odb
 build/antennas/$(DESIGN).odb: build/stamps/antennas
 	mkdir -p build/antennas
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/antennas/antennas.log flow/antennas.tcl
+
+# ELECTRICAL ECO
+# Slew and capacitance misses that the antenna stage's reroutes left, repaired on the routed
+# database and routed incrementally, with their diodes (flow/electrical.tcl).
+electrical: build/electrical/$(DESIGN).odb
+build/electrical/$(DESIGN).odb: build/stamps/electrical
+	rm -rf build/electrical
+	mkdir -p build/electrical
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/electrical/electrical.log flow/electrical.tcl
 
 # REPAIR ON THE EXTRACTED ROUTES
 # Port-register clocks, setup, hold, slew and capacitance on the extracted routes of the route

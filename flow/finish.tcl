@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/views.tcl
-read_db build/antennas/$design.odb
+read_db build/electrical/$design.odb
 source flow/rc.tcl
 set out build/$design
 file mkdir $out
