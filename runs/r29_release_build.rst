@@ -1,0 +1,96 @@
+=====================================================
+R29 Clean build with the electrical ECO stage
+=====================================================
+
+A build from an empty folder (``build/`` linked to a new folder under
+``/var/cache`` on a new machine) in the main checkout. ``make route`` ran
+from 17:44 at 6f2d48d; the repair stage's slew and capacitance margin was
+committed during it (d1dd978), which changes no input of the stages up to
+routing, and ``make handoff`` went on from 18:34. Thread counts as the make
+files pin them (synthesis and placement 8, stitch and trees 6, route,
+repair, antennas and the electrical stage 12, ECO 4).
+
+Stage times (file times)
+========================
+
+=============================== ================== ============================================
+stage                           finished           notes
+=============================== ================== ============================================
+synthesis with scan flops       17:53:31
+outline, floorplan, grid        17:53:38
+placement                       17:55:24
+scan stitching                  17:56:23
+clock trees                     17:59:49
+route                           18:24:02           overflow 0, 0 router markers, 385 antenna nets to repair
+repair, pass 1                  18:50:41           3 hold delay cells; slew and capacitance: 3 misses and 28 pins
+                                                   within 10% before, 0 and 2 after
+repair, pass 2                  18:57:00           setup and hold met on its extraction
+antennas                        19:06:08           two rounds, 0 antenna nets left
+final database, GDS, views      19:08:15           views committed at f8cb8e6
+=============================== ================== ============================================
+
+First sign-off run, stopped
+===========================
+
+``signoff run signoff/kwdr.toml --release -j 8`` on this database (views
+at f8cb8e6) from 19:12. Before it was stopped at the DRC check, these had
+passed: lock, rebuilt (3 of 3), design, bench, size, structure, placement,
+antenna, grid, crossings, equiv, parasitics, corners, slack (39 of 39),
+coverage, macros, constrained, exceptions, sdc, mutants, gatesim, power,
+routing (6 of 6). Two failed:
+
+- ``electrical``: bank 1's SRAM pin ``A_ADDR[3]`` at 0.696 ns of slew
+  against 0.595 (slow), 0.554 against 0.476 (typical), 0.451 against 0.38
+  (fast), in both modes. The repair stage's last pass had it at 0.325 ns at
+  the fast corner (its report's worst corner for the pin, 15% under the
+  limit), so its margin did not take it. The net ``net16676`` runs from the
+  buffer ``wire16676`` north of bank 2 (y = 951 um) to the pin on the south
+  edge of bank 1 (y = 468 um), across both banks. The antenna stage gave it
+  two diodes beside the pin and rerouted it: its extracted capacitance grew
+  from 0.268 pF (repair pass 2) to 0.293 pF (final, nominal), and its slew
+  at the pin by a third. R28's miss was the same pin.
+- ``clocks``: bank 0's ``write_address[5]`` 1.025 ns after the port
+  registers' mean at the slow corner, 0.785 typical, 0.628 fast (limit 0.5,
+  0.6 in shift), as in R28 (pending row ``kwdr:clocks``).
+
+The electrical ECO stage
+========================
+
+``flow/electrical.tcl`` (``make electrical``, a27c96c) follows the antenna
+stage on the routed database: it extracts, repairs each slew or capacitance
+miss and each pin within 5% of its limit as the repair stage does (a larger
+drive, or else a buffer beside a macro pin), routes the changed nets along
+incremental global routes and repairs their antennas. On this database,
+from 19:24:
+
+=========================================== ===============================================
+item                                        result
+=========================================== ===============================================
+pins over a limit or within 5% before       4 (1 over: bank 1's ``A_ADDR[3]``)
+edits                                       ``electrical_buffer_0`` (sg13g2_buf_4) beside
+                                            ``A_ADDR[3]``; one output-buffer flop
+                                            sg13g2_sdfrbpq_1 to _2
+antenna rounds after the reroute            0 (no antenna net)
+router markers                              0
+misses after, on the stage's extraction     0
+setup and hold after, both corners          met
+=========================================== ===============================================
+
+The stage takes about 8 minutes. ``make handoff`` then rebuilt the final
+database, GDS and views (19:35 to 19:38); the views were committed at
+d749b41.
+
+ECO rtl check on the patched synthesis
+======================================
+
+``signoff run signoff/kwdr_eco.toml --only rtl -D
+database=build/eco/synth/kwdr.odb`` (own output folder, 88 s) compared the
+patched RTL with its own synthesized netlist, the one that the ECO copies
+its cones from and that ``equiv`` proves equal to the ECO's final netlist:
+every item passed (9,249 of 9,249 registers' next states, clocks and
+resets, 35 of 35 outputs, 4,256 of 4,256 macro inputs), and only the stale
+pending row failed. The ECO's final netlist holds the base revision's 9,178
+registers (9,176 and the two new flops); its failures under the same check
+(E1 to E3) name registers that the two syntheses place differently, such
+as the log2 converters' ``table_base`` (base synthesis) against ``index``
+(RTL). See the pending row ``kwdr_eco:rtl``.
