@@ -93,8 +93,9 @@ with the testbench of the same change.
        at most 7 sinks; the ECO
        stages joined each new flop to a drain leaf with a free sink (7 to 8
        and 6 to 7 sinks, E1, on R17's database; 3 to 4 and 4 to 5, E2, on
-       R24's), and sign-off's frozen check passes on E2 with the clock tree
-       unchanged but for the two new sinks
+       R24's; 7 to 8 and 5 to 6, E5, on R29's), and sign-off's frozen check
+       passes on E2 and on E5 with the clock tree unchanged but for the two
+       new sinks; the clock-leaf check passes on R29 (``make signoff``)
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
@@ -132,8 +133,9 @@ with the testbench of the same change.
        the block routes in detail with no router marker (R17, and R24 from
        a clean build, whose global route left 7 gcells one track over
        capacity in a column at x = 1,159 um; R25's and R27's global routes
-       overflowed nowhere) and passes
-       sign-off's routing check (R18)
+       overflowed nowhere, as did R29's) and passes
+       sign-off's routing check (R18; R29: overflow 0, 0 router markers,
+       routing 6 of 6)
    * - DR-10
      - A configuration packet waits for the drain of the tile before it and
        the next tile loads behind it, so that tile starts about 2,400 cycles
@@ -368,12 +370,13 @@ with the testbench of the same change.
      - Reserve one free load on those nets near each gain-select stage and
        check it with the clock-leaf script.
      - clock-leaf script after the tree, ECO run
-     - open: on R24's database (E2) the nets that the new flops read took
+     - closed: on R24's database (E2) the nets that the new flops read took
        them without a new buffer, but each new ``group_halve`` flop drove 13
        loads of the copied cones against the limit of 8, which sign-off's
        electrical check failed; the ECO stage now puts the farthest loads
-       of such a net behind a buffer (two buffers on R24's database, not yet
-       in a sign-off run)
+       of such a net behind a buffer. On R29's database (E5) it placed two
+       such buffers, no existing net needed one, and sign-off's electrical
+       check of the ECO revision passes (19 of 19, R29's record)
    * - FR-7
      - The drain region's 60% density for the ECO is not set or measured,
        and whether refilled fillers count toward the ECO's 200-cell limit
@@ -384,8 +387,10 @@ with the testbench of the same change.
      - ECO run
      - closed: refilled fillers do not count toward the 200 cells and are
        reported apart (E2: 62 cells added and 0 moved by sign-off's count,
-       121,496 fillers out and 121,455 back); the drain region's density is
-       38.5% before the ECO and 38.6% after it (E2), under the specification's 60%
+       121,496 fillers out and 121,455 back; E5: 64 added and 0 moved,
+       ``eco_cells`` = 64, 121,291 fillers out and 121,252 back); the drain
+       region's density is 38.5% before the ECO and 38.6% after it (E2),
+       38.4% and 38.5% (E5), under the specification's 60%
    * - FR-8
      - The east bank column stands on the notch line, so its top bank's
        halo and the Metal5 straps over it reach into the notch, which the
@@ -403,8 +408,8 @@ with the testbench of the same change.
        it and the boundary marker over it; with the west leg's rows one site
        short and the boundary drawn as the L, R24's GDS had one pSD polygon
        0.07 um inside the notch's corner, from the row just below the notch;
-       with that row also one site short (c4152d0), R25's and R27's GDS have no shape
-       on any of 35 layers in the notch
+       with that row also one site short (c4152d0), R25's, R27's, R29's and
+       E5's GDS have no shape on any of 35 layers in the notch
    * - FR-9
      - ``check_power_grid`` passed while ``VDD!`` of three turned buffers
        had no connection, so nothing would catch a lost connection of the

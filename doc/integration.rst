@@ -10,11 +10,11 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database of the base revision is R27's, rebuilt by make from the clock tree
-stage with the flow of commit 87e4193 (R25's synthesis, floorplan,
-placement and scan chains). The pin table and the views in views/ are
-generated from it. The last full sign-off run of the base revision was made
-on R27 and that of the ECO revision on E2, the ECO on R24.
+database of the base revision is R29's, built by make from an empty build
+folder with the flow of commit a27c96c, and that of the ECO revision is
+E5's, the ECO on R29's database. The pin table and the views in views/ and
+views/eco/ are generated from them, and the full sign-off runs of both
+revisions were made on them (runs/, R29's record).
 
 
 Outline
@@ -41,8 +41,9 @@ TopMetal2 is not used anywhere in the block and is left to the chip.
 The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
 ``OVERLAP`` polygon gives the L, and the obstructions on Metal1 to TopMetal1
 are two rectangles a layer that leave the notch out, so the statistics
-engine can be placed and routed in the notch. From the abstract written from
-R24's database (the same as R18's):
+engine can be placed and routed in the notch. From the abstract that
+``make handoff`` wrote from R29's database (build/handoff/kwdr.lef; the ECO
+revision's is the same below its first line):
 
 ::
 
@@ -69,20 +70,19 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). R27's database gives:
+(scripts/pin_antenna.py). R29's abstract gives:
 
 ===================================================== ================= =================
 pins                                                  ANTENNAGATEAREA   ANTENNADIFFAREA
 ===================================================== ================= =================
 ``clk``, ``s_axis_aclk``                              1.4508
-``rst_n``                                             0.7254
-``scan_en``                                           0.3939            12.0924
+``rst_n``                                             0.7254            2.0154
+``scan_en``                                           0.4264            12.0924
 ``scan_in[2:0]``, ``scan_in[7:5]``                    0.3146
-``s_axis_tdata`` bits 35 and 48                       0.1807            2.0154
-``s_axis_tdata[18]``                                  0.1807            4.0308
+``s_axis_tdata`` bits 14 and 35                       0.1807            2.0154
 ``s_axis_tdata[49]``                                  0.1092            2.0154
-other inputs, 25 of them                              0.1092
-other inputs, 43 of them                              0.1807
+other inputs, 21 of them                              0.1092
+other inputs, 48 of them                              0.1807
 ``scan_out[7:0]``                                                       1.4136
 ``m_axis_tdata`` and the other outputs (35 pins)                        0.7086
 ===================================================== ================= =================
@@ -99,20 +99,11 @@ area inside the notch. On R18's GDS, whose rows ran up to the notch lines,
 Metal1 rails, Activ, Cont, pSD and NWell reached up to 0.24 um into the
 notch, and the boundary marker covered all of it. Since d5c2c1f the rows of
 the west leg end one site short of the notch line, and the GDS stage draws
-the boundary marker as the L. On R24's GDS one shape is left:
-
-=================== ======================================== ================
-layer (GDS)         where                                    reach into notch
-=================== ======================================== ================
-pSD 14/0            the notch's corner, x = 1,791.84 to      0.07 um
-                    1,791.91, y = 1,096.20 to 1,096.38
-=================== ======================================== ================
-
-It is the implant of the last filler in the row just below the notch, which
-still ran up to the notch line. That row now also ends one site short
-(c4152d0), which the next build will show. Until the check passes on a
-hand-off GDS, the chip must keep its own implants and wells at the kit's
-spacing from a point 0.07 um inside the notch's corner.
+the boundary marker as the L. R24's GDS still had one shape in the notch, a
+0.07 um sliver of pSD at the notch's corner from the filler at the end of
+the row just below it; that row also ends one site short since c4152d0. On
+R29's and E5's GDS the check finds no shape on any of 35 layers in the
+notch (``make signoff``, R29's record).
 
 ``make notch-check-fault`` draws a Metal2 square in the notch of a copy of
 the GDS and passes only if the check reports it.
@@ -135,7 +126,7 @@ south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R27`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R29`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -241,16 +232,17 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R27's database give the clock insertion delay as a
-minimum and a maximum clock-tree path (R25's in brackets). R27's clock
-trunks may route on TopMetal1, which took the longest ``clk`` path from
-4.00 to 3.30 ns at the slow corner:
+The Liberty models of R29's database (views/) give the clock insertion
+delay as a minimum and a maximum clock-tree path, the smaller and the larger
+of the rising and falling values. The longest ``clk`` path is bank 0's
+``write_address[5]`` branch, whose trunk goes round the west bank column
+(the open ``clocks`` item in the README):
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         1.87 to 3.30 ns (1.89 to 4.00) 0.86 to 1.54 ns (0.88 to 2.15)
-``s_axis_aclk`` 1.04 to 1.51 ns (1.01 to 1.55) 0.47 to 0.67 ns (0.45 to 0.69)
+``clk``         1.95 to 4.37 ns                0.90 to 2.23 ns
+``s_axis_aclk`` 1.04 to 1.53 ns                0.47 to 0.68 ns
 =============== ============================== ==============================
 
 
@@ -333,8 +325,8 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R27's database and the ECO revision's
-from E3's, the ECO on R25; E3's LEF and R25's were the same below their
+base revision's were written from R29's database and the ECO revision's
+from E5's, the ECO on R29; E5's LEF and R29's are the same below their
 first line.
 
 The Liberty models are written from the functional SDC without its driving

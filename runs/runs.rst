@@ -335,14 +335,13 @@ edges. Area is standard-cell area without macros.
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R27's final
-database; ``make image-final`` draws them from ``build/kwdr/final.def`` (for
-R27 its klayout command ran directly in R27's checkout). The
+``runs/layout.png`` and ``runs/layout_routing.png`` show R29's final
+database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
 first shows the macros by role and the standard cells coloured by unit, the
 second the signal wires by layer. Neither shows the power grid. Synthesis
 flattens the block, so only flops and a few other cells keep their unit in
 the name. ``scripts/layout_image.py`` gives every other cell the unit that
 most of its neighbours on nets of at most 24 pins belong to.
-``runs/e02_drain_before.png`` and ``runs/e02_drain_after.png`` show the
-drain region of R24's and E2's databases, with the ECO's cells in black
-(``make image-eco``).
+``runs/e05_drain_before.png`` and ``runs/e05_drain_after.png`` show the
+drain region of R29's and E5's databases, with the ECO's cells in black
+(``make image-eco``); ``runs/e02_drain_*.png`` show R24's and E2's.
