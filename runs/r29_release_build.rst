@@ -94,3 +94,54 @@ registers (9,176 and the two new flops); its failures under the same check
 (E1 to E3) name registers that the two syntheses place differently, such
 as the log2 converters' ``table_base`` (base synthesis) against ``index``
 (RTL). See the pending row ``kwdr_eco:rtl``.
+
+make signoff (both revisions)
+=============================
+
+At ff5a4fd (views of R29 at d749b41 and of E5 at 2b1fe65, committed before
+the run), ``make signoff`` ran in the same checkout and build folder from
+20:13 to 20:54 (41 min). Every stage was up to date by the content of its
+inputs, so it ran no build step: the base revision's own checks and
+``signoff run signoff/kwdr.toml --record -j 8`` beside the ECO revision's
+scan test, notch check and ``signoff run signoff/kwdr_eco.toml --record
+-j 8``. The build folder had been empty at 17:44, and every result in it
+came from the committed files; the checkout was not a fresh clone.
+
+Own checks: all pass (floorplan and utilization, 0.459 starting and 0.528
+placed; four-state reset; scan shift through all eight chains of both
+revisions' final netlists; clock leaves, every drain-path gain-select
+register with a leaf of at most 7 sinks within 51 um; clock reports; no
+shape on any of 35 layers in the notch, on both revisions' GDS).
+
+======================================== =============================== ===============================
+check or figure                          base revision (R29)             ECO revision (E5)
+======================================== =============================== ===============================
+verdict                                  SIGNOFF OPEN, 29 passed;        SIGNOFF OPEN, 29 passed;
+                                         open: clocks                    open: rtl, clocks
+setup slack (slow, func)                 +0.239 ns                       +0.243 ns
+hold slack (worst, fast, shift)          +0.016 ns                       +0.018 ns
+slack items                              39 of 39                        39 of 39
+electrical                               19 of 19                        19 of 19
+clocks: write_address[5] after the mean  1.033 / 0.799 / 0.639 ns       1.032 / 0.798 / 0.639 ns
+(slow / typical / fast; limit 0.5)
+clock pin slew                           102.2 ps                        102.2 ps
+drc                                      3 of 3, 0 markers, 2,327 s      3 of 3, 0 markers
+lvs                                      12 of 12                        12 of 12
+ir (block's goal 1.5%)                   0.72% VSS (8.65 mV),            the same
+                                         0.20% VDD, at 154.7 mW
+die area                                 5,949,407 um2 (goal 5,950,000)  the same
+cell area                                1,266,402 um2                   1,266,970 um2
+bench cycles per tile                    2,048 (goal 2,176)              2,048
+coverage, lines and branches             99.7%, 99.0%                    99.7%, 99.0%
+mutants, all and control                 100%, 80%                       100%, 80%
+frozen                                   not applicable                  pass (ports, pins, pin order,
+                                                                         outline, clock tree, placement)
+eco_cells (goal 200)                     --                              64 (64 added, 0 moved)
+rtl                                      6 of 6                          4 of 6: 525 of 9,178 registers
+                                                                         and 316 of 4,256 macro inputs
+                                                                         (pending row kwdr_eco:rtl)
+======================================== =============================== ===============================
+
+``runs/signoff.csv`` holds both runs' recorded figures. Neither revision is
+signed off: ``clocks`` stays open on both, with the cause in the pending
+row ``kwdr:clocks``, and ``rtl`` on the ECO revision (``kwdr_eco:rtl``).
