@@ -331,6 +331,26 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; 0 antenna nets after three rounds; clocks open (write_address[5] +0.988 ns), electrical 2 small misses
      - 
      - `R28 <r28_clean_build.rst>`_
+   * - R29
+     - d1dd978 (empty build folder), electrical stage a27c96c; make signoff at ff5a4fd
+     - synthesis to views with the repair stage's 10% electrical margin and the electrical ECO stage; make signoff of both revisions: SIGNOFF OPEN, 29 pass, clocks open
+     - +0.239 (sign-off)
+     - 0
+     - +0.016 (sign-off)
+     - 0
+     - DRC and LVS pass; 0 router markers; 0 antenna nets after two rounds; electrical passes; clocks open (write_address[5] +1.033 ns)
+     - 1.266 cell area
+     - `R29 <r29_release_build.rst>`_
+   * - E5
+     - d749b41 (4 threads), on R29's final database; sign-off at ff5a4fd
+     - ECO to GDS and views; full sign-off: SIGNOFF OPEN, 29 pass, rtl and clocks open
+     - +0.243 (sign-off)
+     - 0
+     - +0.018 (sign-off)
+     - 
+     - DRC and LVS pass; 0 router markers; 0 antenna nets; 64 cells added, 0 moved; frozen passes
+     - 1.267 cell area
+     - `E5 <e05_eco_on_r29.rst>`_
 
 Pictures
 ========
