@@ -164,12 +164,12 @@ down to its cells, and the chip's drop from its supply pads to those
 crossings must stay within the other 1.5%. The block's sign-off
 configuration holds its share by a goal on ``ir_drop_pct``.
 
-============ ============ ============================
-rail         block share  measured, R24 (154.2 mW)
-============ ============ ============================
-``VDD``      1.5%         0.15%
-``VSS``      1.5%         0.65%
-============ ============ ============================
+============ ============ ==================================
+rail         block share  measured, R29 (154.7 mW, sign-off)
+============ ============ ==================================
+``VDD``      1.5%         0.20% (2.34 mV)
+``VSS``      1.5%         0.72% (8.65 mV)
+============ ============ ==================================
 
 
 Clocks and port budgets

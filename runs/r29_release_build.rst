@@ -145,3 +145,40 @@ rtl                                      6 of 6                          4 of 6:
 ``runs/signoff.csv`` holds both runs' recorded figures. Neither revision is
 signed off: ``clocks`` stays open on both, with the cause in the pending
 row ``kwdr:clocks``, and ``rtl`` on the ECO revision (``kwdr_eco:rtl``).
+
+The hand-off abstract
+=====================
+
+``build/handoff/kwdr.lef``, written by ``make handoff`` from R29's database
+(committed as ``views/kwdr.lef``; E5's is the same below its first line).
+Its ``OBS`` section, in full:
+
+::
+
+     OBS
+       LAYER OVERLAP ;
+        POLYGON  0 0 2986.56 0 2986.56 1096.2 1791.84 1096.2 1791.84 1992.06 0 1992.06 ;
+       LAYER Metal1 ;
+        RECT  0 -0.63 2986.56 1096.2 ;
+        RECT  0 1096.2 1791.84 1992.69 ;
+       LAYER Metal2 ;
+        RECT  0 -0.63 2986.56 1096.2 ;
+        RECT  0 1096.2 1791.84 1992.69 ;
+       LAYER Metal3 ;
+        RECT  0 -0.63 2986.56 1096.2 ;
+        RECT  0 1096.2 1791.84 1992.69 ;
+       LAYER Metal4 ;
+        RECT  0 -0.63 2986.56 1096.2 ;
+        RECT  0 1096.2 1791.84 1992.69 ;
+       LAYER Metal5 ;
+        RECT  0 -0.63 2986.56 1096.2 ;
+        RECT  0 1096.2 1791.84 1992.69 ;
+       LAYER TopMetal1 ;
+        RECT  0 -0.63 2986.56 1096.2 ;
+        RECT  0 1096.2 1791.84 1992.69 ;
+     END
+
+The ``OVERLAP`` polygon is the L, and each layer's obstruction is two
+rectangles that leave the notch (x = 1,791.84 to 2,986.56 um, y = 1,096.20
+to 1,992.06 um) out. The notch check of ``make signoff`` read both
+revisions' GDS and found no shape on any of 35 layers in the notch.
