@@ -182,3 +182,19 @@ The ``OVERLAP`` polygon is the L, and each layer's obstruction is two
 rectangles that leave the notch (x = 1,791.84 to 2,986.56 um, y = 1,096.20
 to 1,992.06 um) out. The notch check of ``make signoff`` read both
 revisions' GDS and found no shape on any of 35 layers in the notch.
+
+Release runs
+============
+
+After ``make signoff``, at 1c84843 (the same views and flow),
+``signoff run signoff/kwdr.toml --release -j 7`` and ``signoff run
+signoff/kwdr_eco.toml --release -j 7`` ran side by side, each in its own
+output folder, from 21:04 to about 21:32. With ``--release`` nothing may be
+open, so the pending rows no longer hold:
+
+- base revision: ``SIGNOFF FAIL kwdr (not signed off): 30 passed; failed:
+  clocks`` (``record`` passes against ``runs/signoff.csv``; DRC 3 of 3 in
+  960 s; the tool notes that the kit's extra rules were not run for a
+  release of over 10,000 cells).
+- ECO revision: ``SIGNOFF FAIL kwdr_eco (not signed off): 30 passed;
+  failed: rtl, clocks``.

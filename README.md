@@ -108,8 +108,10 @@ Open (each in `signoff/pending` with its figure and cause):
   (`table_base` where the patched synthesis keeps `index`), which the check
   does not partner; the cause inside the check is not found (E2, E3 and
   R29's records).
-- `signoff run --release` fails on both revisions while these items are
-  open.
+- `signoff run --release` (at 1c84843, R29's record) fails on both
+  revisions on these items alone: `SIGNOFF FAIL kwdr (not signed off): 30
+  passed; failed: clocks` and `SIGNOFF FAIL kwdr_eco (not signed off): 30
+  passed; failed: rtl, clocks`.
 - `make signoff` ran in the main checkout after the build, not in a fresh
   clone; CI ran in a fresh clone.
 
