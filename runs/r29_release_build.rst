@@ -198,3 +198,28 @@ open, so the pending rows no longer hold:
   release of over 10,000 cells).
 - ECO revision: ``SIGNOFF FAIL kwdr_eco (not signed off): 30 passed;
   failed: rtl, clocks``.
+
+Trial: chain 2 ending nearest to its scan_out pin (global route, not committed)
+===============================================================================
+
+``write_address[5]`` is a port register only because it ends scan chain 2.
+The stitch stage orders each chain from its ``scan_in`` pin and ends it on
+the last flop that is not a synchronizer first stage, a gated flop or an
+SRAM capture register. The trial, in a scratch worktree with R29's
+synthesis, floorplan and placement, ended each chain instead on the
+qualifying flop nearest to its ``scan_out`` pin, then ran the stitch and
+tree stages and ``scripts/tree_trial.tcl`` (global route, 4 threads).
+Slow-corner arrivals on global-route estimates against the mean of the 71
+``clk`` port registers:
+
+================================== ========== ==========================================
+tree stage on                      mean ns    latest port register
+================================== ========== ==========================================
+R29 (committed stitch)             2.721      bank 0's ``write_address[5]``, +0.766
+trial stitch                       2.703      bank 1's ``write_word[0]``, +1.023
+================================== ========== ==========================================
+
+Chain 2 is a run of the Hilbert order that lies wholly in the south-west,
+round banks 0 and 1, so its flop nearest to the pins is still on the late
+branch, and later than before. The trial was not committed; the cause stays
+as the pending row ``kwdr:clocks`` gives it.

@@ -98,8 +98,10 @@ Open (each in `signoff/pending` with its figure and cause):
   committed flow missed it (R26 0.807 ns; R28 0.988 and R29 1.033, both
   with registers moved off trunk nets), and the R28 trials (buffer positions
   measured round the macros, port-register balance on global-route
-  arrivals) did no better; TopMetal1 trunks met it (R27) but the locked
-  top layer is Metal5. A wire through the bank column's channels, or a
+  arrivals) did no better, nor did a trial that ends each scan chain on
+  its flop nearest to scan_out (R29's record: chain 2 lies wholly round
+  banks 0 and 1); TopMetal1 trunks met it (R27) but the locked top layer
+  is Metal5. A wire through the bank column's channels, or a
   trunk of its own for that branch, has not been written.
 - `rtl`, ECO revision: sign-off's rtl check fails the ECO's final netlist
   against the patched RTL, while it passes the patched RTL against its own
