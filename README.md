@@ -33,7 +33,8 @@ inputs; it then ran the own checks of both revisions and `signoff run
 
 `runs/signoff.csv` holds both runs' figures. The commits after ff5a4fd
 change only records, documents and the wording of the pending rows. CI (`.ci/run` in a fresh clone
-with an empty HOME) passed at d749b41 in 11 min 35 s.
+with an empty HOME, `make ci`) passed at d749b41 (11 min 35 s) and again at
+4c98d33 (12 min 46 s), 12 of 12 steps.
 
 | target | specification | base revision (R29) | ECO revision (E5) |
 |---|---|---|---|
