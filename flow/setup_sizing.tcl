@@ -219,7 +219,9 @@ proc size_for_electrical {report_file dont_use {margin 0.0}} {
           && [[[$term getInst] getMaster] isBlock]} {
         # A macro pin at the end of a long wire: a buffer beside the pin takes the wire's end.
         set box [$term getBBox]
-        set index [dict size $resized]
+        # The first free number: the repair passes and the electrical stage each add such buffers.
+        set index 0
+        while {[[ord::get_db_block] findInst electrical_buffer_$index] ne "NULL"} { incr index }
         set units [[ord::get_db_block] getDbUnitsPerMicron]
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
           -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \

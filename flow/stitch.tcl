@@ -213,6 +213,50 @@ foreach chain [dict keys $chains] {
   dict set chains $chain $members
 }
 
+# The last flop of a chain drives scan_out, so the timer holds it to the port skew against the
+# mean of the port registers, which lie along the west and south pins. A chain whose own run ends
+# far from its scan_out pin takes as its last flop the qualifying flop of its clock nearest to that
+# pin, out of another chain of the same clock (R29: chain 2 lies wholly round banks 0 and 1, whose
+# branch of the tree goes round the west bank column, and its end in bank 0 came 1.03 ns after the
+# mean; the trial that ended it on its own flop nearest to the pin was later still).
+set scan_end_reach 400.0
+proc qualifies {inst} {
+  global gated_flops skewed_flops
+  return [expr {![first_stage $inst] && ![dict exists $gated_flops $inst] && ![dict exists $skewed_flops $inst]}]
+}
+set units [$block getDbUnitsPerMicron]
+foreach chain [lrange [lsort -integer [dict keys $chains]] 1 end] {
+  set members [dict get $chains $chain]
+  set scan_out [pin_centre "scan_out\[$chain\]"]
+  set reach [expr {[distance [centre [[lindex $members end] getBBox]] $scan_out] / double($units)}]
+  if {$reach <= $scan_end_reach} {
+    puts [format "scan end: chain %d keeps %s, %.0f um from its scan_out pin" $chain [[lindex $members end] getName] $reach]
+    continue
+  }
+  set best {}
+  set best_distance {}
+  foreach other [lrange [lsort -integer [dict keys $chains]] 1 end] {
+    set others [dict get $chains $other]
+    # the first and last flop of every chain stay where they are
+    foreach inst [lrange $others 1 end-1] {
+      if {![qualifies $inst]} continue
+      set d [distance [centre [$inst getBBox]] $scan_out]
+      if {$best_distance eq "" || $d < $best_distance} {
+        set best [list $other $inst]
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq ""} { error "no flop to end chain $chain near its scan_out pin" }
+  lassign $best other inst
+  set others [dict get $chains $other]
+  set index [lsearch -exact $others $inst]
+  dict set chains $other [lreplace $others $index $index]
+  dict set chains $chain [concat [dict get $chains $chain] [list $inst]]
+  puts [format "scan end: chain %d ends on %s of chain %d, %.0f um from its scan_out pin, in place of %s at %.0f um" \
+    $chain [$inst getName] $other [expr {$best_distance / double($units)}] [[lindex $members end] getName] $reach]
+}
+
 # STITCH
 set scan_enable [$block findNet scan_en]
 foreach chain [dict keys $chains] {
