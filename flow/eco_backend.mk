@@ -8,7 +8,7 @@ ECO_BASE := build/$(DESIGN)/final.odb
 ECO_STAGE := ECO_BASE=$(ECO_BASE) ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).odb \
   ECO_CHAINS=build/stitch/chains.txt ECO_OUT=$(ECO_BUILD)
 
-.PHONY: eco-synth eco eco-gds eco-scan-test eco-scan-fault eco-signoff
+.PHONY: eco-synth eco eco-gds eco-scan-test eco-scan-fault eco-cones eco-cones-fault eco-signoff
 
 # SYNTHESIS OF THE PATCHED RTL
 # flow/synth.tcl and flow/scan.tcl write to build/synth, so they run in a folder of their own in
@@ -88,6 +88,26 @@ eco-scan-fault: $(ECO_BUILD)/final.odb
 	grep -q 'chain 3 .*mismatch' $(ECO_BUILD)/scan/scan.log
 	@echo "eco-scan-test caught chain 3 cut"
 
+# UNCHANGED LOGIC OF THE ECO REVISION
+# Every register outside the ECO's changed and new registers, every macro input and every output
+# has the same fan-in cone in the ECO netlist as in the base revision's final netlist. It stands in
+# for the part of sign-off's rtl check that the ECO leaves unchanged (signoff/pending, kwdr_eco:rtl).
+ECO_CONES_NETLIST ?= $(ECO_BUILD)/final.v
+eco-cones: $(ECO_BUILD)/final.odb build/$(DESIGN)/final.odb
+	$(PYTHON_EXE) scripts/eco_cones.py build/$(DESIGN)/final.v $(ECO_CONES_NETLIST) $(ECO_BUILD)/registers.txt \
+	  $(ECO_BUILD)/cones.rpt
+
+eco-cones-fault: $(ECO_BUILD)/final.odb build/$(DESIGN)/final.odb
+	mkdir -p build/faults
+	$(PYTHON_EXE) tests/faults/eco_gate_swapped.py $(ECO_BUILD)/final.v $(ECO_BUILD)/registers.txt build/faults/eco_gate_swapped.v
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones \
+	    ECO_CONES_NETLIST=build/faults/eco_gate_swapped.v; then \
+	  echo "eco-cones passed a netlist with a gate swapped"; exit 1; \
+	fi
+	grep -q '^cones that differ: [1-9]' $(ECO_BUILD)/cones.rpt
+	@echo "eco-cones caught the swapped gate"
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones
+
 # SIGN-OFF OF THE ECO REVISION
 # The scan test's and the notch check's failures don't keep sign-off from running: all are
 # reported, and any fails the target. It runs beside the base revision's sign-off (make signoff),
@@ -97,6 +117,7 @@ eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TREE)/d
     $(ECO_HANDOFF_OUT)/$(DESIGN).lef $(ECO_HANDOFF_OUT)/$(DESIGN).gds
 	@status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-scan-test || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory notch-check \
 	  NOTCH_GDS=$(ECO_HANDOFF_OUT)/$(DESIGN).gds || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --record -j $(ECO_SIGNOFF_CORES) || status=1; \
