@@ -269,6 +269,10 @@ chain     clock            ports
 1 to 7    ``clk``          ``scan_in[7:1]``, ``scan_out[7:1]``
 ========= ================ =========================================
 
+Each chain on ``clk`` ends on a flop of the input side next to the scan
+pins, because its last flop drives ``scan_out`` and is held to the port skew
+like every port register; chain lengths are in ``build/stitch/chains.rpt``.
+
 During shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 20 ns. ``test_mode`` opens every clock gate and bypasses the reset
 synchronizers, so the reset pins control the resets directly. The SRAMs are

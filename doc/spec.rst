@@ -707,7 +707,10 @@ shift  1             1           both 20 ns (50 MHz)
 
 The design has full scan with eight chains, stitched by location after
 placement. Chain 0 holds the flops on ``s_axis_aclk`` and chains 1 to 7 those
-on ``clk``. No chain ends on the first stage of a synchronizer. ``test_mode``
+on ``clk``. No chain ends on the first stage of a synchronizer. The last flop
+of each chain drives its ``scan_out`` pin and is timed as a port register, so
+a chain whose own run ends far from the scan pins ends on a flop next to them
+instead. ``test_mode``
 drives the test enable of every clock gate and bypasses the reset
 synchronizers, so scan controls both resets from the pins.
 
