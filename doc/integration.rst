@@ -10,11 +10,11 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database of the base revision is R29's, built by make from an empty build
-folder with the flow of commit a27c96c, and that of the ECO revision is
-E5's, the ECO on R29's database. The pin table and the views in views/ and
-views/eco/ are generated from them, and the full sign-off runs of both
-revisions were made on them (runs/, R29's record).
+database of the base revision is R30's, built by make with the flow of
+commit c740300 (scan chains that end next to their ``scan_out`` pins), and
+that of the ECO revision is E6's, the ECO on R30's database. The pin table
+and the views in views/ and views/eco/ are generated from them, and the
+sign-off runs of both revisions were made on them (runs/, R30's record).
 
 
 Outline
@@ -42,7 +42,7 @@ The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
 ``OVERLAP`` polygon gives the L, and the obstructions on Metal1 to TopMetal1
 are two rectangles a layer that leave the notch out, so the statistics
 engine can be placed and routed in the notch. From the abstract that
-``make handoff`` wrote from R29's database (build/handoff/kwdr.lef; the ECO
+``make handoff`` wrote from R30's database (build/handoff/kwdr.lef; the ECO
 revision's is the same below its first line):
 
 ::
@@ -70,7 +70,7 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). R29's abstract gives:
+(scripts/pin_antenna.py). R30's abstract gives:
 
 ===================================================== ================= =================
 pins                                                  ANTENNAGATEAREA   ANTENNADIFFAREA
@@ -79,16 +79,18 @@ pins                                                  ANTENNAGATEAREA   ANTENNAD
 ``rst_n``                                             0.7254            2.0154
 ``scan_en``                                           0.4264            12.0924
 ``scan_in[2:0]``, ``scan_in[7:5]``                    0.3146
-``s_axis_tdata`` bits 14 and 35                       0.1807            2.0154
+``s_axis_tdata[18]``                                  0.1807            6.0462
+``s_axis_tdata`` bits 35 and 48                       0.1807            2.0154
 ``s_axis_tdata[49]``                                  0.1092            2.0154
-other inputs, 21 of them                              0.1092
-other inputs, 48 of them                              0.1807
+other inputs, 27 of them                              0.1092
+other inputs, 41 of them                              0.1807
 ``scan_out[7:0]``                                                       1.4136
 ``m_axis_tdata`` and the other outputs (35 pins)                        0.7086
 ===================================================== ================= =================
 
 The diffusion area on inputs is that of the ``sg13g2_antennanp`` diodes
-that the block's antenna stage placed on the port nets (2.0154 um2 each).
+that the block's antenna stage placed on the port nets (2.0154 um2 each;
+``s_axis_tdata[18]`` has three).
 The values follow the build, so the abstract of each build carries its own.
 
 Shapes at the notch lines
@@ -102,8 +104,8 @@ the west leg end one site short of the notch line, and the GDS stage draws
 the boundary marker as the L. R24's GDS still had one shape in the notch, a
 0.07 um sliver of pSD at the notch's corner from the filler at the end of
 the row just below it; that row also ends one site short since c4152d0. On
-R29's and E5's GDS the check finds no shape on any of 35 layers in the
-notch (``make signoff``, R29's record).
+R30's and E6's GDS the check finds no shape on any of 35 layers in the
+notch (the sign-off runs of R30's record).
 
 ``make notch-check-fault`` draws a Metal2 square in the notch of a copy of
 the GDS and passes only if the check reports it.
@@ -126,7 +128,7 @@ south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R29`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R30`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -165,10 +167,10 @@ crossings must stay within the other 1.5%. The block's sign-off
 configuration holds its share by a goal on ``ir_drop_pct``.
 
 ============ ============ ==================================
-rail         block share  measured, R29 (154.7 mW, sign-off)
+rail         block share  measured, R30 (154.6 mW, sign-off)
 ============ ============ ==================================
-``VDD``      1.5%         0.20% (2.34 mV)
-``VSS``      1.5%         0.72% (8.65 mV)
+``VDD``      1.5%         0.21% (2.55 mV)
+``VSS``      1.5%         0.72% (8.64 mV)
 ============ ============ ==================================
 
 
@@ -232,17 +234,19 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R29's database (views/) give the clock insertion
+The Liberty models of R30's database (views/) give the clock insertion
 delay as a minimum and a maximum clock-tree path, the smaller and the larger
-of the rising and falling values. The longest ``clk`` path is bank 0's
-``write_address[5]`` branch, whose trunk goes round the west bank column
-(the open ``clocks`` item in the README):
+of the rising and falling values. The ``clk`` tree's wide spread comes from
+its branch round the west bank column to banks 0 and 1 (R26 to R29's
+records); since R30 no port register lies on that branch, and the port
+registers of each clock lie within 0.31 ns of their mean at every corner
+(sign-off's ``clocks`` check, R30's record):
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         1.95 to 4.37 ns                0.90 to 2.23 ns
-``s_axis_aclk`` 1.04 to 1.53 ns                0.47 to 0.68 ns
+``clk``         1.92 to 4.25 ns                0.89 to 2.15 ns
+``s_axis_aclk`` 1.02 to 1.53 ns                0.46 to 0.69 ns
 =============== ============================== ==============================
 
 
@@ -329,8 +333,8 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R29's database and the ECO revision's
-from E5's, the ECO on R29; E5's LEF and R29's are the same below their
+base revision's were written from R30's database and the ECO revision's
+from E6's, the ECO on R30; E6's LEF and R30's are the same below their
 first line.
 
 The Liberty models are written from the functional SDC without its driving
