@@ -26,7 +26,7 @@ import re
 import sys
 import hashlib
 
-SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl|sdf|lgcp|slgcp)|^RM_")
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl(?!ygate)|sdf|lgcp|slgcp)|^RM_")
 TOKEN = re.compile(r"\\\S+|\d+'[bh][0-9a-fA-F]+|[A-Za-z_][\w$]*(?:\[\d+\])?")
 
 
