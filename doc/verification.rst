@@ -209,8 +209,31 @@ and ``--only coverage,mutants -j 4`` on the tree of commit 34d1e31, logs in
      - all 12 runs fail
 
 Gate-level simulation, equivalence, the frozen check and the layout and
-timing checks of the ECO revision need the physical ECO's netlist and
-database, and have not been run.
+timing checks of the ECO revision run on the physical ECO's database: on E6
+(R30's record) every sign-off check passes but ``rtl``, which stays open
+under the pending row ``kwdr_eco:rtl``, marked ``tool:``. The check reports
+registers outside the ECO's cones as differing, first
+``u_input.control_word[0]``, whose cone is the same as in the base
+revision, where it passes. Two checks stand in for it:
+
+- ``equiv`` (sign-off) proves the ECO netlist equal to the resynthesized
+  patched RTL, register by register;
+- ``make eco-cones`` (scripts/eco_cones.py, own check, run by ``make
+  eco-signoff``) hashes the fan-in cone of every register's data, reset and
+  clock pin, every macro input and every output (``scan_out`` aside) in the
+  ECO netlist and in the base revision's final netlist, down to registers,
+  macros and ports, and fails on any difference outside the ECO's 22
+  changed and new registers (``build/eco/registers.txt``). On E6 against
+  R30: 26,696 register and clock-gate pins, 4,256 macro pins and 35 outputs, none differs.
+  ``make eco-cones-fault`` turns one NAND2 in front of a register into a
+  NOR2 in a copy of the ECO netlist and passes only if the check fails
+  (it reports ``u_reset.reset_request``'s data pin). The check compares
+  structure, not function: it says that the unchanged logic is the base
+  revision's, which the rtl check proves against the base RTL, and says
+  nothing of the changed registers, which rest on ``equiv``, the bench
+  on the gate-level netlist (``gatesim``) and the ECO bench above. Scan
+  data and enable pins are left out, since the ECO joins its flops to the
+  chains; the scan shift test of the ECO netlist covers them.
 
 No mutant of the draw falls on the changed lines, so we built thirteen by hand
 in copies of the tree and ran the whole bench on each (logs in

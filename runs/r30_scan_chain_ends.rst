@@ -87,3 +87,80 @@ R29's miss either. That is a weakness of the own report; sign-off's
 ``clocks`` check is the measure (below).
 
 The ECO on this database is E6 (its own record).
+Sign-off in the main checkout
+=============================
+
+With R30's views committed (ba85861) and the pending rows as 5c40add
+commits them (the ``clocks`` rows removed, the ECO revision's ``rtl`` row
+marked ``tool:``), ``make signoff-base`` ran the base revision's own checks
+and ``signoff run signoff/kwdr.toml --record -j 8`` from 23:52 to 00:34,
+and, once E6 was built and its views committed (de8d577), ``make
+eco-signoff`` ran the ECO revision's scan test, ``make eco-cones``, the
+notch check and ``signoff run signoff/kwdr_eco.toml --record -j 6`` from
+00:04 to 00:49, the two side by side as ``make signoff`` runs them. Result
+lines::
+
+   SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF OPEN kwdr_eco (not signed off): 30 passed; open: rtl; not applicable: levels, faults, record
+
+Own checks: all pass on both revisions (floorplan and utilization;
+four-state reset; scan shift through all eight chains of both final
+netlists, with the new chain lengths; clock leaves; clock reports; no shape
+on any of 35 layers in the notch; ``make eco-cones``: 26,696 register and clock-gate pins,
+4,256 macro pins and 35 outputs of E6 compared with R30, none differs).
+
+======================================== =============================== ===============================
+check or figure                          base revision (R30)             ECO revision (E6)
+======================================== =============================== ===============================
+verdict                                  SIGNOFF PASS, 30 passed         SIGNOFF OPEN, 30 passed;
+                                                                         open: rtl (tool row)
+setup slack (slow, func)                 +0.016 ns                       +0.018 ns
+hold slack (worst, fast, func)           +0.017 ns                       +0.017 ns
+slack items                              39 of 39                        39 of 39
+clocks: clk port skew, slow / typ / fast 0.301 / 0.187 / 0.194 ns        0.301 / 0.187 / 0.194 ns
+(limit 0.5; 0.6 in shift)
+clock pin slew                           103.3 ps                        103.3 ps
+electrical                               19 of 19                        19 of 19
+IR drop                                  0.72% VSS (8.64 mV), 0.21% VDD  the same
+                                         (2.55 mV), 154.6 mW
+DRC, LVS                                 3 of 3 (2,334 s), 12 of 12      3 of 3 (2,401 s), 12 of 12
+die area                                 5,949,407 um2                   the same
+cell area                                1,264,025 um2                   1,264,593 um2
+bench cycles per tile                    2,048 (goal 2,176)              2,048
+coverage, lines and branches             99.7%, 99.0%                    99.7%, 99.0%
+mutants, all and control                 100%, 80%                       100%, 80%
+frozen                                   not applicable                  pass, 7 of 7
+eco_cells (goal 200)                     --                              64 (64 added, 0 moved)
+rtl                                      pass, 9,247 registers           open: 525 of 9,178 registers,
+                                                                         316 macro inputs (pending row)
+rebuilt                                  3 of 3                          3 of 3
+======================================== =============================== ===============================
+
+The slow-corner ``clk`` port register latest against the mean is now
+``u_input.u_fifo.head_word[38]``, the end of chain 1, 0.301 ns after it; on
+global-route estimates the trial gave +0.235 ns for the same register.
+
+Setup slack fell from R29's +0.239 ns to +0.016 ns (slow, func): the worst
+path, ``u_input.u_parser.cfg_wr_addr[10]`` to ``u_config.cfg_noise[96]``,
+is a configuration-write path that the new chain ends do not touch; the
+repair stage's first pass began at -0.136 ns (8 endpoints) and met it by
+resizing three gates in front of ``u_config.cfg_knot[139]``. The tree
+and routes differ from R29's from the stitch on, so the margin moved; it
+was not chased further, since setup is met at every corner with the
+specification's uncertainty and derates.
+
+The ECO revision's ``rtl`` check failed as on E5, with the same counts and
+the same first register: see the pending row ``kwdr_eco:rtl``, marked
+``tool:`` with this evidence: ``u_input.control_word[0]``'s flops have the
+same one-flop cones in the ECO netlist as in R30's (``make eco-cones``),
+where the same check proves them against the same RTL of that module; the
+check's points list pairs the netlist's ``control_word[0][4]`` to ``[7]``
+(synthesis's names for the RTL's ``control_word[1]``) with
+``control_word[0]``, leaves 393 RTL registers that synthesis merged
+unpartnered, and runs ABC at 100 conflicts where the base revision's run
+uses 3,000. A run of the check with the base RTL against E5's netlist
+(own output folder, this session) failed the same way (529 registers,
+``control_word[0]`` first), not only on the changed drain-path registers.
+``equiv`` proves the ECO netlist equal to the resynthesized patched RTL, and
+R29's record shows the rtl check proving that synthesis equal to the
+patched RTL in full.

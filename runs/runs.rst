@@ -351,17 +351,38 @@ edges. Area is standard-cell area without macros.
      - DRC and LVS pass; 0 router markers; 0 antenna nets; 64 cells added, 0 moved; frozen passes
      - 1.267 cell area
      - `E5 <e05_eco_on_r29.rst>`_
+   * - R30
+     - c740300 (stitch to views, on R29's synthesis and placement); sign-off at ba85861; fresh-clone make signoff at 31196f7
+     - scan chains end next to their scan_out pins; stitch to views; sign-off: SIGNOFF PASS, 30 pass
+     - +0.016 (sign-off)
+     - 0
+     - +0.017 (sign-off)
+     - 0
+     - DRC and LVS pass; 0 router markers; 0 antenna nets after two rounds; clocks pass (port skew 0.301 ns slow)
+     - 1.264 cell area
+     - `R30 <r30_scan_chain_ends.rst>`_
+   * - E6
+     - ba85861 (4 threads), on R30's final database; sign-off at de8d577
+     - ECO to GDS and views; sign-off: SIGNOFF OPEN, 30 pass, rtl open (tool row)
+     - +0.018 (sign-off)
+     - 0
+     - +0.017 (sign-off)
+     - 
+     - DRC and LVS pass; 0 router markers; 0 antenna nets; 64 cells added, 0 moved; frozen passes
+     - 1.265 cell area
+     - `E6 <e06_eco_on_r30.rst>`_
 
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R29's final
+``runs/layout.png`` and ``runs/layout_routing.png`` show R30's final
 database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
 first shows the macros by role and the standard cells coloured by unit, the
 second the signal wires by layer. Neither shows the power grid. Synthesis
 flattens the block, so only flops and a few other cells keep their unit in
 the name. ``scripts/layout_image.py`` gives every other cell the unit that
 most of its neighbours on nets of at most 24 pins belong to.
-``runs/e05_drain_before.png`` and ``runs/e05_drain_after.png`` show the
-drain region of R29's and E5's databases, with the ECO's cells in black
-(``make image-eco``); ``runs/e02_drain_*.png`` show R24's and E2's.
+``runs/e06_drain_before.png`` and ``runs/e06_drain_after.png`` show the
+drain region of R30's and E6's databases, with the ECO's cells in black
+(``make image-eco``); ``runs/e05_drain_*.png`` show R29's and E5's, and
+``runs/e02_drain_*.png`` R24's and E2's.
