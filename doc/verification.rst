@@ -143,6 +143,14 @@ Not covered
   the derivation in the specification, section Resets.
 * The reset values of knot 1 and noise threshold 0 cannot be seen through
   the stream under the reset weights, so the bench does not observe them.
+* The own clock report (``make clock-report``, scripts/clock_report.tcl)
+  did not show R29's late chain end: on R29's final database it gave the
+  71 ``clk`` port registers at the slow corner from 1.194 to 1.474 ns
+  (mean 1.367), while sign-off's ``clocks`` check found bank 0's
+  ``write_address[5]`` 1.033 ns after the port registers' mean. Why the
+  two differ (the report's choice of registers or its arrivals) was not
+  found. Sign-off's check is the measure; the own report stays a summary
+  of the trees.
 
 
 ECO revision

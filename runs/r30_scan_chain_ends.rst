@@ -79,12 +79,11 @@ electrical stage                23:40:34  one pin within 5% (bank 1's ``A_ADDR[3
 final database, GDS, views      23:43:26  views committed at ba85861
 =============================== ========= =====================================================
 
-The flow's own clock report of the final database (``build/kwdr/clock.rpt``,
-from the tree's root) gives the same ``clk`` port-register figures as R29's
-(71 registers, 1.194 to 1.474 ns at the slow corner, mean 1.367): its list
-of port registers does not hold the end of chain 2, so it did not show
-R29's miss either. That is a weakness of the own report; sign-off's
-``clocks`` check is the measure (below).
+The flow's own clock report of the final database (``build/kwdr/clock.rpt``)
+gives the 71 ``clk`` port registers from 1.210 to 1.474 ns at the slow
+corner, mean 1.377; on R29's it gave 1.194 to 1.474, mean 1.367, and so did
+not show R29's late chain end (a weakness listed in the verification
+notes). Sign-off's ``clocks`` check is the measure (below).
 
 The ECO on this database is E6 (its own record).
 Sign-off in the main checkout
@@ -164,3 +163,23 @@ uses 3,000. A run of the check with the base RTL against E5's netlist
 ``equiv`` proves the ECO netlist equal to the resynthesized patched RTL, and
 R29's record shows the rtl check proving that synthesis equal to the
 patched RTL in full.
+
+Release runs
+============
+
+At d508479 (R30's and E6's views, pending rows and ``runs/signoff.csv`` of
+the runs above), ``signoff run signoff/kwdr.toml --release -j 3`` and
+``signoff run signoff/kwdr_eco.toml --release -j 3`` ran side by side, each
+in its own output folder, from 00:51 to 01:21, while the fresh-clone run
+below began. With ``--release`` nothing may be open, and ``record``
+compares the run's figures with ``runs/signoff.csv``:
+
+- base revision: ``SIGNOFF PASS kwdr: 31 passed; not applicable: frozen,
+  levels, faults`` (``record`` 16 of 16).
+- ECO revision: ``SIGNOFF FAIL kwdr_eco (not signed off): 31 passed;
+  failed: rtl; not applicable: levels, faults``: the pending row does not
+  hold under ``--release``.
+
+Both runs note that the kit's extra DRC rules were not run, because the
+release has over 10,000 cells; the tool decides that, and nothing here
+runs them.
