@@ -183,3 +183,27 @@ compares the run's figures with ``runs/signoff.csv``:
 Both runs note that the kit's extra DRC rules were not run, because the
 release has over 10,000 cells; the tool decides that, and nothing here
 runs them.
+
+make signoff in a fresh clone
+=============================
+
+``git clone`` of the main checkout at 31196f7 into a new folder, whose
+``build/`` started empty, and ``make signoff`` there from 00:37 to 02:51
+(2 h 14 min; the release runs above and CI shared the machine for part of
+it). It built both revisions from synthesis to GDS and views (the ECO
+revision's on the base revision's final database, as make orders it), ran
+the own checks of both, ``make eco-cones`` among them, and ``signoff run
+--record`` on both configurations side by side::
+
+   SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF OPEN kwdr_eco (not signed off): 29 passed; open: rtl; not applicable: lock, levels, faults, record
+
+``lock`` has nothing to compare in a clone that has no locked copies beside
+it (the tool's note: "there is no ../shared/lock, so nothing was
+compared"); it passes in the main checkout. ``rebuilt`` passed 3 of 3 on
+each revision, so the build repeated the committed views, and every
+recorded figure of both reports equals the main checkout's runs above but
+the RTL simulation's wall time (1.7 s against 2.2 s on the base revision,
+3.3 s against 2.4 s on the ECO revision). The own checks of both revisions
+passed, ``make eco-cones`` with the script of that commit (before the fix
+of the delay-cell pattern; none differs).

@@ -10,52 +10,66 @@ IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline. It ships in
 two revisions: the base revision, and an ECO revision that adds dark-halo
 suppression on the routed base.
 
-![The block, R29's final database: macros by role, cells by unit](runs/layout.png)
+![The block, R30's final database: macros by role, cells by unit](runs/layout.png)
 
 ## Targets and results
 
-Release 1.0 of both revisions (tag `v1.0`) is built by make from the
-committed files, and **it is not signed off**: sign-off ends in SIGNOFF OPEN for both
-revisions, not SIGNOFF PASS. One clock target is missed on both (`clocks`),
-and the ECO revision's `rtl` check fails; both are listed in
-`signoff/pending` with their figures and causes, and below.
+Release 1.1 (tag `v1.1`) of both revisions is built by make from the
+committed files. **The base revision is signed off**: its sign-off ends in
+SIGNOFF PASS. **The ECO revision is not signed off**: its sign-off ends in
+SIGNOFF OPEN, with sign-off's `rtl` check open under a pending row marked
+`tool:` (below), which `make eco-cones` and `equiv` stand in for. Release
+1.0 (tag `v1.0`, R29 and E5) was not signed off on either revision
+(`clocks` missed on both); release 1.1 supersedes it with the scan chains
+ending next to their `scan_out` pins (R30).
 
-The figures come from one `make signoff` run at ff5a4fd (runs R29 and E5 in
-[runs/](runs/runs.rst)). The build folder was empty when the build began
-(R29), the views were committed before the run (d749b41, 2b1fe65), and the
-run rebuilt nothing, since every stage was up to date by the content of its
-inputs; it then ran the own checks of both revisions and `signoff run
---record` on `signoff/kwdr.toml` and `signoff/kwdr_eco.toml` side by side
-(41 min). Result lines:
+One `make signoff` in a fresh clone at 31196f7 (build folder empty, 00:37
+to 02:51) built both revisions from the committed files to GDS and views,
+ran the own checks of both and `signoff run --record` on both
+configurations side by side, and ended in:
 
-    SIGNOFF OPEN kwdr (not signed off): 29 passed; open: clocks; not applicable: frozen, levels, faults, record
-    SIGNOFF OPEN kwdr_eco (not signed off): 29 passed; open: rtl, clocks; not applicable: levels, faults, record
+    SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF OPEN kwdr_eco (not signed off): 29 passed; open: rtl; not applicable: lock, levels, faults, record
 
-`runs/signoff.csv` holds both runs' figures. The commits after ff5a4fd
-change only records, documents and the wording of the pending rows. CI (`.ci/run` in a fresh clone
-with an empty HOME, `make ci`) passed at d749b41 (11 min 35 s) and again at
-4c98d33 (12 min 46 s), 12 of 12 steps.
+It rebuilt the committed views equal (`rebuilt` 3 of 3 on each) and gave
+every recorded figure of the main checkout's runs below, to the last digit,
+except the RTL simulation's wall time. `lock` is not applicable there only
+because a clone elsewhere has no locked copies beside it to compare; in the
+main checkout it passes.
 
-| target | specification | base revision (R29) | ECO revision (E5) |
+The figures below come from the sign-off runs in the main checkout on R30
+and E6 (base revision at ba85861, ECO revision at de8d577, with the pending
+rows of 5c40add; R30's record in [runs/](runs/runs.rst)), which ran as `make
+signoff` runs them, side by side after the build (`make signoff-base` and
+`make eco-signoff`). Result lines:
+
+    SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN kwdr_eco (not signed off): 30 passed; open: rtl; not applicable: levels, faults, record
+
+`runs/signoff.csv` holds both runs' figures. CI (`.ci/run` in a fresh
+clone with an empty HOME, `make ci`) passed at 9b15310 in 12 min 53 s, 12
+of 12 steps.
+
+| target | specification | base revision (R30) | ECO revision (E6) |
 |---|---|---|---|
-| sign-off (`signoff/kwdr.toml`, `signoff/kwdr_eco.toml`) | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 29 checks pass, `clocks` open | not signed off: SIGNOFF OPEN, 29 checks pass, `clocks` and `rtl` open |
+| sign-off (`signoff/kwdr.toml`, `signoff/kwdr_eco.toml`) | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | not signed off: SIGNOFF OPEN, 30 checks pass, `rtl` open (`tool:` row) |
 | cycles per tile, sustained workload | at most 2,176 | 2,048 | 2,048 |
 | bench, coverage, mutants, gate-level simulation | all pass | pass; lines 99.7%, branches 99.0%, mutants 100% and control 80% (four known survivors, verification notes) | the same |
-| equivalence, final netlist against synthesis (`equiv`) | proved | pass | pass |
-| final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 | **fails**: 525 of 9,178 registers and 316 of 4,256 macro inputs (pending `kwdr_eco:rtl`) |
+| equivalence, final netlist against synthesis (`equiv`) | proved | pass | pass, against the resynthesized patched RTL |
+| final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 (9,247 registers) | **open**: the check reports 525 of 9,178 registers and 316 of 4,256 macro inputs, on logic the ECO does not touch (pending `kwdr_eco:rtl`, `tool:`); `make eco-cones` passes |
 | die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | the same |
 | starting utilization of the free area (own check) | 46% | 45.9% | the same outline |
-| setup and hold on the extracted routes, every corner and mode (`slack`) | met | met, 39 of 39: setup +0.239 ns, hold +0.016 ns | met, 39 of 39: setup +0.243 ns, hold +0.018 ns |
-| port registers within 0.5 ns of the mean clock arrival (`clocks`) | 0.5 ns (0.6 in shift) | **missed**: bank 0's `write_address[5]` 1.033 ns after the mean (slow), 0.799 typical, 0.639 fast (pending `kwdr:clocks`) | **missed**: 1.032 ns, the same register |
-| clock pin slew (`clocks`) | at most 150 ps | 102.2 ps | 102.2 ps |
+| setup and hold on the extracted routes, every corner and mode (`slack`) | met | met, 39 of 39: setup +0.016 ns, hold +0.017 ns | met, 39 of 39: setup +0.018 ns, hold +0.017 ns |
+| port registers within 0.5 ns of the mean clock arrival (`clocks`) | 0.5 ns (0.6 in shift) | met: 0.301 ns (slow), 0.187 typical, 0.194 fast | met: the same |
+| clock pin slew (`clocks`) | at most 150 ps | 103.3 ps | 103.3 ps |
 | slew, capacitance, fanout (`electrical`) | no miss | pass, 19 of 19 | pass, 19 of 19 |
 | routing below the locked top layer (`routing`) | no net above Metal5 | pass, 6 of 6 | pass, 6 of 6 |
 | antennas (`antenna`) | none | pass | pass |
 | global-route overflow, router markers | none | overflow 0, 0 router markers | 0 router markers |
-| static IR drop (`ir`, the block's goal) | 3%; the block's share 1.5% | 0.72% on VSS (8.65 mV), 0.20% on VDD, at 154.7 mW | the same |
-| DRC and LVS of the GDS | pass | DRC 3 of 3 (0 markers, 2,327 s); LVS 12 of 12 | DRC 3 of 3 (0 markers); LVS 12 of 12 |
+| static IR drop (`ir`, the block's goal) | 3%; the block's share 1.5% | 0.72% on VSS (8.64 mV), 0.21% on VDD, at 154.6 mW | the same |
+| DRC and LVS of the GDS | pass | DRC 3 of 3 (0 markers, 2,334 s); LVS 12 of 12 | DRC 3 of 3 (0 markers); LVS 12 of 12 |
 | notch free of the block's shapes (own check) | no shape on any layer | pass, none on any of 35 layers | pass |
-| drain-path clock leaves with a free sink (DR-6, own check) | at most 7 sinks, one near each gain-select register | pass (nearest leaf within 51 um, 3 to 7 sinks) | new flops on leaves of 7 and 5 sinks |
+| drain-path clock leaves with a free sink (DR-6, own check) | at most 7 sinks, one near each gain-select register | pass | new flops on leaves of 7 and 5 sinks |
 | ECO cells added plus moved (goal) | at most 200 | -- | 64 added, 0 moved (`eco_cells` 64); `frozen` passes |
 | hand-off views rebuilt equal to the committed ones (`rebuilt`) | equal | 3 of 3 | 3 of 3 |
 
@@ -70,7 +84,7 @@ Closed:
 
 - Specification, interface, design review, integration notes and
   verification notes in `doc/`, the integration notes and pin table from
-  R29's and E5's databases.
+  R30's and E6's databases.
 - Bit-exact reference model with the ECO revision as an option, and
   generated test cases for both revisions.
 - Full RTL at eight lanes with all 16 macros, and the self-checking testbench
@@ -78,45 +92,46 @@ Closed:
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to
   GDS and hand-off views of both revisions by make, with a frozen outline and
   pinned thread counts.
-- Timing, slew, capacitance and fanout, antennas, routing, equivalence,
-  gate-level simulation, grid, IR drop, DRC and LVS pass sign-off for both
-  revisions (R29, E5). The last electrical miss, left by the antenna
-  stage's reroute of an SRAM address net, is repaired by an electrical ECO
-  stage on the routed database (`flow/electrical.tcl`, R29's record).
-- The ECO: 64 cells on R29's database by make; the clock tree, SRAMs and
-  every base cell in place, shown by sign-off's `frozen` check.
+- The base revision passes sign-off (R30): every check, `clocks` included.
+  The last clock miss, the end of scan chain 2 on the branch that goes
+  round the west bank column (1.033 ns after the port registers' mean in
+  R29), is gone since each chain on `clk` ends on a flop next to the scan
+  pins (`flow/stitch.tcl`, R30's record).
+- The ECO revision passes every sign-off check but `rtl`: timing, clocks,
+  electrical, antennas, routing, `equiv`, gate-level simulation, grid, IR
+  drop, DRC, LVS, `frozen` and its 200-cell goal (64 cells on R30's
+  database by make; the clock tree, SRAMs and every base cell in place).
 - The hand-off abstract is the L with an `OVERLAP` polygon and obstructions
   over the L only, and carries each pin's antenna areas; the LEF and
   Liberty views of both revisions are committed and rebuilt equal.
 
-Open (each in `signoff/pending` with its figure and cause):
+Open (in `signoff/pending` with its figure and cause):
 
-- `clocks`, both revisions: bank 0's `write_address[5]`, the end of scan
-  chain 2 and so a port register, comes 1.03 ns after the clk port
-  registers' mean at the slow corner. Its trunk net stands between banks 2
-  and 3 and its loads lie between banks 0 and 1, so its wires go round the
-  west bank column, which obstructs Metal1 to Metal4. Three builds of the
-  committed flow missed it (R26 0.807 ns; R28 0.988 and R29 1.033, both
-  with registers moved off trunk nets), and the R28 trials (buffer positions
-  measured round the macros, port-register balance on global-route
-  arrivals) did no better, nor did a trial that ends each scan chain on
-  its flop nearest to scan_out (R29's record: chain 2 lies wholly round
-  banks 0 and 1); TopMetal1 trunks met it (R27) but the locked top layer
-  is Metal5. A wire through the bank column's channels, or a
-  trunk of its own for that branch, has not been written.
-- `rtl`, ECO revision: sign-off's rtl check fails the ECO's final netlist
-  against the patched RTL, while it passes the patched RTL against its own
-  synthesis in full and `equiv` proves the ECO netlist equal to that
-  synthesis. The ECO netlist keeps the base synthesis's registers
-  (`table_base` where the patched synthesis keeps `index`), which the check
-  does not partner; the cause inside the check is not found (E2, E3 and
-  R29's records).
-- `signoff run --release` (at 1c84843, R29's record) fails on both
-  revisions on these items alone: `SIGNOFF FAIL kwdr (not signed off): 30
-  passed; failed: clocks` and `SIGNOFF FAIL kwdr_eco (not signed off): 30
-  passed; failed: rtl, clocks`.
-- `make signoff` ran in the main checkout after the build, not in a fresh
-  clone; CI ran in a fresh clone.
+- `rtl`, ECO revision, pending row marked `tool:`: sign-off's rtl check
+  reports the ECO netlist unequal to the patched RTL at 525 registers and
+  316 macro inputs, first `u_input.control_word[0]`, whose flops have the
+  same one-flop cones in the ECO netlist as in the base revision's, where
+  the same check proves them against the same RTL; its points list pairs
+  registers that synthesis renamed or merged with the wrong RTL registers
+  (R30's record). The
+  ECO netlist equals the patched RTL by two passing sign-off results:
+  `equiv` proves it equal to the resynthesized patched RTL, and `rtl`
+  proves that synthesis equal to the patched RTL (R29's record). Standing
+  in: `make eco-cones` (own check: every register outside the ECO's 22
+  changed and new ones, every macro input and every output has the base
+  revision's fan-in cone; its failing demonstration is `make
+  eco-cones-fault`) together with `equiv`.
+- `signoff run --release` at d508479 (R30's record): `SIGNOFF PASS kwdr:
+  31 passed` on the base revision; `SIGNOFF FAIL kwdr_eco (not signed
+  off): 31 passed; failed: rtl` on the ECO revision, since a pending row
+  does not hold under `--release`. Both note that the kit's extra DRC
+  rules were not run for a release of over 10,000 cells.
+- Setup slack is thin: +0.016 ns at the slow corner
+  (a configuration-write path), met with the specification's uncertainty
+  and derates (R29 had +0.239 ns).
+- The ECO flow has no electrical step after its own antenna rounds; E6
+  passes `electrical`, but a rerouted net on another base database could
+  miss a limit there.
 
 ## Use
 
@@ -131,7 +146,8 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make stitch cts route post-route antennas electrical finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, antenna repair, the electrical ECO on the routed database, fill and final database, GDS, hand-off views in `build/handoff` |
 | `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database, GDS, hand-off views in `build/handoff_eco` |
-| `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, notch check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
+| `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, `make eco-cones`, notch check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
+| `make eco-cones`, `make eco-cones-fault` | the ECO netlist's unchanged cones against the base revision's final netlist, and its failing demonstration |
 | `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, skew and slew of each tree, SRAM lead), notch check of the GDS, and their failing demonstrations, with the abstract's pin antenna areas |
 | `make image-final`, `make image-eco` | the pictures in `runs/`: the block, its routing, and the drain region before and after the ECO |
 | `make pin-table RUN=...` | the pin table of the integration notes from the final database |
