@@ -199,8 +199,8 @@ the own checks of both, ``make eco-cones`` among them, and ``signoff run
    SIGNOFF OPEN kwdr_eco (not signed off): 29 passed; open: rtl; not applicable: lock, levels, faults, record
 
 ``lock`` has nothing to compare in a clone that has no locked copies beside
-it (the tool's note: "there is no ../shared/lock, so nothing was
-compared"); it passes in the main checkout. ``rebuilt`` passed 3 of 3 on
+it (the tool notes that nothing was compared); it passes in the main
+checkout. ``rebuilt`` passed 3 of 3 on
 each revision, so the build repeated the committed views, and every
 recorded figure of both reports equals the main checkout's runs above but
 the RTL simulation's wall time (1.7 s against 2.2 s on the base revision,

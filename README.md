@@ -132,6 +132,9 @@ Open (in `signoff/pending` with its figure and cause):
 - The ECO flow has no electrical step after its own antenna rounds; E6
   passes `electrical`, but a rerouted net on another base database could
   miss a limit there.
+- The own clock report (`make clock-report`) did not show R29's late scan
+  chain end, which sign-off's `clocks` check found; the cause is not found
+  (verification notes, section Not covered).
 
 ## Use
 
