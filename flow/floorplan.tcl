@@ -16,8 +16,9 @@ proc on_grid {value} {
 
 # OUTLINE
 # The die is the L's bounding rectangle with the notch blocked. On a polygon die the pin placer
-# crashes, and the grid checker takes the straps east of the notch line for an island.
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+# crashes, and the grid checker takes the straps east of the notch line for an island. The core
+# keeps the margins of flow/settings.tcl to the die's edges, and the macros stand on the core's edges.
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 
@@ -89,14 +90,19 @@ lassign [master_size $output_buffer_master] output_width output_height
 # Heights in the west leg: four banks, two input buffers, a halo between macros that turn their
 # backs to each other, and three channels (A, B and the input channel) sharing the rest.
 set fixed_height [expr {4 * $bank_height + 2 * $input_height + 2 * $macro_halo}]
-set channel_space [expr {$height - $fixed_height}]
+set channel_space [expr {$core_y1 - $core_y0 - $fixed_height}]
+# Channels A and B keep their shares of the die's height, and the input channel gives up the core
+# margins. The banks then keep their offset to the rows: with shares of the core's height, a row
+# began 0.11 um above bank 3's halo, and its VSS rail found no via past the bank's Metal5 straps
+# (PDN-0179).
+set die_channel_space [expr {$height - $fixed_height}]
 # Channel B gets the larger share: besides its own lanes' crossbar wiring it carries everything that
 # enters the west bank column's half of it from the spine, the input buffers' words among them, and
 # in R11 its mouth west of the spine was the only place that overflowed in global routing.
-set channel_a [expr {$channel_space * 0.36}]
-set channel_b [expr {$channel_space * 0.44}]
+set channel_a [expr {$die_channel_space * 0.36}]
+set channel_b [expr {$die_channel_space * 0.44}]
 set input_channel [expr {$channel_space - $channel_a - $channel_b}]
-set spine [expr {$notch_x - 2 * $bank_width}]
+set spine [expr {$notch_x - $core_x0 - 2 * $bank_width}]
 
 # Heights in the long leg: the four output buffers stand upright in a stack at the east end, as two
 # facing pairs around the horizontal channel of their drain path (buffers 0 and 1 for path 0 at the
@@ -105,8 +111,8 @@ set spine [expr {$notch_x - 2 * $bank_width}]
 # stack, between the bank complex and the buffers. Turned buffers (R90 and R270) were tried first
 # and left no vertical routing over them, since their Metal4 supply pins then run across the
 # vertical tracks.
-set output_x [expr {$width - $output_width}]
-set drain_channel [expr {($notch_y - 4 * $output_height - $macro_halo) / 2.0}]
+set output_x [expr {$core_x1 - $output_width}]
+set drain_channel [expr {($notch_y - $core_y0 - 4 * $output_height - $macro_halo) / 2.0}]
 set logic_column [expr {$output_x - $notch_x - 2 * $macro_halo}]
 
 set fit [open build/floorplan/fit.rpt w]
@@ -118,7 +124,7 @@ foreach {label value least} [list \
     "spine width" $spine [expr {2 * $macro_halo + 200}] \
     "drain channel height" $drain_channel [expr {2 * $macro_halo + 60}] \
     "drain logic column width" $logic_column 200 \
-    "west leg over input group" [expr {$notch_x - 2 * $input_width - $spine}] [expr {2 * $macro_halo}]] {
+    "west leg over input group" [expr {$notch_x - $core_x0 - 2 * $input_width - $spine}] [expr {2 * $macro_halo}]] {
   set verdict [expr {$value >= $least ? "fits" : "DOES NOT FIT"}]
   if {$value < $least} { incr misses }
   set line [format "%-30s %9.2f um, least %9.2f um  %s" $label $value $least $verdict]
@@ -130,11 +136,11 @@ if {$misses} { error "floorplan: $misses of the macro groups do not fit the outl
 
 # Bank complex: two columns against the west edge and the notch line. In each column the first two
 # banks face channel A with their pins and the next two face channel B.
-set column_x [list 0.0 [expr {$notch_x - $bank_width}]]
-set row_y [list 0.0 \
-  [expr {$bank_height + $channel_a}] \
-  [expr {2 * $bank_height + $channel_a + $macro_halo}] \
-  [expr {3 * $bank_height + $channel_a + $macro_halo + $channel_b}]]
+set column_x [list $core_x0 [expr {$notch_x - $bank_width}]]
+set row_y [list $core_y0 \
+  [expr {$core_y0 + $bank_height + $channel_a}] \
+  [expr {$core_y0 + 2 * $bank_height + $channel_a + $macro_halo}] \
+  [expr {$core_y0 + 3 * $bank_height + $channel_a + $macro_halo + $channel_b}]]
 set row_orient {MX R0 MX R0}
 foreach bank $banks index {0 1 2 3 4 5 6 7} {
   set column [expr {$index / 4}]
@@ -144,10 +150,10 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
 
 # Input group: a 2x2 block above the bank complex, centred on the spine, pins facing its own channel,
 # which opens down the spine towards channel B.
-set input_bottom [expr {4 * $bank_height + $channel_a + $channel_b + 2 * $macro_halo}]
-set spine_centre [expr {$notch_x / 2.0}]
+set input_bottom [expr {$core_y0 + 4 * $bank_height + $channel_a + $channel_b + 2 * $macro_halo}]
+set spine_centre [expr {($core_x0 + $notch_x) / 2.0}]
 set input_x [list [expr {$spine_centre - $spine / 2.0 - $input_width}] [expr {$spine_centre + $spine / 2.0}]]
-set input_y [list $input_bottom [expr {$height - $input_height}]]
+set input_y [list $input_bottom [expr {$core_y1 - $input_height}]]
 set input_orient {MX R0}
 foreach buffer $inputs index {0 1 2 3} {
   place $buffer [lindex $input_x [expr {$index % 2}]] [lindex $input_y [expr {$index / 2}]] \
@@ -158,10 +164,10 @@ foreach buffer $inputs index {0 1 2 3} {
 # 1 with its pins up and buffer 0 with its pins down, so that buffer 3 stands on the south edge and
 # buffer 0 reaches the notch line.
 set output_y [list \
-  [expr {3 * $output_height + 2 * $drain_channel + $macro_halo}] \
-  [expr {2 * $output_height + $drain_channel + $macro_halo}] \
-  [expr {$output_height + $drain_channel}] \
-  0.0]
+  [expr {$core_y0 + 3 * $output_height + 2 * $drain_channel + $macro_halo}] \
+  [expr {$core_y0 + 2 * $output_height + $drain_channel + $macro_halo}] \
+  [expr {$core_y0 + $output_height + $drain_channel}] \
+  $core_y0]
 set output_orient {R0 MX R0 MX}
 foreach buffer $outputs index {0 1 2 3} {
   place $buffer $output_x [lindex $output_y $index] [lindex $output_orient $index]
@@ -225,7 +231,9 @@ foreach name $placed {
   set box [[$block findInst $name] getBBox]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
   if {$x0 % $grid_dbu || $y0 % $grid_dbu} { error "$name is off the manufacturing grid" }
-  if {$x0 < 0 || $y0 < 0 || $x1 > [to_dbu $width] || $y1 > [to_dbu $height]} { error "$name leaves the die" }
+  if {$x0 < [to_dbu $core_x0] || $y0 < [to_dbu $core_y0] || $x1 > [to_dbu $core_x1] || $y1 > [to_dbu $core_y1]} {
+    error "$name leaves the core"
+  }
   if {$x1 > [to_dbu $notch_x] && $y1 > [to_dbu $notch_y]} { error "$name enters the notch" }
   foreach {other ox0 oy0 ox1 oy1} $boxes {
     if {$x0 < $ox1 + $halo_dbu && $ox0 < $x1 + $halo_dbu && $y0 < $oy1 + $halo_dbu && $oy0 < $y1 + $halo_dbu} {

@@ -55,19 +55,30 @@ foreach {name value grid} [list width $width $site_width height $height $pitch_y
     notch_width $notch_width $site_width notch_height $notch_height $pitch_y] {
   if {abs($value / $grid - round($value / $grid)) > 1e-6} { error "frozen $name $value is off the $grid um grid" }
 }
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$width - $core_margin_x}]
+set core_y1 [expr {$height - $core_margin_y}]
+foreach {name value grid} [list core_x0 $core_x0 $track_pitch_x core_y0 $core_y0 $track_pitch_y] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} { error "$name $value is off the $grid um track grid" }
+}
 set outline_area [expr {$width * $height - $notch_width * $notch_height}]
-set free_area [expr {$outline_area - $macro_area - $halo_area}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
+set free_area [expr {$core_area - $macro_area - $halo_area}]
 say $report [format "frozen rectangle                %8.2f x %8.2f um" $width $height]
 say $report [format "notch (north-east)              %8.2f x %8.2f um" $notch_width $notch_height]
+say $report [format "core                            %8.2f %8.2f to %8.2f %8.2f um" $core_x0 $core_y0 $core_x1 $core_y1]
 say $report [format "long leg height                 %8.2f um" $notch_y]
 say $report [format "west leg width                  %8.2f um" $notch_x]
 say $report [format "outline area                    %12.0f um2" $outline_area]
+say $report [format "core area                       %12.0f um2" $core_area]
 say $report [format "free area                       %12.0f um2" $free_area]
 say $report [format "utilization of the free area    %8.1f %%" [expr {100.0 * $cell_area / $free_area}]]
 close $report
 
 set outline [open build/floorplan/outline.tcl w]
-foreach name {cell_area free_area macro_area halo_area width height notch_width notch_height notch_x notch_y} {
+foreach name {cell_area free_area macro_area halo_area width height notch_width notch_height notch_x notch_y \
+    core_x0 core_y0 core_x1 core_y1} {
   puts $outline [format "set %s %.3f" $name [set $name]]
 }
 close $outline

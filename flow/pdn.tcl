@@ -28,7 +28,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 # CORE GRID
 # TopMetal1 straps in VDD and VSS pairs, one pair centred in each pitch, carry the block's supply
-# pins.
+# pins. The rails and straps end at the core's edges, and the straps' vias on the edge rows stay
+# inside the die by the core margins of flow/settings.tcl, so the supply pins end inside too.
 set strap_offset [expr {($strap_tm1_pitch - 2 * $strap_tm1_width - $strap_tm1_spacing) / 2.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
@@ -38,7 +39,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # MACROS
 # Every SRAM stands upright, so its Metal4 supply pins run vertically and horizontal Metal5 straps
-# cross all of them. A turned macro would find no grid and fail the check below.
+# cross all of them. A turned macro would find no grid and fail the check below. The straps over the
+# halos are clipped to the core, so they end inside the die where a macro stands on the core's edge.
 define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 MX MY R180} \
   -halo $macro_halo -grid_over_boundary
 add_pdn_stripe -grid macros -layer Metal5 -width $macro_strap_m5_width -pitch $macro_strap_m5_pitch \

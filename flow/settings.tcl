@@ -59,6 +59,12 @@ set frozen_notch_height 895.86
 # Tracks on the cells' grid, so that the router needs no off-grid access.
 set track_pitch_x 0.48
 set track_pitch_y 0.42
+# The core stands inside the die, so that no shape crosses the block's edge. In R30's GDS the edge
+# rows' rails, the cells' wells and implants and the TopMetal1 straps' via ends reached up to 0.63 um
+# past the die. In x the margin is three sites. In y it is a whole row, because initialize_floorplan
+# snaps the core's origin to the row grid (IFP-0028).
+set core_margin_x 1.44
+set core_margin_y 3.78
 
 # PINS
 set west_pin_layer Metal3

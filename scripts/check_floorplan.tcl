@@ -29,6 +29,8 @@ proc overlaps {box x0 y0 x1 y1} {
 # Metal1 to TopMetal1.
 set die [$block getDieArea]
 check {[um [$die xMax]] == $width && [um [$die yMax]] == $height && [$die xMin] == 0 && [$die yMin] == 0} "die is [format %.2f $width] x [format %.2f $height] um with a [format %.2f $notch_width] x [format %.2f $notch_height] um notch"
+set core [$block getCoreArea]
+check {abs([um [$core xMin]] - $core_margin_x) < 0.001 && abs([um [$core yMin]] - $core_margin_y) < 0.001 && abs($width - [um [$core xMax]] - $core_margin_x) < 0.001 && abs($height - [um [$core yMax]] - $core_margin_y) < 0.001} "core inset [format %.2f $core_margin_x] um from the west and east edges and [format %.2f $core_margin_y] um from the south and north edges"
 set ratio [expr {$width / $height}]
 check {abs($ratio - $aspect_ratio) < 0.01} "aspect ratio [format %.3f $ratio] within 0.01 of $aspect_ratio"
 set notch_rows 0
@@ -91,8 +93,8 @@ foreach inst $macros {
   set box [$inst getBBox]
   check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is fixed"
   if {$master eq $tile_bank_master} {
-    set column [expr {[um [$box xMin]] == 0.0 ? 0 : ([um [$box xMax]] == $notch_x ? 1 : -1)}]
-    check {$column >= 0} "$name stands against the west edge or the notch line"
+    set column [expr {abs([um [$box xMin]] - $core_x0) < 0.001 ? 0 : ([um [$box xMax]] == $notch_x ? 1 : -1)}]
+    check {$column >= 0} "$name stands against the core's west edge or the notch line"
     check {$orient in {MX R0}} "$name faces a channel ($orient)"
   } elseif {$master eq $input_buffer_master} {
     check {$orient in {MX R0}} "$name faces the input channel ($orient)"
@@ -110,7 +112,7 @@ foreach column {0 1} {
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne $tile_bank_master} continue
     set box [$inst getBBox]
-    if {($column == 0) != ([um [$box xMin]] == 0.0)} continue
+    if {($column == 0) != (abs([um [$box xMin]] - $core_x0) < 0.001)} continue
     lappend stack [list [um [$box yMin]] [$inst getOrient]]
   }
   set orients {}
@@ -132,9 +134,9 @@ foreach entry [lsort -real -index 0 $stack] { lappend orients [lindex $entry 1] 
 check {$orients eq $row_orients} "output buffers from the south: $orients"
 set off_edge 0
 foreach edge $east_edges {
-  if {abs($edge - $width) > 0.001} { incr off_edge }
+  if {abs($edge - $core_x1) > 0.001} { incr off_edge }
 }
-check {$off_edge == 0} "output buffers against the east edge ($east_edges)"
+check {$off_edge == 0} "output buffers against the core's east edge ($east_edges)"
 
 # HALOS
 set intruders 0
