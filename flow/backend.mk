@@ -192,7 +192,7 @@ clock-report-fault: $(CLOCK_DB)
 # OWN CHECKS
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check xprop "scan-test SCAN_NETLIST=build/$(DESIGN)/final.v" "clock-leaves CLOCK_DB=build/$(DESIGN)/final.odb" \
-  "clock-report CLOCK_DB=build/cts/$(DESIGN).odb" "clock-report CLOCK_DB=build/$(DESIGN)/final.odb" notch-check
+  "clock-report CLOCK_DB=build/cts/$(DESIGN).odb" "clock-report CLOCK_DB=build/$(DESIGN)/final.odb" outline-check
 own-checks: build/$(DESIGN)/final.odb
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
@@ -200,7 +200,8 @@ own-checks: build/$(DESIGN)/final.odb
 	  else echo "=== $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks failed: $$failed"; [ $$failed -eq 0 ]
 
-own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault notch-check-fault abstract-antenna-fault
+own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault outline-check-fault abstract-antenna-fault \
+  abstract-extent-fault
 
 # SIGN-OFF
 # Both revisions, side by side: the base revision's own checks and sign-off beside the ECO revision's
@@ -241,8 +242,10 @@ $(1): $(3)/$(DESIGN).lef $(3)/$(DESIGN).gds $(3)/$(DESIGN).v $(3)/$(DESIGN)_slow
   $(3)/$(DESIGN)_func.sdc $(3)/$(DESIGN)_shift.sdc
 
 $(3)/$(DESIGN).lef $(3)/$(DESIGN)_slow.lib $(3)/$(DESIGN)_fast.lib &: $(2)/final.odb $(2)/final.spef.slow \
-    $(2)/final.spef.fast flow/handoff.tcl scripts/pin_antenna.py scripts/abstract_outline.py $(SDC)
-	mkdir -p $(3)
+    $(2)/final.spef.fast $(2)/final.gds flow/handoff.tcl scripts/pin_antenna.py scripts/abstract_outline.py \
+    scripts/layer_extents.py $(SDC)
+	mkdir -p $(3)/work
+	$(PYTHON_EXE) scripts/layer_extents.py $(2)/final.gds $(3)/work/$(DESIGN)_extents.json
 	CORNER=fast HANDOFF_SOURCE=$(2) HANDOFF_OUT=$(3) HANDOFF_TARGET=$(1) $(BACKEND) -log $(3)/fast.log flow/handoff.tcl
 	CORNER=slow HANDOFF_SOURCE=$(2) HANDOFF_OUT=$(3) HANDOFF_TARGET=$(1) $(BACKEND) -log $(3)/slow.log flow/handoff.tcl
 
@@ -275,30 +278,53 @@ abstract-antenna-fault: $(HANDOFF_OUT)/$(DESIGN).lef
 	mkdir -p build/faults
 	$(PYTHON_EXE) tests/faults/lef_extra_pin.py $(HANDOFF_OUT)/work/$(DESIGN)_rectangle.lef build/faults/extra_pin.lef
 	if $(PYTHON_EXE) scripts/abstract_outline.py --die 0 0 2986.56 1992.06 --notch 1791.84 1096.2 \
-	    --antenna $(HANDOFF_OUT)/work/$(DESIGN)_antenna.json --header "extra PIN" build/faults/extra_pin.lef \
+	    --antenna $(HANDOFF_OUT)/work/$(DESIGN)_antenna.json --extents $(HANDOFF_OUT)/work/$(DESIGN)_extents.json \
+	    --header "extra PIN" build/faults/extra_pin.lef \
 	    build/faults/extra_pin_abstract.lef > build/faults/abstract_antenna.log 2>&1; then \
 	  cat build/faults/abstract_antenna.log; echo "abstract_outline passed a PIN without antenna areas"; exit 1; \
 	fi
 	grep '^abstract_outline: PIN spare_in has no entry' build/faults/abstract_antenna.log
 	@echo "abstract_outline caught the PIN without antenna areas"
 
-# NOTCH CHECK
-NOTCH_GDS ?= $(HANDOFF_OUT)/$(DESIGN).gds
-.PHONY: notch-check notch-check-fault pin-table
-
-notch-check: $(NOTCH_GDS)
-	$(PYTHON_EXE) scripts/check_notch.py $(NOTCH_GDS)
-
-# Cells that overhang the notch line also fail the check, so the fault looks for the planted
-# layer's own line.
-notch-check-fault: $(NOTCH_GDS)
+# The same rectangle abstract, with Metal1's extent moved 0.22 um past the south edge.
+.PHONY: abstract-extent-fault
+abstract-extent-fault: $(HANDOFF_OUT)/$(DESIGN).lef
 	mkdir -p build/faults
-	$(PYTHON_EXE) tests/faults/notch_shape.py $(NOTCH_GDS) build/faults/notch_shape.gds
-	if $(PYTHON_EXE) scripts/check_notch.py build/faults/notch_shape.gds > build/faults/notch_check.log; then \
-	  cat build/faults/notch_check.log; echo "check_notch passed a Metal2 square in the notch"; exit 1; \
+	$(PYTHON_EXE) -c 'import json, sys; extents = json.load(open(sys.argv[1])); \
+	  extents["layers"]["Metal1"][1] = -0.22; json.dump(extents, open(sys.argv[2], "w"))' \
+	  $(HANDOFF_OUT)/work/$(DESIGN)_extents.json build/faults/extents_past_edge.json
+	if $(PYTHON_EXE) scripts/abstract_outline.py --die 0 0 2986.56 1992.06 --notch 1791.84 1096.2 \
+	    --antenna $(HANDOFF_OUT)/work/$(DESIGN)_antenna.json --extents build/faults/extents_past_edge.json \
+	    --header "Metal1 past the edge" $(HANDOFF_OUT)/work/$(DESIGN)_rectangle.lef \
+	    build/faults/extent_abstract.lef > build/faults/abstract_extent.log 2>&1; then \
+	  cat build/faults/abstract_extent.log; echo "abstract_outline passed Metal1 past the south edge"; exit 1; \
 	fi
-	grep '^FAIL  10/0 ' build/faults/notch_check.log
-	@echo "check_notch caught the Metal2 square in the notch"
+	grep '^abstract_outline: the shapes of Metal1 reach outside the die' build/faults/abstract_extent.log
+	@echo "abstract_outline caught Metal1 past the south edge"
+
+# OUTLINE CHECK
+OUTLINE_GDS ?= $(HANDOFF_OUT)/$(DESIGN).gds
+.PHONY: outline-check outline-check-fault pin-table
+
+outline-check: $(OUTLINE_GDS)
+	$(PYTHON_EXE) scripts/check_outline.py $(OUTLINE_GDS)
+
+# Cells that overhang the notch line or the die's edges also fail the check, so each fault looks
+# for its planted layer's own line.
+outline-check-fault: $(OUTLINE_GDS)
+	mkdir -p build/faults
+	$(PYTHON_EXE) tests/faults/notch_shape.py $(OUTLINE_GDS) build/faults/notch_shape.gds
+	if $(PYTHON_EXE) scripts/check_outline.py build/faults/notch_shape.gds > build/faults/notch_check.log; then \
+	  cat build/faults/notch_check.log; echo "check_outline passed a Metal2 square in the notch"; exit 1; \
+	fi
+	grep '^FAIL  10/0 .* into the notch' build/faults/notch_check.log
+	@echo "check_outline caught the Metal2 square in the notch"
+	$(PYTHON_EXE) tests/faults/edge_shape.py $(OUTLINE_GDS) build/faults/edge_shape.gds
+	if $(PYTHON_EXE) scripts/check_outline.py build/faults/edge_shape.gds > build/faults/edge_check.log; then \
+	  cat build/faults/edge_check.log; echo "check_outline passed a Metal1 square across the west edge"; exit 1; \
+	fi
+	grep '^FAIL  8/0 .* outside the die' build/faults/edge_check.log
+	@echo "check_outline caught the Metal1 square across the west edge"
 
 # PIN TABLE
 # The integration notes include this table, committed. RUN names the run that built the database.

@@ -31,6 +31,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
 parser.add_argument("--notch", nargs=2, type=float, required=True, metavar=("X", "Y"))
 parser.add_argument("--antenna", required=True, metavar="JSON")
+parser.add_argument("--extents", required=True, metavar="JSON")
 parser.add_argument("--header", required=True)
 parser.add_argument("rectangle_lef")
 parser.add_argument("out_lef")
@@ -141,6 +142,26 @@ for line in lines[start + 1:stop]:
 if not layers or "OVERLAP" in layers:
     fail("OBS has no layer, or has an OVERLAP layer already")
 
+# LAYER EXTENTS
+# The tool obstructs every used layer over the bounding box of all layers' shapes. Each layer gets
+# the extent of its own shapes in the GDS instead, which must lie inside the die.
+try:
+    with open(arguments.extents) as source:
+        extents = json.load(source)
+    extent_design = extents["design"]
+    extents = {layer: tuple(float(value) for value in box) for layer, box in extents["layers"].items()}
+except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+    fail(f"cannot read the layer extents in {arguments.extents}: {error}")
+if extent_design != name:
+    fail(f"{arguments.extents} holds the extents of {extent_design}, not of {name}")
+for layer in layers:
+    if layer not in extents or len(extents[layer]) != 4:
+        fail(f"OBS layer {layer} has no extent in {arguments.extents}")
+    x0, y0, x1, y1 = extents[layer]
+    if x0 < die_x0 or y0 < die_y0 or x1 > die_x1 or y1 > die_y1:
+        fail(f"the shapes of {layer} reach outside the die: x {number(x0)} to {number(x1)}, y {number(y0)} to {number(y1)}")
+    layers[layer] = [extents[layer]]
+
 outline = [(die_x0, die_y0), (die_x1, die_y0), (die_x1, notch_y), (notch_x, notch_y), (notch_x, die_y1),
            (die_x0, die_y1)]
 obstructions = ["  OBS", "    LAYER OVERLAP ;",
@@ -154,7 +175,7 @@ obstructions.append("  END")
 
 with open(arguments.out_lef, "w") as out:
     out.write("\n".join([f"# {arguments.header}"] + lines[:macros[0]] + head + obstructions + lines[stop + 1:]) + "\n")
-print(f"abstract_outline: {name}, OVERLAP polygon of the L, notch from {number(notch_x)} {number(notch_y)} "
-      f"cut out of {len(layers)} obstructed layers")
+print(f"abstract_outline: {name}, OVERLAP polygon of the L, {len(layers)} layers obstructed over their own "
+      f"shapes' extents, notch from {number(notch_x)} {number(notch_y)} cut out")
 print(f"abstract_outline: {len(pins)} pins, {sum(line.startswith('    ANTENNAGATEAREA ') for line in head)} "
       f"with gate area, {sum(line.startswith('    ANTENNADIFFAREA ') for line in head)} with diffusion area")

@@ -11,7 +11,7 @@ parser.add_argument("gds")
 parser.add_argument("--settings", default="flow/settings.tcl")
 arguments = parser.parse_args()
 
-# NOTCH FROM THE FROZEN OUTLINE
+# DIE AND NOTCH FROM THE FROZEN OUTLINE
 with open(arguments.settings) as settings:
     frozen = dict(re.findall(r"^set frozen_(\w+) ([0-9.]+)\s*$", settings.read(), re.M))
 missing = {"width", "height", "notch_width", "notch_height"} - frozen.keys()
@@ -19,6 +19,7 @@ if missing:
     sys.exit(f"FAIL  {arguments.settings} does not set frozen_{', frozen_'.join(sorted(missing))}")
 width, height = float(frozen["width"]), float(frozen["height"])
 notch = db.DBox(width - float(frozen["notch_width"]), height - float(frozen["notch_height"]), width, height)
+die = db.DBox(0, 0, width, height)
 
 # LAYER NAMES
 names = {}
@@ -71,5 +72,49 @@ for index in layout.layer_indexes():
 layers = len(layout.layer_indexes())
 if failed:
     print(f"FAIL  {failed} of {layers} layers hold shapes in the notch")
+else:
+    print(f"PASS  no shape on any of {layers} layers lies in the notch")
+
+# SHAPES OUTSIDE THE DIE
+# Four strips around the die, each reaching past the layout's extent, are searched; a shape that
+# ends on the die's edge passes.
+print(f"die of {top.name}: x 0 to {width:.2f} um, y 0 to {height:.2f} um")
+die_box = die.to_itype(layout.dbu)
+reach = top.bbox().enlarged(1000, 1000) + die_box.enlarged(1000, 1000)
+strips = [
+    db.Box(reach.left, reach.bottom, reach.right, die_box.bottom),
+    db.Box(reach.left, die_box.top, reach.right, reach.top),
+    db.Box(reach.left, die_box.bottom, die_box.left, die_box.top),
+    db.Box(die_box.right, die_box.bottom, reach.right, die_box.top),
+]
+outside_failed = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    source = f"{info.layer}/{info.datatype}"
+    outside = db.Region()
+    texts = []
+    for strip in strips:
+        outside += db.Region(db.RecursiveShapeIterator(layout, top, index, strip, True)) & db.Region(strip)
+        iterator = db.RecursiveShapeIterator(layout, top, index, strip, False)
+        iterator.shape_flags = db.Shapes.STexts
+        for item in iterator.each():
+            position = item.shape().text.transformed(item.trans()).trans.disp
+            if not die_box.contains(position):
+                texts.append(item.shape().text_string)
+    if outside.is_empty() and not texts:
+        continue
+    outside_failed += 1
+    line = f"FAIL  {source} {names.get(source, '')}:"
+    if not outside.is_empty():
+        extent = outside.bbox().to_dtype(layout.dbu)
+        line += (f" {outside.count()} polygon(s) outside the die,"
+                 f" within x {extent.left:.2f} to {extent.right:.2f}, y {extent.bottom:.2f} to {extent.top:.2f}")
+    if texts:
+        line += f" {len(texts)} label(s) outside the die ({', '.join(texts[:4])})"
+    print(line)
+if outside_failed:
+    print(f"FAIL  {outside_failed} of {layers} layers hold shapes outside the die")
+else:
+    print(f"PASS  no shape on any of {layers} layers lies outside the die")
+if failed or outside_failed:
     sys.exit(1)
-print(f"PASS  no shape on any of {layers} layers lies in the notch")
