@@ -2,25 +2,61 @@ source flow/settings.tcl
 source flow/views.tcl
 source flow/procs.tcl
 source flow/port_clocks.tcl
+source flow/extraction.tcl
 read_db $::env(CHECK_DB)
 source flow/rc.tcl
 set block [ord::get_db_block]
 set report_file $::env(REPORT_FILE)
 
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL  $text"
+  incr failures
+}
+
 # PARASITICS
-# A routed database is extracted, a placed one estimated.
+# A routed database is extracted as the repair stages extract it, a placed one estimated.
+# extract_parasitics alone leaves the timer without wire parasitics, so the SPEF copies are read
+# back for each corner (R29's report gave cell delays only and missed its late chain end).
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL" && ![$net isSpecial]} { set routed 1; break }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file [file rootname $report_file].spef
+  extract_spefs $spef_file
+  read_spefs $spef_file
+  file delete $spef_file $spef_file.slow $spef_file.fast
 } else {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Outputs that drive nothing (the tree's dummy loads) have no parasitics, and every other driver
+# must have them.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation]} { fail "no parasitic annotation report" }
+set bare 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "unread line in the annotation report: $name"
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {$bare < 5} { puts "no parasitics on [$net getName] (driver $name)" }
+    incr bare
+  }
+}
+if {$bare} { fail "$bare driven nets have no parasitics" }
+
 # Clock arrivals are read from the timer's paths, which exist only once both checks were asked for.
 find_timing_paths -path_delay min_max -group_path_count 1
 
@@ -30,13 +66,6 @@ set port_pins [port_register_clock_pins]
 
 # SRAM CLOCK PINS AND CAPTURE REGISTERS
 # A capture register takes a macro's read data straight into its D pin.
-set failures 0
-proc fail {text} {
-  global failures
-  puts "FAIL  $text"
-  incr failures
-}
-
 set sram_pins {}
 set capture_pins {}
 foreach inst [$block getInsts] {
@@ -59,10 +88,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every register's clock pin (macros have none named CLK)
+set register_pins {}
+foreach cell [all_registers -cells] {
+  set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
+  if {[llength $pin]} { lappend register_pins [get_full_name $pin] }
+}
+
+if {![llength $register_pins]} { fail "no register found" }
 if {![dict size $port_pins]} { fail "no port register found" }
 if {![dict size $sram_pins]} { fail "no SRAM clock pin found" }
 
-# {{clock corner} {{early late} ...}} for a set of pins
+# {{clock corner} {pin middle ...}} for a set of pins. Each pin's arrival is taken midway between
+# its early and late arrival, as sign-off and the port budgets count it.
 proc gather {pins} {
   set table {}
   foreach pin $pins {
@@ -73,7 +111,7 @@ proc gather {pins} {
     }
     dict for {clock corners} $found {
       dict for {corner sides} $corners {
-        dict lappend table [list $clock $corner] [list [dict get $sides min] [dict get $sides max]]
+        dict lappend table [list $clock $corner] $pin [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
       }
     }
   }
@@ -85,20 +123,54 @@ proc mean {values} {
 }
 
 # REPORT
-# Each pin's latency is taken midway between its early and late arrival, as the port budgets count it.
+# The registers' mean is the clock's insertion delay.
 set channel [open $report_file w]
 puts $channel [format "%-22s %-12s %-5s %5s %9s %9s %9s %9s" group clock corner pins "min ns" "max ns" "mean ns" "skew ns"]
-foreach {group pins} [list "port registers" [dict keys $port_pins] "SRAM clock pins" [dict keys $sram_pins]] {
-  dict for {key pairs} [gather $pins] {
+set tables {}
+foreach {group pins} [list registers $register_pins "port registers" [dict keys $port_pins] \
+    "SRAM clock pins" [dict keys $sram_pins]] {
+  dict set tables $group [gather $pins]
+  dict for {key times} [dict get $tables $group] {
     lassign $key clock corner
-    set middles {}
-    foreach pair $pairs { lappend middles [mean $pair] }
+    set middles [dict values $times]
     set least [tcl::mathfunc::min {*}$middles]
     set most [tcl::mathfunc::max {*}$middles]
     if {$most <= 0.0} { fail "$group on $clock at $corner have no insertion delay" }
-    puts $channel [format "%-22s %-12s %-5s %5d %9.3f %9.3f %9.3f %9.3f" $group $clock $corner [llength $pairs] \
+    puts $channel [format "%-22s %-12s %-5s %5d %9.3f %9.3f %9.3f %9.3f" $group $clock $corner [llength $middles] \
       $least $most [mean $middles] [expr {$most - $least}]]
   }
+}
+
+# Port registers against their clock's insertion delay
+# Sign-off holds every register on a port path within 0.5 ns of the mean arrival of all registers of
+# its clock, at every corner (the specification's limit in the functional mode), not of the port
+# registers alone.
+set port_limit 0.5
+puts $channel ""
+puts $channel [format "%-12s %-5s %5s %9s %9s %9s %9s  %s" clock corner pins "mean ns" "early ns" "late ns" \
+  "off ns" "farthest port register"]
+dict for {key times} [dict get $tables "port registers"] {
+  lassign $key clock corner
+  if {![dict exists $tables registers $key]} {
+    fail "no register arrival on $clock at $corner"
+    continue
+  }
+  set insertion [mean [dict values [dict get $tables registers $key]]]
+  set earliest 0.0
+  set latest 0.0
+  set farthest ""
+  dict for {pin time} $times {
+    set offset [expr {$time - $insertion}]
+    set earliest [expr {min($earliest, $offset)}]
+    set latest [expr {max($latest, $offset)}]
+    if {$farthest eq "" || abs($offset) > abs([lindex $farthest 1])} { set farthest [list $pin $offset] }
+    if {abs($offset) > $port_limit} {
+      fail [format "%s on %s at %s is %+.3f ns off the mean clock arrival %.3f ns (limit %.1f)" $pin $clock \
+        $corner $offset $insertion $port_limit]
+    }
+  }
+  puts $channel [format "%-12s %-5s %5d %9.3f %+9.3f %+9.3f %9.3f  %s" $clock $corner [dict size $times] $insertion \
+    $earliest $latest [expr {abs([lindex $farthest 1])}] [lindex $farthest 0]]
 }
 
 # Lead of each SRAM clock pin over the mean latency of its capture registers
