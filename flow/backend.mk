@@ -16,7 +16,7 @@ SCAN_NETLIST ?= build/stitch/$(DESIGN).v
 CLOCK_DB ?= build/cts/$(DESIGN).odb
 
 .PHONY: handoff power-sources stitch cts route antennas electrical post-route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
-  clock-leaves clock-leaves-fault clock-report clock-report-fault
+  clock-leaves clock-leaves-fault clock-report clock-report-fault clock-report-late-fault
 
 # STAMPS
 build/stamps/stitch: build/place/$(DESIGN).odb FORCE
@@ -189,6 +189,16 @@ clock-report-fault: $(CLOCK_DB)
 	grep '^FAIL' build/faults/clock_report.log
 	@echo "clock_report caught the SRAM without a clock"
 
+clock-report-late-fault: $(CLOCK_DB)
+	mkdir -p build/faults
+	CHECK_DB=$(CLOCK_DB) $(BACKEND) tests/faults/late_port_register.tcl
+	if CHECK_DB=build/faults/late_port_register.odb REPORT_FILE=build/faults/late_clock.rpt $(BACKEND) \
+	    scripts/clock_report.tcl > build/faults/late_clock_report.log; then \
+	  echo "clock_report passed a port register behind four delay cells"; exit 1; \
+	fi
+	grep -F "FAIL  $$(cat build/faults/late_port_register.txt) on clk at slow" build/faults/late_clock_report.log
+	@echo "clock_report caught the late port register"
+
 # OWN CHECKS
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check xprop "scan-test SCAN_NETLIST=build/$(DESIGN)/final.v" "clock-leaves CLOCK_DB=build/$(DESIGN)/final.odb" \
@@ -200,7 +210,7 @@ own-checks: build/$(DESIGN)/final.odb
 	  else echo "=== $$check FAILED"; failed=$$((failed + 1)); fi; \
 	done; echo "own checks failed: $$failed"; [ $$failed -eq 0 ]
 
-own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault notch-check-fault abstract-antenna-fault
+own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault clock-report-late-fault notch-check-fault abstract-antenna-fault
 
 # SIGN-OFF
 # Both revisions, side by side: the base revision's own checks and sign-off beside the ECO revision's
