@@ -130,6 +130,79 @@ eleven runs, and none can change a port from a reset start:
   changes only on a read, so loading the capture register in every cycle
   stores the same value.
 
+Own clock report
+================
+
+``make clock-report`` (scripts/clock_report.tcl) times the tree-stage or
+the final database in the functional mode at the slow and fast corners. It
+reports each clock's insertion delay (the mean arrival of all its
+registers), the registers on port paths against that mean, the SRAM clock
+pins' lead over their capture registers, and the skew and slew of each
+tree. Every arrival is taken midway between the early and the late
+arrival. The report fails when a port register lies more than 0.5 ns from
+the mean of its clock (the specification's limit, counted as sign-off's
+``clocks`` check counts it) and when a driven net has no parasitics.
+
+Up to R30 the report did not show R29's late chain end, bank 0's
+``write_address[5]``, which drives ``scan_out[2]``. We ran the script of
+that time on R29's final database and compared its arrivals with those in
+sign-off's timing output for R29. We found two causes:
+
+* On a routed database the script called ``extract_parasitics`` and then
+  timed, but extraction alone does not annotate the timer. All 84,198
+  drivers were left without parasitics, so every arrival was cell delay
+  alone. The late register sits behind the trunk that goes round the west
+  bank column, and that delay is in the wires.
+* Its skew was the spread of the 71 ``clk`` port registers among
+  themselves, with no limit. Sign-off measures each port register against
+  the mean arrival of all 7,754 ``clk`` registers (2.617 ns on R29, slow),
+  not against the port registers' own mean (2.630 ns).
+
+The choice of registers was not the cause. The script and sign-off count
+the same 71 ``clk`` and 70 ``s_axis_aclk`` port registers on R29, and the
+chain ends on the ``scan_out`` paths are among them in the functional
+mode. The constraints, corners and propagated clocks were already as
+sign-off has them, since every arrival agrees once the wires are timed.
+
+The script now extracts a routed database as the repair stages do
+(flow/extraction.tcl) and reads the SPEF copies back for each corner. Only
+the tree's dummy loads, which drive nothing, are then left without
+parasitics. The arrivals at R29's 141 port registers equal those in
+sign-off's output at both corners, to the 1 fs that it prints. The
+figures below come from the script before the fix (a5f023a) and after it,
+run on the final databases of R29 and R30, beside sign-off's ``clocks``
+check of each run:
+
+======== ======= ================== ========== ================================= ==================
+run      corner  before: clk port   clk mean   after: farthest port register     sign-off
+                 registers, ns      ns                                           port skew, ns
+======== ======= ================== ========== ================================= ==================
+R29      slow    1.194 to 1.474     2.617      ``write_address[5]`` +1.033, FAIL 1.033, the same
+R29      fast    0.520 to 0.642     1.186      ``write_address[5]`` +0.639, FAIL 0.639, the same
+R30      slow    1.210 to 1.474     2.560      ``head_word[38]`` +0.301, pass    0.301, the same
+R30      fast    0.526 to 0.642     1.165      ``filtered[4]`` +0.194, pass      0.194, the same
+R30      typical not timed          --         --                                0.187
+======== ======= ================== ========== ================================= ==================
+
+Neither run's report failed before the fix. On the tree-stage databases
+both runs pass: R30's farthest ``clk`` port register lies 0.324 ns before
+the mean at the slow corner, R29's the same.
+
+``make clock-report-late-fault`` is the failing demonstration. It takes
+the tree-stage database, puts four ``sg13g2_dlygate4sd3_1`` in front of
+the clock pin of the first ``clk`` port register on the root tree (by
+name), and passes only if the report then fails on that register at the
+slow corner. On R30's database it chose ``u_drain.u_skid.entry[13][21]``,
+and the report failed with +2.417 ns (slow) and +1.025 ns (fast).
+With ``CLOCK_DB`` set to R30's final database the same target also shows
+the parasitics check failing, on the six nets that the inserted cells left
+unrouted (``FAIL  6 driven nets have no parasitics``), beside the late
+register at +2.291 ns. ``make clock-report-fault`` (one tile bank's clock
+pin open) still fails as before. These targets and ``make clock-report``
+on both databases of R30 ran at f0d9870 in a clone of this tree whose
+``build/`` held links to R30's databases. A routed database takes about
+90 s with two threads, a tree-stage database about 30 s.
+
 Not covered
 ===========
 
@@ -143,15 +216,13 @@ Not covered
   the derivation in the specification, section Resets.
 * The reset values of knot 1 and noise threshold 0 cannot be seen through
   the stream under the reset weights, so the bench does not observe them.
-* The own clock report (``make clock-report``, scripts/clock_report.tcl)
-  did not show R29's late chain end: on R29's final database it gave the
-  71 ``clk`` port registers at the slow corner from 1.194 to 1.474 ns
-  (mean 1.367), while sign-off's ``clocks`` check found bank 0's
-  ``write_address[5]`` 1.033 ns after the port registers' mean. Why the
-  two differ (the report's choice of registers or its arrivals) was not
-  found. Sign-off's check is the measure; the own report stays a summary
-  of the trees.
-
+* The own clock report times the functional mode at the slow and fast
+  corners only. The typical corner and the shift mode (limit 0.6 ns) are
+  left to sign-off's ``clocks`` check. On the tree-stage database the
+  report runs on placement estimates, which do not see a detour such as
+  R29's. R29's tree-stage database passes it (no ``clk`` port register more
+  than 0.324 ns from the mean), and only the final database shows the late
+  chain end.
 
 ECO revision
 ============

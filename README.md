@@ -94,9 +94,14 @@ Closed:
   pinned thread counts.
 - The base revision passes sign-off (R30): every check, `clocks` included.
   The last clock miss, the end of scan chain 2 on the branch that goes
-  round the west bank column (1.033 ns after the port registers' mean in
-  R29), is gone since each chain on `clk` ends on a flop next to the scan
-  pins (`flow/stitch.tcl`, R30's record).
+  round the west bank column (1.033 ns after the mean clock arrival of all
+  `clk` registers in R29), is gone since each chain on `clk` ends on a flop
+  next to the scan pins (`flow/stitch.tcl`, R30's record).
+- The own clock report (`make clock-report`) holds the port registers to
+  the same 0.5 ns and fails on R29's final database as sign-off did. On
+  R30's it gives 0.301 ns (slow) and 0.194 ns (fast), sign-off's figures;
+  it does not time the typical corner (verification notes, section Own
+  clock report).
 - The ECO revision passes every sign-off check but `rtl`: timing, clocks,
   electrical, antennas, routing, `equiv`, gate-level simulation, grid, IR
   drop, DRC, LVS, `frozen` and its 200-cell goal (64 cells on R30's
@@ -132,9 +137,6 @@ Open (in `signoff/pending` with its figure and cause):
 - The ECO flow has no electrical step after its own antenna rounds; E6
   passes `electrical`, but a rerouted net on another base database could
   miss a limit there.
-- The own clock report (`make clock-report`) did not show R29's late scan
-  chain end, which sign-off's `clocks` check found; the cause is not found
-  (verification notes, section Not covered).
 
 ## Use
 
@@ -151,7 +153,7 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database, GDS, hand-off views in `build/handoff_eco` |
 | `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, `make eco-cones`, notch check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
 | `make eco-cones`, `make eco-cones-fault` | the ECO netlist's unchanged cones against the base revision's final netlist, and its failing demonstration |
-| `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, skew and slew of each tree, SRAM lead), notch check of the GDS, and their failing demonstrations, with the abstract's pin antenna areas |
+| `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, port registers within 0.5 ns of their clock's mean, skew and slew of each tree, SRAM lead), notch check of the GDS, and their failing demonstrations, with the abstract's pin antenna areas |
 | `make image-final`, `make image-eco` | the pictures in `runs/`: the block, its routing, and the drain region before and after the ECO |
 | `make pin-table RUN=...` | the pin table of the integration notes from the final database |
 | `make lint` | Verilator lint of the RTL |
