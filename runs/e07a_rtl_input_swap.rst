@@ -27,6 +27,8 @@ the base synthesis, and the base netlist against the base RTL with the
 patched synthesis. (c) is the patched synthesis itself against the patched
 RTL, as in R29's record. (d) is the base netlist against the patched RTL,
 a pair that really differs (no ``group_halve``, the old gain select).
+E2's record ran the pairs of (c) and (d) on R24 and E2 with the same
+counts; (a) and (b) are new.
 
 The check's own lines, (a)::
 

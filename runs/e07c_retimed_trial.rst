@@ -32,6 +32,7 @@ is known to move (E7b)::
            note: 48 registers of the final netlist have no partner: u_input.g_log2[0].u_log2.table_base[0], ...
 
 The points list is byte for byte that of the run without the entry (E7a).
+E2's record had the same result for this entry on E2's netlist.
 
 ============================================ ============== ==============
 figure                                       without entry  with entry
