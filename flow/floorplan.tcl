@@ -91,17 +91,18 @@ lassign [master_size $output_buffer_master] output_width output_height
 # backs to each other, and three channels (A, B and the input channel) sharing the rest.
 set fixed_height [expr {4 * $bank_height + 2 * $input_height + 2 * $macro_halo}]
 set channel_space [expr {$core_y1 - $core_y0 - $fixed_height}]
-# Channels A and B keep their shares of the die's height, and the input channel gives up the core
-# margins. The banks then keep their offset to the rows: with shares of the core's height, a row
-# began 0.11 um above bank 3's halo, and its VSS rail found no via past the bank's Metal5 straps
-# (PDN-0179).
-set die_channel_space [expr {$height - $fixed_height}]
 # Channel B gets the larger share: besides its own lanes' crossbar wiring it carries everything that
 # enters the west bank column's half of it from the spine, the input buffers' words among them, and
 # in R11 its mouth west of the spine was the only place that overflowed in global routing.
-set channel_a [expr {$die_channel_space * 0.36}]
+# The shares are of the die's height, and channel A gives up the core margins, two rows. The input
+# channel overflowed by 103 at its west mouth in global routing when it gave them up (R31's first
+# build, 130.5 um against R30's 138.1), and a VSS rail found no via past bank 3's Metal5 straps
+# (PDN-0179) when every channel took a share of the core's height. With whole rows taken from one
+# channel, every macro of the west leg keeps its offset to the rows.
+set die_channel_space [expr {$height - $fixed_height}]
 set channel_b [expr {$die_channel_space * 0.44}]
-set input_channel [expr {$channel_space - $channel_a - $channel_b}]
+set input_channel [expr {$die_channel_space * 0.20}]
+set channel_a [expr {$channel_space - $channel_b - $input_channel}]
 set spine [expr {$notch_x - $core_x0 - 2 * $bank_width}]
 
 # Heights in the long leg: the four output buffers stand upright in a stack at the east end, as two
