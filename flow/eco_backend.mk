@@ -8,7 +8,7 @@ ECO_BASE := build/$(DESIGN)/final.odb
 ECO_STAGE := ECO_BASE=$(ECO_BASE) ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).odb \
   ECO_CHAINS=build/stitch/chains.txt ECO_OUT=$(ECO_BUILD)
 
-.PHONY: eco-synth eco eco-gds eco-scan-test eco-scan-fault eco-cones eco-cones-fault eco-signoff
+.PHONY: eco-synth eco eco-electrical eco-gds eco-scan-test eco-scan-fault eco-cones eco-cones-fault eco-signoff
 
 # SYNTHESIS OF THE PATCHED RTL
 # flow/synth.tcl and flow/scan.tcl write to build/synth, so they run in a folder of their own in
@@ -27,8 +27,12 @@ build/stamps/eco: $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chai
 	@$(STAMP) $@ $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chains.txt flow/eco.tcl \
 	  flow/extraction.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
 
-build/stamps/eco_finish: $(ECO_BUILD)/routed.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/routed.odb flow/eco_finish.tcl flow/extract.tcl flow/extraction.tcl \
+build/stamps/eco_electrical: $(ECO_BUILD)/routed.odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/routed.odb flow/electrical.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl \
+	  flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
+
+build/stamps/eco_finish: $(ECO_BUILD)/electrical/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/electrical/$(DESIGN).odb flow/eco_finish.tcl flow/extract.tcl flow/extraction.tcl \
 	  flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
 
 eco-synth: $(ECO_BUILD)/synth/$(DESIGN).odb
@@ -47,6 +51,17 @@ $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/$(DESIGN).odb ;
 eco: $(ECO_BUILD)/final.odb
 $(ECO_BUILD)/routed.odb: build/stamps/eco
 	$(ECO_STAGE) $(ECO_OPENROAD) -log $(ECO_BUILD)/eco.log flow/eco.tcl
+
+# ELECTRICAL REPAIR
+# The base revision's electrical stage (flow/electrical.tcl) on the ECO's routes, with the ECO's
+# names for new buffers and every other cell locked in place.
+eco-electrical: $(ECO_BUILD)/electrical/$(DESIGN).odb
+$(ECO_BUILD)/electrical/$(DESIGN).odb: build/stamps/eco_electrical
+	rm -rf $(ECO_BUILD)/electrical
+	mkdir -p $(ECO_BUILD)/electrical
+	ELECTRICAL_DB=$(ECO_BUILD)/routed.odb ELECTRICAL_GUIDES= ELECTRICAL_OUT=$(ECO_BUILD)/electrical \
+	  ELECTRICAL_PREFIX=eco_electrical ELECTRICAL_LOCK=1 \
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/electrical/electrical.log flow/electrical.tcl
 
 # HOLD, FINAL DATABASE AND REPORT
 $(ECO_BUILD)/final.odb: build/stamps/eco_finish

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 set out $::env(ECO_OUT)
-read_db $out/routed.odb
+read_db $out/electrical/$design.odb
 source flow/rc.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
@@ -22,7 +22,8 @@ proc time_routes {db spef} {
 }
 
 # TIMING OF THE ROUTED ECO
-time_routes $out/routed.odb $out/routed.spef
+# After the electrical repair, which leaves the routes of eco.tcl where it has nothing to repair
+time_routes $out/electrical/$design.odb $out/routed.spef
 write_slack_table $out/timing_routed.rpt
 
 # HOLD
@@ -222,6 +223,8 @@ foreach pair $added {
     dict incr kinds "tie cells"
   } elseif {[string match hold* $name] || [string match eco_hold* $name]} {
     dict incr kinds "hold delay cells"
+  } elseif {[string match eco_electrical_* $name]} {
+    dict incr kinds "electrical buffers"
   } else {
     dict incr kinds "gates"
   }
@@ -253,6 +256,10 @@ foreach line [lines_of $out/registers_after.rpt] { puts $report "  $line" }
 puts $report ""
 puts $report "EDIT"
 foreach line [lines_of $out/edit.rpt] { puts $report "  $line" }
+puts $report ""
+puts $report "ELECTRICAL REPAIR"
+foreach line [lines_of $out/electrical/electrical_stage.rpt] { puts $report "  $line" }
+foreach line [lines_of $out/electrical/electrical.rpt] { puts $report "  $line" }
 puts $report ""
 puts $report "ADDED"
 foreach pair $added { puts $report [format "  %-60s %s" {*}$pair] }

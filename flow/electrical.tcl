@@ -12,13 +12,20 @@ source flow/views.tcl
 # limit, as the repair stage does (flow/setup_sizing.tcl: a larger drive, or else a buffer beside a
 # macro pin), routes the changed nets incrementally along the repair stage's guides, and repairs
 # their antennas. With nothing to repair it writes the antenna stage's database unchanged.
-read_db build/antennas/$design.odb
-read_guides build/post_route/$design.guide
+# The ECO flow runs this stage on its own routed database (flow/eco_backend.mk), which has fillers
+# and no guide file. There the new buffers take the ECO's names and every other cell is locked
+# during legalization, since sign-off's frozen check fails any moved cell of the base revision.
+set database [expr {[info exists ::env(ELECTRICAL_DB)] ? $::env(ELECTRICAL_DB) : "build/antennas/$design.odb"}]
+set guides [expr {[info exists ::env(ELECTRICAL_GUIDES)] ? $::env(ELECTRICAL_GUIDES) : "build/post_route/$design.guide"}]
+set out [expr {[info exists ::env(ELECTRICAL_OUT)] ? $::env(ELECTRICAL_OUT) : "build/electrical"}]
+set buffer_prefix [expr {[info exists ::env(ELECTRICAL_PREFIX)] ? $::env(ELECTRICAL_PREFIX) : ""}]
+set lock_cells [expr {[info exists ::env(ELECTRICAL_LOCK)] ? $::env(ELECTRICAL_LOCK) : 0}]
+read_db $database
+if {$guides ne ""} { read_guides $guides }
 source flow/rc.tcl
 source flow/procs.tcl
 source flow/extraction.tcl
 source flow/setup_sizing.tcl
-set out build/electrical
 set repair_out $out
 file mkdir $out
 set block [ord::get_db_block]
@@ -30,7 +37,7 @@ foreach {layer adjustment} $layer_adjustments {
 set_dont_use $dont_use_cells
 
 set electrical_margin 0.05
-extract_elsewhere build/antennas/$design.odb $out/before.spef $out/before_extract.log
+extract_elsewhere $database $out/before.spef $out/before_extract.log
 set ::clock_tree_built 1
 read_sdc $sdc_file
 # Both test controls free, as sign-off checks each mode.
@@ -52,8 +59,52 @@ set edited {}
 if {$misses_before} {
   set before [snapshot]
   global_route -start_incremental
-  set edited [size_for_electrical $out/electrical.rpt $dont_use_cells $electrical_margin]
+  size_for_electrical $out/electrical.rpt $dont_use_cells $electrical_margin
+
+  # NEW AND RESIZED CELLS
+  # insert_buffer can add a number to the name that the sizing asks for, so the cells are found by
+  # their difference to the snapshot. With ELECTRICAL_PREFIX a new cell and its output net take
+  # the first free name after the prefix, as the ECO names its cells.
+  set edited {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} { lappend edited $name }
+      continue
+    }
+    if {$buffer_prefix ne ""} {
+      set index 0
+      while {[$block findInst ${buffer_prefix}_$index] ne "NULL" || [$block findNet ${buffer_prefix}_net_$index] ne "NULL"} {
+        incr index
+      }
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { [$term getNet] rename ${buffer_prefix}_net_$index }
+      }
+      set name ${buffer_prefix}_$index
+      $inst rename $name
+    }
+    lappend edited $name
+  }
+
+  # PLACEMENT
+  # Fillers go before legalization and come back after the diodes. With ELECTRICAL_LOCK every cell
+  # that was there before the sizing is locked, resized ones included, so only new buffers move. A
+  # larger drive that overlaps a locked neighbour then stops the stage at check_placement.
+  set fillers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fillers }
+  }
+  if {$fillers} { remove_fillers }
+  set statuses {}
+  if {$lock_cells} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} continue
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  dict for {inst status} $statuses { $inst setPlacementStatus $status }
   check_placement -verbose
   # Every instance that is new, has moved or was resized loses the wires of its nets, which are
   # routed again along incremental global routes.
@@ -82,6 +133,11 @@ if {$misses_before} {
     detailed_route -output_drc $out/drc.rpt -verbose 1
     incr antenna_rounds
   }
+  if {$fillers} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+  }
 } else {
   set channel [open $out/electrical.rpt w]
   puts $channel "slew and capacitance misses before: 0; pins within [expr {round(100 * $electrical_margin)}]% of a limit or over it: 0"
@@ -102,6 +158,11 @@ puts $channel "cells resized or added                     [llength $edited]"
 puts $channel "antenna rounds                             $antenna_rounds"
 puts $channel "antenna nets                               [check_antennas -report_file $out/antennas_after.rpt]"
 puts $channel "router markers                             $markers"
+foreach name $edited {
+  set inst [$block findInst $name]
+  puts $channel [format "  %-60s %-20s %s" $name [[$inst getMaster] getName] \
+    [expr {[dict exists $before $name] ? "resized" : "added"}]]
+}
 close $channel
 puts [exec cat $out/electrical_stage.rpt]
 write_db $out/$design.odb
@@ -111,5 +172,9 @@ if {$misses_before} {
   extract_elsewhere $out/$design.odb $out/after.spef $out/after_extract.log
   write_slack_table $out/timing_after.rpt
   report_check_types -max_slew -max_capacitance -violators -digits 4 > $out/electrical_after.rpt
-  puts "slew and capacitance misses after the stage: [llength [electrical_violators]]"
+  set misses_after [llength [electrical_violators]]
+  puts "slew and capacitance misses after the stage: $misses_after"
+  set channel [open $out/electrical_stage.rpt a]
+  puts $channel "misses after, on the stage's extraction    $misses_after"
+  close $channel
 }

@@ -129,9 +129,6 @@ Open (in `signoff/pending` with its figure and cause):
 - Setup slack is thin: +0.016 ns at the slow corner
   (a configuration-write path), met with the specification's uncertainty
   and derates (R29 had +0.239 ns).
-- The ECO flow has no electrical step after its own antenna rounds; E6
-  passes `electrical`, but a rerouted net on another base database could
-  miss a limit there.
 - The own clock report (`make clock-report`) did not show R29's late scan
   chain end, which sign-off's `clocks` check found; the cause is not found
   (verification notes, section Not covered).
@@ -148,7 +145,7 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants for both revisions, the flow through placement, the floorplan check and its two failing demonstrations, `signoff run --early` on the placed database, scan stitching and the shift test through every chain with its failing demonstration |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make stitch cts route post-route antennas electrical finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, antenna repair, the electrical ECO on the routed database, fill and final database, GDS, hand-off views in `build/handoff` |
-| `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database, GDS, hand-off views in `build/handoff_eco` |
+| `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database with the base's electrical stage on its routes (`make eco-electrical`), GDS, hand-off views in `build/handoff_eco` |
 | `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, `make eco-cones`, notch check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
 | `make eco-cones`, `make eco-cones-fault` | the ECO netlist's unchanged cones against the base revision's final netlist, and its failing demonstration |
 | `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, skew and slew of each tree, SRAM lead), notch check of the GDS, and their failing demonstrations, with the abstract's pin antenna areas |
