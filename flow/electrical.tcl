@@ -55,11 +55,47 @@ proc snapshot {} {
 }
 
 set misses_before [llength [electrical_violators $electrical_margin]]
+
+# HOLD MISSES
+# The antenna stage's diodes and reroutes can cost hold: R31's repair stage met hold on its last
+# pass, and its antenna stage left bank 1's B_ADDR[3] at -0.035 ns at the fast corner, which
+# sign-off confirmed. Each endpoint within the margin gets a delay cell in front of its pin, as in
+# the repair stage, unless setup keeps less than the reserve there.
+set hold_margin 0.02
+set setup_reserve 1.0
+set hold_endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
+  dict set hold_endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set hold_cells 0
+
 set edited {}
-if {$misses_before} {
+if {$misses_before || [dict size $hold_endpoints]} {
   set before [snapshot]
   global_route -start_incremental
-  size_for_electrical $out/electrical.rpt $dont_use_cells $electrical_margin
+  if {$misses_before} {
+    size_for_electrical $out/electrical.rpt $dont_use_cells $electrical_margin
+  } else {
+    set channel [open $out/electrical.rpt w]
+    puts $channel "slew and capacitance misses before: 0; pins within [expr {round(100 * $electrical_margin)}]% of a limit or over it: 0"
+    close $channel
+  }
+  set channel [open $out/hold.rpt w]
+  dict for {pin slack} $hold_endpoints {
+    set pin_object [get_pins -quiet $pin]
+    if {![llength $pin_object]} continue
+    set setup_path [lindex [find_timing_paths -to $pin_object -path_delay max] 0]
+    if {$setup_path ne "" && [get_property $setup_path slack] < $setup_reserve} {
+      puts $channel [format "no hold delay cell before %s (%.3f ns): setup slack %.3f ns" $pin $slack [get_property $setup_path slack]]
+      continue
+    }
+    set hold_cell [expr {$slack > -0.15 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin_object] -load_pins $pin_object \
+      -buffer_name electrical_hold_$hold_cells -net_name electrical_hold_net_$hold_cells
+    puts $channel [format "hold delay cell %s before %s (%.3f ns)" $hold_cell $pin $slack]
+    incr hold_cells
+  }
+  close $channel
 
   # NEW AND RESIZED CELLS
   # insert_buffer can add a number to the name that the sizing asks for, so the cells are found by
@@ -142,6 +178,9 @@ if {$misses_before} {
   set channel [open $out/electrical.rpt w]
   puts $channel "slew and capacitance misses before: 0; pins within [expr {round(100 * $electrical_margin)}]% of a limit or over it: 0"
   close $channel
+  set channel [open $out/hold.rpt w]
+  puts $channel "hold endpoints within [format %.3f $hold_margin] ns: 0"
+  close $channel
   set antenna_rounds 0
 }
 
@@ -154,6 +193,8 @@ if {[file exists $out/drc.rpt]} {
 }
 set channel [open $out/electrical_stage.rpt w]
 puts $channel "pins repaired or within the margin before  $misses_before"
+puts $channel "hold endpoints within the margin before    [dict size $hold_endpoints]"
+puts $channel "hold delay cells                           $hold_cells"
 puts $channel "cells resized or added                     [llength $edited]"
 puts $channel "antenna rounds                             $antenna_rounds"
 puts $channel "antenna nets                               [check_antennas -report_file $out/antennas_after.rpt]"
@@ -168,13 +209,15 @@ puts [exec cat $out/electrical_stage.rpt]
 write_db $out/$design.odb
 
 # The stage's result on its own extraction of the new routes
-if {$misses_before} {
+if {[llength $edited]} {
   extract_elsewhere $out/$design.odb $out/after.spef $out/after_extract.log
   write_slack_table $out/timing_after.rpt
   report_check_types -max_slew -max_capacitance -violators -digits 4 > $out/electrical_after.rpt
   set misses_after [llength [electrical_violators]]
-  puts "slew and capacitance misses after the stage: $misses_after"
+  set hold_after [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1]]
+  puts "slew and capacitance misses after the stage: $misses_after; hold misses: $hold_after"
   set channel [open $out/electrical_stage.rpt a]
   puts $channel "misses after, on the stage's extraction    $misses_after"
+  puts $channel "hold misses after, on the same             $hold_after"
   close $channel
 }
