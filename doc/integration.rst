@@ -38,12 +38,23 @@ The flow keeps the block's cells, wires and pins out of the notch:
 
 TopMetal2 is not used anywhere in the block and is left to the chip.
 
+The core stands 1.44 um inside the west and east edges and 3.78 um (one
+row) inside the south and north edges (flow/settings.tcl), and the macros
+stand on the core's edges. The edge rows' rails, the cells' wells and
+implants, the TopMetal1 straps with their vias, the supply pins and the
+macro grid's Metal5 straps therefore end inside the die, and no shape of the
+block reaches past its rectangle. Only the signal pins touch the die's
+edges, from the inside. Abutting blocks, such as the color stage on the
+south edge, meet no shape of this block on their side of the line.
+
 The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
-``OVERLAP`` polygon gives the L, and the obstructions on Metal1 to TopMetal1
-are two rectangles a layer that leave the notch out, so the statistics
-engine can be placed and routed in the notch. From the abstract that
-``make handoff`` wrote from R30's database (build/handoff/kwdr.lef; the ECO
-revision's is the same below its first line):
+``OVERLAP`` polygon gives the L, and each routing layer that the block uses
+is obstructed over the extent of its own shapes in the GDS
+(scripts/layer_extents.py), cut into two rectangles that leave the notch
+out, so the statistics engine can be placed and routed in the notch. From
+the abstract that ``make handoff`` wrote from R31's database
+(build/handoff/kwdr.lef; the ECO revision's is the same below its first
+line):
 
 ::
 
@@ -51,11 +62,15 @@ revision's is the same below its first line):
      LAYER OVERLAP ;
       POLYGON  0 0 2986.56 0 2986.56 1096.2 1791.84 1096.2 1791.84 1992.06 0 1992.06 ;
      LAYER Metal1 ;
-      RECT  0 -0.63 2986.56 1096.2 ;
-      RECT  0 1096.2 1791.84 1992.69 ;
+      RECT  1.44 3.56 2985.12 1096.2 ;
+      RECT  1.44 1096.2 1791.84 1988.5 ;
+     LAYER Metal3 ;
+      RECT  0 0.735 2985.12 1096.2 ;
+      RECT  0 1096.2 1791.84 1988.38 ;
 
-The obstructions extend 0.63 um past the south and north edges because the
-TopMetal1 straps end there, as do some of the supply pins.
+Metal3 starts at x = 0 and Metal4 at y = 0 because the west and south pins
+do. The supply pins are the TopMetal1 straps, from y = 3.56 um to
+1,988.91 um (VDD) and 1,988.50 um (VSS).
 
 Pin antenna areas
 -----------------
@@ -93,23 +108,33 @@ that the block's antenna stage placed on the port nets (2.0154 um2 each;
 ``s_axis_tdata[18]`` has three).
 The values follow the build, so the abstract of each build carries its own.
 
-Shapes at the notch lines
--------------------------
+Shapes at the notch lines and edges
+-----------------------------------
 
-``make notch-check`` reads the hand-off GDS and lists every layer that has
-area inside the notch. On R18's GDS, whose rows ran up to the notch lines,
+``make outline-check`` reads the hand-off GDS and lists every layer that has
+area inside the notch or outside the die's rectangle, and every label there
+(scripts/check_outline.py). On R18's GDS, whose rows ran up to the notch lines,
 Metal1 rails, Activ, Cont, pSD and NWell reached up to 0.24 um into the
 notch, and the boundary marker covered all of it. Since d5c2c1f the rows of
 the west leg end one site short of the notch line, and the GDS stage draws
 the boundary marker as the L. R24's GDS still had one shape in the notch, a
 0.07 um sliver of pSD at the notch's corner from the filler at the end of
-the row just below it; that row also ends one site short since c4152d0. On
-R30's and E6's GDS the check finds no shape on any of 35 layers in the
-notch (the sign-off runs of R30's record).
+the row just below it; that row also ends one site short since c4152d0.
 
-``make notch-check-fault`` draws a Metal2 square in the notch of a copy of
-the GDS and passes only if the check reports it.
+Up to R30 the core was the die, and the edge check, run on R30's GDS,
+lists 18 layers past the die: Metal1 from y = -0.22 to 1,992.28 um (the
+rails of the first and last rows), Activ, Cont and pSD by 0.07 to 0.18 um,
+NWell from x = -0.24 to 2,986.80 um, Metal2 to Metal5 by 0.10 to 0.31 um,
+TopMetal1 from y = -0.63 to 1,992.69 um, the vias between them and the
+Metal1 labels of the rails. On R31's hand-off GDS the check finds no
+shape on any of 35 layers outside the die or in the notch (``make
+outline-check`` in the main checkout on R31's final database).
 
+``make outline-check-fault`` draws a Metal2 square in the notch and a Metal1
+square across the west edge, each in a copy of the GDS, and passes only if
+the check reports each of them. ``make abstract-extent-fault`` moves
+Metal1's extent 0.22 um past the south edge and passes only if the abstract
+script stops on it.
 
 Pins
 ====
@@ -122,13 +147,13 @@ edge         pins  layer    ports
 ============ ===== ======== =============================================================
 west         90    Metal3   ``clk``, ``rst_n``, ``s_axis_aclk``, ``s_axis_aresetn``,
                             ``s_axis_*`` (68), ``test_mode``, ``scan_en``,
-                            ``scan_in[7:0]``, ``scan_out[7:0]``, at y = 1,451 to 1,938 um
+                            ``scan_in[7:0]``, ``scan_out[7:0]``, at y = 1,448 to 1,934 um
 south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1,851 to
                             2,162 um
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R30`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R31`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 

@@ -746,7 +746,7 @@ The data flow runs from the west pins through the input region and the bank
 complex to the output region and the south pins.
 
 * Bank complex, lower west leg. Two columns of four tile banks, one against
-  the west die edge and one against the notch line, with a vertical spine
+  the core's west edge and one against the notch line, with a vertical spine
   between them. In each column the first two banks face channel A with their
   pin edges and the next two face channel B (orientations MX and R0), so a
   column reads bank, channel A, bank, bank, channel B, bank from south to
@@ -756,7 +756,7 @@ complex to the output region and the south pins.
   and the four input buffers form a 2x2 group whose pins face a channel that
   opens toward channel B.
 * Output region, east end of the long leg. The four output buffers stand
-  upright in one stack against the east edge, as two facing pairs around a
+  upright in one stack against the core's east edge, as two facing pairs around a
   horizontal drain channel each: from the south, buffer 3 (pins up) on the
   south edge, drain channel 1, buffer 2 (pins down), a 20 um halo, buffer 1
   (pins up), drain channel 0 and buffer 0 (pins down) against the notch
@@ -1006,6 +1006,17 @@ the current synthesis:
 
 The west leg's height holds the input group and the bank complex with both
 channels above their minimum in both runs, so the DR-12 check passes.
+
+The outline was frozen at 2,986.56 x 1,992.06 um with a 1,194.72 x
+895.86 um notch. Since R31 the core stands inside the die by 1.44 um (three
+sites) at the west and east edges and by one row, 3.78 um, at the south and
+north edges, and the macros stand on the core's edges. Up to R30 the core
+was the die, and the edge rows' rails, the cells' wells and implants and the
+TopMetal1 straps' vias reached up to 0.63 um past it. The margins cost two
+rows, which channel A gives up (248.5 to 241.0 um), so every macro of the
+west leg keeps its offset to the rows, and the input channel keeps its
+138.1 um. The free area is 2,163,430 um2 and the starting utilization 46.4%
+(R30: 2,185,923 um2 and 45.9%).
 
 
 ECO revision

@@ -75,9 +75,12 @@ foreach net {VDD VSS} {
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] { lappend boxes $box }
   }
+  # A strap west of the notch runs up to the core's north edge, and ends inside the die.
+  set core [$block getCoreArea]
   foreach box $boxes {
     set west [expr {[$box xMax] <= $notch_x}]
-    if {$west != ([$box yMax] >= [$die yMax]) || (!$west && [$box yMax] > $notch_y)} {
+    set full [expr {[$box yMax] >= [$core yMax] && [$box yMax] <= [$die yMax]}]
+    if {$west != $full || (!$west && [$box yMax] > $notch_y)} {
       error "$net strap at x [um [$box xMin]] ends at y [um [$box yMax]], against the notch"
     }
   }
@@ -119,8 +122,8 @@ table $channel {{port direction edge layer x y}} [lmap row $rows {
 }]
 puts $channel ""
 puts $channel "Supply pins, from the same database. They are the north-south straps of the grid's top layer.\
-  Straps west of x = [um $notch_x] um run the full height, and those east of it end below the notch line\
-  (y = [um $notch_y] um)."
+  Straps west of x = [um $notch_x] um run up to the core's north edge (y = [um [$core yMax]] um), inside the die,\
+  and those east of it end below the notch line (y = [um $notch_y] um)."
 puts $channel ""
 table $channel {{net layer straps "width um" "first x" "last x" "pitch um" "end below notch"}} [lmap row $straps {
   lset row 0 "``[lindex $row 0]``"
