@@ -93,10 +93,11 @@ with the testbench of the same change.
        at most 7 sinks; the ECO
        stages joined each new flop to a drain leaf with a free sink (7 to 8
        and 6 to 7 sinks, E1, on R17's database; 3 to 4 and 4 to 5, E2, on
-       R24's; 7 to 8 and 5 to 6, E5 on R29's and E6 on R30's), and
-       sign-off's frozen check passes on E2, E5 and E6 with the clock tree
-       unchanged but for the two new sinks; the clock-leaf check passes on
-       R29 and R30 (the sign-off runs of their records)
+       R24's; 7 to 8 and 5 to 6, E5 on R29's and E6 on R30's; 7 to 8 and
+       4 to 5, E7 on R31's), and sign-off's frozen check passes on E2, E5,
+       E6 and E7 with the clock tree unchanged but for the two new sinks;
+       the clock-leaf check passes on R29, R30 and R31 (the sign-off runs of
+       their records)
    * - DR-7
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
@@ -378,7 +379,8 @@ with the testbench of the same change.
        of such a net behind a buffer. On R29's database (E5) it placed two
        such buffers, no existing net needed one, and sign-off's electrical
        check of the ECO revision passes (19 of 19, R29's record); the same
-       on R30's database (E6, R30's record)
+       on R30's database (E6, R30's record) and on R31's (E7, whose
+       electrical stage after its antenna rounds found nothing to repair)
    * - FR-7
      - The drain region's 60% density for the ECO is not set or measured,
        and whether refilled fillers count toward the ECO's 200-cell limit
@@ -391,9 +393,11 @@ with the testbench of the same change.
        reported apart (E2: 62 cells added and 0 moved by sign-off's count,
        121,496 fillers out and 121,455 back; E5: 64 added and 0 moved,
        ``eco_cells`` = 64, 121,291 fillers out and 121,252 back; E6: 64
-       added and 0 moved, 121,532 out and 121,497 back); the drain region's
-       density is 38.5% before the ECO and 38.6% after it (E2), 38.4% and
-       38.5% (E5 and E6), under the specification's 60%
+       added and 0 moved, 121,532 out and 121,497 back; E7: 68 added, four
+       of them antenna diodes, and 0 moved, 119,545 out and 119,495 back);
+       the drain region's density is 38.5% before the ECO and 38.6% after
+       it (E2), 38.4% and 38.5% (E5 and E6), 39.2% and 39.3% (E7, with the
+       core margins of R31), under the specification's 60%
    * - FR-8
      - The east bank column stands on the notch line, so its top bank's
        halo and the Metal5 straps over it reach into the notch, which the
@@ -412,8 +416,9 @@ with the testbench of the same change.
        short and the boundary drawn as the L, R24's GDS had one pSD polygon
        0.07 um inside the notch's corner, from the row just below the notch;
        with that row also one site short (c4152d0), R25's, R27's, R29's,
-       E5's, R30's and E6's GDS have no shape on any of 35 layers in the
-       notch
+       E5's, R30's, E6's, R31's and E7's GDS have no shape on any of 35
+       layers in the notch; since R31 the same check also finds none outside
+       the die's rectangle
    * - FR-9
      - ``check_power_grid`` passed while ``VDD!`` of three turned buffers
        had no connection, so nothing would catch a lost connection of the

@@ -203,6 +203,42 @@ on both databases of R30 ran at f0d9870 in a clone of this tree whose
 ``build/`` held links to R30's databases. A routed database takes about
 90 s with two threads, a tree-stage database about 30 s.
 
+Die edges and the abstract
+==========================
+
+``make outline-check`` (scripts/check_outline.py, own check, run by ``make
+own-checks`` on the base revision's hand-off GDS and by ``make eco-signoff``
+on the ECO revision's) fails on any shape or label in the notch or outside
+the die's rectangle, layer by layer. On R30's GDS it lists 18 layers past
+the die, the rails, wells, implants, straps and vias of the edge rows (R31's
+record). On R31's and E7's GDS it finds none. ``make outline-check-fault``
+draws a Metal2 square in the notch and a Metal1 square across the west edge,
+each in a copy of the GDS, and passes only if the check names each one.
+
+The abstract's obstructions come from each layer's own extent in the GDS
+(scripts/layer_extents.py). scripts/abstract_outline.py stops if an extent
+leaves the die; ``make abstract-extent-fault`` moves Metal1's extent 0.22 um
+past the south edge and passes only if it stops there.
+
+Hold and electrical limits after the antenna stage
+==================================================
+
+The antenna stage's diodes and reroutes are the last change to the routes
+before fill, so the electrical stage repairs what they cost, on its own
+extraction: slew and capacitance misses and pins within 5% of a limit, and
+since R31 hold misses and endpoints within 0.02 ns of one, with a delay
+cell in front of the pin as the repair stage does. R31's first final
+database missed hold by 0.035 ns at the fast corner on bank 1's
+``B_ADDR[3]`` (sign-off's ``slack`` check), an endpoint that the repair
+stage had met; with the hold step the stage put two delay cells in and
+sign-off's ``slack`` passes (R31's record). The ECO flow runs the same
+stage after its own antenna rounds, with the ECO's cell names and every
+base cell locked, so that ``frozen`` and ``eco_cells`` count what it adds.
+On E7 it found nothing to repair. Its repair path was tried once on a copy
+of E6's database with one SRAM address driver swapped for a delay cell: it
+added one buffer and one diode and moved no cell. A resize in place under
+the lock was not tried.
+
 Not covered
 ===========
 
