@@ -10,11 +10,11 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database of the base revision is R30's, built by make with the flow of
-commit c740300 (scan chains that end next to their ``scan_out`` pins), and
-that of the ECO revision is E6's, the ECO on R30's database. The pin table
-and the views in views/ and views/eco/ are generated from them, and the
-sign-off runs of both revisions were made on them (runs/, R30's record).
+database of the base revision is R31's, built by make with the flow of
+release 1.2 (the core inset from the die's edges), and that of the ECO
+revision is E7's, the ECO on R31's database. The pin table and the views in
+views/ and views/eco/ are generated from them, and the sign-off runs of both
+revisions were made on them (runs/, R31's and E7's records).
 
 
 Outline
@@ -85,27 +85,26 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). R30's abstract gives:
+(scripts/pin_antenna.py). R31's abstract gives:
 
 ===================================================== ================= =================
 pins                                                  ANTENNAGATEAREA   ANTENNADIFFAREA
 ===================================================== ================= =================
 ``clk``, ``s_axis_aclk``                              1.4508
 ``rst_n``                                             0.7254            2.0154
-``scan_en``                                           0.4264            12.0924
+``scan_en``                                           0.3939            8.0616
 ``scan_in[2:0]``, ``scan_in[7:5]``                    0.3146
-``s_axis_tdata[18]``                                  0.1807            6.0462
-``s_axis_tdata`` bits 35 and 48                       0.1807            2.0154
-``s_axis_tdata[49]``                                  0.1092            2.0154
-other inputs, 27 of them                              0.1092
-other inputs, 41 of them                              0.1807
+``s_axis_tdata`` bits 10, 48 and 55                   0.1807            2.0154
+``s_axis_tdata`` bits 13, 14, 35, 42 and 62           0.1092            2.0154
+other inputs, 46 of them                              0.1092
+other inputs, 18 of them                              0.1807
 ``scan_out[7:0]``                                                       1.4136
 ``m_axis_tdata`` and the other outputs (35 pins)                        0.7086
 ===================================================== ================= =================
 
 The diffusion area on inputs is that of the ``sg13g2_antennanp`` diodes
 that the block's antenna stage placed on the port nets (2.0154 um2 each;
-``s_axis_tdata[18]`` has three).
+``scan_en`` has four).
 The values follow the build, so the abstract of each build carries its own.
 
 Shapes at the notch lines and edges
@@ -192,10 +191,10 @@ crossings must stay within the other 1.5%. The block's sign-off
 configuration holds its share by a goal on ``ir_drop_pct``.
 
 ============ ============ ==================================
-rail         block share  measured, R30 (154.6 mW, sign-off)
+rail         block share  measured, R31 (154.8 mW, sign-off)
 ============ ============ ==================================
-``VDD``      1.5%         0.21% (2.55 mV)
-``VSS``      1.5%         0.72% (8.64 mV)
+``VDD``      1.5%         0.95% (11.3 mV)
+``VSS``      1.5%         0.45% (5.4 mV)
 ============ ============ ==================================
 
 
@@ -259,19 +258,19 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R30's database (views/) give the clock insertion
+The Liberty models of R31's database (views/) give the clock insertion
 delay as a minimum and a maximum clock-tree path, the smaller and the larger
 of the rising and falling values. The ``clk`` tree's wide spread comes from
 its branch round the west bank column to banks 0 and 1 (R26 to R29's
 records); since R30 no port register lies on that branch, and the port
-registers of each clock lie within 0.31 ns of their mean at every corner
-(sign-off's ``clocks`` check, R30's record):
+registers of each clock lie within 0.21 ns of their mean at every corner
+(sign-off's ``clocks`` check, R31's record):
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         1.92 to 4.25 ns                0.89 to 2.15 ns
-``s_axis_aclk`` 1.02 to 1.53 ns                0.46 to 0.69 ns
+``clk``         1.85 to 4.39 ns                0.89 to 2.45 ns
+``s_axis_aclk`` 1.21 to 1.58 ns                0.54 to 0.73 ns
 =============== ============================== ==============================
 
 
@@ -358,8 +357,8 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R30's database and the ECO revision's
-from E6's, the ECO on R30; E6's LEF and R30's are the same below their
+base revision's were written from R31's database and the ECO revision's
+from E7's, the ECO on R31; E7's LEF and R31's are the same below their
 first line.
 
 The Liberty models are written from the functional SDC without its driving

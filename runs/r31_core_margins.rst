@@ -163,5 +163,30 @@ the notch (2,918, 884 um), 0.95% against the block's goal of 1.5%. The
 straps there end below the notch line as before; the drop was not chased
 further.
 
-RELEASE_SECTION
+Release runs and the fresh clone
+================================
+
+At e76443c (views, pending row and ``runs/signoff.csv`` of the runs above),
+``signoff run signoff/kwdr.toml --release -j 3`` and ``signoff run
+signoff/kwdr_eco.toml --release -j 3`` ran side by side, each in its own
+output folder, from 10:10::
+
+   SIGNOFF PASS kwdr: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF FAIL kwdr_eco (not signed off): 31 passed; failed: rtl; not applicable: levels, faults
+
+The ECO revision fails only on the pending ``rtl`` row, which does not hold
+under ``--release``. Both runs note that the kit's extra DRC rules were not
+run for a release of over 10,000 cells.
+
+``git clone`` of the main checkout at 36ceafa into a new folder, whose
+``build/`` started empty, and ``make signoff`` there from 08:37 to 11:09::
+
+   SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF OPEN kwdr_eco (not signed off): 29 passed; open: rtl; not applicable: lock, levels, faults, record
+
+``rebuilt`` passed 3 of 3 on each revision, the own checks of both passed
+(``make eco-cones`` among them), and the clone's ``runs/signoff.csv`` is
+equal to the main checkout's. ``lock`` has nothing to compare in a clone
+without locked copies beside it; it passes in the main checkout.
+
 

@@ -371,18 +371,48 @@ edges. Area is standard-cell area without macros.
      - DRC and LVS pass; 0 router markers; 0 antenna nets; 64 cells added, 0 moved; frozen passes
      - 1.265 cell area
      - `E6 <e06_eco_on_r30.rst>`_
+   * - E7a, E7b, E7c
+     - a5f023a, on E6 (copy of the release 1.1 build)
+     - the ECO revision's rtl check with its inputs swapped, the two syntheses' registers compared, a [[retimed]] trial
+     - 
+     - 
+     - 
+     - 
+     - rtl fails with the same points list in every ECO-netlist run; the base passes with the patched synthesis
+     - 
+     - `E7a <e07a_rtl_input_swap.rst>`_, `E7b <e07b_eco_synthesis_registers.rst>`_, `E7c <e07c_retimed_trial.rst>`_
+   * - R31
+     - 3aa1657 (floorplan to views), electrical stage 98a9005; sign-off at 36ceafa; fresh-clone make signoff at 36ceafa
+     - core inset from the die's edges; sign-off: SIGNOFF PASS, 30 pass
+     - +0.222 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0 (first try with a shorter input channel: 103, stopped)
+     - DRC and LVS pass; 0 router markers; no shape outside the die; clocks pass (port skew 0.208 ns slow)
+     - 1.265 cell area
+     - `R31 <r31_core_margins.rst>`_
+   * - E7
+     - 98a9005 (4 threads), on R31's final database; sign-off at 36ceafa
+     - ECO with the electrical stage to GDS and views; sign-off: SIGNOFF OPEN, 30 pass, rtl open (tool row)
+     - +0.214 (sign-off)
+     - 0
+     - +0.024 (sign-off)
+     - 
+     - DRC and LVS pass; 0 router markers; 64 cells added (68 with diodes), 0 moved; frozen passes
+     - 1.266 cell area
+     - `E7 <e07_eco_on_r31.rst>`_
 
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R30's final
+``runs/layout.png`` and ``runs/layout_routing.png`` show R31's final
 database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
 first shows the macros by role and the standard cells coloured by unit, the
 second the signal wires by layer. Neither shows the power grid. Synthesis
 flattens the block, so only flops and a few other cells keep their unit in
 the name. ``scripts/layout_image.py`` gives every other cell the unit that
 most of its neighbours on nets of at most 24 pins belong to.
-``runs/e06_drain_before.png`` and ``runs/e06_drain_after.png`` show the
-drain region of R30's and E6's databases, with the ECO's cells in black
-(``make image-eco``); ``runs/e05_drain_*.png`` show R29's and E5's, and
+``runs/e07_drain_before.png`` and ``runs/e07_drain_after.png`` show the
+drain region of R31's and E7's databases, with the ECO's cells in black
+(``make image-eco``); ``runs/e06_drain_*.png`` show R30's and E6's, ``runs/e05_drain_*.png`` R29's and E5's, and
 ``runs/e02_drain_*.png`` R24's and E2's.

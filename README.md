@@ -10,66 +10,65 @@ IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline. It ships in
 two revisions: the base revision, and an ECO revision that adds dark-halo
 suppression on the routed base.
 
-![The block, R30's final database: macros by role, cells by unit](runs/layout.png)
+![The block, R31's final database: macros by role, cells by unit](runs/layout.png)
 
 ## Targets and results
 
-Release 1.1 (tag `v1.1`) of both revisions is built by make from the
+Release 1.2 (tag `v1.2`) of both revisions is built by make from the
 committed files. **The base revision is signed off**: its sign-off ends in
 SIGNOFF PASS. **The ECO revision is not signed off**: its sign-off ends in
 SIGNOFF OPEN, with sign-off's `rtl` check open under a pending row marked
 `tool:` (below), which `make eco-cones` and `equiv` stand in for. Release
-1.0 (tag `v1.0`, R29 and E5) was not signed off on either revision
-(`clocks` missed on both); release 1.1 supersedes it with the scan chains
-ending next to their `scan_out` pins (R30).
+1.2 supersedes 1.1 (tag `v1.1`, R30 and E6) with a core inset from the
+die's edges, so that no shape of the block reaches past its rectangle
+(R31), an electrical stage that also repairs hold misses left by the
+antenna stage, the same stage in the ECO flow (E7), and an own clock report
+that holds port registers to sign-off's 0.5 ns.
 
-One `make signoff` in a fresh clone at 31196f7 (build folder empty, 00:37
-to 02:51) built both revisions from the committed files to GDS and views,
-ran the own checks of both and `signoff run --record` on both
-configurations side by side, and ended in:
+One `make signoff` in a fresh clone at 36ceafa (build folder empty, 08:37
+to 11:09, beside the main checkout's sign-off and release runs) built both
+revisions from the committed files to GDS and views, ran the own checks of
+both and `signoff run --record` on both configurations side by side, and
+ended in:
 
     SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
     SIGNOFF OPEN kwdr_eco (not signed off): 29 passed; open: rtl; not applicable: lock, levels, faults, record
 
-It rebuilt the committed views equal (`rebuilt` 3 of 3 on each) and gave
-every recorded figure of the main checkout's runs below, to the last digit,
-except the RTL simulation's wall time. `lock` is not applicable there only
-because a clone elsewhere has no locked copies beside it to compare; in the
-main checkout it passes.
+It rebuilt the committed views equal (`rebuilt` 3 of 3 on each), its own
+checks all passed, and its `runs/signoff.csv` equals the main checkout's.
+`lock` is not applicable there only because a clone elsewhere has no locked
+copies beside it to compare; in the main checkout it passes.
 
-The figures below come from the sign-off runs in the main checkout on R30
-and E6 (base revision at ba85861, ECO revision at de8d577, with the pending
-rows of 5c40add; R30's record in [runs/](runs/runs.rst)), which ran as `make
-signoff` runs them, side by side after the build (`make signoff-base` and
-`make eco-signoff`). Result lines:
+The figures below come from the sign-off runs in the main checkout on R31
+and E7 (views at 3458df5 and 36ceafa, pending row of e76443c; R31's and
+E7's records in [runs/](runs/runs.rst)), which ran as `make signoff` runs
+them, side by side after the build. Result lines:
 
     SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF OPEN kwdr_eco (not signed off): 30 passed; open: rtl; not applicable: levels, faults, record
 
-`runs/signoff.csv` holds both runs' figures. CI (`.ci/run` in a fresh
-clone with an empty HOME, `make ci`) passed at 9b15310 in 12 min 53 s, 12
-of 12 steps.
+`runs/signoff.csv` holds both runs' figures. CI last ran at 9b15310 (release 1.1, passed); it was not run on this release.
 
-| target | specification | base revision (R30) | ECO revision (E6) |
+| target | specification | base revision (R31) | ECO revision (E7) |
 |---|---|---|---|
 | sign-off (`signoff/kwdr.toml`, `signoff/kwdr_eco.toml`) | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | not signed off: SIGNOFF OPEN, 30 checks pass, `rtl` open (`tool:` row) |
 | cycles per tile, sustained workload | at most 2,176 | 2,048 | 2,048 |
 | bench, coverage, mutants, gate-level simulation | all pass | pass; lines 99.7%, branches 99.0%, mutants 100% and control 80% (four known survivors, verification notes) | the same |
 | equivalence, final netlist against synthesis (`equiv`) | proved | pass | pass, against the resynthesized patched RTL |
-| final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 (9,247 registers) | **open**: the check reports 525 of 9,178 registers and 316 of 4,256 macro inputs, on logic the ECO does not touch (pending `kwdr_eco:rtl`, `tool:`); `make eco-cones` passes |
+| final netlist against the RTL (`rtl`) | proved | pass | **open**: the check reports 525 of 9,178 registers and 316 of 4,256 macro inputs, on logic the ECO does not touch (pending `kwdr_eco:rtl`, `tool:`); `make eco-cones` passes |
 | die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | the same |
-| starting utilization of the free area (own check) | 46% | 45.9% | the same outline |
-| setup and hold on the extracted routes, every corner and mode (`slack`) | met | met, 39 of 39: setup +0.016 ns, hold +0.017 ns | met, 39 of 39: setup +0.018 ns, hold +0.017 ns |
-| port registers within 0.5 ns of the mean clock arrival (`clocks`) | 0.5 ns (0.6 in shift) | met: 0.301 ns (slow), 0.187 typical, 0.194 fast | met: the same |
-| clock pin slew (`clocks`) | at most 150 ps | 103.3 ps | 103.3 ps |
+| starting utilization of the free area (own check) | 46% | 46.4% (core 1.44 um and 3.78 um inside the die) | the same outline |
+| setup and hold on the extracted routes, every corner and mode (`slack`) | met | met, 39 of 39: setup +0.222 ns, hold +0.021 ns | met, 39 of 39: setup +0.214 ns, hold +0.024 ns |
+| port registers within 0.5 ns of the mean clock arrival (`clocks`) | 0.5 ns (0.6 in shift) | met: 0.208 ns (slow), 0.111 typical, 0.130 fast | met: 0.207 ns (slow) |
+| clock pin slew (`clocks`) | at most 150 ps | 114.9 ps | 114.9 ps |
 | slew, capacitance, fanout (`electrical`) | no miss | pass, 19 of 19 | pass, 19 of 19 |
-| routing below the locked top layer (`routing`) | no net above Metal5 | pass, 6 of 6 | pass, 6 of 6 |
+| routing below the locked top layer (`routing`) | no net above Metal5 | pass | pass |
 | antennas (`antenna`) | none | pass | pass |
 | global-route overflow, router markers | none | overflow 0, 0 router markers | 0 router markers |
-| static IR drop (`ir`, the block's goal) | 3%; the block's share 1.5% | 0.72% on VSS (8.64 mV), 0.21% on VDD, at 154.6 mW | the same |
-| DRC and LVS of the GDS | pass | DRC 3 of 3 (0 markers, 2,334 s); LVS 12 of 12 | DRC 3 of 3 (0 markers); LVS 12 of 12 |
-| notch free of the block's shapes (own check) | no shape on any layer | pass, none on any of 35 layers | pass |
-| drain-path clock leaves with a free sink (DR-6, own check) | at most 7 sinks, one near each gain-select register | pass | new flops on leaves of 7 and 5 sinks |
+| static IR drop (`ir`, the block's goal) | 3%; the block's share 1.5% | 0.95% on VDD (11.3 mV), 0.45% on VSS, at 154.8 mW | the same |
+| DRC and LVS of the GDS | pass | DRC 3 of 3 (0 markers, 2,560 s); LVS 12 of 12 | DRC 3 of 3 (0 markers); LVS 12 of 12 |
+| shapes in the notch or outside the die (own check) | none on any layer | pass, none on any of 35 layers | pass |
+| drain-path clock leaves with a free sink (DR-6, own check) | at most 7 sinks, one near each gain-select register | pass | new flops on leaves of 7 and 4 sinks |
 | ECO cells added plus moved (goal) | at most 200 | -- | 64 added, 0 moved (`eco_cells` 64); `frozen` passes |
 | hand-off views rebuilt equal to the committed ones (`rebuilt`) | equal | 3 of 3 | 3 of 3 |
 
@@ -84,7 +83,7 @@ Closed:
 
 - Specification, interface, design review, integration notes and
   verification notes in `doc/`, the integration notes and pin table from
-  R30's and E6's databases.
+  R31's and E7's databases.
 - Bit-exact reference model with the ECO revision as an option, and
   generated test cases for both revisions.
 - Full RTL at eight lanes with all 16 macros, and the self-checking testbench
@@ -92,48 +91,53 @@ Closed:
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to
   GDS and hand-off views of both revisions by make, with a frozen outline and
   pinned thread counts.
-- The base revision passes sign-off (R30): every check, `clocks` included.
-  The last clock miss, the end of scan chain 2 on the branch that goes
-  round the west bank column (1.033 ns after the mean clock arrival of all
-  `clk` registers in R29), is gone since each chain on `clk` ends on a flop
-  next to the scan pins (`flow/stitch.tcl`, R30's record).
-- The own clock report (`make clock-report`) holds the port registers to
-  the same 0.5 ns and fails on R29's final database as sign-off did. On
-  R30's it gives 0.301 ns (slow) and 0.194 ns (fast), sign-off's figures;
-  it does not time the typical corner (verification notes, section Own
+- The base revision passes sign-off (R31), `clocks` included, with every
+  scan chain on `clk` ending next to the scan pins (R30's change).
+- No shape of the block lies outside its die rectangle or in the notch
+  (`make outline-check`, own check, on both revisions' GDS). The core stands
+  1.44 um inside the west and east edges and 3.78 um inside the south and
+  north edges; rails, straps and supply pins end inside. The abstract
+  obstructs each layer over its own shapes' extent, inside the L.
+- The own clock report (`make clock-report`) extracts the routed database
+  and holds the port registers to 0.5 ns of their clock's mean; it failed on
+  R29's final database as sign-off did, and on R31's gives 0.208 ns (slow).
+  It does not time the typical corner (verification notes, section Own
   clock report).
+- The electrical stage repairs slew, capacitance and hold misses that the
+  antenna stage leaves; the ECO flow runs it after its own antenna rounds.
 - The ECO revision passes every sign-off check but `rtl`: timing, clocks,
   electrical, antennas, routing, `equiv`, gate-level simulation, grid, IR
-  drop, DRC, LVS, `frozen` and its 200-cell goal (64 cells on R30's
+  drop, DRC, LVS, `frozen` and its 200-cell goal (64 cells on R31's
   database by make; the clock tree, SRAMs and every base cell in place).
-- The hand-off abstract is the L with an `OVERLAP` polygon and obstructions
-  over the L only, and carries each pin's antenna areas; the LEF and
-  Liberty views of both revisions are committed and rebuilt equal.
+- The LEF and Liberty views of both revisions are committed and rebuilt
+  equal; the abstract carries the L and each pin's antenna areas.
 
 Open (in `signoff/pending` with its figure and cause):
 
 - `rtl`, ECO revision, pending row marked `tool:`: sign-off's rtl check
   reports the ECO netlist unequal to the patched RTL at 525 registers and
-  316 macro inputs, first `u_input.control_word[0]`, whose flops have the
-  same one-flop cones in the ECO netlist as in the base revision's, where
-  the same check proves them against the same RTL; its points list pairs
-  registers that synthesis renamed or merged with the wrong RTL registers
-  (R30's record). The
-  ECO netlist equals the patched RTL by two passing sign-off results:
-  `equiv` proves it equal to the resynthesized patched RTL, and `rtl`
-  proves that synthesis equal to the patched RTL (R29's record). Standing
-  in: `make eco-cones` (own check: every register outside the ECO's 22
-  changed and new ones, every macro input and every output has the base
-  revision's fan-in cone; its failing demonstration is `make
-  eco-cones-fault`) together with `equiv`.
-- `signoff run --release` at d508479 (R30's record): `SIGNOFF PASS kwdr:
+  316 macro inputs, first `u_input.control_word[0]`, on E5, E6 and E7 alike.
+  Three attempts are recorded (E7a to E7c in `runs/`): the failure follows
+  the final netlist, not `files.synth` (with the base synthesis there the
+  points list is the same byte for byte, and the base revision passes with
+  the patched synthesis); the two syntheses hold the same registers outside
+  the drain paths, so there is nothing in the ECO's synthesis to align; and a
+  `[[retimed]]` entry leaves the points list unchanged. The check itself
+  proves both steps between the two: `equiv` proves the ECO netlist equal to
+  the patched synthesis, and `rtl` proves that synthesis equal to the
+  patched RTL. Standing in: `make eco-cones` (own check: every register
+  outside the ECO's 22 changed and new ones, every macro input and every
+  output has the base revision's fan-in cone; its failing demonstration is
+  `make eco-cones-fault`) together with `equiv`.
+- `signoff run --release` at e76443c (R31's record): `SIGNOFF PASS kwdr:
   31 passed` on the base revision; `SIGNOFF FAIL kwdr_eco (not signed
   off): 31 passed; failed: rtl` on the ECO revision, since a pending row
   does not hold under `--release`. Both note that the kit's extra DRC
   rules were not run for a release of over 10,000 cells.
-- Setup slack is thin: +0.016 ns at the slow corner
-  (a configuration-write path), met with the specification's uncertainty
-  and derates (R29 had +0.239 ns).
+- CI (`.ci/run`) was not run on release 1.2; its last pass was at 9b15310.
+- The worst static drop moved from VSS (R30, 0.72%) to VDD (R31, 0.95%,
+  at output buffer 0's capture registers below the notch), under the
+  block's 1.5%; not chased.
 
 ## Use
 
@@ -146,11 +150,11 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants for both revisions, the flow through placement, the floorplan check and its two failing demonstrations, `signoff run --early` on the placed database, scan stitching and the shift test through every chain with its failing demonstration |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
-| `make stitch cts route post-route antennas electrical finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, antenna repair, the electrical ECO on the routed database, fill and final database, GDS, hand-off views in `build/handoff` |
+| `make stitch cts route post-route antennas electrical finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, antenna repair, the electrical stage on the routed database (slew, capacitance and hold), fill and final database, GDS, hand-off views in `build/handoff` |
 | `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database with the base's electrical stage on its routes (`make eco-electrical`), GDS, hand-off views in `build/handoff_eco` |
-| `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, `make eco-cones`, notch check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
+| `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, `make eco-cones`, outline check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
 | `make eco-cones`, `make eco-cones-fault` | the ECO netlist's unchanged cones against the base revision's final netlist, and its failing demonstration |
-| `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, port registers within 0.5 ns of their clock's mean, skew and slew of each tree, SRAM lead), notch check of the GDS, and their failing demonstrations, with the abstract's pin antenna areas |
+| `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, port registers within 0.5 ns of their clock's mean, skew and slew of each tree, SRAM lead), outline check of the GDS (notch and die edges), and their failing demonstrations, with the abstract's pin antenna areas and layer extents |
 | `make image-final`, `make image-eco` | the pictures in `runs/`: the block, its routing, and the drain region before and after the ECO |
 | `make pin-table RUN=...` | the pin table of the integration notes from the final database |
 | `make lint` | Verilator lint of the RTL |
