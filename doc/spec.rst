@@ -148,9 +148,11 @@ unit             module               contents
 ================ ==================== ==================================================
 reset control    ``kwdr_reset_ctrl``  reset synchronizers, cross-domain reset requests,
                                       FIFO flush handshake
-input stage      ``kwdr_input``       bus-side port and in-packet bit, FIFO, core-side
+input stage      ``kwdr_input``       bus-side port and in-packet bit, FIFO with entry
+                                      clock gates, core-side
                                       parser, four log2 converters, input-buffer writer
-configuration    ``kwdr_config``      configuration registers, single copies
+configuration    ``kwdr_config``      configuration registers, single copies, two
+                                      clock gates
 filter           ``kwdr_filter``      input buffers and their read side, sequencer,
                                       eight lanes, read and write crossbars, eight tile
                                       banks, lane clock gates
@@ -173,6 +175,8 @@ Input stage
 
 The bus side keeps an in-packet bit and writes each accepted beat (64 data
 bits, tuser, tlast) into a 16-entry FIFO of flops with Gray-coded pointers.
+Each entry has its own clock gate, open only in the ``s_axis_aclk`` cycle
+that writes the entry.
 The core side pops the FIFO, checks the framing (interface document, section
 Framing errors) and routes tile beats to the writer and configuration beats to
 ``kwdr_config``.
@@ -238,7 +242,8 @@ gain select, product, scale, sum, exp2 lookup, interpolate, shift) runs
 whenever its clock runs, and the beats enter a 16-entry output queue. Only the
 read issue waits: it counts the beats in flight and in the queue and issues a
 word only while the count is at most 14, so the queue never overflows, and a
-full-rate stream needs no more than 13 beats in flight. ``m_axis_tready``
+full-rate stream needs no more than 13 beats in flight. Each queue entry has
+its own clock gate, open only in the cycle that writes the entry. ``m_axis_tready``
 drives only the queue's head and read side, and the head registers drive
 ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast``. The first beat of a
 tile leaves 14 cycles after ``tile_done``.
@@ -294,7 +299,9 @@ only while the output buffers are free. It releases the input buffers
 reject flag to the drain.
 
 The configuration registers (weight tables, shifts, knots, noise table, detail
-gains) are single copies without shadows. A configuration packet's first beat
+gains) are single copies without shadows. They hold their value between
+configuration packets, so they are clocked through two clock gates that open
+only in the cycle of a configuration write (section Clock structure). A configuration packet's first beat
 waits at the FIFO head until the whole core is idle, so every tile sees one
 configuration from start to end. Shadow copies (about 1,500 flops) would save
 the configuration cost but are not built.
@@ -896,8 +903,19 @@ the trunk, whose buffers are 250 um apart. From the trunk:
   buffer, enabled while a pass is running. The sequencer, the crossbars and the SRAM wrappers run on
   the ungated clock.
 * Each drain path has its own ``kwdr_clock_gate``, enabled while the path
-  holds a tile. The output queue and the output port registers run on the
-  ungated clock.
+  holds a tile. The output queue's head and pointers and the output port
+  registers run on the ungated clock.
+* The configuration registers have two ``kwdr_clock_gate``\ s on ``clk``. The
+  first clocks the weight tables and shifts (addresses below 0x080) and is
+  enabled by ``cfg_wr_en`` with ``cfg_wr_addr[7]`` low, the second clocks the
+  knots, the noise table and the detail gains and is enabled by ``cfg_wr_en``
+  with ``cfg_wr_addr[7]`` high. Each register keeps its own write enable
+  behind the gate.
+* Each of the 16 FIFO entries has a ``kwdr_clock_gate`` on ``s_axis_aclk``,
+  enabled by the entry's write condition (the write strobe and the write
+  pointer's low four bits). Each of the 16 output-queue entries has one on
+  ``clk``, enabled in the same way by the queue's input valid and write
+  pointer.
 * The SRAM clock pins are taken from the tree about 0.3 to 0.5 ns ahead of the
   capture registers. This buys read time (section Timing budgets) and covers
   about half of the SRAM input hold at the slow corner.
@@ -906,8 +924,13 @@ the trunk, whose buffers are 250 um apart. From the trunk:
   an ECO flop without a new buffer (DR-6). A script after clock tree synthesis
   checks that a free sink is left on the leaf nearest each gain-select
   register.
+* Leaf buffers are ``sg13g2_buf_4`` and the builder's dummy loads
+  ``sg13g2_inv_4`` (section Power). Any clock driver that leaves more than
+  150 ps of slew at a load is then sized up a step at a time.
 
-Every clock-gate enable comes from a register on ``clk``. The ``s_axis_aclk``
+Every clock-gate enable is formed from registers on the gate's own clock
+through at most a small decode, and none depends on an input port or on the
+other clock domain. The ``s_axis_aclk``
 tree stays in the input region. Port budgets count from the mean clock
 arrival at the port registers, and a port register more than 350 ps from that
 mean is moved to a leaf near it when the tree is built.
@@ -916,6 +939,52 @@ In scan shift every clock gate is open, so a shift from one gate's tree into
 another holds only by the two trees' latencies. The chains keep the flops of
 each tree together and cross from one tree to the next only where a tree
 ends.
+
+
+Power
+=====
+
+The block must draw at most 131 mW at the sustained workload, the bench's run
+of eight tiles at 2,048 cycles a tile, in both revisions. The figure is
+sign-off's power check: the final netlist with extracted parasitics at the
+typical corner, with the activity of that run. Release 1.2 (R31) drew
+154.8 mW, which its per-instance table splits as follows:
+
+================================= ======= ======== ======
+group                             cells   mW       share
+================================= ======= ======== ======
+SRAMs                             16      61.3     40%
+flip-flops                        8,912   43.1     28%
+clock tree and clock gates        3,230   36.0     23%
+other logic                       179,778 6.9      4%
+repair buffers                    10,454  6.7      4%
+hold delay cells                  957     0.8      1%
+================================= ======= ======== ======
+
+* The SRAMs are enabled only in cycles with an access. Each port's ``MEN``
+  is high exactly in the cycles that read or write it (58.5% of the run for
+  the tile banks and input buffers, 21.9% for the output buffers), and
+  ``REN`` and ``WEN`` are constants or follow the access. The macros' energy
+  is charged per access, so this share follows from the data flow and stays.
+* A flop's power is almost all internal power of its clock pin, whether its
+  value changes or not. None of the 1,363 configuration registers changes
+  during the run (7.0 mW), and the FIFO entries (1,056 of the input FIFO's
+  1,229 flops) and the output-queue entries (528 of 589) are written once in
+  16 cycles at most. Gated as in section Clock structure, they and the leaf
+  buffers below them are clocked only when written, which we expect to save
+  about 13 mW in the flops and 5 mW in the tree.
+* The tree builder makes every leaf buffer a ``sg13g2_buf_8``. A leaf drives
+  at most 7 registers within 60 um, about 35 fF, which a ``sg13g2_buf_4``
+  drives with about 50 ps of slew at the typical corner for half the internal
+  energy. Leaves become ``sg13g2_buf_4`` after the tree is built, and the
+  existing step that sizes up every clock driver with more than 150 ps at a
+  load follows it. We expect about 5 mW.
+* The builder's 149 dummy loads of ``sg13g2_buf_8`` only add input load, yet
+  each draws 7 uW of internal power. They become ``sg13g2_inv_4`` (11.2 fF
+  against 8.6 fF of input load, about 1 uW), about 1 mW together.
+
+The lanes (2,568 flops, 13.6 mW) run in every cycle of the sustained
+workload, and their gates already stop them between tiles.
 
 
 Timing budgets
