@@ -16,7 +16,8 @@ SCAN_NETLIST ?= build/stitch/$(DESIGN).v
 CLOCK_DB ?= build/cts/$(DESIGN).odb
 
 .PHONY: handoff power-sources stitch cts route antennas electrical post-route finish gds signoff own-checks own-faults xprop xprop-fault scan-test scan-fault \
-  clock-leaves clock-leaves-fault clock-report clock-report-fault clock-report-late-fault
+  clock-leaves clock-leaves-fault clock-report clock-report-fault clock-report-late-fault \
+  power-breakdown power-breakdown-fault
 
 # STAMPS
 build/stamps/stitch: build/place/$(DESIGN).odb FORCE
@@ -198,6 +199,32 @@ clock-report-late-fault: $(CLOCK_DB)
 	fi
 	grep -F "FAIL  $$(cat build/faults/late_port_register.txt) on clk at slow" build/faults/late_clock_report.log
 	@echo "clock_report caught the late port register"
+
+# POWER BREAKDOWN
+# From a sign-off folder's own power and activity reports and its routed database. POWER_SIGNOFF
+# selects the revision (build/signoff/$(DESIGN)_eco for the ECO).
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_NAME := $(notdir $(POWER_SIGNOFF))
+power-breakdown: $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/layout/final.odb
+	mkdir -p build/power
+	CHECK_DB=$(POWER_SIGNOFF)/layout/final.odb OUT_FILE=build/power/$(POWER_NAME)_clock_map.tsv \
+	  $(BACKEND) scripts/clock_tree_map.tcl
+	$(PYTHON_EXE) scripts/power_breakdown.py $(POWER_SIGNOFF) build/power/$(POWER_NAME)_clock_map.tsv \
+	  > build/power/$(POWER_NAME)_breakdown.txt
+	@echo "power breakdown in build/power/$(POWER_NAME)_breakdown.txt"
+
+# Line 1000 loses its last three fields.
+power-breakdown-fault: power-breakdown
+	mkdir -p build/faults
+	awk -F'\t' -v OFS='\t' 'NR == 1000 { NF = 3 } { print }' $(POWER_SIGNOFF)/power/instances.tsv \
+	  > build/faults/instances_short.tsv
+	if $(PYTHON_EXE) scripts/power_breakdown.py $(POWER_SIGNOFF) build/power/$(POWER_NAME)_clock_map.tsv \
+	    --instances build/faults/instances_short.tsv > build/faults/power_breakdown.txt \
+	    2> build/faults/power_breakdown.log; then \
+	  echo "power_breakdown passed an instance line cut short"; exit 1; \
+	fi
+	grep -F 'instances_short.tsv:1000: 3 fields' build/faults/power_breakdown.log
+	@echo "power_breakdown caught the short line"
 
 # OWN CHECKS
 # Every check runs, and the target fails at the end if any of them failed.
