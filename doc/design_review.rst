@@ -12,8 +12,14 @@ they could show with a failing case. The plan was fixed after each review,
 and the specification carries the fixes. The fourth covered the
 output region as redesigned after its first global route (R2, R6), with the
 specification's floorplan and power sections, the integration notes and the
-run records as the plan. The findings are DR-1 to DR-12, SR-1 to SR-4, RR-1
-to RR-10 and FR-1 to FR-9.
+run records as the plan. The fifth covered the power change of release 1.3
+(clock gates on the configuration registers, the FIFO and output-queue
+entries and the SRAM capture registers, the leaf buffers, dummy loads and
+read-lead cells of the clock tree, and the Power section), with the
+specification as changed for it as the plan, in two rounds: the first on
+the gates, leaves, dummy loads and savings, the second on the capture gates
+and read-lead cells added after PR-1. The findings are DR-1 to DR-12, SR-1
+to SR-4, RR-1 to RR-10, FR-1 to FR-9 and PR-1 to PR-7.
 
 A finding is closed when the run that covers it has passed. Until then its
 state is open. The RR rows were checked against the RTL of commit b8c3899
@@ -430,3 +436,83 @@ with the testbench of the same change.
      - floorplan check and its fault (``make check-fault``: output buffer 0
        with its vias removed fails, and only that)
      - closed: fewest vias on one pin 100 (input buffer ``VDD!``), R12
+   * - PR-1
+     - The expected savings (13 + 5 + 5 + 1 mW) reach 130.8 mW, 0.2 mW
+       under the goal on estimates. The leaf resize counts again the leaves
+       that the new gates already stop (about 1.65 mW), the dummy loads
+       save 0.83 mW net, and the new gates' own clock pins cost about
+       0.15 mW, which gives about 132.8 mW.
+     - serious
+     - Savings restated per change without overlap, and gates on the SRAM
+       capture registers added before any RTL (a delay cell a capture leaf
+       was proposed too and dropped, PR-6). The Power section's table now
+       expects about 126 mW.
+     - sign-off's ``power`` figure on both revisions, against the
+       ``power_mw`` goal of 131
+     - open
+   * - PR-2
+     - ``test_mode`` drives every gate's test enable, so every gate is open
+       in scan capture, and a stuck-at fault on a gate's enable decode (a
+       FIFO entry's, say) is not observed by scan. The second round showed
+       the same for the 16 capture gates, whose enables decide every SRAM
+       read, and whose capture registers take the SRAMs' unknown outputs
+       in test.
+     - moderate
+     - None in this release. The new gates follow the existing lane and
+       drain gates, whose enables scan does not observe either. Driving the
+       test enables from ``scan_en`` would let capture see the enables, but
+       changes the scan scheme of every gate and is left to a later
+       release. The block has no ATPG run of its own. The integration
+       notes list the 50 new enable nets, with the 10 older ones, as not
+       observed by scan.
+     - none (listed as a known test limitation)
+     - open
+   * - PR-3
+     - A gate's enable can be mutated without any output changing (the
+       configuration gate's ``&`` made ``|``), because each register still
+       loads only when written.
+     - minor
+     - None in the design. Sign-off's mutants check replaces a mutant that
+       a proof shows to change no output, which covers a power-saving
+       enable. The testbench is locked and counts no clock pulses.
+     - ``mutants``
+     - open
+   * - PR-4
+     - The Power section named the workload three ways (2,048 cycles a
+       tile, the 2,176 schedule, and about 2,626 a tile implied by the
+       SRAM duties).
+     - minor
+     - The section names the run (``+test=workload``), its length (eight
+       tiles in 21,011 cycles, fill and drain included) and its steady
+       state (2,048 cycles a tile).
+     - specification, section Power
+     - closed
+   * - PR-5
+     - The power table's cells add up to 203,347, against about 58,000 in
+       the netlist.
+     - minor
+     - Fill, antenna and tie cells form a row of their own, as
+       ``make power-breakdown`` prints them.
+     - specification, section Power
+     - closed
+   * - PR-6
+     - One ``sg13g2_dlygate4sd2_1`` driving a capture leaf of seven
+       registers (about 35 fF) gives them about 200 ps of clock slew at the
+       typical corner, over the 150 ps limit, and the kit has no larger
+       drive of that cell to size up to.
+     - moderate
+     - The delay cells were dropped before the build. The read lead stays
+       with ``sg13g2_buf_2`` steps, which now sit below the capture gates
+       and run only in read cycles.
+     - ``clocks`` (clock-pin slew) on the build
+     - closed: no delay cell in the tree
+   * - PR-7
+     - The table's rows for the capture gates (2.0 mW) and the delay cells
+       (1.3 mW) depend on each other, and the capture row used steady-state
+       read shares and left out the tile banks.
+     - minor
+     - One row for the capture gates with everything below them (flops,
+       leaves, read-lead buffers), 4.3 mW at the run's read shares (19.5%,
+       58.5% and 11.0%, 32% weighted).
+     - specification, section Power; the breakdown after the build
+     - closed

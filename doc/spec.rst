@@ -345,9 +345,11 @@ Memories
 Every macro sits behind a wrapper that ties the BIST pins off, ``A_DLY`` and
 ``B_DLY`` to 1 and the unused masks to 1. A read presented in cycle t is
 usable by logic in cycle t+2 and held in the capture register until the next
-read. A 1P buffer does one access a cycle, and a 2P bank never reads and
-writes one address in the same cycle (interface document, section Ordering and
-shared resources).
+read. The capture register has its own clock gate, enabled by the
+wrapper's registered read flag, so it is clocked only in the cycle that
+captures a read. A 1P buffer does one access a cycle, and a 2P bank never
+reads and writes one address in the same cycle (interface document, section
+Ordering and shared resources).
 
 ============== ================================= ===== ============== ===============
 group          macro                             count size (um)      use
@@ -901,7 +903,8 @@ the trunk, whose buffers are 250 um apart. From the trunk:
 
 * Each lane has its own ``kwdr_clock_gate``, placed next to its tree's root
   buffer, enabled while a pass is running. The sequencer, the crossbars and the SRAM wrappers run on
-  the ungated clock.
+  the ungated clock, except each wrapper's capture register, which has a
+  gate of its own (section Memories).
 * Each drain path has its own ``kwdr_clock_gate``, enabled while the path
   holds a tile. The output queue's head and pointers and the output port
   registers run on the ungated clock.
@@ -944,22 +947,26 @@ ends.
 Power
 =====
 
-The block must draw at most 131 mW at the sustained workload, the bench's run
-of eight tiles at 2,048 cycles a tile, in both revisions. The figure is
-sign-off's power check: the final netlist with extracted parasitics at the
-typical corner, with the activity of that run. Release 1.2 (R31) drew
-154.8 mW, which its per-instance table splits as follows:
+The block must draw at most 131 mW in both revisions at the sustained
+workload. The figure is sign-off's power check: the final netlist with
+extracted parasitics at the typical corner, with the activity of the bench's
+workload run (``+test=workload``). That run takes eight tiles from reset to
+the last output beat in 21,011 ``clk`` cycles (178.05 us), fill and drain
+included, and reaches 2,048 cycles a tile in steady state. Release 1.2 (R31)
+drew 154.8 mW, which its per-instance table splits as follows
+(``make power-breakdown``):
 
-================================= ======= ======== ======
-group                             cells   mW       share
-================================= ======= ======== ======
-SRAMs                             16      61.3     40%
-flip-flops                        8,912   43.1     28%
-clock tree and clock gates        3,230   36.0     23%
-other logic                       179,778 6.9      4%
-repair buffers                    10,454  6.7      4%
-hold delay cells                  957     0.8      1%
-================================= ======= ======== ======
+============================ ======= ======== ======
+group                        cells   mW       share
+============================ ======= ======== ======
+SRAMs                        16      61.3     40%
+flip-flops                   8,912   43.1     28%
+clock tree and clock gates   3,230   36.0     23%
+other logic                  49,121  6.9      4%
+repair buffers               10,446  6.7      4%
+hold delay cells             965     0.8      1%
+fill, antenna and tie cells  130,657 0.0      0%
+============================ ======= ======== ======
 
 * The SRAMs are enabled only in cycles with an access. Each port's ``MEN``
   is high exactly in the cycles that read or write it (58.5% of the run for
@@ -969,22 +976,46 @@ hold delay cells                  957     0.8      1%
 * A flop's power is almost all internal power of its clock pin, whether its
   value changes or not. None of the 1,363 configuration registers changes
   during the run (7.0 mW), and the FIFO entries (1,056 of the input FIFO's
-  1,229 flops) and the output-queue entries (528 of 589) are written once in
-  16 cycles at most. Gated as in section Clock structure, they and the leaf
-  buffers below them are clocked only when written, which we expect to save
-  about 13 mW in the flops and 5 mW in the tree.
-* The tree builder makes every leaf buffer a ``sg13g2_buf_8``. A leaf drives
-  at most 7 registers within 60 um, about 35 fF, which a ``sg13g2_buf_4``
-  drives with about 50 ps of slew at the typical corner for half the internal
-  energy. Leaves become ``sg13g2_buf_4`` after the tree is built, and the
-  existing step that sizes up every clock driver with more than 150 ps at a
-  load follows it. We expect about 5 mW.
+  1,233 flops) and the output-queue entries (528 of 589) are written once in
+  16 cycles at most. The SRAM capture registers (528) load only after a
+  read, which over the run the input buffers do in 19.5% of the cycles, the
+  tile banks in 58.5% and the output buffers in 11.0%.
+* The leaf buffers below those registers draw 7.3 mW (242 leaves of the
+  configuration registers, 193 of the FIFO, 90 of the output queue).
+* The tree builder makes every leaf buffer a ``sg13g2_buf_8`` (1,474 of
+  1,492, 18.3 mW). A leaf drives at most 7 registers within 60 um, about
+  35 fF, which a ``sg13g2_buf_4`` drives with about 50 ps of slew at the
+  typical corner for half the internal energy.
 * The builder's 149 dummy loads of ``sg13g2_buf_8`` only add input load, yet
-  each draws 7 uW of internal power. They become ``sg13g2_inv_4`` (11.2 fF
-  against 8.6 fF of input load, about 1 uW), about 1 mW together.
+  each draws 7 uW. A ``sg13g2_inv_4`` adds 11.2 fF against 8.6 fF for about
+  1 uW.
+* The SRAM read lead is built from chains of four to five ``sg13g2_buf_2``
+  a capture leaf (585 cells, 2.25 mW), which sit below the capture
+  registers' new gates.
 
-The lanes (2,568 flops, 13.6 mW) run in every cycle of the sustained
-workload, and their gates already stop them between tiles.
+The changes and what we expect of each, without counting a saving twice:
+
+================================================= ==========
+change                                            saving mW
+================================================= ==========
+gates on configuration, FIFO and queue entries    13.0
+their leaf buffers and part of the trunk above    7.5
+gates on the SRAM capture registers, with the     4.3
+capture leaves and read-lead buffers below them
+``sg13g2_buf_4`` leaves on the clocks that run    3.3
+``sg13g2_inv_4`` dummy loads                      0.8
+the 50 new gates' own clock pins                  -0.2
+total                                             28.7
+================================================= ==========
+
+The capture row takes the read shares of the run (32% of the 528 capture
+registers' cycles, weighted by their count). This gives about 126 mW, 5 mW
+under the goal. Not counted are the slower clock slew of the
+``sg13g2_buf_4`` leaves, which raises each flop's internal power a little,
+and any hold cells on paths between gated and ungated trees.
+
+The lanes (2,568 flops, 13.6 mW) run in every cycle of the steady state,
+and their gates already stop them between tiles.
 
 
 Timing budgets
