@@ -57,7 +57,7 @@ proc nets_below {net} {
 }
 set dummy_loads 0
 foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match u_drain.* [$gate getName]]} continue
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match u_drain.g_path* [$gate getName]]} continue
   foreach net [nets_below [[$gate findITerm GCLK] getNet]] {
     foreach term [$net getITerms] {
       set inst [$term getInst]
@@ -230,6 +230,40 @@ detailed_placement
 # that the tree is built.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+estimate_parasitics -placement
+
+# LEAF BUFFERS AND DUMMY LOADS
+# The builder makes every leaf a sg13g2_buf_8. A leaf drives at most 7 registers within 60 um,
+# about 35 fF, and a sg13g2_buf_4 does that with about 50 ps of slew at the typical corner for half
+# the internal energy (R31: 1,490 leaves, 11.1 mW of internal power). The builder's sg13g2_buf_8 dummy
+# loads only add input load, and a sg13g2_inv_4 adds about as much (11.2 fF against 8.6 fF) for a
+# seventh of the internal power. Any driver that then leaves more than 150 ps at a load is sized
+# up below.
+set leaf_buffer sg13g2_buf_4
+set resized_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+  replace_cell [$inst getName] $leaf_buffer
+  incr resized_leaves
+}
+puts "made $resized_leaves leaf buffers $leaf_buffer"
+
+set load_master [[ord::get_db] findMaster sg13g2_inv_4]
+set swapped_loads 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+  set name [$inst getName]
+  set net [[$inst findITerm A] getNet]
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  set load [odb::dbInst_create $block $load_master $name]
+  [$load findITerm A] connect $net
+  $load setLocation $x $y
+  $load setPlacementStatus PLACED
+  incr swapped_loads
+}
+puts "made $swapped_loads dummy loads sg13g2_inv_4"
+detailed_placement
 estimate_parasitics -placement
 
 # CLOCK BUFFER DRIVE

@@ -72,6 +72,7 @@ module kwdr (
     .core_pin_rst_n          (core_pin_rst_n),
     .s_axis_aclk             (s_axis_aclk),
     .bus_rst_n               (bus_rst_n),
+    .test_mode               (test_mode),
     .s_axis_tvalid           (s_axis_tvalid),
     .s_axis_tready           (s_axis_tready),
     .s_axis_tdata            (s_axis_tdata),
@@ -109,6 +110,7 @@ module kwdr (
   kwdr_config u_config (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
     .cfg_wr_en     (cfg_wr_en),
     .cfg_wr_addr   (cfg_wr_addr),
     .cfg_wr_data   (cfg_wr_data),

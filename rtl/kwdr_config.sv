@@ -2,6 +2,7 @@
 module kwdr_config (
   input  logic           clk,
   input  logic           core_rst_n,
+  input  logic           test_mode,
   input  logic           cfg_wr_en,
   input  logic [15:0]    cfg_wr_addr,
   input  logic [31:0]    cfg_wr_data,
@@ -35,9 +36,29 @@ module kwdr_config (
   assign gain_low_select  = cfg_wr_en & (cfg_wr_addr == 16'h00D0);
   assign gain_high_select = cfg_wr_en & (cfg_wr_addr == 16'h00D1);
 
+  // CLOCK GATES
+  // The registers change only in configuration packets. Weights and shifts sit below address
+  // 0x080, knots, noise thresholds and gains above it, each half behind a gate of its own.
+  logic table_clock;
+  logic curve_clock;
+
+  kwdr_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (cfg_wr_en & ~cfg_wr_addr[7]),
+    .test_enable (test_mode),
+    .gated_clk   (table_clock)
+  );
+
+  kwdr_clock_gate u_curve_gate (
+    .clk         (clk),
+    .enable      (cfg_wr_en & cfg_wr_addr[7]),
+    .test_enable (test_mode),
+    .gated_clk   (curve_clock)
+  );
+
   // WEIGHT TABLES
   for (genvar n = 0; n < 64; n++) begin : g_weight
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge table_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         cfg_weight[n*10 +: 10] <= WEIGHT_RESET[(n % 16)*10 +: 10];
       end else if (weight_select && cfg_wr_addr[5:0] == 6'(n)) begin
@@ -48,7 +69,7 @@ module kwdr_config (
 
   // SHIFTS
   for (genvar p = 0; p < 4; p++) begin : g_shift
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge table_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         cfg_shift[p*4 +: 4] <= 4'd3;
       end else if (shift_select && cfg_wr_addr[1:0] == 2'(p)) begin
@@ -59,7 +80,7 @@ module kwdr_config (
 
   // KNOTS
   for (genvar k = 0; k < 33; k++) begin : g_knot
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge curve_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         cfg_knot[k*15 +: 15] <= 15'(8192 + 640 * k);
       end else if (knot_select && cfg_wr_addr[5:0] == 6'(k)) begin
@@ -70,7 +91,7 @@ module kwdr_config (
 
   // NOISE THRESHOLDS
   for (genvar j = 0; j < 16; j++) begin : g_noise
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge curve_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
         cfg_noise[j*12 +: 12] <= 12'd64;
       end else if (noise_select && cfg_wr_addr[3:0] == 4'(j)) begin
@@ -80,7 +101,7 @@ module kwdr_config (
   end
 
   // DETAIL GAINS
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge curve_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_gain_low  <= 10'd128;
       cfg_gain_high <= 10'd320;

@@ -106,15 +106,16 @@ module kwdr_drain (
   assign read_enable[1] = issue & word_count[0];
 
   kwdr_obuf u_obuf (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .owned   (~obuf_free),
-    .wr_en   (obuf_wr_en),
-    .wr_addr (obuf_wr_addr),
-    .wr_data (obuf_wr_data),
-    .rd_en   ({read_enable, read_enable}),
-    .rd_addr (word_count[9:1]),
-    .rd_data (buffer_word)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .owned     (~obuf_free),
+    .wr_en     (obuf_wr_en),
+    .wr_addr   (obuf_wr_addr),
+    .wr_data   (obuf_wr_data),
+    .rd_en     ({read_enable, read_enable}),
+    .rd_addr   (word_count[9:1]),
+    .rd_data   (buffer_word)
   );
 
   // ACCESS STAGE
@@ -192,6 +193,7 @@ module kwdr_drain (
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_valid  (path_valid[0]),
     .in_data   ({path_last[0], path_gain[1], path_gain[0]}),
     .out_valid (m_axis_tvalid),

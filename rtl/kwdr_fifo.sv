@@ -12,6 +12,7 @@ module kwdr_fifo (
   input  logic        bus_run_next,
   input  logic        bus_pointer_clear,
   output logic        bus_pointers_zero,
+  input  logic        test_mode,
 
   // Core side
   input  logic        clk,
@@ -44,7 +45,10 @@ module kwdr_fifo (
     return binary;
   endfunction
 
-  logic [WORD-1:0] entry [DEPTH];
+  // Each entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][WORD-1:0] entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic [4:0]      write_binary;
   logic [4:0]      write_gray;
   logic [4:0]      read_binary;
@@ -127,9 +131,23 @@ module kwdr_fifo (
     end
   end
 
-  always_ff @(posedge s_axis_aclk) begin
-    if (write_now) begin
-      entry[write_binary[3:0]] <= {in_last, in_user, in_data};
+  // BUS SIDE: ENTRIES
+  // Each entry is clocked only in the cycle that writes it, so its gate is its write enable.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = write_now & (write_binary[3:0] == 4'(e));
+
+    kwdr_clock_gate u_clock_gate (
+      .clk         (s_axis_aclk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[e] <= {in_last, in_user, in_data};
     end
   end
 

@@ -60,6 +60,7 @@ module kwdr_filter
   ) u_ibuf (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .ibuf_free    (ibuf_free),
     .ibuf_wr_en   (ibuf_wr_en),
     .ibuf_wr_addr (ibuf_wr_addr),
@@ -81,6 +82,7 @@ module kwdr_filter
     ) u_bank (
       .clk        (clk),
       .rst_n      (rst_n),
+      .test_mode  (test_mode),
       .read_slot  (slot[BANK_READ]),
       .write_slot (slot[LANE_OUTPUT]),
       .write_data (bank_write_data[b]),

@@ -6,6 +6,7 @@ module kwdr_filter_bank
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  slot_t       read_slot,   // age BANK_READ
   input  slot_t       write_slot,  // age LANE_OUTPUT
   input  logic [26:0] write_data,  // {log luma, base}
@@ -51,14 +52,15 @@ module kwdr_filter_bank
 
   // MACRO
   kwdr_sram_2p_512x32 u_sram (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rd_en   (read_enable),
-    .rd_addr (read_address),
-    .rdata   (bank_word),
-    .wr_en   (write_enable),
-    .wr_addr (write_address),
-    .wdata   ({4'b0000, write_word[26:15], 1'b0, write_word[14:0]})
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rd_en     (read_enable),
+    .rd_addr   (read_address),
+    .rdata     (bank_word),
+    .wr_en     (write_enable),
+    .wr_addr   (write_address),
+    .wdata     ({4'b0000, write_word[26:15], 1'b0, write_word[14:0]})
   );
 
   assign read_data = {bank_word[27:16], bank_word[14:0]};

@@ -6,6 +6,7 @@ module kwdr_ibuf
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   ibuf_free,
   input  logic [3:0]             ibuf_wr_en,
   input  logic [4*9-1:0]         ibuf_wr_addr,
@@ -61,14 +62,15 @@ module kwdr_ibuf
     assign macro_address = ibuf_free ? ibuf_wr_addr[9*b +: 9] : read_address;
 
     kwdr_sram_1p_512x32 u_sram (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .en    (macro_enable),
-      .we    (ibuf_free),
-      .addr  (macro_address),
-      .wdata (ibuf_wr_data[32*b +: 32]),
-      .wmask (ibuf_wr_mask[32*b +: 32]),
-      .rdata (read_data)
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .en        (macro_enable),
+      .we        (ibuf_free),
+      .addr      (macro_address),
+      .wdata     (ibuf_wr_data[32*b +: 32]),
+      .wmask     (ibuf_wr_mask[32*b +: 32]),
+      .rdata     (read_data)
     );
 
     // LANE ALIGNMENT

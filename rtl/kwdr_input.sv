@@ -5,6 +5,7 @@ module kwdr_input (
   input  logic            core_pin_rst_n,
   input  logic            s_axis_aclk,
   input  logic            bus_rst_n,
+  input  logic            test_mode,
 
   // Input stream
   input  logic            s_axis_tvalid,
@@ -58,6 +59,7 @@ module kwdr_input (
     .bus_run_next            (bus_run_next),
     .bus_pointer_clear       (bus_pointer_clear),
     .bus_pointers_zero       (bus_pointers_zero),
+    .test_mode               (test_mode),
     .clk                     (clk),
     .core_rst_n              (core_rst_n),
     .core_pin_rst_n          (core_pin_rst_n),

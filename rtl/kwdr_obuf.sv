@@ -2,6 +2,7 @@
 module kwdr_obuf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         owned,        // drain holds all four buffers
   input  logic [3:0]   wr_en,
   input  logic [35:0]  wr_addr,
@@ -22,14 +23,15 @@ module kwdr_obuf (
     assign address = owned ? rd_addr : wr_addr[9*b +: 9];
 
     kwdr_sram_1p_512x64 u_sram (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .en    (enable),
-      .we    (~owned),
-      .addr  (address),
-      .wdata (wr_data[64*b +: 64]),
-      .wmask ({64{1'b1}}),
-      .rdata (rd_data[64*b +: 64])
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .en        (enable),
+      .we        (~owned),
+      .addr      (address),
+      .wdata     (wr_data[64*b +: 64]),
+      .wmask     ({64{1'b1}}),
+      .rdata     (rd_data[64*b +: 64])
     );
   end
 

@@ -5,6 +5,7 @@ module kwdr_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
@@ -15,7 +16,10 @@ module kwdr_skid #(
 
   localparam int POINTER = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] entry [DEPTH];
+  // Each entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic [POINTER:0] write_pointer;
   logic [POINTER:0] read_pointer;
   logic [DEPTH-1:0] read_select;        // one-hot copy of read_pointer for the head mux
@@ -46,9 +50,22 @@ module kwdr_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry[write_pointer[POINTER-1:0]] <= in_data;
+  // Each entry is clocked only in the cycle that writes it, so its gate is its write enable
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = in_valid & (write_pointer[POINTER-1:0] == POINTER'(e));
+
+    kwdr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[e] <= in_data;
     end
   end
 

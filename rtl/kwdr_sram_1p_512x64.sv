@@ -2,6 +2,7 @@
 module kwdr_sram_1p_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        en,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -42,10 +43,18 @@ module kwdr_sram_1p_512x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      rdata <= macro_dout;
-    end
+  // The capture register is clocked only after a read, so its gate is its load enable
+  logic capture_clock;
+
+  kwdr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    rdata <= macro_dout;
   end
 
 endmodule

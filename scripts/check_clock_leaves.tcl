@@ -58,7 +58,7 @@ proc nets_below {net} {
 # DRAIN PATH GATES
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match u_drain.* [$inst getName]]} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match u_drain.g_path* [$inst getName]]} {
     lappend gates $inst
   }
 }
