@@ -68,6 +68,11 @@ reason = "FIFO words, read only at slots that the synchronized write pointer has
 figure = "ir_drop_pct"
 max = 1.5
 
+# The chip's power budget for the block at the sustained workload
+[[goal]]
+figure = "power_mw"
+max = 131
+
 # HAND-OFF VIEWS
 # The committed copies in views/ against those that make handoff has just written
 [[rebuilt]]

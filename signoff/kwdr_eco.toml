@@ -81,6 +81,11 @@ built = "$handoff/kwdr_fast.lib"
 figure = "ir_drop_pct"
 max = 1.5
 
+# The chip's power budget for the block at the sustained workload
+[[goal]]
+figure = "power_mw"
+max = 131
+
 # ECO ON THE BASE REVISION'S DATABASE
 # Flow/eco.tcl edits the base revision's final database. The two group_halve flops are new sinks
 # of existing drain-path leaves. The three gates are the base revision's logic in front of
