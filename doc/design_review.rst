@@ -501,11 +501,14 @@ with the testbench of the same change.
        typical corner, over the 150 ps limit, and the kit has no larger
        drive of that cell to size up to.
      - moderate
-     - The delay cells were dropped before the build. The read lead stays
-       with ``sg13g2_buf_2`` steps, which now sit below the capture gates
-       and run only in read cycles.
+     - No delay cell drives a leaf. The first build (R32a) kept
+       ``sg13g2_buf_2`` steps on the capture leaves, which could not make
+       up bank 7's capture gate hanging 1.41 ns high in the tree. From
+       R32 the lead is built in front of each capture gate's clock pin,
+       where a cell drives that one pin, so a ``sg13g2_dlygate4sd3_1``
+       serves for steps over 0.7 ns.
      - ``clocks`` (clock-pin slew) on the build
-     - closed: no delay cell in the tree
+     - open
    * - PR-7
      - The table's rows for the capture gates (2.0 mW) and the delay cells
        (1.3 mW) depend on each other, and the capture row used steady-state

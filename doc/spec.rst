@@ -921,7 +921,11 @@ the trunk, whose buffers are 250 um apart. From the trunk:
   pointer.
 * The SRAM clock pins are taken from the tree about 0.3 to 0.5 ns ahead of the
   capture registers. This buys read time (section Timing budgets) and covers
-  about half of the SRAM input hold at the slow corner.
+  about half of the SRAM input hold at the slow corner. The lead is built
+  after the tree in front of each capture gate's clock pin, where a cell
+  drives nothing but that pin: a ``sg13g2_dlygate4sd3_1`` for a step of
+  more than 0.7 ns, a ``sg13g2_buf_4`` otherwise. Capture registers that
+  are not behind one gate get ``sg13g2_buf_2`` steps on their leaves.
 * The leaves of the drain paths' gated clocks are built with at most 7 sinks.
   IHP's fanout limit of 8 binds clock nets too, so a full leaf could not take
   an ECO flop without a new buffer (DR-6). A script after clock tree synthesis
@@ -989,9 +993,10 @@ fill, antenna and tie cells  130,657 0.0      0%
 * The builder's 149 dummy loads of ``sg13g2_buf_8`` only add input load, yet
   each draws 7 uW. A ``sg13g2_inv_4`` adds 11.2 fF against 8.6 fF for about
   1 uW.
-* The SRAM read lead is built from chains of four to five ``sg13g2_buf_2``
-  a capture leaf (585 cells, 2.25 mW), which sit below the capture
-  registers' new gates.
+* The SRAM read lead was built from chains of four to five ``sg13g2_buf_2``
+  a capture leaf (585 cells, 2.25 mW). With the capture registers behind
+  their gates it is built in front of each gate's clock pin, a few cells a
+  read port.
 
 The changes and what we expect of each, without counting a saving twice:
 

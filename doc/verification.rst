@@ -130,6 +130,49 @@ eleven runs, and none can change a port from a reset start:
   changes only on a read, so loading the capture register in every cycle
   stores the same value.
 
+Power clock gates
+=================
+
+Release 1.3 adds 50 clock gates behind ``kwdr_clock_gate``: two on the
+configuration registers, one on each of the 16 FIFO entries and the 16
+output-queue entries, and one on each SRAM wrapper's capture register. The
+locked bench judges them as it judges the lane and drain gates, and
+sign-off's ``equiv``, ``crossings`` and ``gatesim`` checks and the own
+scan-shift test run on the netlist that holds them (figures with the
+sign-off runs in the run records).
+
+* ``coverage`` and ``mutants`` on the RTL of 67c9a9c: lines 99.7% (721 of
+  723), branches 99.0% (292 of 295), mutants 30 of 30 and 17 of 20 in
+  control logic. The three control survivors are 96, 99 and 108 above.
+  Sign-off's draw put one mutant on a new gate, a capture gate's test
+  enable stuck at 0, which it sets aside by rule (it shows only in scan
+  mode).
+* Hand-built mutants on the new enables, on the RTL of 67c9a9c, each run
+  through all eleven bench runs (``signoff run --only design,bench`` on a
+  copy of the tree with one edit):
+
+  ============================================ ===============
+  edit                                         runs that fail
+  ============================================ ===============
+  FIFO entry gate enable tied to 0             11 of 11
+  FIFO entry gate enable tied to 1             11 of 11
+  queue entry gate enable tied to 0            11 of 11
+  queue entry gate enable tied to 1            4 of 11
+  weights gate enable tied to 0                6 of 11
+  curve gate enable tied to 0                  5 of 11
+  capture gate enable tied to 0 (input         11 of 11 each
+  buffer, output buffer, tile bank)
+  weights gate enable tied to 1                none
+  tile-bank capture gate enable tied to 1      none
+  ============================================ ===============
+
+  The two that pass change no output. A configuration register keeps its
+  own write enable behind the gate, and a capture register that loads in
+  every cycle stores the same word, because the macro's output changes
+  only on a read (survivor 108 above is the same case).
+* The gates' open rates over the sustained workload come from sign-off's
+  activity, in the run records (``make power-breakdown``).
+
 Own clock report
 ================
 
@@ -242,6 +285,10 @@ the lock was not tried.
 Not covered
 ===========
 
+* Scan does not observe any clock gate's enable. ``test_mode`` opens every
+  gate in capture as well as in shift, so a stuck-at fault on an enable
+  decode (the 50 new gates' and the 10 older ones') escapes scan test
+  (design review PR-2). The block has no ATPG run of its own.
 * The race of SR-1 needs unequal synchronizer delays, which an RTL
   simulation does not have. The bench runs the sequence; the fix rests on
   the FIFO pointers being cleared only inside the flush handshake and on
