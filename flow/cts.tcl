@@ -283,10 +283,33 @@ estimate_parasitics -placement
 # the rest of the tree stays balanced. Buffers and nets get names of their own, because
 # insert_buffer crashes while naming a buffer for a single load pin, and a net named like its
 # buffer makes the netlist illegal.
+# Capture registers behind their wrapper's clock gate are delayed in front of the gate's clock pin
+# instead, one cell a round for all of them. The builder hangs these small gates high in the tree:
+# in R32's first build bank 7's capture registers came 1.41 ns ahead of its SRAM clock pin and were
+# still 0.61 ns ahead after seven rounds of leaf buffers, and sign-off's setup failed on its reads.
+# That cell drives only the gate's clock pin, so a delay cell can take the larger steps.
 set block [ord::get_db_block]
 set read_lead 0.4
 set skew_buffer sg13g2_buf_2
-set skew_rounds 7
+set skew_rounds 10
+set gate_skew_buffer sg13g2_buf_4
+set gate_skew_delay_cell sg13g2_dlygate4sd3_1
+set gate_skew_delay_ns 0.7
+
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "NULL"} { return NULL }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} { return $driver }
+    if {![string match sg13g2_buf_* $master]} { return NULL }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
 
 set read_ports {}
 foreach inst [$block getInsts] {
@@ -305,15 +328,26 @@ for {set round 0} {$round <= $skew_rounds} {incr round} {
     set sram_time [get_property [get_pins $sram_pin] arrival_max_rise]
     set leaves {}
     set times {}
+    set gates {}
     foreach capture $captures {
       set clock [get_pins "[$capture getName]/CLK"]
       dict lappend leaves [[$capture findITerm CLK] getNet] $clock
       lappend times [get_property $clock arrival_max_rise]
+      dict set gates [gate_above [[$capture findITerm CLK] getNet]] 1
     }
     set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_time}]
     puts $skew_report [format "%-58s %6d %9.3f %9.3f %8.3f" $sram_pin $round $sram_time \
       [expr {$lead + $sram_time}] $lead]
     if {$lead >= $read_lead || $round == $skew_rounds} continue
+    set gate [lindex [dict keys $gates] 0]
+    if {[dict size $gates] == 1 && $gate ne "NULL"} {
+      set cell [expr {$read_lead - $lead > $gate_skew_delay_ns ? $gate_skew_delay_cell : $gate_skew_buffer}]
+      set pin [get_pins "[$gate getName]/CLK"]
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name read_skew_buffer_${round}_$added -net_name read_skew_net_${round}_$added
+      incr added
+      continue
+    }
     dict for {leaf pins} $leaves {
       insert_buffer -buffer_cell $skew_buffer -net [get_nets [$leaf getName]] -load_pins $pins \
         -buffer_name read_skew_buffer_${round}_$added -net_name read_skew_net_${round}_$added
