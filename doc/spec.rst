@@ -719,9 +719,12 @@ placement. Chain 0 holds the flops on ``s_axis_aclk`` and chains 1 to 7 those
 on ``clk``. No chain ends on the first stage of a synchronizer. The last flop
 of each chain drives its ``scan_out`` pin and is timed as a port register, so
 a chain whose own run ends far from the scan pins ends on a flop next to them
-instead. ``test_mode``
-drives the test enable of every clock gate and bypasses the reset
-synchronizers, so scan controls both resets from the pins.
+instead. The first flop takes ``scan_in`` and is a port register too. Both
+ends are ungated flops that are no SRAM capture register, and a chain made
+only of gated trees takes its first flop from another chain of its clock,
+the one nearest its ``scan_in`` pin. ``test_mode`` drives the test enable of
+every clock gate and bypasses the reset synchronizers, so scan controls both
+resets from the pins.
 
 
 Floorplan
