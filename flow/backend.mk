@@ -69,12 +69,17 @@ build/antennas/$(DESIGN).odb: build/stamps/antennas
 
 # ELECTRICAL ECO
 # Slew and capacitance misses that the antenna stage's reroutes left, repaired on the routed
-# database and routed incrementally, with their diodes (flow/electrical.tcl).
+# database and routed incrementally, with their diodes (flow/electrical.tcl). It runs twice, the
+# second time on the first's routes without guides, because a repair's reroute can leave a miss of
+# its own (R32: banks 4 and 5's B_ADDR[0] over their slew limit after the B_MEN repairs beside them).
 electrical: build/electrical/$(DESIGN).odb
 build/electrical/$(DESIGN).odb: build/stamps/electrical
 	rm -rf build/electrical
 	mkdir -p build/electrical
-	NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit -log build/electrical/electrical.log flow/electrical.tcl
+	ELECTRICAL_OUT=build/electrical/first NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit \
+	  -log build/electrical/first.log flow/electrical.tcl
+	ELECTRICAL_DB=build/electrical/first/$(DESIGN).odb ELECTRICAL_GUIDES= NUM_CORES=$(ROUTE_CORES) \
+	  openroad -no_init -exit -log build/electrical/electrical.log flow/electrical.tcl
 
 # REPAIR ON THE EXTRACTED ROUTES
 # Port-register clocks, setup, hold, slew and capacitance on the extracted routes of the route

@@ -257,6 +257,38 @@ foreach chain [lrange [lsort -integer [dict keys $chains]] 1 end] {
     $chain [$inst getName] $other [expr {$best_distance / double($units)}] [[lindex $members end] getName] $reach]
 }
 
+# The first flop takes scan_in and is held to the port skew as well. A chain made only of gated
+# trees has no qualifying flop of its own to start on, and then starts on the qualifying flop of
+# its clock nearest to its scan_in pin, out of another chain (R32: chain 1, all lane and SRAM
+# capture trees, started on bank 0's capture register rdata[10], 0.66 ns after the port-register
+# mean at sign-off).
+foreach chain [lsort -integer [dict keys $chains]] {
+  set members [dict get $chains $chain]
+  if {[qualifies [lindex $members 0]]} continue
+  set scan_in [pin_centre "scan_in\[$chain\]"]
+  set same_clock [expr {$chain == 0 ? [list 0] : [lrange [lsort -integer [dict keys $chains]] 1 end]}]
+  set best {}
+  set best_distance {}
+  foreach other $same_clock {
+    foreach inst [lrange [dict get $chains $other] 1 end-1] {
+      if {![qualifies $inst]} continue
+      set d [distance [centre [$inst getBBox]] $scan_in]
+      if {$best_distance eq "" || $d < $best_distance} {
+        set best [list $other $inst]
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq ""} { error "no flop to start chain $chain near its scan_in pin" }
+  lassign $best other inst
+  set others [dict get $chains $other]
+  set index [lsearch -exact $others $inst]
+  dict set chains $other [lreplace $others $index $index]
+  dict set chains $chain [concat [list $inst] [dict get $chains $chain]]
+  puts [format "scan start: chain %d starts on %s of chain %d, %.0f um from its scan_in pin, in place of %s" \
+    $chain [$inst getName] $other [expr {$best_distance / double($units)}] [[lindex $members 0] getName]]
+}
+
 # STITCH
 set scan_enable [$block findNet scan_en]
 foreach chain [dict keys $chains] {
