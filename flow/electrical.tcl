@@ -74,7 +74,9 @@ if {$misses_before || [dict size $hold_endpoints]} {
   set before [snapshot]
   global_route -start_incremental
   if {$misses_before} {
-    size_for_electrical $out/electrical.rpt $dont_use_cells $electrical_margin
+    # On a locked database a larger drive can overlap a locked neighbour (E8a: wire17775 on
+    # wire15996, DPL-0033), so the misses there get buffers only.
+    size_for_electrical $out/electrical.rpt $dont_use_cells $electrical_margin [expr {!$lock_cells}]
   } else {
     set channel [open $out/electrical.rpt w]
     puts $channel "slew and capacitance misses before: 0; pins within [expr {round(100 * $electrical_margin)}]% of a limit or over it: 0"
@@ -124,8 +126,7 @@ if {$misses_before || [dict size $hold_endpoints]} {
 
   # PLACEMENT
   # Fillers go before legalization and come back after the diodes. With ELECTRICAL_LOCK every cell
-  # that was there before the sizing is locked, resized ones included, so only new buffers move. A
-  # larger drive that overlaps a locked neighbour then stops the stage at check_placement.
+  # that was there before the sizing is locked, and none is resized, so only new buffers move.
   set fillers 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fillers }

@@ -188,7 +188,7 @@ proc net_driver {pin_name} {
   return ""
 }
 
-proc size_for_electrical {report_file dont_use {margin 0.0}} {
+proc size_for_electrical {report_file dont_use {margin 0.0} {resize 1}} {
   set report [open $report_file w]
   set resized {}
   set violators [electrical_violators $margin]
@@ -204,7 +204,9 @@ proc size_for_electrical {report_file dont_use {margin 0.0}} {
     set near [llength [electrical_violators $margin]]
     set floor [expr {min(0.0, [sta::worst_slack -max])}]
     set chosen ""
-    foreach cell [larger_drives $original $dont_use] {
+    # Without resizing (a locked database), only a buffer can repair the pin.
+    set drives [expr {$resize ? [larger_drives $original $dont_use] : {}}]
+    foreach cell $drives {
       replace_cell [$inst getName] $cell
       if {[electrical_misses] <= $misses && [llength [electrical_violators $margin]] < $near
           && [sta::worst_slack -max] >= $floor - 1e-4} {
@@ -228,6 +230,22 @@ proc size_for_electrical {report_file dont_use {margin 0.0}} {
           -buffer_name electrical_buffer_$index -net_name electrical_net_$index
         puts $report [format "  %-60s %s: no larger drive clears it; electrical_buffer_%d beside the pin" $pin $original $index]
         dict set resized electrical_buffer_$index sg13g2_buf_4
+      } elseif {!$resize && [dict exists $resized "driver [$inst getName]"]} {
+        puts $report [format "  %-60s %s: its driver has a buffer already" $pin $original]
+      } elseif {!$resize} {
+        # A driver that may not grow drives a buffer beside it, which takes the net's loads.
+        dict set resized "driver [$inst getName]" {}
+        set net [get_nets -of_objects [get_pins $pin]]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        set index 0
+        while {[[ord::get_db_block] findInst electrical_buffer_$index] ne "NULL"} { incr index }
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+          -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+          -buffer_name electrical_buffer_$index -net_name electrical_net_$index
+        puts $report [format "  %-60s %s: not resized on a locked database; electrical_buffer_%d beside the driver" $pin $original $index]
+        dict set resized electrical_buffer_$index sg13g2_buf_8
       } else {
         puts $report [format "  %-60s %s: no larger drive clears it" $pin $original]
       }
@@ -239,5 +257,5 @@ proc size_for_electrical {report_file dont_use {margin 0.0}} {
   puts $report [format "slew and capacitance misses after: %d; pins within %.0f%% of a limit or over it: %d" [llength [electrical_violators]] [expr {100 * $margin}] [llength [electrical_violators $margin]]]
   close $report
   puts [exec cat $report_file]
-  return [dict keys $resized]
+  return [lsearch -all -inline -not -glob [dict keys $resized] "driver *"]
 }
