@@ -230,13 +230,14 @@ proc size_for_electrical {report_file dont_use {margin 0.0} {resize 1}} {
           -buffer_name electrical_buffer_$index -net_name electrical_net_$index
         puts $report [format "  %-60s %s: no larger drive clears it; electrical_buffer_%d beside the pin" $pin $original $index]
         dict set resized electrical_buffer_$index sg13g2_buf_4
-      } elseif {!$resize && [dict exists $resized "driver [$inst getName]"]} {
-        puts $report [format "  %-60s %s: its driver has a buffer already" $pin $original]
+      } elseif {!$resize && ([dict exists $resized "driver [$inst getName]"] || [dict exists $resized "pin $pin"])} {
+        puts $report [format "  %-60s %s: its net has a buffer already" $pin $original]
       } elseif {!$resize} {
         # A driver that may not grow drives a buffer beside it, which takes the net's loads.
         dict set resized "driver [$inst getName]" {}
         set net [get_nets -of_objects [get_pins $pin]]
         set loads [get_pins -of_objects $net -filter "direction==input"]
+        foreach load $loads { dict set resized "pin [get_full_name $load]" {} }
         set index 0
         while {[[ord::get_db_block] findInst electrical_buffer_$index] ne "NULL"} { incr index }
         set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -244,7 +245,7 @@ proc size_for_electrical {report_file dont_use {margin 0.0} {resize 1}} {
         insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
           -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
           -buffer_name electrical_buffer_$index -net_name electrical_net_$index
-        puts $report [format "  %-60s %s: not resized on a locked database; electrical_buffer_%d beside the driver" $pin $original $index]
+        puts $report [format "  %-60s %s: not resized on a locked database; a sg13g2_buf_8 beside the driver takes its %d loads" $pin $original [llength $loads]]
         dict set resized electrical_buffer_$index sg13g2_buf_8
       } else {
         puts $report [format "  %-60s %s: no larger drive clears it" $pin $original]
@@ -257,5 +258,5 @@ proc size_for_electrical {report_file dont_use {margin 0.0} {resize 1}} {
   puts $report [format "slew and capacitance misses after: %d; pins within %.0f%% of a limit or over it: %d" [llength [electrical_violators]] [expr {100 * $margin}] [llength [electrical_violators $margin]]]
   close $report
   puts [exec cat $report_file]
-  return [lsearch -all -inline -not -glob [dict keys $resized] "driver *"]
+  return [lsearch -all -inline -not -regexp [dict keys $resized] {^(driver|pin) }]
 }
