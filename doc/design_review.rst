@@ -449,7 +449,8 @@ with the testbench of the same change.
        expects about 126 mW.
      - sign-off's ``power`` figure on both revisions, against the
        ``power_mw`` goal of 131
-     - open
+     - open: 128.81 mW on R32 (full sign-off), 128.82 mW on R33 (power
+       check alone); the ECO revision is not measured yet
    * - PR-2
      - ``test_mode`` drives every gate's test enable, so every gate is open
        in scan capture, and a stuck-at fault on a gate's enable decode (a

@@ -401,11 +401,41 @@ edges. Area is standard-cell area without macros.
      - DRC and LVS pass; 0 router markers; 64 cells added (68 with diodes), 0 moved; frozen passes
      - 1.266 cell area
      - `E7 <e07_eco_on_r31.rst>`_
+   * - R32a
+     - 3cb77da (synthesis to views)
+     - power gates, buf_4 leaves, inv_4 dummy loads; read lead on leaves
+     - -0.140 (flow, bank 7 reads)
+     - -1.789
+     - met
+     - 0
+     - power 129.06 mW (sign-off power check alone); 1,845 hold delay cells
+     - 1.242 cell area
+     - `R32 <r32_power_gates.rst>`_
+   * - R32
+     - 4873105 (tree to views), views at ccb1c08
+     - read lead in front of the capture gates; sign-off: SIGNOFF FAIL, 28 pass, clocks and electrical fail
+     - +0.048 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - power 128.81 mW; DRC and LVS pass; port skew 0.665 ns (chain 1 starts on a capture register); 2 SRAM pins over slew
+     - 1.242 cell area
+     - `R32 <r32_power_gates.rst>`_
+   * - R33
+     - 22a5836 (stitch to views), views at b5bee75
+     - chains start on ungated flops, electrical stage twice; slack, clocks, electrical, power pass (--only)
+     - +0.027 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - power 128.82 mW; port skew 0.456 ns; full sign-off and ECO not yet run to the end
+     - 
+     - `R32 <r32_power_gates.rst>`_
 
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R31's final
+``runs/layout.png`` and ``runs/layout_routing.png`` show R33's final
 database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
 first shows the macros by role and the standard cells coloured by unit, the
 second the signal wires by layer. Neither shows the power grid. Synthesis

@@ -10,9 +10,44 @@ IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline. It ships in
 two revisions: the base revision, and an ECO revision that adds dark-halo
 suppression on the routed base.
 
-![The block, R31's final database: macros by role, cells by unit](runs/layout.png)
+![The block, R33's final database (release 1.3 in progress): macros by role, cells by unit](runs/layout.png)
 
 ## Targets and results
+
+Release 1.3, in progress on this commit, takes the block's power at the
+sustained workload from 154.8 mW (R31) to at most 131 mW, the chip's budget,
+with the same function, throughput, outline, pins and limits. Both sign-off
+configurations hold it as a goal on `power_mw`. So far:
+
+- The specification's new Power section and the clock gates behind it
+  went through the requirements' design review in two rounds before the
+  RTL changed (findings PR-1 to PR-7 in `doc/design_review.rst`): 50 new gates on the configuration registers,
+  the FIFO and output-queue entries and the SRAM capture registers, with
+  `sg13g2_buf_4` leaf buffers and `sg13g2_inv_4` dummy loads in the tree.
+  The RTL change is 67c9a9c. Bench, coverage (lines 99.7%, branches 99.0%)
+  and mutants (30 of 30, 17 of 20) pass on it, for the ECO revision too.
+- `make power-breakdown` (scripts/clock_tree_map.tcl,
+  scripts/power_breakdown.py) splits sign-off's per-instance power by
+  group, unit, clock tree and gate, with SRAM enable duties and gate open
+  rates.
+- R32 (sign-off in the main checkout, views at ccb1c08): **128.81 mW**, DRC,
+  LVS, IR, timing and 26 more checks pass, but `SIGNOFF FAIL` on `clocks`
+  (a scan chain started on an SRAM capture register, port skew 0.665 ns)
+  and `electrical` (two SRAM address pins over their slew limit after the
+  electrical stage's own reroute).
+- R33 (views at b5bee75) fixes both in the flow: `signoff run --only
+  slack,clocks,electrical,power` passes (128.82 mW, setup +0.027 ns, hold
+  +0.021 ns, port skew 0.456 ns). Its full `make signoff` with the ECO on
+  it (E8) was started and had not ended when this README was written.
+- The own floorplan check fails its starting utilization on R32 and R33
+  (44.8% against 46% +- 1%): the gates took the entries' write
+  multiplexers out of the netlist and the outline stays frozen. It is listed
+  as a miss and not changed.
+
+Release 1.3 is not tagged: it needs the full sign-off of R33 and E8, the
+fresh-clone `make signoff`, `--release` on both and the integration notes
+from that run ([R32's record](runs/r32_power_gates.rst)). Everything below
+is release 1.2's.
 
 Release 1.2 (tag `v1.2`) of both revisions is built by make from the
 committed files. **The base revision is signed off**: its sign-off ends in
@@ -74,9 +109,10 @@ them, side by side after the build. Result lines:
 
 ## State
 
-The RTL is frozen at fcda638 with one change since, the removal of the
+The RTL is frozen at fcda638 with two changes since, the removal of the
 unread `group_noise_index` registers (387accd, see the specification,
-section RTL freeze). The documents are those of the commit that carries
+section RTL freeze) and the clock gates for power of release 1.3 (67c9a9c,
+specification, section Power). The documents are those of the commit that carries
 this README.
 
 Closed:
@@ -128,7 +164,8 @@ Open (in `signoff/pending` with its figure and cause):
   patched RTL. Standing in: `make eco-cones` (own check: every register
   outside the ECO's 22 changed and new ones, every macro input and every
   output has the base revision's fan-in cone; its failing demonstration is
-  `make eco-cones-fault`) together with `equiv`.
+  `make eco-cones-fault`) together with `equiv`. Tried again with signoff
+  1.6d on E7's database: the same counts and the same first register.
 - `signoff run --release` at e76443c (R31's record): `SIGNOFF PASS kwdr:
   31 passed` on the base revision; `SIGNOFF FAIL kwdr_eco (not signed
   off): 31 passed; failed: rtl` on the ECO revision, since a pending row
