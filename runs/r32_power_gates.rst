@@ -164,6 +164,16 @@ Port skew 0.456 ns at the slow corner (limit 0.5, farthest
 ``make signoff`` of R33 and the ECO on it (E8) had not ended when this
 record was written; they are the next runs of release 1.3.
 
+The full ``make signoff`` started on R33 at 17:31 had not ended when this
+record was written. Its ECO side (E8, on R33) had already shown two
+failures that belong to the ECO's configuration and views, not to the
+gates: ``rebuilt`` (views/eco still holds E7's views) and ``frozen`` (its
+exception list names the three cells that the ECO removed from R31's
+netlist, ``_129473_``, ``_129477_`` and ``_137231_``, while on R33's
+netlist it removes ``_113885_``, ``_113889_`` and ``_121604_``). Both need
+the ECO's views and the exception list taken from E8 before its sign-off
+is run again.
+
 Not run or not met
 ==================
 

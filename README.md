@@ -38,7 +38,10 @@ configurations hold it as a goal on `power_mw`. So far:
 - R33 (views at b5bee75) fixes both in the flow: `signoff run --only
   slack,clocks,electrical,power` passes (128.82 mW, setup +0.027 ns, hold
   +0.021 ns, port skew 0.456 ns). Its full `make signoff` with the ECO on
-  it (E8) was started and had not ended when this README was written.
+  it (E8) was started and had not ended when this README was written; the
+  ECO side had already failed `rebuilt` (E7's views still committed) and
+  `frozen` (its exception list names the cells removed from R31's
+  netlist, not R33's).
 - The own floorplan check fails its starting utilization on R32 and R33
   (44.8% against 46% +- 1%): the gates took the entries' write
   multiplexers out of the netlist and the outline stays frozen. It is listed
