@@ -1126,6 +1126,16 @@ west leg keeps its offset to the rows, and the input channel keeps its
 138.1 um. The free area is 2,163,430 um2 and the starting utilization 46.4%
 (R30: 2,185,923 um2 and 45.9%).
 
+The outline stays frozen after release 1.2, as the chip has it. Release
+1.3's clock gates (section Power) take the FIFO and output-queue entries'
+write multiplexers out of the netlist, and its cells fill 44.8% of the same
+free area (R32 and R33), below the 46% +- 1% that sized the outline. That
+shortfall is waived for the frozen outline: the floorplan check prints the
+figure as WAIVED, with this reason, down to a floor of 44%, and fails below
+the floor or above 47%. The waiver is no pass. A lower utilization only adds
+room for the crossbars' wires, which the 46% was set low for; the die area
+does not change.
+
 
 ECO revision
 ============

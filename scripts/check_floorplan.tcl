@@ -1,6 +1,7 @@
 source flow/settings.tcl
 read_db $::env(CHECK_DB)
-source build/floorplan/outline.tcl
+# CHECK_OUTLINE lets a failing demonstration give other sizing figures.
+if {[info exists ::env(CHECK_OUTLINE)]} { source $::env(CHECK_OUTLINE) } else { source build/floorplan/outline.tcl }
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 set failures 0
@@ -60,9 +61,21 @@ foreach blockage [$block getBlockages] {
 check {$notch_blocked > 0} "notch blocked for placement"
 
 # UTILIZATION
-# The outline is frozen. The synthesized area must still fill its free area to the target within a point.
+# The outline is frozen. The synthesized area must fill its free area to the target within a point.
+# Below that, down to the waiver's floor, the line reads WAIVED with its reason and does not count as
+# passed; below the floor or above the target's point it fails. The waiver is the specification's
+# (section Floorplan, Outline): release 1.3's clock gates took the FIFO and output-queue entries'
+# write multiplexers out of the netlist, so its cells fill 44.8% of the free area that release 1.2's
+# filled to 46.4%, and the outline stays as the chip has it.
+set utilization_waiver_floor 0.44
+set utilization_waiver_reason "outline frozen at release 1.2, netlist smaller by the release 1.3 clock gates"
 set start [expr {$cell_area / $free_area}]
-check {abs($start - $target_utilization) <= 0.01} "starting utilization [format %.3f $start] of the free area, target $target_utilization +- 0.01"
+set start_text "starting utilization [format %.3f $start] of the free area, target $target_utilization +- 0.01"
+if {$start < $target_utilization - 0.01 && $start >= $utilization_waiver_floor} {
+  puts "WAIVED  $start_text, waived down to $utilization_waiver_floor: $utilization_waiver_reason"
+} else {
+  check {abs($start - $target_utilization) <= 0.01} $start_text
+}
 set outline_area [expr {$width * $height - $notch_width * $notch_height}]
 set cell_total 0.0
 set drain_cells 0.0

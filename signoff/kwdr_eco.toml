@@ -96,9 +96,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_drain.g_path[0].u_path.group_halve$_DFF_P_",
   "u_drain.g_path[1].u_path.group_halve$_DFF_P_",
-  "_129473_",
-  "_129477_",
-  "_137231_",
+  "_113885_",
+  "_113889_",
+  "_121604_",
 ]
 reason = "the ECO adds one flag flop per drain path on a free leaf sink and removes the gates that its new cone leaves without a load; no cell of the base revision moves"
 
