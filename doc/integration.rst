@@ -10,11 +10,14 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database of the base revision is R31's, built by make with the flow of
-release 1.2 (the core inset from the die's edges), and that of the ECO
-revision is E7's, the ECO on R31's database. The pin table and the views in
-views/ and views/eco/ are generated from them, and the sign-off runs of both
-revisions were made on them (runs/, R31's and E7's records).
+database of the base revision is R33's, built by make with the RTL and flow
+of release 1.3 (the clock gates for power, specification section Power), and
+that of the ECO revision is E8's, the ECO on R33's database. The pin table
+and the views in views/ and views/eco/ are generated from them, and the
+sign-off runs of both revisions were made on them (runs/, R33's and E8's
+records). Release 1.3 keeps release 1.2's outline, pins, supply pins, port
+budgets and constraints; what the chip sees change is the power, the clock
+insertion delays, the pins' antenna areas and the views themselves.
 
 
 Outline
@@ -52,7 +55,7 @@ The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
 is obstructed over the extent of its own shapes in the GDS
 (scripts/layer_extents.py), cut into two rectangles that leave the notch
 out, so the statistics engine can be placed and routed in the notch. From
-the abstract that ``make handoff`` wrote from R31's database
+the abstract that ``make handoff`` wrote from R33's database
 (build/handoff/kwdr.lef; the ECO revision's is the same below its first
 line):
 
@@ -85,26 +88,31 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). R31's abstract gives:
+(scripts/pin_antenna.py). R33's abstract (views/kwdr.lef) gives:
 
 ===================================================== ================= =================
 pins                                                  ANTENNAGATEAREA   ANTENNADIFFAREA
 ===================================================== ================= =================
 ``clk``, ``s_axis_aclk``                              1.4508
-``rst_n``                                             0.7254            2.0154
-``scan_en``                                           0.3939            8.0616
-``scan_in[2:0]``, ``scan_in[7:5]``                    0.3146
-``s_axis_tdata`` bits 10, 48 and 55                   0.1807            2.0154
-``s_axis_tdata`` bits 13, 14, 35, 42 and 62           0.1092            2.0154
-other inputs, 46 of them                              0.1092
-other inputs, 18 of them                              0.1807
+``scan_en``                                           0.7085            18.1386
+``scan_in[0]``                                        0.3146
+``s_axis_tdata`` bits 40, 41, 43, 44, 45, 50 and 52   0.1807            2.0154
+``s_axis_tdata`` bits 46 and 61                       0.1807            4.0308
+``scan_in[7:1]``, ``s_axis_tdata[16]``,               0.1092
+``s_axis_tlast``
+other inputs, 60 of them (``rst_n``,                  0.1807
+``s_axis_aresetn``, ``test_mode``,
+``m_axis_tready`` among them)
 ``scan_out[7:0]``                                                       1.4136
 ``m_axis_tdata`` and the other outputs (35 pins)                        0.7086
 ===================================================== ================= =================
 
 The diffusion area on inputs is that of the ``sg13g2_antennanp`` diodes
 that the block's antenna stage placed on the port nets (2.0154 um2 each;
-``scan_en`` has four).
+``scan_en`` has nine, bits 46 and 61 two each). Against R31's abstract the
+gate areas changed with the netlist (release 1.3 synthesizes the input
+FIFO's entries behind clock gates), and the antenna stage put its diodes on
+other nets.
 The values follow the build, so the abstract of each build carries its own.
 
 Shapes at the notch lines and edges
@@ -125,9 +133,9 @@ lists 18 layers past the die: Metal1 from y = -0.22 to 1,992.28 um (the
 rails of the first and last rows), Activ, Cont and pSD by 0.07 to 0.18 um,
 NWell from x = -0.24 to 2,986.80 um, Metal2 to Metal5 by 0.10 to 0.31 um,
 TopMetal1 from y = -0.63 to 1,992.69 um, the vias between them and the
-Metal1 labels of the rails. On R31's hand-off GDS the check finds no
-shape on any of 35 layers outside the die or in the notch (``make
-outline-check`` in the main checkout on R31's final database).
+Metal1 labels of the rails. On R31's hand-off GDS, and again on R33's and
+E8's (the own checks of their release build), the check finds no shape on
+any of 35 layers outside the die or in the notch.
 
 ``make outline-check-fault`` draws a Metal2 square in the notch and a Metal1
 square across the west edge, each in a copy of the GDS, and passes only if
@@ -152,7 +160,7 @@ south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R31`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R33`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -190,12 +198,46 @@ down to its cells, and the chip's drop from its supply pads to those
 crossings must stay within the other 1.5%. The block's sign-off
 configuration holds its share by a goal on ``ir_drop_pct``.
 
-============ ============ ==================================
-rail         block share  measured, R31 (154.8 mW, sign-off)
-============ ============ ==================================
-``VDD``      1.5%         0.95% (11.3 mV)
-``VSS``      1.5%         0.45% (5.4 mV)
-============ ============ ==================================
+============ ============ ================================== ==================================
+rail         block share  measured, R33 (128.8 mW, sign-off)  release 1.2, R31 (154.8 mW)
+============ ============ ================================== ==================================
+``VDD``      1.5%         0.24% (2.92 mV)                    0.95% (11.3 mV)
+``VSS``      1.5%         0.40% (4.76 mV)                    0.45% (5.4 mV)
+============ ============ ================================== ==================================
+
+R33's worst ``VSS`` point lies at output buffer 3's capture registers below
+the notch, its worst ``VDD`` point at a clock delay buffer of the input
+region. R31's worst point was on ``VDD`` at output buffer 0's capture
+registers; on R33 no ``VDD`` point drops more than 0.24%. We did not analyse
+why the ``VDD`` drop fell by more than the power did. The ECO revision
+(E8) adds 60 cells in the drain region and was not analysed apart from its
+own sign-off, whose figures are in E8's record.
+
+Power at the sustained workload
+-------------------------------
+
+The block's power at the sustained workload (sign-off's ``power`` check:
+the bench's workload run for activity, the typical corner, functional mode,
+both clocks at their sign-off periods) is the figure for the chip's power
+budget:
+
+======================================== ============== ==============
+group                                    R33 (base)     R31 (release 1.2)
+======================================== ============== ==============
+SRAMs (16)                               61.3 mW        61.3 mW
+flip-flops                               30.4 mW        43.1 mW
+clock tree and clock gates               23.8 mW        36.0 mW
+buffers of the repair stages             5.9 mW         6.7 mW
+other logic and hold delay cells         7.4 mW         7.7 mW
+total                                    128.8 mW       154.8 mW
+======================================== ============== ==============
+
+The split is ``make power-breakdown`` (scripts/power_breakdown.py) on
+sign-off's per-instance table. The ECO revision's total is in E8's record.
+The activity comes from a run without cell delays, so glitch power is left
+out, and the SRAMs' power rests on the kit's Liberty models of them. In
+scan shift every clock gate is open (``test_mode``), so shift power is
+higher than this figure; it was not measured.
 
 
 Clocks and port budgets
@@ -258,20 +300,26 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R31's database (views/) give the clock insertion
+The Liberty models of R33's database (views/) give the clock insertion
 delay as a minimum and a maximum clock-tree path, the smaller and the larger
 of the rising and falling values. The ``clk`` tree's wide spread comes from
 its branch round the west bank column to banks 0 and 1 (R26 to R29's
-records); since R30 no port register lies on that branch, and the port
-registers of each clock lie within 0.21 ns of their mean at every corner
-(sign-off's ``clocks`` check, R31's record):
+records) and, since release 1.3, from the clock gates, behind which the
+register leaves sit later. No port register lies on the west branch. The
+port registers of ``clk`` lie within 0.456 ns of their mean at the slow
+corner (0.252 typical, 0.154 fast; the limit is 0.5 ns) and those of
+``s_axis_aclk`` within 0.135 ns (sign-off's ``clocks`` check, R33's record):
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         1.85 to 4.39 ns                0.89 to 2.45 ns
-``s_axis_aclk`` 1.21 to 1.58 ns                0.54 to 0.73 ns
+``clk``         2.06 to 4.28 ns                0.96 to 2.01 ns
+``s_axis_aclk`` 1.30 to 1.79 ns                0.55 to 0.75 ns
 =============== ============================== ==============================
+
+Release 1.2's models (R31) gave 1.85 to 4.39 ns and 1.21 to 1.58 ns at the
+slow corner, so a chip top balanced to release 1.2's views is balanced again
+to these.
 
 
 Resets
@@ -357,8 +405,8 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R31's database and the ECO revision's
-from E7's, the ECO on R31; E7's LEF and R31's are the same below their
+base revision's were written from R33's database and the ECO revision's
+from E8's, the ECO on R33; E8's LEF and R33's are the same below their
 first line.
 
 The Liberty models are written from the functional SDC without its driving

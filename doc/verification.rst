@@ -371,12 +371,17 @@ and ``--only coverage,mutants -j 4`` on the tree of commit 34d1e31, logs in
      - all 12 runs fail
 
 Gate-level simulation, equivalence, the frozen check and the layout and
-timing checks of the ECO revision run on the physical ECO's database: on E6
-(R30's record) every sign-off check passes but ``rtl``, which stays open
-under the pending row ``kwdr_eco:rtl``, marked ``tool:``. The check reports
-registers outside the ECO's cones as differing, first
+timing checks of the ECO revision run on the physical ECO's database. On
+E5, E6 and E7 (the ECO on R29, R30 and R31) every sign-off check passed but
+``rtl``, which stayed open under a pending row marked ``tool:``: the check
+reported registers outside the ECO's cones as differing, first
 ``u_input.control_word[0]``, whose cone is the same as in the base
-revision, where it passes. Two checks stand in for it:
+revision, where it passes (records E7a to E7c). On E8, the ECO on R33 of
+release 1.3, the same check of signoff 1.6d passes, 6 of 6, and reports
+that nothing fails under the row, so the row was taken out of the pending
+list. E7 under the same version of the tool still failed with the same
+counts; we did not find what in release 1.3's netlist makes the difference.
+The two checks that stood in for it stay in the ECO's sign-off:
 
 - ``equiv`` (sign-off) proves the ECO netlist equal to the resynthesized
   patched RTL, register by register;
@@ -386,7 +391,8 @@ revision, where it passes. Two checks stand in for it:
   ECO netlist and in the base revision's final netlist, down to registers,
   macros and ports, and fails on any difference outside the ECO's 22
   changed and new registers (``build/eco/registers.txt``). On E6 against
-  R30: 26,696 register and clock-gate pins, 4,256 macro pins and 35 outputs, none differs.
+  R30: 26,696 register and clock-gate pins, 4,256 macro pins and 35 outputs, none differs;
+  on E8 against R33: 26,796 register and clock-gate pins, 4,256 macro pins and 35 outputs, none differs.
   ``make eco-cones-fault`` turns one NAND2 in front of a register into a
   NOR2 in a copy of the ECO netlist and passes only if the check fails
   (it reports ``u_reset.reset_request``'s data pin). The check compares
