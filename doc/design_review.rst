@@ -449,8 +449,9 @@ with the testbench of the same change.
        expects about 126 mW.
      - sign-off's ``power`` figure on both revisions, against the
        ``power_mw`` goal of 131
-     - open: 128.81 mW on R32 (full sign-off), 128.82 mW on R33 (power
-       check alone); the ECO revision is not measured yet
+     - closed: 128.82 mW (base, R33) and 128.83 mW (ECO, E8), both
+       SIGNOFF PASS with the goal, in the fresh-clone ``make signoff`` at
+       fef2d74; 128.81 mW on R32
    * - PR-2
      - ``test_mode`` drives every gate's test enable, so every gate is open
        in scan capture, and a stuck-at fault on a gate's enable decode (a
@@ -509,7 +510,9 @@ with the testbench of the same change.
        where a cell drives that one pin, so a ``sg13g2_dlygate4sd3_1``
        serves for steps over 0.7 ns.
      - ``clocks`` (clock-pin slew) on the build
-     - open
+     - closed: 87.0 ps of clock-pin slew at most (R33 and E8, fresh-clone
+       sign-off at fef2d74), with 18 ``sg13g2_dlygate4sd3_1`` in front
+       of capture gates
    * - PR-7
      - The table's rows for the capture gates (2.0 mW) and the delay cells
        (1.3 mW) depend on each other, and the capture row used steady-state

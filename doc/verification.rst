@@ -254,7 +254,8 @@ own-checks`` on the base revision's hand-off GDS and by ``make eco-signoff``
 on the ECO revision's) fails on any shape or label in the notch or outside
 the die's rectangle, layer by layer. On R30's GDS it lists 18 layers past
 the die, the rails, wells, implants, straps and vias of the edge rows (R31's
-record). On R31's and E7's GDS it finds none. ``make outline-check-fault``
+record). On R31's and E7's GDS it finds none, and on R33's and E8's (the
+fresh-clone ``make signoff`` at fef2d74). ``make outline-check-fault``
 draws a Metal2 square in the notch and a Metal1 square across the west edge,
 each in a copy of the GDS, and passes only if the check names each one.
 
@@ -262,6 +263,24 @@ The abstract's obstructions come from each layer's own extent in the GDS
 (scripts/layer_extents.py). scripts/abstract_outline.py stops if an extent
 leaves the die; ``make abstract-extent-fault`` moves Metal1's extent 0.22 um
 past the south edge and passes only if it stops there.
+
+Floorplan check
+===============
+
+``make check`` (scripts/check_floorplan.tcl, in CI on the placed database
+and in ``make own-checks``) holds the placed design to the floorplan
+targets: outline, core inset, notch blockages, starting and placed
+utilization, macro places and orientations, grid vias on every SRAM supply
+pin, pin sides and the output region's density. Since 379e5da the starting
+utilization below 46% +- 1% reads WAIVED, with its reason, down to a floor
+of 44%: the outline is frozen, and release 1.3's netlist fills 44.8% of its
+free area (specification, section Floorplan, Outline). A WAIVED line is
+not counted as passed. ``make check-fault`` shows the check failing on a
+pin moved to the north edge, on sizing figures with a starting utilization
+of 43.5% and of 47.5% (the synthesized area in a copy of the outline
+figures, the placed database unchanged), and on an output buffer without
+grid vias; each case must fail on that line alone. It ran at 379e5da in the
+main checkout and in CI's clone.
 
 Hold and electrical limits after the antenna stage
 ==================================================
@@ -281,6 +300,13 @@ On E7 it found nothing to repair. Its repair path was tried once on a copy
 of E6's database with one SRAM address driver swapped for a delay cell: it
 added one buffer and one diode and moved no cell. A resize in place under
 the lock was not tried.
+
+Since release 1.3 the stage runs twice (the second pass without the first
+pass's route guides), and on a locked database it repairs by buffers only,
+one beside the driver of each net, because a resize moved a base cell into
+a locked neighbour on E8a (``DPL-0033``, E8's record). The buffers-only
+path was tried on E8a's routed database in a scratch folder (four buffers,
+no miss after); on E8 it found nothing to repair.
 
 Not covered
 ===========

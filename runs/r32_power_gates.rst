@@ -160,26 +160,96 @@ Sign-off's slack, clocks, electrical and power checks on R33 (``signoff run
    figures: power_mw=128.82 setup_slack_ns=0.027221 hold_slack_ns=0.021054
 
 Port skew 0.456 ns at the slow corner (limit 0.5, farthest
-``u_drain.u_skid.out_data[30]``), clock pin slew 87.0 ps. The full
-``make signoff`` of R33 and the ECO on it (E8) had not ended when this
-record was written; they are the next runs of release 1.3.
+``u_drain.u_skid.out_data[30]``), clock pin slew 87.0 ps.
 
-The full ``make signoff`` started on R33 at 17:31 had not ended when this
-record was written. Its ECO side (E8, on R33) had already shown two
-failures that belong to the ECO's configuration and views, not to the
-gates: ``rebuilt`` (views/eco still holds E7's views) and ``frozen`` (its
-exception list names the three cells that the ECO removed from R31's
-netlist, ``_129473_``, ``_129477_`` and ``_137231_``, while on R33's
-netlist it removes ``_113885_``, ``_113889_`` and ``_121604_``). Both need
-the ECO's views and the exception list taken from E8 before its sign-off
-is run again.
+The first full ``make signoff`` of R33, started at 17:31 in the main
+checkout, was not used for the record: a checkout of another branch touched
+the working tree for about a second while it ran. Its base side ended in
+``SIGNOFF PASS kwdr: 30 passed`` with the figures above; its ECO side
+(E8's record) failed ``rebuilt`` and ``frozen`` on the ECO's committed
+views and exception list, which 379e5da renewed.
+
+R33's release build
+===================
+
+``git clone`` of the main checkout at fef2d74 into a new folder, whose
+``build/`` started empty, and ``make signoff`` there from 19:03 to 21:39,
+thread counts as the make files pin them. It built both revisions from the
+committed files to GDS and views, ran the own checks of both and
+``signoff run --record`` on both configurations side by side, and ended
+in::
+
+   SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS kwdr_eco: 30 passed; not applicable: lock, levels, faults, record
+   figures: bench_cycles_per_tile=2048 synth_cells=1.103e+05 die_area_um2=5.9494e+06 core_area_um2=5.9211e+06 cell_area_um2=1.2427e+06 wire_length_um=5.7471e+06 power_mw=128.82 period_ns=8.474 setup_slack_ns=0.027221 hold_slack_ns=0.021054 timed_endpoints=41157 exceptions=16 excepted_endpoints=3826 max_delays_ns=8.474
+
+The build is R33 again: its scan chains, electrical-stage report and LEF
+equal the main checkout's, ``rebuilt`` passed 3 of 3 on each revision
+against the views of b5bee75 and 379e5da, and the figures equal those of
+the main checkout's run. The own checks passed (``own checks failed: 0``),
+the floorplan check with its starting utilization WAIVED (44.8%, floor
+44%; specification, section Floorplan, Outline). ``runs/signoff.csv`` is
+this run's (9b861e9).
+
+======================================== =============================== ===============================
+figure                                   R31 (release 1.2)               R33 (fresh clone, fef2d74)
+======================================== =============================== ===============================
+verdict                                  SIGNOFF PASS, 30 passed         SIGNOFF PASS, 29 passed (lock N/A)
+power, sustained workload                154.8 mW                        128.82 mW (goal at most 131)
+setup slack (slow, func)                 +0.222 ns                       +0.027 ns
+hold slack (worst, fast)                 +0.021 ns                       +0.021 ns
+clk port skew, slow / typ / fast         0.208 / 0.111 / 0.130 ns        0.456 / 0.252 / 0.154 ns
+clock pin slew                           114.9 ps                        87.0 ps
+IR drop                                  0.95% VDD (11.3 mV), 0.45% VSS  0.40% VSS (4.76 mV), 0.24% VDD
+DRC, LVS                                 3 of 3 (2,560 s), 12 of 12      3 of 3 (2,581 s), 12 of 12
+cell area                                1,265,377 um2                   1,242,670 um2
+synthesized cells (sign-off's count)     121,638                         110,297
+wire length                              5.952 m                         5.747 m
+hold delay cells                         965                             1,693
+======================================== =============================== ===============================
+
+``make power-breakdown`` on the main checkout's sign-off folder of R33
+(the same figures) gives SRAMs 61.3 mW, flip-flops 30.4, clock tree and
+gates 23.8 (3,449 cells), repair buffers 5.9, other logic 6.5 and hold
+delay cells 1.0 (1,693 cells), 128.82 mW in all, within 0.01 mW of R32's
+table above in each group.
+
+Setup slack fell from +0.222 to +0.027 ns. The worst path is lane 6's
+input-buffer select to its luma register, a path between an ungated and a
+gated tree; the margin is small but met at every corner, and the own
+figures were not chased further. Port skew on ``clk`` rose from 0.208 to
+0.456 ns (limit 0.5); the farthest port register is
+``u_drain.u_skid.out_data[30]``, 3.661 ns against the mean of 3.206 ns at
+the slow corner. We did not analyse which part of its clock path grew.
+
+Release runs
+------------
+
+At 9b861e9 (``runs/signoff.csv`` of the fresh-clone run; only documents
+were edited beside it), with ``build/`` linked to the fresh clone's build
+folder, ``signoff run signoff/kwdr.toml --release -j 7`` and ``signoff run
+signoff/kwdr_eco.toml --release -j 7`` ran side by side in the main
+checkout, each in its own output folder, from 21:41 to 22:01::
+
+   SIGNOFF PASS kwdr: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS kwdr_eco: 32 passed; not applicable: levels, faults
+
+``lock`` passed 3 of 3 and ``record`` 16 of 16 (the figures within 2% of
+``runs/signoff.csv``) on each. Both runs note that the kit's extra DRC
+rules were not run for a release of over 10,000 cells. The tag ``v1.3``
+marks the commit of the documents that report these runs.
 
 Not run or not met
 ==================
 
 * The floorplan check's starting utilization (44.8% against 46% +- 1%)
-  fails on R32 and R33, as above.
+  failed on R32 and R33 and failed CI on 4d1e405. Since 379e5da it reads
+  WAIVED down to a floor of 44%, for the frozen outline, as the
+  specification's section Floorplan, Outline now says; 43.5% and 47.5%
+  still fail (``make check-fault``). The requirement's 46% is not met by
+  release 1.3's netlist; the waiver is no pass.
 * The electrical stage's locked mode (buffers only) was tried on E8a's
   routed database in a scratch folder: four buffers, no miss after, no
-  placement stop. It has not run inside a full ECO build yet.
-* Power of the ECO revision was not measured.
+  placement stop. Inside E8's full builds it had nothing to repair.
+* Scan-shift power, with every gate open, was not measured.
+* Release 1.2 was not rebuilt from its tag in this release's work.

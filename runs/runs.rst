@@ -422,15 +422,25 @@ edges. Area is standard-cell area without macros.
      - 1.242 cell area
      - `R32 <r32_power_gates.rst>`_
    * - R33
-     - 22a5836 (stitch to views), views at b5bee75
-     - chains start on ungated flops, electrical stage twice; slack, clocks, electrical, power pass (--only)
+     - 22a5836 (stitch to views), views at b5bee75; fresh-clone make signoff at fef2d74
+     - chains start on ungated flops, electrical stage twice; sign-off: SIGNOFF PASS, 29 pass (lock N/A in the clone)
      - +0.027 (sign-off)
      - 0
      - +0.021 (sign-off)
      - 0
-     - power 128.82 mW; port skew 0.456 ns; full sign-off and ECO not yet run to the end
-     - 
+     - power 128.82 mW; DRC and LVS pass; port skew 0.456 ns; starting utilization 44.8% WAIVED
+     - 1.243 cell area
      - `R32 <r32_power_gates.rst>`_
+   * - E8
+     - 22a5836 (4 threads), on R33's final database; views at 379e5da; fresh-clone make signoff at fef2d74
+     - ECO to GDS and views; sign-off: SIGNOFF PASS, 30 pass, rtl passes
+     - +0.027 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 
+     - power 128.83 mW; DRC and LVS pass; 0 router markers; 60 cells added, 0 moved; frozen passes
+     - 1.243 cell area
+     - `E8 <e08_eco_on_r33.rst>`_
 
 Pictures
 ========
@@ -442,7 +452,8 @@ second the signal wires by layer. Neither shows the power grid. Synthesis
 flattens the block, so only flops and a few other cells keep their unit in
 the name. ``scripts/layout_image.py`` gives every other cell the unit that
 most of its neighbours on nets of at most 24 pins belong to.
-``runs/e07_drain_before.png`` and ``runs/e07_drain_after.png`` show the
-drain region of R31's and E7's databases, with the ECO's cells in black
-(``make image-eco``); ``runs/e06_drain_*.png`` show R30's and E6's, ``runs/e05_drain_*.png`` R29's and E5's, and
+``runs/e08_drain_before.png`` and ``runs/e08_drain_after.png`` show the
+drain region of R33's and E8's databases, with the ECO's cells in black
+(``make image-eco``); ``runs/e07_drain_*.png`` show R31's and E7's,
+``runs/e06_drain_*.png`` show R30's and E6's, ``runs/e05_drain_*.png`` R29's and E5's, and
 ``runs/e02_drain_*.png`` R24's and E2's.
