@@ -131,8 +131,9 @@ Closed:
   and sign-off's `rtl` check passes on it, so the pending list is empty.
 - The LEF and Liberty views of both revisions are committed and rebuilt
   equal; the abstract carries the L and each pin's antenna areas.
-- CI (`.ci/run`, 12 steps) passed at 379e5da in a clone with an empty
-  `HOME` (749 s of steps); an earlier CI run at 4d1e405 failed on the
+- CI (`.ci/run`, 12 steps) passed in a clone with an empty `HOME` at
+  379e5da (749 s of steps) and at f4bb4cf, the release's documents before
+  this line (956 s); an earlier CI run at 4d1e405 failed on the
   floorplan check's starting utilization and on its failing demonstration,
   which expected one failure and saw two.
 
