@@ -69,12 +69,12 @@ check-fault: build/place/$(DESIGN).odb
 	  else \
 	    echo "check_floorplan missed the pin on the north edge or failed for another reason"; exit 1; \
 	  fi
-	@for case in 0.435 0.475; do \
+	@for case in 0.445 0.475; do \
 	  awk -v u=$$case '$$2 == "free_area" {free = $$3} {lines[NR] = $$0} \
 	    END {for (i = 1; i <= NR; i++) {if (lines[i] ~ /^set cell_area /) printf "set cell_area %.3f\n", u * free; else print lines[i]}}' \
 	    build/floorplan/outline.tcl > build/faults/outline_$$case.tcl; \
 	  CHECK_OUTLINE=build/faults/outline_$$case.tcl CHECK_DB=build/place/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl \
-	    > build/faults/utilization_$$case.log 2>&1; status=$$?; grep -E '^(FAIL|WAIVED)' build/faults/utilization_$$case.log; \
+	    > build/faults/utilization_$$case.log 2>&1; status=$$?; grep '^FAIL' build/faults/utilization_$$case.log; \
 	  if [ $$status -ne 0 ] && grep -q "^FAIL  starting utilization $$case " build/faults/utilization_$$case.log \
 	    && [ "$$(grep -c '^FAIL' build/faults/utilization_$$case.log)" = 1 ]; then \
 	    echo "check_floorplan caught the starting utilization $$case, and only that"; \

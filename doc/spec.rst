@@ -743,6 +743,14 @@ the first synthesis with scan flops:
   0.569 mm2 for the 16 macros.
 * The L is the free area plus 2.124 mm2 of macros plus 0.569 mm2 of halos, and
   the rectangle is the L / 0.82.
+* Since release 1.4 the free area is measured inside the core, which stands
+  1.44 um inside the die's west and east edges and 3.78 um inside its south
+  and north edges (section Outline from the first synthesis). The outline is
+  the smallest whose free area inside the core reaches A / 0.46, with the
+  width on the 0.48 um site grid, the height on the 3.78 um row grid, and the
+  notch at the nearest site and row to 40% and 45%. ``flow/outline.tcl``
+  derives it and reports whether the outline in ``flow/settings.tcl`` still
+  equals it.
 
 With the planning estimate A = 0.70 mm2 (about 32,000 cells) the free area is
 1.522 mm2, the L 4.215 mm2 and the rectangle 5.140 mm2, which is 2.78 x
@@ -789,7 +797,9 @@ design review FR-2). The stack replaces it (R11): facing buffers share the
 halos inside their channel, buffers back to back share one halo, and the
 drain logic moves out of the channels into the column. At the outline of the
 first synthesis the long leg is 1,096 um tall, which leaves two channels of
-155 um (115 um of rows each) and a column of 370 um. Upright, the buffers'
+155 um (115 um of rows each) and a column of 370 um. At release 1.4's
+outline it is 1,088.64 um tall, with two channels of 149.75 um (109.75 um of
+rows each) and a column of 361.60 um. Upright, the buffers'
 Metal2 signal pins face the channels on their own vertical tracks, Metal5
 crosses each buffer horizontally and the macro grid reaches the supply pins
 as on every other SRAM.
@@ -798,7 +808,10 @@ The west leg's height is shared between the input group and the bank complex
 (DR-12). The input group needs about 530 um (two buffer rows of 191 um, halos
 and its channel), and a bank column 879 um of macros and 160 um of halos.
 At a height of 1,851 um that leaves about 280 um for channels A and B
-together. The sum is checked again when the outline is fixed. Four banks in a
+together. The sum is checked again when the outline is fixed. At release
+1.4's height of 1,980.72 um channel A is 236.87 um, channel B 298.74 um and
+the input channel 135.79 um (``build/floorplan/fit.rpt``, at least 100, 100
+and 70 um). Four banks in a
 row need about 2.86 mm, more than the outline's width, so two rows of four
 banks in the long leg is not an alternative.
 
@@ -863,6 +876,22 @@ All pins are on the west and south edges. The west group (clocks, resets,
 input stream, ``test_mode``, ``scan_en`` and the scan chains) sits beside the
 input stage on Metal3. The south group (output stream) sits below the output
 region, next to the output queue. The pin table is in the integration notes.
+
+The pins are spread evenly over a window on each edge, on the routing tracks
+of their layer. The west window runs from 20 um below the input group
+(inside its halo) to 40 um short of the north-west corner, and the south
+window from 60 um east of the notch line (a halo and a 40 um keep-out) to the
+output stack's halo. At release 1.4's outline (``build/floorplan/floorplan.tcl``):
+
+======= ===== ========================= ====== ==========
+edge    pins  window, um                length step, um
+======= ===== ========================= ====== ==========
+west    90    y = 1,438.47 to 1,940.72  502.25 5.46
+south   35    x = 1,841.76 to 2,163.36  321.60 9.12
+======= ===== ========================= ====== ==========
+
+Release 1.3's windows were 504.52 and 328.80 um long, with the same west
+step and a south step of 9.36 um.
 
 
 Power grid
@@ -1084,39 +1113,49 @@ the current synthesis:
    * - quantity
      - R1
      - R7
+     - R34 (release 1.4)
    * - cell area A
      - 815,852 um2
      - 1,022,823 um2
+     - 968,813 um2
    * - free area, A / 0.46
      - 1,773,592 um2
      - 2,223,527 um2
+     - 2,106,116 um2 (2,106,405 inside the core)
    * - macros
+     - 2,124,490 um2
      - 2,124,490 um2
      - 2,124,490 um2
    * - 20 um halo rings
      - 568,691 um2
      - 568,691 um2
+     - 568,691 um2
    * - L
      - 4,466,773 um2
      - 4,916,709 um2
+     - 4,821,949 um2 (core margins included)
    * - rectangle, L / 0.82
      - 2,858.88 x 1,908.90 um
      - 2,999.04 x 1,999.62 um
+     - 2,969.28 x 1,980.72 um (smallest outline, see above)
    * - notch (north-east)
      - 1,143.36 x 858.06 um
      - 1,199.52 x 899.64 um
+     - 1,187.52 x 892.08 um
    * - long leg height
      - 1,050.84 um
      - 1,099.98 um
+     - 1,088.64 um
    * - west leg width
      - 1,715.52 um
      - 1,799.52 um
+     - 1,781.76 um
 
 The west leg's height holds the input group and the bank complex with both
-channels above their minimum in both runs, so the DR-12 check passes.
+channels above their minimum in all three, so the DR-12 check passes.
 
-The outline was frozen at 2,986.56 x 1,992.06 um with a 1,194.72 x
-895.86 um notch. Since R31 the core stands inside the die by 1.44 um (three
+Releases 1.2 and 1.3 had an outline of 2,986.56 x 1,992.06 um with a
+1,194.72 x 895.86 um notch. Since R31 the core stands inside the die by 1.44 um (three
 sites) at the west and east edges and by one row, 3.78 um, at the south and
 north edges, and the macros stand on the core's edges. Up to R30 the core
 was the die, and the edge rows' rails, the cells' wells and implants and the
@@ -1126,15 +1165,15 @@ west leg keeps its offset to the rows, and the input channel keeps its
 138.1 um. The free area is 2,163,430 um2 and the starting utilization 46.4%
 (R30: 2,185,923 um2 and 45.9%).
 
-The outline stays frozen after release 1.2, as the chip has it. Release
-1.3's clock gates (section Power) take the FIFO and output-queue entries'
-write multiplexers out of the netlist, and its cells fill 44.8% of the same
-free area (R32 and R33), below the 46% +- 1% that sized the outline. That
-shortfall is waived for the frozen outline: the floorplan check prints the
-figure as WAIVED, with this reason, down to a floor of 44%, and fails below
-the floor or above 47%. The waiver is no pass. A lower utilization only adds
-room for the crossbars' wires, which the 46% was set low for; the die area
-does not change.
+Release 1.3's clock gates (section Power) took the FIFO and output-queue
+entries' write multiplexers out of the netlist, and its cells filled 44.8%
+of release 1.2's free area (R32 and R33). Release 1.4 gives that area back
+to the chip. The outline is derived again from release 1.3's synthesis with
+scan flops (A = 968,813 um2), with the core margins counted, and is
+2,969.28 x 1,980.72 um with a 1,187.52 x 892.08 um notch (column R34 above).
+The die is 5,881,312 um2, within the goal of 5,900,000 um2, the free area
+inside the core 2,106,405 um2 and the starting utilization 46.0%. The
+floorplan check passes 46% +- 1 point and fails anything else.
 
 
 ECO revision

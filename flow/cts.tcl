@@ -360,6 +360,79 @@ for {set round 0} {$round <= $skew_rounds} {incr round} {
 close $skew_report
 detailed_placement
 
+# GATED TREES
+# The builder balances a gated tree only coarsely against the ungated one around it, and its small
+# gated trees come out early: in R33's tree stage the configuration gates' registers came 0.90 and
+# 0.61 ns and the lanes' 0.28 to 0.45 ns before the ungated clk registers' mean at the slow corner.
+# Every path from an ungated register into them then needed hold delay (965 delay cells in R31,
+# 1,693 in R33), and the ungated launches lost that much setup (R33's worst path ends in lane 6).
+# A gate whose registers come early gets a cell in front of its clock pin, a round at a time, until
+# its registers' mean lies within 0.1 ns of the ungated mean of its clock. Capture gates keep their
+# read lead, and a late gate is left alone.
+set gate_lag_tolerance 0.1
+set gate_lag_rounds 10
+
+proc registers_below {net} {
+  set pins {}
+  foreach below [nets_below $net] {
+    foreach term [$below getITerms] {
+      if {![$term isInputSignal] || [[$term getMTerm] getName] ne "CLK"} continue
+      set master [[$term getInst] getMaster]
+      if {[$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} continue
+      lappend pins "[[$term getInst] getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set ungated {}
+foreach inst [$block getInsts] {
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+  set source [clock_net_source [$term getNet]]
+  if {[string match "port *" $source]} { dict lappend ungated [lindex $source 1] "[$inst getName]/CLK" }
+}
+set lag_gates {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_capture_gate* [$gate getName]]} continue
+  set source [clock_net_source [[$gate findITerm CLK] getNet]]
+  set pins [registers_below [[$gate findITerm GCLK] getNet]]
+  if {![string match "port *" $source] || ![llength $pins]} continue
+  lappend lag_gates $gate [lindex $source 1] $pins
+}
+
+set lag_report [open build/cts/gate_lag.rpt w]
+puts $lag_report [format "%-52s %-12s %6s %5s %9s %9s %8s" "clock gate" clock round regs "gate ns" "ungated" "lag ns"]
+for {set round 0} {$round <= $gate_lag_rounds} {incr round} {
+  set reference {}
+  dict for {clock pins} $ungated { dict set reference $clock [mean_arrival $pins] }
+  set added 0
+  foreach {gate clock pins} $lag_gates {
+    set mean [mean_arrival $pins]
+    set lag [expr {[dict get $reference $clock] - $mean}]
+    puts $lag_report [format "%-52s %-12s %6d %5d %9.3f %9.3f %8.3f" [$gate getName] $clock $round [llength $pins] \
+      $mean [dict get $reference $clock] $lag]
+    if {$lag <= $gate_lag_tolerance || $round == $gate_lag_rounds} continue
+    set cell [expr {$lag > $gate_skew_delay_ns ? $gate_skew_delay_cell : $gate_skew_buffer}]
+    set pin [get_pins "[$gate getName]/CLK"]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name gate_lag_buffer_${round}_$added -net_name gate_lag_net_${round}_$added
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+close $lag_report
+detailed_placement
+estimate_parasitics -placement
+
 # PORT-REGISTER CLOCKS
 # Registers on port paths far from the mean arrival change to leaves near it now, so that the
 # repair stage after routing changes no clock net (flow/port_clocks.tcl).

@@ -38,11 +38,32 @@ say $report [format "L area                          %12.0f um2" $l_area]
 say $report [format "rectangle L / %.2f              %12.0f um2" $l_fraction $rectangle_area]
 
 # DERIVED OUTLINE
-# Width on the site grid, height and notch on the row grid, so that rows end at every edge.
+# The smallest outline whose free area, measured inside the core, reaches A / target: width on the
+# site grid, height and notch on the row grid, so that rows end at every edge. The rectangle above,
+# which leaves out the core margins, gives the first width to try; each try adds a site to it.
 set pitch_y [expr {$row_height}]
-set derived_width [expr {ceil(sqrt($rectangle_area * $aspect_ratio) / $site_width) * $site_width}]
-set derived_height [expr {ceil($derived_width / $aspect_ratio / $pitch_y) * $pitch_y}]
+proc outline_of {width} {
+  global aspect_ratio pitch_y site_width notch_width_fraction notch_height_fraction core_margin_x core_margin_y \
+    macro_area halo_area
+  set height [expr {ceil($width / $aspect_ratio / $pitch_y - 1e-9) * $pitch_y}]
+  set notch_width [expr {round($notch_width_fraction * $width / $site_width) * $site_width}]
+  set notch_height [expr {round($notch_height_fraction * $height / $pitch_y) * $pitch_y}]
+  set core_area [expr {($width - 2 * $core_margin_x) * ($height - 2 * $core_margin_y) \
+    - ($notch_width - $core_margin_x) * ($notch_height - $core_margin_y)}]
+  return [list $height $notch_width $notch_height [expr {$core_area - $macro_area - $halo_area}]]
+}
+set derived_width [expr {floor(sqrt($rectangle_area * $aspect_ratio) / $site_width) * $site_width}]
+set tries 0
+while {[lindex [outline_of $derived_width] 3] < $target_free_area} {
+  set derived_width [expr {(round($derived_width / $site_width) + 1) * $site_width}]
+  if {[incr tries] > 10000} { error "no outline up to $derived_width um wide reaches the free area" }
+}
+lassign [outline_of $derived_width] derived_height derived_notch_width derived_notch_height derived_free_area
 say $report [format "derived rectangle               %8.2f x %8.2f um" $derived_width $derived_height]
+say $report [format "derived notch                   %8.2f x %8.2f um" $derived_notch_width $derived_notch_height]
+say $report [format "derived die area                %12.0f um2" [expr {$derived_width * $derived_height}]]
+say $report [format "derived free area (in the core) %12.0f um2, utilization %.1f %%" $derived_free_area \
+  [expr {100.0 * $cell_area / $derived_free_area}]]
 
 # FROZEN OUTLINE
 set width $frozen_width
@@ -74,6 +95,9 @@ say $report [format "outline area                    %12.0f um2" $outline_area]
 say $report [format "core area                       %12.0f um2" $core_area]
 say $report [format "free area                       %12.0f um2" $free_area]
 say $report [format "utilization of the free area    %8.1f %%" [expr {100.0 * $cell_area / $free_area}]]
+set same [expr {abs($width - $derived_width) < 1e-6 && abs($height - $derived_height) < 1e-6 \
+  && abs($notch_width - $derived_notch_width) < 1e-6 && abs($notch_height - $derived_notch_height) < 1e-6}]
+say $report "frozen outline [expr {$same ? "equals" : "differs from"}] the derived one"
 close $report
 
 set outline [open build/floorplan/outline.tcl w]

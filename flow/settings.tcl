@@ -50,12 +50,14 @@ set macro_halo 20.0
 set manufacturing_grid 0.005
 set row_height 3.78
 set site_width 0.48
-# The outline was frozen with the RTL. flow/outline.tcl still derives it from the synthesized area
-# and reports how far the two differ, but the floorplan takes these figures.
-set frozen_width 2986.56
-set frozen_height 1992.06
-set frozen_notch_width 1194.72
-set frozen_notch_height 895.86
+# The outline that flow/outline.tcl derives from release 1.3's synthesis with scan flops (cell area
+# 968,813 um2) at 46% of the free area inside the core. The floorplan takes these figures, and
+# outline.tcl reports whether they still equal the derived ones. Releases 1.2 and 1.3 had
+# 2986.56 x 1992.06 um with a 1194.72 x 895.86 um notch.
+set frozen_width 2969.28
+set frozen_height 1980.72
+set frozen_notch_width 1187.52
+set frozen_notch_height 892.08
 # Tracks on the cells' grid, so that the router needs no off-grid access.
 set track_pitch_x 0.48
 set track_pitch_y 0.42

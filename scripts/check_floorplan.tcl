@@ -61,21 +61,10 @@ foreach blockage [$block getBlockages] {
 check {$notch_blocked > 0} "notch blocked for placement"
 
 # UTILIZATION
-# The outline is frozen. The synthesized area must fill its free area to the target within a point.
-# Below that, down to the waiver's floor, the line reads WAIVED with its reason and does not count as
-# passed; below the floor or above the target's point it fails. The waiver is the specification's
-# (section Floorplan, Outline): release 1.3's clock gates took the FIFO and output-queue entries'
-# write multiplexers out of the netlist, so its cells fill 44.8% of the free area that release 1.2's
-# filled to 46.4%, and the outline stays as the chip has it.
-set utilization_waiver_floor 0.44
-set utilization_waiver_reason "outline frozen at release 1.2, netlist smaller by the release 1.3 clock gates"
+# The synthesized area must fill the free area inside the core to the target within a point
+# (specification, section Floorplan, Outline).
 set start [expr {$cell_area / $free_area}]
-set start_text "starting utilization [format %.3f $start] of the free area, target $target_utilization +- 0.01"
-if {$start < $target_utilization - 0.01 && $start >= $utilization_waiver_floor} {
-  puts "WAIVED  $start_text, waived down to $utilization_waiver_floor: $utilization_waiver_reason"
-} else {
-  check {abs($start - $target_utilization) <= 0.01} $start_text
-}
+check {abs($start - $target_utilization) <= 0.01} "starting utilization [format %.3f $start] of the free area, target $target_utilization +- 0.01"
 set outline_area [expr {$width * $height - $notch_width * $notch_height}]
 set cell_total 0.0
 set drain_cells 0.0

@@ -205,6 +205,7 @@ proc kind_of {inst level} {
   set name [plain [$inst getName]]
   if {[master_of $inst] eq "sg13g2_slgcp_1"} { return gate }
   if {[string match read_skew_buffer_* $name]} { return read_skew }
+  if {[string match gate_lag_buffer_* $name]} { return gate_lag }
   set loads [input_loads [output_net $inst]]
   if {![llength $loads]} { return dummy_load }
   if {$level == 1} { return root }

@@ -111,7 +111,7 @@ def read_map(path):
 # CLASSES
 REPAIR = re.compile(r"^(wire|fanout|max_length|max_cap|load_slew|rebuffer|input|output|electrical_buffer_|eco_fanout_)\d+$")
 HOLD = re.compile(r"^(hold\d+|hold_delay_\d+_\d+|electrical_hold_\d+)$")
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clksplit_|clkroot_|delaybuf_|read_skew_buffer_)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clksplit_|clkroot_|delaybuf_|read_skew_buffer_|gate_lag_buffer_)")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tiehi|tielo)")
 SRAM_UNITS = [("tile banks", ".g_bank["), ("input buffers", ".u_ibuf."), ("output buffers", ".u_obuf.")]
 

@@ -46,7 +46,8 @@ top_supply_layer = "TopMetal1"
 figure = "bench_cycles_per_tile"
 max = 2176
 
-# Outline at RTL freeze: the 1.5:1 rectangle around the L, at 46% starting utilization of the free area
+# Outline: the 1.5:1 rectangle around the L, at 46% starting utilization of the free area
+# that the SRAMs, halos and notch leave inside the core, for the netlist with the power clock gates
 [[goal]]
 figure = "die_area_um2"
-max = 5950000
+max = 5900000
