@@ -163,5 +163,6 @@ clean:
 include flow/backend.mk
 include flow/eco.mk
 include flow/eco_backend.mk
+include flow/hand_mutants.mk
 
 FORCE:

@@ -112,23 +112,102 @@ from zeros and do not show them.
 Surviving mutants
 =================
 
-Four control mutants survive. Each was built by hand and run through all
-eleven runs, and none can change a port from a reset start:
+Three control mutants survive sign-off's draw, in both revisions. The
+figures below come from ``signoff run signoff/kwdr.toml --only
+coverage,mutants -j 3 --out build/signoff/kwdr.mutants`` at 184fd6d, and
+from the same command on ``signoff/kwdr_eco.toml`` (``--out
+build/signoff/kwdr_eco.mutants``) after ``make eco-tree``. ``make mutants``
+and ``make eco-mutants`` run the same checks on more cores.
 
-* ``write_enable`` of a tile bank never reset. The only difference is one
-  extra write at the first edge after the core reset asserts, with an
+======== ================== ================== ============ ============= ============
+revision lines              branches           all modules  control logic survivors
+======== ================== ================== ============ ============= ============
+base     99.7% (721 of 723) 99.0% (292 of 295) 30 of 30     17 of 20      96, 99, 108
+ECO      99.7% (723 of 725) 99.0% (294 of 297) 30 of 30     17 of 20      96, 99, 108
+======== ================== ================== ============ ============= ============
+
+None of the survivors can change a port from a reset start:
+
+* 96, ``write_enable`` of tile bank 7 never reset. The only difference is
+  one extra write at the first edge after the core reset asserts, with an
   address and word that were already due. Pass 1 of the next tile rewrites
   every bank word before any pass reads it.
-* ``capture_upper`` in the input-buffer read path never reset. It only
-  counts together with its stage's valid bit, which is reset, and it loads 0
-  on the first edge inside the reset.
-* ``core_flush`` stuck at 0 in the clear of the writer's ``control_write``
-  stage. The writer already blocks its buffer writes and ``tile_loaded``
-  while ``core_flush`` is high, and the stage empties within two cycles
-  while ``core_flush`` stays high for a whole handshake round trip.
-* ``read_issued`` stuck at 1 in a tile-bank wrapper. The macro's output
-  changes only on a read, so loading the capture register in every cycle
-  stores the same value.
+* 99, ``core_flush`` stuck at 0 in the clear of the writer's
+  ``control_write`` stage. The writer already blocks its buffer writes and
+  ``tile_loaded`` while ``core_flush`` is high, and the stage empties within
+  two cycles while ``core_flush`` stays high for a whole handshake round
+  trip.
+* 108, ``read_issued`` stuck at 1 in tile bank 6's SRAM wrapper. Since
+  67c9a9c it is the enable of the capture gate, which then stays open. The
+  macro's output changes only on a read, so a capture in every cycle stores
+  the same value.
+
+A fourth, 98 (``capture_upper`` in the input-buffer read path never reset),
+is set aside by sign-off's rule for a RAM's idle pins and unused reads, and
+redrawn. It only counts together with its stage's valid bit, which is reset,
+and it loads 0 on the first edge inside the reset. The notes of fcda638
+counted it as a survivor (16 of 20 in the results above).
+
+We built all four by hand as well (section Hand-built mutants). Each edit
+acts in every instance of its module, where sign-off's mutant sits in one
+bank. ``make control-hand-mutants`` at 184fd6d:
+
+=========================== ================= ==============
+edit                        sign-off's mutant runs that fail
+=========================== ================= ==============
+bank_write_enable_unreset   96                none of 11
+control_write_flush_low     99                none of 11
+bank_read_issued_high       108               none of 11
+capture_upper_unreset       98, set aside     none of 11
+=========================== ================= ==============
+
+Hand-built mutants
+==================
+
+Three sets of mutants are built by hand: the ECO's dark-halo change, which
+no mutant of the draw reaches, the enables of the power clock gates, and the
+control survivors above. Each set is a script in tests/mutants/ with a
+table of edits (file, original text, replacement and the runs that must
+fail) and a make target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - tree
+   * - ``make eco-hand-mutants``
+     - tests/mutants/eco_dark_halo.py
+     - ECO tree, with ``eco/rtl.patch`` and ``eco/tb.patch``
+   * - ``make gate-hand-mutants``
+     - tests/mutants/gate_enables.py
+     - base tree
+   * - ``make control-hand-mutants``
+     - tests/mutants/control_survivors.py
+     - base tree
+
+For every edit the script copies ``rtl``, ``tb``, ``tests``, ``model`` and
+``design.json`` into build/mutants/SET/NAME/tree, applies the ECO patches
+as ``make eco-tree`` does, points the copy's design.json at its own files
+(scripts/tree_design) and replaces the original text, which must occur
+exactly once. It then runs ``signoff run --only design,bench`` on a copy of
+the sign-off configuration whose ``design`` names the tree, with its own
+``--out`` folder, three at a time. An unmutated copy is run first and must
+pass every run. The script writes build/mutants/SET/summary.txt and fails
+when an edit does not apply, a run gives no report, or a mutant is caught
+by other runs than its table names (every run, named runs only, or none).
+Only the RTL bench is run on a mutant. Coverage, gate-level simulation and
+the checks on the netlist and layout are not.
+
+``make hand-mutants-fault`` shows the scripts failing. An edit whose
+original text is not in its file (the dark-halo flag with the sign taken
+from bit 14) stops its set before any bench run, and a FIFO entry gate
+held closed but expected to survive is reported as ``DIFFERS``. The target
+passes only if both fail for those reasons, which they did at 184fd6d.
+The first run of tests/mutants/gate_enables.py also failed, because the
+script then expected every run to catch the three edits that the notes
+gave as counts only (4, 6 and 5 of 11). The runs seen in that run are
+named in the script now.
 
 Power clock gates
 =================
@@ -147,24 +226,31 @@ sign-off runs in the run records).
   Sign-off's draw put one mutant on a new gate, a capture gate's test
   enable stuck at 0, which it sets aside by rule (it shows only in scan
   mode).
-* Hand-built mutants on the new enables, on the RTL of 67c9a9c, each run
-  through all eleven bench runs (``signoff run --only design,bench`` on a
-  copy of the tree with one edit):
+* Hand-built mutants on the new enables, each run through all eleven bench
+  runs by ``make gate-hand-mutants`` (section Hand-built mutants). At
+  184fd6d, whose RTL is that of 67c9a9c:
 
-  ============================================ ===============
+  ============================================ =======================================
   edit                                         runs that fail
-  ============================================ ===============
+  ============================================ =======================================
   FIFO entry gate enable tied to 0             11 of 11
   FIFO entry gate enable tied to 1             11 of 11
   queue entry gate enable tied to 0            11 of 11
-  queue entry gate enable tied to 1            4 of 11
-  weights gate enable tied to 0                6 of 11
-  curve gate enable tied to 0                  5 of 11
-  capture gate enable tied to 0 (input         11 of 11 each
-  buffer, output buffer, tile bank)
+  queue entry gate enable tied to 1            4 of 11: ``backpressure``,
+                                               ``bus_reset``, both ``stalls``
+  weights gate enable tied to 0                6 of 11: ``config``, ``core_reset``,
+                                               ``core_reset_in_config``,
+                                               ``broken_config``,
+                                               ``bus_reset_in_config``,
+                                               ``stalls`` seed 2
+  curve gate enable tied to 0                  5 of 11: as the weights gate, without
+                                               ``broken_config``
+  input-buffer capture gate enable tied to 0   11 of 11
+  output-buffer capture gate enable tied to 0  11 of 11
+  tile-bank capture gate enable tied to 0      11 of 11
   weights gate enable tied to 1                none
   tile-bank capture gate enable tied to 1      none
-  ============================================ ===============
+  ============================================ =======================================
 
   The two that pass change no output. A configuration register keeps its
   own write enable behind the gate, and a capture register that loads in
@@ -370,9 +456,21 @@ truncation visible with ``gain_high``           26     27
 Truncation counts as visible where rounding the half gain up would change
 the pixel's output gain.
 
-Figures from ``signoff run signoff/kwdr_eco.toml --only lock,design,bench``
-and ``--only coverage,mutants -j 4`` on the tree of commit 34d1e31, logs in
-/var/cache/kwdr/eco_bench and /var/cache/kwdr/eco_mutants:
+The figures below come from the commands of ``make eco-bench`` (sign-off's
+lock, design and bench) and ``make eco-mutants`` at 184fd6d. We ran the
+first with ``-j 3 --out build/signoff/kwdr_eco.bench``, so that it did not
+empty build/signoff/kwdr_eco, which the full sign-off writes, and the
+second with ``-j 3`` in place of ``-j 4``. The runs printed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 16 s
+   figures: bench_cycles_per_tile=2048
+
+   PASS  coverage     3 of 3 items passed, 31 s
+   PASS  mutants      2 of 2 items passed, 188 s
 
 .. list-table::
    :header-rows: 1
@@ -386,14 +484,15 @@ and ``--only coverage,mutants -j 4`` on the tree of commit 34d1e31, logs in
    * - ``bench_cycles_per_tile``
      - 2,048, as in the base revision
    * - line coverage
-     - 99.7% (726 of 728)
+     - 99.7% (723 of 725)
    * - branch coverage
-     - 99.0% (304 of 307)
+     - 99.0% (294 of 297)
    * - mutants, all modules
      - 30 of 30 caught
    * - mutants, control logic
-     - 16 of 20 caught, the four survivors of the base revision
-   * - ECO bench on the base revision's RTL
+     - 17 of 20 caught, the base revision's survivors 96, 99 and 108
+   * - ECO bench with the dark-halo flag stuck at 0, which gives the base
+       revision's gains (``make eco-hand-mutants``)
      - all 12 runs fail
 
 Gate-level simulation, equivalence, the frozen check and the layout and
@@ -429,9 +528,25 @@ The two checks that stood in for it stay in the ECO's sign-off:
   data and enable pins are left out, since the ECO joins its flops to the
   chains; the scan shift test of the ECO netlist covers them.
 
-No mutant of the draw falls on the changed lines, so we built thirteen by hand
-in copies of the tree and ran the whole bench on each (logs in
-/var/cache/kwdr/eco_hand):
+No mutant of the draw falls on the changed lines, so we built thirteen by
+hand. ``make eco-hand-mutants`` applies each to its own copy of the ECO
+tree and runs the whole ECO bench on it (section Hand-built mutants). At
+184fd6d each of the thirteen failed exactly the runs that the table below
+gives, and the unmutated copy passed all 12 runs. Lines from its summary
+(build/mutants/eco/summary.txt):
+
+.. code-block:: text
+
+   mutant              file                    expected      observed                verdict
+   unmutated           -                       no run fails  no run fails (0 of 12)  as expected
+   flag_stuck_at_0     rtl/kwdr_drain_path.sv  every run     every run (12 of 12)    as expected
+   ...
+   rounded_up          rtl/kwdr_drain_path.sv  1 named run   1 of 12 runs            as expected
+   arithmetic_shift    rtl/kwdr_drain_path.sv  1 named run   1 of 12 runs            as expected
+   bit_1_dropped       rtl/kwdr_drain_path.sv  1 named run   1 of 12 runs            as expected
+   zero_detail_halved  rtl/kwdr_drain_path.sv  survives      survives (0 of 12)      as expected
+
+   14 of 14 as expected
 
 .. list-table::
    :header-rows: 1

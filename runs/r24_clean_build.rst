@@ -2,7 +2,7 @@
 R24 Clean build with the repair stage before antennas
 =====================================================
 
-A build from an empty folder (``build/`` linked to ``/var/cache/kwdr/r24``)
+A build from an empty folder (``build/`` linked to a local cache folder)
 in a second checkout. Thread counts as the make files pin them: synthesis
 and placement 8, stitch and trees 6, route, repair and antennas 12, the
 ECO stages 4.

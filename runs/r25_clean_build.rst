@@ -2,7 +2,7 @@
 R25 Clean build with tree sizing, macro-pin repair and notch rows
 =================================================================
 
-A build from an empty folder (``build/`` linked to ``/var/cache/kwdr/r25``)
+A build from an empty folder (``build/`` linked to a local cache folder)
 in a second checkout, started at c2c606c with ``make -j2 handoff
 handoff-eco``. Thread counts as the make files pin them: synthesis and
 placement 8, stitch and trees 6, route, repair and antennas 12, the ECO

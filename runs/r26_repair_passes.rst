@@ -3,7 +3,7 @@ R26 Repair stage in passes, on R25's routed database
 =====================================================
 
 A test of the repair stage in passes (466d4dd) by make: a second checkout
-at 466d4dd with a build folder (``/var/cache/kwdr/r25b``) that holds copies
+at 466d4dd with a build folder in the local cache that holds copies
 of R25's folders up to the route stage, so that every stamp up to the
 route stage held and ``make finish`` started at the repair stage. Twelve
 threads, from 01:27 to 02:24.

@@ -2,8 +2,8 @@
 R28 Clean build of the committed flow
 ===========================================
 
-A build from an empty folder (``build/`` linked to a new folder under
-``/var/cache``) in the main checkout at 4e8d478, whose flow equals 247f7b8
+A build from an empty folder (``build/`` linked to a new local cache
+folder) in the main checkout at 4e8d478, whose flow equals 247f7b8
 (clock nets on Metal2 to Metal5, registers moved off trunk nets at the tree
 stage). ``make stitch`` from 11:36, then ``make handoff`` from 13:01; thread
 counts as the make files pin them (synthesis and placement 8, stitch and

@@ -2,8 +2,8 @@
 R29 Clean build with the electrical ECO stage
 =====================================================
 
-A build from an empty folder (``build/`` linked to a new folder under
-``/var/cache`` on a new machine) in the main checkout. ``make route`` ran
+A build from an empty folder (``build/`` linked to a new local cache
+folder on a new machine) in the main checkout. ``make route`` ran
 from 17:44 at 6f2d48d; the repair stage's slew and capacitance margin was
 committed during it (d1dd978), which changes no input of the stages up to
 routing, and ``make handoff`` went on from 18:34. Thread counts as the make

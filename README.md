@@ -67,7 +67,7 @@ E8's records in [runs/](runs/runs.rst)).
 | sign-off (`signoff/kwdr.toml`, `signoff/kwdr_eco.toml`) | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
 | power at the sustained workload (goal, both revisions) | at most 131 mW | **128.82 mW** (R31: 154.8) | **128.83 mW** |
 | cycles per tile, sustained workload | at most 2,176 | 2,048 | 2,048 |
-| bench, coverage, mutants, gate-level simulation | all pass | pass; lines 99.7%, branches 99.0%, mutants 100% and control 85% (three known survivors, verification notes) | pass |
+| bench, coverage, mutants, gate-level simulation | all pass | pass; lines 99.7%, branches 99.0%, mutants 100% and control 85% (17 of 20, survivors 96, 99 and 108, verification notes) | pass; control 17 of 20, the same survivors |
 | equivalence, final netlist against synthesis (`equiv`) | proved | pass | pass, against the resynthesized patched RTL |
 | final netlist against the RTL (`rtl`) | proved | pass | pass (open in release 1.2 under a `tool:` row) |
 | die area (locked goal) | at most 5,950,000 um2 | 5,949,407 um2, the frozen outline | the same |
@@ -156,8 +156,13 @@ Open, waived or not met:
 - The worst static drop is 0.40% on VSS at output buffer 3's capture
   registers; why the VDD drop fell from 0.95% to 0.24%, more than the power
   did, was not analysed.
-- The mutant survivors 96, 99 and 108 (control logic) are listed in the
-  verification notes; the locked testbench was not changed.
+- Three control mutants, 96, 99 and 108, survive in both revisions
+  (`signoff run signoff/kwdr.toml --only coverage,mutants -j 3 --out
+  build/signoff/kwdr.mutants` at 184fd6d, and the same on
+  `signoff/kwdr_eco.toml`). Each is listed with its reason in the
+  verification notes, section Surviving mutants, and `make
+  control-hand-mutants` builds them by hand. The locked testbench was not
+  changed.
 
 ## Use
 
