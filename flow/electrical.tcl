@@ -69,8 +69,14 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
 }
 set hold_cells 0
 
+# Setup misses that the antenna stage's diodes leave go by sizing on the worst paths, as in the
+# repair stage (R34: a crossbar select into lane 5 at -0.055 ns after the diodes, met before them).
+# A locked database keeps its cells, so the ECO's pass leaves them.
+set setup_failing [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]]
+set setup_resized 0
+
 set edited {}
-if {$misses_before || [dict size $hold_endpoints]} {
+if {$misses_before || [dict size $hold_endpoints] || ($setup_failing && !$lock_cells)} {
   set before [snapshot]
   global_route -start_incremental
   if {$misses_before} {
@@ -98,6 +104,9 @@ if {$misses_before || [dict size $hold_endpoints]} {
     incr hold_cells
   }
   close $channel
+  if {$setup_failing && !$lock_cells} {
+    set setup_resized [llength [size_for_setup 10 $out/setup_sizing.rpt $dont_use_cells]]
+  }
 
   # NEW AND RESIZED CELLS
   # insert_buffer can add a number to the name that the sizing asks for, so the cells are found by
@@ -195,6 +204,8 @@ if {[file exists $out/drc.rpt]} {
 set channel [open $out/electrical_stage.rpt w]
 puts $channel "pins repaired or within the margin before  $misses_before"
 puts $channel "hold endpoints within the margin before    [dict size $hold_endpoints]"
+puts $channel "setup endpoints failing before             $setup_failing"
+puts $channel "gates resized for setup                    $setup_resized"
 puts $channel "hold delay cells                           $hold_cells"
 puts $channel "cells resized or added                     [llength $edited]"
 puts $channel "antenna rounds                             $antenna_rounds"
