@@ -128,7 +128,10 @@ with the testbench of the same change.
        routed design's sign-off
      - closed: the stack passes the grid check and has no overflow in the
        output region (R11, R12); the block routes in detail with no router
-       marker (R17), and the routed GDS passes sign-off's DRC and LVS (R18)
+       marker (R17), and the routed GDS passes sign-off's DRC and LVS (R18).
+       Release 1.4's outline (R34) leaves two drain channels of 149.75 um
+       and a 361.60 um column (``build/floorplan/fit.rpt``), and the route
+       stage's global routes overflow nowhere
    * - DR-9
      - All traffic between channels A and B crosses the spine on Metal2 and
        Metal4. With 32-bit words that is 640 wires on the 500 tracks of a
@@ -169,7 +172,9 @@ with the testbench of the same change.
      - None beyond the taller outline of DR-7. The height sum is checked
        again when the outline is fixed.
      - outline script and floorplan check
-     - closed: channels A and B 242.9 um high (R1)
+     - closed: channels A and B 242.9 um high (R1); at release 1.4's
+       outline (R34) channel A 236.87 um, channel B 298.74 um and the input
+       channel 135.79 um, each above its least figure in the fit report
    * - SR-1
      - With a 16-entry FIFO both pointers stand at 16 after two 8-beat
        configuration packets. A bus reset clears the write pointer to 0, the
@@ -360,8 +365,9 @@ with the testbench of the same change.
        the channels are horizontal, 155 um tall, between upright buffers,
        and Metal5 over the buffers adds horizontal tracks beside them.
      - floorplan check, global route
-     - closed: 0 overflow in both drain channels (R11, R12); the floorplan
-       checks the channel height against 100 um, not the pin count
+     - closed: 0 overflow in both drain channels (R11, R12; R34 at 149.75 um);
+       the floorplan checks the channel height against 100 um, not the pin
+       count
    * - FR-5
      - A 40 um band under a drain channel cannot hold the 108 or more write
        registers of two buffers with the half-width spacing of placement.

@@ -10,27 +10,36 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database of the base revision is R33's, built by make with the RTL and flow
-of release 1.3 (the clock gates for power, specification section Power), and
-that of the ECO revision is E8's, the ECO on R33's database. The pin table
-and the views in views/ and views/eco/ are generated from them, and the
-sign-off runs of both revisions were made on them (runs/, R33's and E8's
-records). Release 1.3 keeps release 1.2's outline, pins, supply pins, port
-budgets and constraints; what the chip sees change is the power, the clock
-insertion delays, the pins' antenna areas and the views themselves.
+database of the base revision is R34's, built by make with the RTL of
+release 1.3 (the clock gates for power, specification section Power) and the
+flow of release 1.4. Release 1.4 takes the outline that 46% starting
+utilization of the free area inside the core gives for release 1.3's
+netlist, and its tree stage delays the early gated clock trees to the mean
+arrival of the ungated ones. The final database of the ECO revision is E9's,
+the ECO on R34's database. The pin table and the views in views/ and
+views/eco/ are generated from them, and the sign-off runs of both revisions
+were made on them (runs/, R34's and E9's records).
+
+Release 1.4 keeps the function, the pins' edges and order, the port
+budgets, the constraints and the limits of release 1.3. What the chip sees
+change is the outline and its notch, the pin positions, the number of
+supply straps, the clock insertion delays, the power and the IR drop, the
+pins' antenna areas and the views themselves.
 
 
 Outline
 =======
 
-The outline was frozen with the RTL. The die area is a rectangle of
-2,986.56 x 1,992.06 um, and its north-east corner is a notch of
-1,194.72 x 895.86 um that the statistics engine occupies. With the origin at
-the block's south-west corner, the notch spans x = 1,791.84 to 2,986.56 um and
-y = 1,096.20 to 1,992.06 um. The long (south) leg is therefore 1,096.20 um
-tall and the west leg 1,791.84 um wide, and the L covers 4.879 mm2 of the
-rectangle's 5.949 mm2. The planning estimate of the specification (2.78 x
-1.85 mm) no longer applies.
+The die area is a rectangle of 2,969.28 x 1,980.72 um, and its north-east
+corner is a notch of 1,187.52 x 892.08 um that the statistics engine
+occupies. With the origin at the block's south-west corner, the notch spans
+x = 1,781.76 to 2,969.28 um and y = 1,088.64 to 1,980.72 um. The long
+(south) leg is therefore 1,088.64 um tall and the west leg 1,781.76 um
+wide, and the L covers 4.822 mm2 of the rectangle's 5.881 mm2. Releases 1.2
+and 1.3 had 2,986.56 x 1,992.06 um with a 1,194.72 x 895.86 um notch;
+release 1.4 gives the chip 68,095 um2 of the rectangle back (specification,
+section Outline from the first synthesis). The pins keep their edges, layers
+and order, and move with the smaller outline (pin table below).
 
 The flow keeps the block's cells, wires and pins out of the notch:
 
@@ -55,25 +64,28 @@ The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
 is obstructed over the extent of its own shapes in the GDS
 (scripts/layer_extents.py), cut into two rectangles that leave the notch
 out, so the statistics engine can be placed and routed in the notch. From
-the abstract that ``make handoff`` wrote from R33's database
-(build/handoff/kwdr.lef; the ECO revision's is the same below its first
-line):
+the abstract that ``make handoff`` wrote from R34's database
+(views/kwdr.lef; the ECO revision's is compared with it below its first
+line, section Swapping revisions):
 
 ::
 
    OBS
      LAYER OVERLAP ;
-      POLYGON  0 0 2986.56 0 2986.56 1096.2 1791.84 1096.2 1791.84 1992.06 0 1992.06 ;
+      POLYGON  0 0 2969.28 0 2969.28 1088.64 1781.76 1088.64 1781.76 1980.72 0 1980.72 ;
      LAYER Metal1 ;
-      RECT  1.44 3.56 2985.12 1096.2 ;
-      RECT  1.44 1096.2 1791.84 1988.5 ;
+      RECT  1.44 3.56 2967.84 1088.64 ;
+      RECT  1.44 1088.64 1781.76 1977.16 ;
      LAYER Metal3 ;
-      RECT  0 0.735 2985.12 1096.2 ;
-      RECT  0 1096.2 1791.84 1988.38 ;
+      RECT  0 0.32 2967.84 1088.64 ;
+      RECT  0 1088.64 1781.76 1979.14 ;
 
 Metal3 starts at x = 0 and Metal4 at y = 0 because the west and south pins
-do. The supply pins are the TopMetal1 straps, from y = 3.56 um to
-1,988.91 um (VDD) and 1,988.50 um (VSS).
+do. The supply pins are the TopMetal1 straps. In R34's abstract the straps
+of the west leg run up to y = 1,977.16 um (eleven ``VSS`` straps to
+1,977.57 um), and those east of x = 1,781.76 um end at y = 1,087.00 um,
+below the notch. Every strap starts at y = 3.56 um, except ten ``VSS``
+straps that start at 3.15 um.
 
 Pin antenna areas
 -----------------
@@ -88,32 +100,60 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). R33's abstract (views/kwdr.lef) gives:
+(scripts/pin_antenna.py). R34's abstract (views/kwdr.lef) gives:
 
-===================================================== ================= =================
-pins                                                  ANTENNAGATEAREA   ANTENNADIFFAREA
-===================================================== ================= =================
-``clk``, ``s_axis_aclk``                              1.4508
-``scan_en``                                           0.7085            18.1386
-``scan_in[0]``                                        0.3146
-``s_axis_tdata`` bits 40, 41, 43, 44, 45, 50 and 52   0.1807            2.0154
-``s_axis_tdata`` bits 46 and 61                       0.1807            4.0308
-``scan_in[7:1]``, ``s_axis_tdata[16]``,               0.1092
-``s_axis_tlast``
-other inputs, 60 of them (``rst_n``,                  0.1807
-``s_axis_aresetn``, ``test_mode``,
-``m_axis_tready`` among them)
-``scan_out[7:0]``                                                       1.4136
-``m_axis_tdata`` and the other outputs (35 pins)                        0.7086
-===================================================== ================= =================
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - ANTENNAGATEAREA
+     - ANTENNADIFFAREA
+   * - ``clk``, ``s_axis_aclk``
+     - 1.4508
+     -
+   * - ``scan_en``
+     - 0.3146
+     -
+   * - ``scan_in[0]``
+     - 0.3146
+     -
+   * - ``m_axis_tready``
+     - 0.2132
+     -
+   * - ``s_axis_tdata`` bits 38, 39, 40, 43, 44, 45, 46, 47 and 54
+     - 0.1807
+     - 2.0154
+   * - ``scan_in[7:1]``, ``s_axis_tdata`` bits 0, 1, 19, 21, 26 and 61,
+       ``s_axis_tlast``
+     - 0.1092
+     -
+   * - other inputs, 54 of them (``rst_n``, ``s_axis_aresetn``,
+       ``test_mode``, ``s_axis_tvalid`` among them)
+     - 0.1807
+     -
+   * - ``scan_out[7:0]``
+     -
+     - 1.4136
+   * - ``m_axis_tdata`` and the other outputs (35 pins)
+     -
+     - 0.7086
 
 The diffusion area on inputs is that of the ``sg13g2_antennanp`` diodes
-that the block's antenna stage placed on the port nets (2.0154 um2 each;
-``scan_en`` has nine, bits 46 and 61 two each). Against R31's abstract the
-gate areas changed with the netlist (release 1.3 synthesizes the input
-FIFO's entries behind clock gates), and the antenna stage put its diodes on
-other nets.
-The values follow the build, so the abstract of each build carries its own.
+that the block's antenna stage placed on the port nets, one of 2.0154 um2 on
+each of the nine ``s_axis_tdata`` bits. Against R33's abstract these groups
+changed:
+
+* ``scan_en`` lost its nine diodes (18.1386 um2), and its gate area fell
+  from 0.7085 to 0.3146 um2,
+* the diodes sit on other ``s_axis_tdata`` bits (R33 had one on bits 40,
+  41, 43, 44, 45, 50 and 52 and two on bits 46 and 61),
+* bits 0, 1, 19, 21, 26 and 61 joined the 0.1092 um2 group and bit 16 left
+  it for the other inputs,
+* ``m_axis_tready`` rose from 0.1807 to 0.2132 um2.
+
+The clocks, ``scan_in[0]``, the other inputs and every output keep R33's
+areas. The values follow the build, so the abstract of each build carries
+its own.
 
 Shapes at the notch lines and edges
 -----------------------------------
@@ -154,13 +194,14 @@ edge         pins  layer    ports
 ============ ===== ======== =============================================================
 west         90    Metal3   ``clk``, ``rst_n``, ``s_axis_aclk``, ``s_axis_aresetn``,
                             ``s_axis_*`` (68), ``test_mode``, ``scan_en``,
-                            ``scan_in[7:0]``, ``scan_out[7:0]``, at y = 1,448 to 1,934 um
-south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1,851 to
-                            2,162 um
+                            ``scan_in[7:0]``, ``scan_out[7:0]``, at y = 1,438.5 to
+                            1,924.4 um
+south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1,841.8 to
+                            2,151.8 um
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R33`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R34`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -174,7 +215,8 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside. The grid uses Metal1 rails,
 Metal5 straps over the SRAMs, and TopMetal1 straps that run north-south over
 the L in ``VDD`` and ``VSS`` pairs at a pitch of 75.6 um. The TopMetal1
-straps are the supply pins (supply table above).
+straps are the supply pins (supply table above). R34's smaller outline has
+39 straps of each net, against R33's 40 ``VDD`` and 39 ``VSS`` straps.
 
 Feed points
 -----------
@@ -183,10 +225,11 @@ We assume that the chip's TopMetal2 grid runs east-west over the block, with
 a ``VDD`` strap every 200 um from y = 50 um and a ``VSS`` strap 100 um above
 each ``VDD`` strap, and that the chip drops vias onto every block strap of the
 same net that it crosses. The block's IR-drop analysis feeds the grid only at
-those crossings: 336 points on ``VDD`` and 315 on ``VSS``
-(signoff/kwdr_power.toml, generated from the floorplan database by
-scripts/power_sources.tcl). A chip grid with a coarser pitch, or with straps
-that miss the block, needs the block's drop checked again.
+those crossings: 330 points on ``VDD`` and 310 on ``VSS``
+(signoff/kwdr_power.toml, generated from R34's floorplan database by
+scripts/power_sources.tcl), against 336 and 315 on R33's outline. A chip
+grid with a coarser pitch, or with straps that miss the block, needs the
+block's drop checked again.
 
 IR drop
 -------
@@ -198,20 +241,37 @@ down to its cells, and the chip's drop from its supply pads to those
 crossings must stay within the other 1.5%. The block's sign-off
 configuration holds its share by a goal on ``ir_drop_pct``.
 
-============ ============ ================================== ==================================
-rail         block share  measured, R33 (128.8 mW, sign-off)  release 1.2, R31 (154.8 mW)
-============ ============ ================================== ==================================
-``VDD``      1.5%         0.24% (2.92 mV)                    0.95% (11.3 mV)
-``VSS``      1.5%         0.40% (4.76 mV)                    0.45% (5.4 mV)
-============ ============ ================================== ==================================
+======== ============ ========================== ================ ============================
+rail     block share  measured, R34 (129.4 mW)   R33 (128.8 mW)   release 1.2, R31 (154.8 mW)
+======== ============ ========================== ================ ============================
+``VDD``  1.5%         0.17% (2.04 mV)            0.24% (2.92 mV)  0.95% (11.3 mV)
+``VSS``  1.5%         0.55% (6.65 mV)            0.40% (4.76 mV)  0.45% (5.4 mV)
+======== ============ ========================== ================ ============================
 
-R33's worst ``VSS`` point lies at output buffer 3's capture registers below
-the notch, its worst ``VDD`` point at a clock delay buffer of the input
-region. R31's worst point was on ``VDD`` at output buffer 0's capture
-registers; on R33 no ``VDD`` point drops more than 0.24%. We did not analyse
-why the ``VDD`` drop fell by more than the power did. The ECO revision
-(E8) adds 60 cells in the drain region and was not analysed apart from its
-own sign-off, whose figures are in E8's record.
+The R34 column is sign-off's ``ir`` check on R34's final database. It puts
+the worst ``VSS`` point at a repair buffer on the west edge of the core
+(``fanout16645`` at 3.3, 1,198.1 um) and the worst ``VDD`` point at a delay
+buffer of the ``clk`` root beside the west pins (``delaybuf_32_clk`` at
+244.1, 1,473.7 um), where R33's worst ``VDD`` point also lay. R33's worst
+``VSS`` point lay at output buffer 3's capture registers below the notch. We
+did not analyse why R34's ``VSS`` drop rose by 1.9 mV and moved to the west
+edge. It takes 6.65 mV of the block's 18 mV.
+
+R31's worst point was on ``VDD`` at output buffer 0's capture registers, on
+the Metal1 rail at y = 884.52 um along output buffer 0's halo edge (runs/,
+R34's record, section IR drop of R31 and R33). That rail has via stacks to
+TopMetal1 only up to x = 2,150 um, and its 800 um east of there are fed
+along the rail alone. R31's ungated capture registers and clock leaves
+there drew 0.216 mW, against 0.110 mW for R33's gated ones. R31 therefore
+showed a local weakness of the grid that R33's lower current hides. In R34
+the rail below that halo edge lies at y = 876.96 um, has one via stack
+east of x = 2,150 um (at 2,604 um), and its 196 cells there draw
+0.054 mW, with a drop of 0.53 mV. The weakness, a rail without vias
+under an SRAM halo edge, is in the grid script and is not fixed. It is an
+open item.
+
+The ECO revision (E9) adds its cells in the drain region and was not
+analysed apart from its own sign-off, whose figures are in E9's record.
 
 Power at the sustained workload
 -------------------------------
@@ -221,23 +281,25 @@ the bench's workload run for activity, the typical corner, functional mode,
 both clocks at their sign-off periods) is the figure for the chip's power
 budget:
 
-======================================== ============== ==============
-group                                    R33 (base)     R31 (release 1.2)
-======================================== ============== ==============
-SRAMs (16)                               61.3 mW        61.3 mW
-flip-flops                               30.4 mW        43.1 mW
-clock tree and clock gates               23.8 mW        36.0 mW
-buffers of the repair stages             5.9 mW         6.7 mW
-other logic and hold delay cells         7.4 mW         7.7 mW
-total                                    128.8 mW       154.8 mW
-======================================== ============== ==============
+======================================== ============== ================= =================
+group                                    R34 (base)     R33 (release 1.3) R31 (release 1.2)
+======================================== ============== ================= =================
+SRAMs (16)                               61.3 mW        61.3 mW           61.3 mW
+flip-flops                               30.4 mW        30.4 mW           43.1 mW
+clock tree and clock gates               24.2 mW        23.8 mW           36.0 mW
+buffers of the repair stages             6.0 mW         5.9 mW            6.7 mW
+other logic and hold delay cells         7.5 mW         7.4 mW            7.7 mW
+total                                    129.4 mW       128.8 mW          154.8 mW
+======================================== ============== ================= =================
 
 The split is ``make power-breakdown`` (scripts/power_breakdown.py) on
-sign-off's per-instance table. The ECO revision's total is in E8's record.
-The activity comes from a run without cell delays, so glitch power is left
-out, and the SRAMs' power rests on the kit's Liberty models of them. In
-scan shift every clock gate is open (``test_mode``), so shift power is
-higher than this figure; it was not measured.
+sign-off's per-instance table, and the total is sign-off's ``power_mw``.
+R34's figures come from sign-off's ``power`` check on R34's final database.
+The ECO revision's total is in E9's record. The activity comes from a run
+without cell delays, so glitch power is left out, and the SRAMs' power
+rests on the kit's Liberty models of them. In scan shift every clock gate
+is open (``test_mode``), so shift power is higher than this figure; it was
+not measured.
 
 
 Clocks and port budgets
@@ -300,26 +362,32 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R33's database (views/) give the clock insertion
-delay as a minimum and a maximum clock-tree path, the smaller and the larger
-of the rising and falling values. The ``clk`` tree's wide spread comes from
-its branch round the west bank column to banks 0 and 1 (R26 to R29's
-records) and, since release 1.3, from the clock gates, behind which the
-register leaves sit later. No port register lies on the west branch. The
-port registers of ``clk`` lie within 0.456 ns of their mean at the slow
-corner (0.252 typical, 0.154 fast; the limit is 0.5 ns) and those of
-``s_axis_aclk`` within 0.135 ns (sign-off's ``clocks`` check, R33's record):
+The Liberty models of R34's database (views/) give the clock insertion delay
+as a minimum and a maximum clock-tree path, the smaller and the larger of
+the rising and falling values. The ``clk`` tree's spread comes from its
+branch round the west bank column to banks 0 and 1 (R26 to R29's records).
+No port register lies on the west branch. Since R34 the tree stage delays
+every early gated tree until its registers lie within 0.1 ns of the ungated
+mean (section GATED TREES of flow/cts.tcl). In R33 the lanes' and the
+configuration's gated trees arrived 0.28 to 0.90 ns early (runs/, R34's
+record, section Gated trees at the tree stage). The port registers of
+``clk`` lie within 0.366 ns of their mean at the slow corner (0.261 typical,
+0.209 fast; the limit is 0.5 ns) and those of ``s_axis_aclk`` within
+0.131 ns (sign-off's ``clocks`` check on R34):
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         2.06 to 4.28 ns                0.96 to 2.01 ns
-``s_axis_aclk`` 1.30 to 1.79 ns                0.55 to 0.75 ns
+``clk``         2.91 to 4.30 ns                1.31 to 2.05 ns
+``s_axis_aclk`` 1.27 to 1.63 ns                0.56 to 0.72 ns
 =============== ============================== ==============================
 
-Release 1.2's models (R31) gave 1.85 to 4.39 ns and 1.21 to 1.58 ns at the
-slow corner, so a chip top balanced to release 1.2's views is balanced again
-to these.
+Release 1.3's models (R33) gave 2.06 to 4.28 ns and 1.30 to 1.79 ns at the
+slow corner (0.96 to 2.01 ns and 0.55 to 0.75 ns fast), and release 1.2's
+(R31) 1.85 to 4.39 ns and 1.21 to 1.58 ns slow. The ``clk`` minimum rose by
+0.85 ns and the ``s_axis_aclk`` maximum fell by 0.15 ns at the slow corner,
+so a chip top balanced to release 1.3's views must be balanced again to
+these.
 
 
 Resets
@@ -405,8 +473,8 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R33's database and the ECO revision's
-from E8's, the ECO on R33; E8's LEF and R33's are the same below their
+base revision's were written from R34's database and the ECO revision's
+from E9's, the ECO on R34. E9's LEF must be the same as R34's below its
 first line.
 
 The Liberty models are written from the functional SDC without its driving
