@@ -1054,6 +1054,16 @@ and any hold cells on paths between gated and ungated trees.
 The lanes (2,568 flops, 13.6 mW) run in every cycle of the steady state,
 and their gates already stop them between tiles.
 
+The tree builder builds each gated tree below its gate and balances it only
+coarsely against the ungated tree, so the small gated trees arrive early
+(R33: the configuration trees 0.61 and 0.90 ns, the lanes 0.28 to 0.45 ns
+before the ungated registers' mean at the slow corner). Every path from an
+early tree into an ungated register or an SRAM then needs hold delay, and
+every path from an ungated register into an early tree loses that much
+setup. Since release 1.4 the tree stage delays each early gate in front of
+its clock pin until its registers lie within 0.1 ns of the ungated mean of
+their clock (R34: 37 cells on 12 gates, hold delay cells 1,688 to 956).
+
 
 Timing budgets
 ==============

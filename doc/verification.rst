@@ -357,16 +357,16 @@ Floorplan check
 and in ``make own-checks``) holds the placed design to the floorplan
 targets: outline, core inset, notch blockages, starting and placed
 utilization, macro places and orientations, grid vias on every SRAM supply
-pin, pin sides and the output region's density. Since 379e5da the starting
-utilization below 46% +- 1% reads WAIVED, with its reason, down to a floor
-of 44%: the outline is frozen, and release 1.3's netlist fills 44.8% of its
-free area (specification, section Floorplan, Outline). A WAIVED line is
-not counted as passed. ``make check-fault`` shows the check failing on a
-pin moved to the north edge, on sizing figures with a starting utilization
-of 43.5% and of 47.5% (the synthesized area in a copy of the outline
-figures, the placed database unchanged), and on an output buffer without
-grid vias; each case must fail on that line alone. It ran at 379e5da in the
-main checkout and in CI's clone.
+pin, pin sides and the output region's density. The starting utilization must
+lie within 46% +- 1 point of the free area inside the core. Release 1.3
+printed its 44.8% as WAIVED for the outline it then kept; release 1.4's
+outline is derived at 46% (specification, section Floorplan, Outline), the
+waiver is gone, and R34 reads 46.0%. ``make check-fault`` shows the check
+failing on a pin moved to the north edge, on sizing figures with a starting
+utilization of 44.5% and of 47.5% (the synthesized area in a copy of the
+outline figures, the placed database unchanged), and on an output buffer
+without grid vias; each case must fail on that line alone. It ran on R34's
+placed database in the main checkout (aa42fbf's flow) and runs in CI.
 
 Hold and electrical limits after the antenna stage
 ==================================================

@@ -55,3 +55,34 @@ Pictures: ``runs/e09_drain_before.png`` (R34) and
 ``runs/e09_drain_after.png`` (E9, the ECO's cells in black), drawn by
 ``make image-eco`` in the main checkout. The window is the drain region of
 release 1.3's outline, which still covers R34's.
+
+Sign-off
+========
+
+``make signoff`` in the main checkout at 682f5e8 (R34's record) ran the
+ECO revision's scan shift test (every chain shifts, 0 mismatches), ``make
+eco-cones`` (26,796 register and clock-gate pins, 4,256 macro pins and 35
+outputs; no cone differs outside the 22 changed and new registers), the
+outline check of its GDS and ``signoff run signoff/kwdr_eco.toml
+--record``::
+
+   SIGNOFF PASS kwdr_eco: 31 passed; not applicable: levels, faults, record
+   figures: bench_cycles_per_tile=2048 synth_cells=1.1037e+05 die_area_um2=5.8813e+06 core_area_um2=5.8532e+06 cell_area_um2=1.2353e+06 wire_length_um=5.8352e+06 power_mw=129.37 period_ns=8.474 setup_slack_ns=0.095065 hold_slack_ns=0.021739 timed_endpoints=41158 exceptions=16 excepted_endpoints=3812 max_delays_ns=8.474 eco_cells=60
+
+======================================== =============================== ===============================
+figure                                   E8 (release 1.3)                E9
+======================================== =============================== ===============================
+verdict                                  SIGNOFF PASS, 30 passed         SIGNOFF PASS, 31 passed (lock too)
+setup slack (slow, func)                 +0.027 ns                       +0.095 ns
+hold slack (worst, fast)                 +0.021 ns                       +0.022 ns
+clk port skew, slow                      0.455 ns                        0.366 ns
+power, sustained workload                128.83 mW                       129.37 mW (goal at most 131)
+``eco_cells``                            60                              60 (goal at most 200; the diode is not counted)
+``frozen``                               7 of 7                          7 of 7
+``rtl``                                  6 of 6                          6 of 6
+DRC, LVS                                 3 of 3, 12 of 12                3 of 3 (3,141 s), 12 of 12
+cell area                                1,243,230 um2                   1,235,260 um2
+======================================== =============================== ===============================
+
+``rebuilt`` passed 3 of 3 against the views of 682f5e8. The ECO adds
+0.01 mW to R34's 129.36 mW.

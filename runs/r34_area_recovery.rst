@@ -245,3 +245,56 @@ third left no slew, capacitance or hold miss.
 The final database has 956 hold delay cells from the repair stages (R33:
 1,688 by the same count), with 133 of them in front of ungated ``clk``
 registers (R33: 903) and 798 in front of the SRAMs (R33: 750).
+
+Sign-off
+========
+
+``make signoff`` in the main checkout at 682f5e8 (the views of both
+revisions committed, every stage up to date from the builds above) ran the
+own checks of both revisions and ``signoff run --record`` on both
+configurations side by side, from 06:00 to 06:56, and ended in::
+
+   own checks failed: 0
+   SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS kwdr_eco: 31 passed; not applicable: levels, faults, record
+   figures: bench_cycles_per_tile=2048 synth_cells=1.103e+05 die_area_um2=5.8813e+06 core_area_um2=5.8532e+06 cell_area_um2=1.2347e+06 wire_length_um=5.8302e+06 power_mw=129.36 period_ns=8.474 setup_slack_ns=0.095065 hold_slack_ns=0.021739 timed_endpoints=41150 exceptions=16 excepted_endpoints=3812 max_delays_ns=8.474
+
+``runs/signoff.csv`` is this run's. The floorplan check passed with a
+starting utilization of 46.0% (no waiver), and the outline check of the
+hand-off GDS found no shape in the notch or outside the die on any of 35
+layers.
+
+======================================== =============================== ===============================
+figure                                   R33 (release 1.3)               R34
+======================================== =============================== ===============================
+verdict                                  SIGNOFF PASS                    SIGNOFF PASS, 30 passed
+die area                                 5,949,407 um2                   5,881,312 um2 (goal at most 5,900,000)
+starting utilization of the free area    44.8% (WAIVED)                  46.0%
+power, sustained workload                128.82 mW                       129.36 mW (goal at most 131)
+setup slack (slow, func)                 +0.027 ns                       +0.095 ns
+hold slack (worst, fast)                 +0.021 ns                       +0.022 ns
+clk port skew, slow / typ / fast         0.456 / 0.252 / 0.154 ns        0.366 / 0.261 / 0.209 ns
+clock pin slew                           87.0 ps                         81.1 ps
+IR drop                                  0.40% VSS, 0.24% VDD            0.55% VSS (6.65 mV), 0.17% VDD
+DRC, LVS                                 3 of 3, 12 of 12                3 of 3 (3,046 s), 12 of 12
+cell area                                1,242,670 um2                   1,234,700 um2
+wire length                              5.747 m                         5.830 m
+hold delay cells (repair stages)         1,688                           956
+======================================== =============================== ===============================
+
+Power rose by 0.54 mW. By ``make power-breakdown`` on the same database
+(sign-off's power check alone, ``build/signoff/kwdr.check``), the clock
+trees and gates draw 24.2 mW against R33's 23.8 (the 37 delay cells in
+front of the gates among them), the repair buffers 6.0 against 5.9, and the
+hold delay cells 1.0 mW as before, although there are 968 of them against
+R33's 1,693 in the breakdown's count. We did not find why the fewer hold
+cells draw as much. The worst ``VSS`` drop moved to the west edge of the
+bank complex (3.3, 1,198 um), 6.65 mV; we did not analyse that move.
+
+What was not run
+================
+
+* No congestion map was drawn, since no global route overflowed.
+* The fresh-clone ``make signoff`` of this release is recorded in the
+  README with its own figures; this record's figures are the main
+  checkout's.

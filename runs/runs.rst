@@ -441,19 +441,40 @@ edges. Area is standard-cell area without macros.
      - power 128.83 mW; DRC and LVS pass; 0 router markers; 60 cells added, 0 moved; frozen passes
      - 1.243 cell area
      - `E8 <e08_eco_on_r33.rst>`_
+   * - R34
+     - aa42fbf (synthesis to route), electrical stage 0af2727; views at 6707071; make signoff in the main checkout at 682f5e8
+     - outline at 46% of the free area, gated trees balanced at the tree stage, electrical stage sizes for setup and runs to three passes; sign-off: SIGNOFF PASS, 30 pass
+     - +0.095 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - power 129.36 mW; DRC and LVS pass; port skew 0.366 ns; starting utilization 46.0%; hold delay cells 956
+     - 1.235 cell area
+     - `R34 <r34_area_recovery.rst>`_
+   * - E9
+     - 0af2727 (4 threads), on R34's final database; views at 682f5e8; make signoff in the main checkout at 682f5e8
+     - ECO to GDS and views; sign-off: SIGNOFF PASS, 31 pass, rtl passes
+     - +0.095 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 
+     - power 129.37 mW; DRC and LVS pass; 0 router markers; 61 cells added, 0 moved; frozen passes
+     - 1.235 cell area
+     - `E9 <e09_eco_on_r34.rst>`_
 
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R33's final
+``runs/layout.png`` and ``runs/layout_routing.png`` show R34's final
 database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
 first shows the macros by role and the standard cells coloured by unit, the
 second the signal wires by layer. Neither shows the power grid. Synthesis
 flattens the block, so only flops and a few other cells keep their unit in
 the name. ``scripts/layout_image.py`` gives every other cell the unit that
 most of its neighbours on nets of at most 24 pins belong to.
-``runs/e08_drain_before.png`` and ``runs/e08_drain_after.png`` show the
-drain region of R33's and E8's databases, with the ECO's cells in black
+``runs/e09_drain_before.png`` and ``runs/e09_drain_after.png`` show the
+drain region of R34's and E9's databases, ``runs/e08_drain_*.png`` those of
+R33's and E8's databases, with the ECO's cells in black
 (``make image-eco``); ``runs/e07_drain_*.png`` show R31's and E7's,
 ``runs/e06_drain_*.png`` show R30's and E6's, ``runs/e05_drain_*.png`` R29's and E5's, and
 ``runs/e02_drain_*.png`` R24's and E2's.
