@@ -174,8 +174,9 @@ rails of the first and last rows), Activ, Cont and pSD by 0.07 to 0.18 um,
 NWell from x = -0.24 to 2,986.80 um, Metal2 to Metal5 by 0.10 to 0.31 um,
 TopMetal1 from y = -0.63 to 1,992.69 um, the vias between them and the
 Metal1 labels of the rails. On R31's hand-off GDS, and again on R33's and
-E8's (the own checks of their release build), the check finds no shape on
-any of 35 layers outside the die or in the notch.
+E8's and on R34's and E9's (the own checks of ``make signoff`` at 682f5e8),
+the check finds no shape on any of 35 layers outside the die or in the
+notch.
 
 ``make outline-check-fault`` draws a Metal2 square in the notch and a Metal1
 square across the west edge, each in a copy of the GDS, and passes only if
@@ -371,7 +372,8 @@ every early gated tree until its registers lie within 0.1 ns of the ungated
 mean (section GATED TREES of flow/cts.tcl). In R33 the lanes' and the
 configuration's gated trees arrived 0.28 to 0.90 ns early (runs/, R34's
 record, section Gated trees at the tree stage). The port registers of
-``clk`` lie within 0.366 ns of their mean at the slow corner (0.261 typical,
+``clk`` lie within 0.366 ns of the mean arrival of all ``clk`` registers at
+the slow corner (0.261 typical,
 0.209 fast; the limit is 0.5 ns) and those of ``s_axis_aclk`` within
 0.131 ns (sign-off's ``clocks`` check on R34):
 
