@@ -51,7 +51,9 @@ Its figures are in `runs/signoff.csv`. A `make signoff` in a fresh clone
 with an empty build folder (cloned at 0af2727, whose flow equals this
 commit's; the committed views were pulled into it at 6707071 and 682f5e8,
 before its sign-off steps) was still running when this README was written,
-so the release's fresh-clone criterion is open.
+so the release's fresh-clone criterion is open. CI (`.ci/run` in a clone,
+with an empty `HOME`) passed at c1995b0: 12 steps passed, 0 failed, 906 s of
+steps.
 
 | target | specification | base revision (R34) | ECO revision (E9) |
 |---|---|---|---|
