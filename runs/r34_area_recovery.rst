@@ -291,6 +291,22 @@ R33's 1,693 in the breakdown's count. We did not find why the fewer hold
 cells draw as much. The worst ``VSS`` drop moved to the west edge of the
 bank complex (3.3, 1,198 um), 6.65 mV; we did not analyse that move.
 
+Release runs
+============
+
+At c1995b0 (``runs/signoff.csv`` of the run above; only documents changed
+beside it), ``signoff run signoff/kwdr.toml --release -j 4`` and ``signoff
+run signoff/kwdr_eco.toml --release -j 4`` ran side by side in the main
+checkout, each in its own output folder, from 06:56 to 07:22::
+
+   SIGNOFF PASS kwdr: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS kwdr_eco: 32 passed; not applicable: levels, faults
+
+``lock`` passed 3 of 3 and ``record`` 16 of 16 and 17 of 17. Both note that
+the kit's extra DRC rules were not run for a release of over 10,000 cells.
+CI (``.ci/run`` in a clone with an empty ``HOME``) passed at the same
+commit, 12 of 12 steps in 906 s.
+
 What was not run
 ================
 

@@ -51,8 +51,16 @@ Its figures are in `runs/signoff.csv`. A `make signoff` in a fresh clone
 with an empty build folder (cloned at 0af2727, whose flow equals this
 commit's; the committed views were pulled into it at 6707071 and 682f5e8,
 before its sign-off steps) was still running when this README was written,
-so the release's fresh-clone criterion is open. CI (`.ci/run` in a clone,
-with an empty `HOME`) passed at c1995b0: 12 steps passed, 0 failed, 906 s of
+so the release's fresh-clone criterion is open. At c1995b0, with this checkout's
+build, `signoff run --release` on both configurations side by side (each
+in its own output folder, `-j 4`) ended in:
+
+    SIGNOFF PASS kwdr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS kwdr_eco: 32 passed; not applicable: levels, faults
+
+`lock` passed 3 of 3 on each, `record` 16 of 16 and 17 of 17. Both note that
+the kit's extra DRC rules are not run for a release of over 10,000 cells.
+CI (`.ci/run` in a clone, with an empty `HOME`) passed at c1995b0: 12 steps passed, 0 failed, 906 s of
 steps.
 
 | target | specification | base revision (R34) | ECO revision (E9) |
