@@ -291,6 +291,25 @@ R33's 1,693 in the breakdown's count. We did not find why the fewer hold
 cells draw as much. The worst ``VSS`` drop moved to the west edge of the
 bank complex (3.3, 1,198 um), 6.65 mV; we did not analyse that move.
 
+Fresh clone
+===========
+
+``git clone`` of the main checkout at 0af2727 into a new folder whose
+``build/`` started empty, and ``make signoff`` there from 04:31 to 07:57,
+thread counts as the make files pin them. The committed views were pulled
+into the clone at 6707071 and 682f5e8 while it built, before its sign-off
+steps; they are no input of any stage, so no stage was redone. It ended
+in::
+
+   own checks failed: 0
+   SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS kwdr_eco: 30 passed; not applicable: lock, levels, faults, record
+
+with the figures of the main checkout's run, and its ``runs/signoff.csv``
+equals the committed one. Its hand-off views of both revisions, scan chains
+and final timing report equal the main checkout's byte for byte. ``lock``
+has nothing to compare in a clone.
+
 Release runs
 ============
 
@@ -311,6 +330,4 @@ What was not run
 ================
 
 * No congestion map was drawn, since no global route overflowed.
-* The fresh-clone ``make signoff`` of this release is recorded in the
-  README with its own figures; this record's figures are the main
-  checkout's.
+

@@ -442,7 +442,7 @@ edges. Area is standard-cell area without macros.
      - 1.243 cell area
      - `E8 <e08_eco_on_r33.rst>`_
    * - R34
-     - aa42fbf (synthesis to route), electrical stage 0af2727; views at 6707071; make signoff in the main checkout at 682f5e8
+     - aa42fbf (synthesis to route), electrical stage 0af2727; views at 6707071; make signoff in the main checkout at 682f5e8; fresh-clone make signoff from 0af2727 (views pulled at 682f5e8)
      - outline at 46% of the free area, gated trees balanced at the tree stage, electrical stage sizes for setup and runs to three passes; sign-off: SIGNOFF PASS, 30 pass
      - +0.095 (sign-off)
      - 0
@@ -452,7 +452,7 @@ edges. Area is standard-cell area without macros.
      - 1.235 cell area
      - `R34 <r34_area_recovery.rst>`_
    * - E9
-     - 0af2727 (4 threads), on R34's final database; views at 682f5e8; make signoff in the main checkout at 682f5e8
+     - 0af2727 (4 threads), on R34's final database; views at 682f5e8; make signoff in the main checkout at 682f5e8; fresh-clone make signoff from 0af2727 (views pulled at 682f5e8)
      - ECO to GDS and views; sign-off: SIGNOFF PASS, 31 pass, rtl passes
      - +0.095 (sign-off)
      - 0

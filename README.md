@@ -47,11 +47,21 @@ in:
     SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS kwdr_eco: 31 passed; not applicable: levels, faults, record
 
-Its figures are in `runs/signoff.csv`. A `make signoff` in a fresh clone
+Its figures are in `runs/signoff.csv`. One `make signoff` in a fresh clone
 with an empty build folder (cloned at 0af2727, whose flow equals this
 commit's; the committed views were pulled into it at 6707071 and 682f5e8,
-before its sign-off steps) was still running when this README was written,
-so the release's fresh-clone criterion is open. At c1995b0, with this checkout's
+before its sign-off steps, and no stage's inputs changed with them) built
+both revisions to GDS and views from 04:31 to 07:57, ran the own checks of
+both (0 failed) and ended in:
+
+    SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS kwdr_eco: 30 passed; not applicable: lock, levels, faults, record
+
+with the same figures, and its `runs/signoff.csv` equals the committed one.
+Its views, scan chains and final timing report equal the main checkout's.
+`lock` has nothing to compare in a clone without the locked copies beside
+it; the main checkout's runs above and below ran it.
+At c1995b0, with this checkout's
 build, `signoff run --release` on both configurations side by side (each
 in its own output folder, `-j 4`) ended in:
 
