@@ -61,8 +61,8 @@ with the same figures, and its `runs/signoff.csv` equals the committed one.
 Its views, scan chains and final timing report equal the main checkout's.
 `lock` has nothing to compare in a clone without the locked copies beside
 it; the main checkout's runs above and below ran it.
-At c1995b0, with this checkout's
-build, `signoff run --release` on both configurations side by side (each
+
+At c1995b0, with this checkout's build, `signoff run --release` on both configurations side by side (each
 in its own output folder, `-j 4`) ended in:
 
     SIGNOFF PASS kwdr: 31 passed; not applicable: frozen, levels, faults
@@ -70,8 +70,10 @@ in its own output folder, `-j 4`) ended in:
 
 `lock` passed 3 of 3 on each, `record` 16 of 16 and 17 of 17. Both note that
 the kit's extra DRC rules are not run for a release of over 10,000 cells.
-CI (`.ci/run` in a clone, with an empty `HOME`) passed at c1995b0: 12 steps passed, 0 failed, 906 s of
-steps.
+CI (`.ci/run` in a clone, with an empty `HOME`) passed at c1995b0 (12
+steps passed, 0 failed, 906 s of steps) and at 7275eda, the commit tagged
+`v1.4` (12 passed, 0 failed, 744 s); this commit changes only this
+paragraph.
 
 | target | specification | base revision (R34) | ECO revision (E9) |
 |---|---|---|---|
