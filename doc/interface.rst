@@ -39,6 +39,8 @@ port                dir  width clock              edge  meaning
 
 The inputs on a stream clock are budgeted at 4.5 ns of external delay and the
 outputs at 3.4 ns. In functional use ``test_mode`` and ``scan_en`` are 0.
+Function holds for any two clock periods at or above the nominal ones.
+Throughput, latencies and the bus-reset window are given at the nominal clocks.
 ``m_axis_tvalid`` is the output queue's valid register ANDed with the core's
 output-enable register (section Resets).
 
@@ -106,10 +108,12 @@ Beats are applied in stream order, so the last write to an address wins.
 ================ ============= ================================ ===== ===========================================
 address          register      field                            width reset value
 ================ ============= ================================ ===== ===========================================
-0x0000 + 16p + i ``W_p[i]``    weight of pass p (0..3), index   10    1000, 900, 800, 700, 600, 500, 400, 300,
-                               i (0..15)                              220, 160, 110, 70, 40, 20, 10, 0 for
-                                                                      i = 0..15, the same for every pass
-0x0040 + p       ``shift_p``   step shift of pass p             4     3
+0x0000 + 16p + i ``W_p[i]``    weight of pass p+1 (p = 0        10    1000, 900, 800, 700, 600, 500, 400, 300,
+                               rightward, 1 leftward, 2 down, 3       220, 160, 110, 70, 40, 20, 10, 0 for
+                               up), index i (0..15)                   i = 0..15, the same for every pass
+0x0040 + p       ``shift_p``   step shift of pass p+1 (p = 0    4     3
+                               rightward, 1 leftward, 2 down, 3
+                               up)
 0x0080 + k       ``K[k]``      curve knot k (0..32), 4.11       15    8192 + 640k
 0x00C0 + j       ``N[j]``      noise threshold j (0..15), 4.11  12    64
 0x00D0           ``gain_low``  detail gain below the            10    128
@@ -202,6 +206,11 @@ design and are not measured.
        ``s_axis_aresetn`` rises and the 16th after ``rst_n`` rises (20th
        and 12th in RTL simulation)
      - ``test=core_reset`` checks 26 and 16
+   * - ``s_axis_tready`` high after a reset that falls before
+       ``s_axis_tready`` has risen after an earlier one
+     - a core reset as alone. A bus reset by the 26th ``s_axis_aclk`` edge
+       after ``s_axis_aresetn`` rises (20th in RTL simulation)
+     - not measured
    * - configuration packets of any length, core idle
      - taken at the full bus rate, ``s_axis_tready`` stays high
      - ``test=config`` (119 one-beat packets)
@@ -355,6 +364,9 @@ The pins must meet two requirements:
   between the two domains, and the core logic does not enter reset until
   ``s_axis_aclk`` has carried the request across.
 
+Outside a reset either clock may stop at any time. The block resumes where it
+stopped and loses nothing.
+
 No port takes a transfer while the logic behind it is in reset:
 
 * ``s_axis_tready`` is 0 while ``s_axis_aresetn`` is low. After ``rst_n``
@@ -422,6 +434,10 @@ no other beat of the tile left in the FIFO:
 * If it falls after edge T+6, the tile is loaded and its output packet
   follows.
 * In between, either outcome is allowed.
+
+A configuration beat taken at edge T while no tile is in the core follows the
+same window: it is applied if ``s_axis_aresetn`` falls after T+6, and not
+applied if it falls before T+2.
 
 The window moves one ``clk`` cycle later for each beat of the tile that is
 still in the FIFO at edge T. The DMA may present a beat in the first cycle
