@@ -56,6 +56,7 @@ build/place/$(DESIGN).odb: build/stamps/place
 
 # CHECKS
 check: build/place/$(DESIGN).odb
+	CHECK_DB=build/floorplan/$(DESIGN).odb $(OPENROAD) scripts/check_utilization.tcl
 	CHECK_DB=build/place/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-fault: build/place/$(DESIGN).odb
@@ -69,17 +70,16 @@ check-fault: build/place/$(DESIGN).odb
 	  else \
 	    echo "check_floorplan missed the pin on the north edge or failed for another reason"; exit 1; \
 	  fi
-	@for case in 0.445 0.475; do \
-	  awk -v u=$$case '$$2 == "free_area" {free = $$3} {lines[NR] = $$0} \
-	    END {for (i = 1; i <= NR; i++) {if (lines[i] ~ /^set cell_area /) printf "set cell_area %.3f\n", u * free; else print lines[i]}}' \
-	    build/floorplan/outline.tcl > build/faults/outline_$$case.tcl; \
-	  CHECK_OUTLINE=build/faults/outline_$$case.tcl CHECK_DB=build/place/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl \
-	    > build/faults/utilization_$$case.log 2>&1; status=$$?; grep '^FAIL' build/faults/utilization_$$case.log; \
-	  if [ $$status -ne 0 ] && grep -q "^FAIL  starting utilization $$case " build/faults/utilization_$$case.log \
-	    && [ "$$(grep -c '^FAIL' build/faults/utilization_$$case.log)" = 1 ]; then \
-	    echo "check_floorplan caught the starting utilization $$case, and only that"; \
+	@for case in core_widened cells_added; do \
+	  CHECK_DB=build/floorplan/$(DESIGN).odb $(OPENROAD) tests/faults/$$case.tcl > build/faults/$$case.build.log 2>&1 \
+	    || { cat build/faults/$$case.build.log; exit 1; }; \
+	  CHECK_DB=build/faults/$$case.odb $(OPENROAD) scripts/check_utilization.tcl > build/faults/$$case.log 2>&1; \
+	  status=$$?; grep '^FAIL' build/faults/$$case.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  starting utilization " build/faults/$$case.log \
+	    && [ "$$(grep -c '^FAIL' build/faults/$$case.log)" = 1 ]; then \
+	    echo "check_utilization caught the floorplan database $$case, and only that"; \
 	  else \
-	    echo "check_floorplan missed the starting utilization $$case or failed for another reason"; exit 1; \
+	    echo "check_utilization missed the floorplan database $$case or failed for another reason"; exit 1; \
 	  fi; \
 	done
 	CHECK_DB=build/place/$(DESIGN).odb $(OPENROAD) tests/faults/macro_vias_removed.tcl

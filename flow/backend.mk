@@ -247,7 +247,8 @@ power-breakdown-fault: power-breakdown
 # OWN CHECKS
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check xprop "scan-test SCAN_NETLIST=build/$(DESIGN)/final.v" "clock-leaves CLOCK_DB=build/$(DESIGN)/final.odb" \
-  "clock-report CLOCK_DB=build/cts/$(DESIGN).odb" "clock-report CLOCK_DB=build/$(DESIGN)/final.odb" outline-check
+  "clock-report CLOCK_DB=build/cts/$(DESIGN).odb" "clock-report CLOCK_DB=build/$(DESIGN)/final.odb" outline-check \
+  handoff-sdc-check
 own-checks: build/$(DESIGN)/final.odb
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
@@ -256,7 +257,32 @@ own-checks: build/$(DESIGN)/final.odb
 	done; echo "own checks failed: $$failed"; [ $$failed -eq 0 ]
 
 own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault clock-report-late-fault outline-check-fault \
-  abstract-antenna-fault abstract-extent-fault
+  abstract-antenna-fault abstract-extent-fault handoff-sdc-fault
+
+# HAND-OFF SDCS
+# Each hand-off SDC alone with the hand-off netlist must propagate both clocks. The failing
+# demonstration reads the flow's own SDCs, which the hand-off rule copied unchanged until release 1.4.
+.PHONY: handoff-sdc-check handoff-sdc-fault
+handoff-sdc-check: $(HANDOFF_OUT)/$(DESIGN).v $(HANDOFF_OUT)/$(DESIGN)_func.sdc $(HANDOFF_OUT)/$(DESIGN)_shift.sdc
+	@status=0; for mode in func shift; do \
+	  CHECK_NETLIST=$(HANDOFF_OUT)/$(DESIGN).v CHECK_SDC=$(HANDOFF_OUT)/$(DESIGN)_$$mode.sdc \
+	    sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl 2>&1 | grep -E '^(pass|FAIL|Error|[0-9]+ failed)' \
+	    || status=1; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
+handoff-sdc-fault: $(HANDOFF_OUT)/$(DESIGN).v
+	mkdir -p build/faults
+	@for mode in func shift; do \
+	  CHECK_NETLIST=$(HANDOFF_OUT)/$(DESIGN).v CHECK_SDC=flow/$(DESIGN)_$$mode.sdc \
+	    sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > build/faults/handoff_sdc_$$mode.log 2>&1; \
+	  status=$$?; grep '^FAIL' build/faults/handoff_sdc_$$mode.log; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL  .*is propagated (is_propagated 0)' build/faults/handoff_sdc_$$mode.log)" = 2 ] \
+	    && [ "$$(grep -c '^FAIL' build/faults/handoff_sdc_$$mode.log)" = 2 ]; then \
+	    echo "check_handoff_sdc caught both ideal clocks of flow/$(DESIGN)_$$mode.sdc, and only those"; \
+	  else \
+	    echo "check_handoff_sdc missed an ideal clock of flow/$(DESIGN)_$$mode.sdc or failed for another reason"; exit 1; \
+	  fi; \
+	done
 
 # SIGN-OFF
 # Both revisions, side by side: the base revision's own checks and sign-off beside the ECO revision's
@@ -316,9 +342,10 @@ $(3)/$(DESIGN)_%.spef: $(2)/final.spef.%
 	mkdir -p $(3)
 	cp $$< $$@
 
-$(3)/$(DESIGN)_%.sdc: flow/$(DESIGN)_%.sdc
+# The chip reads the SDCs alone, so the copies propagate both clocks without the flow's condition.
+$(3)/$(DESIGN)_%.sdc: flow/$(DESIGN)_%.sdc scripts/handoff_sdc.py
 	mkdir -p $(3)
-	cp $$< $$@
+	python3 scripts/handoff_sdc.py $$< $(1) $$@
 endef
 
 $(eval $(call handoff_views,handoff,$(HANDOFF_SOURCE),$(HANDOFF_OUT)))
@@ -327,12 +354,15 @@ $(eval $(call handoff_views,handoff-eco,$(ECO_HANDOFF_SOURCE),$(ECO_HANDOFF_OUT)
 
 # ANTENNA AREAS OF THE ABSTRACT
 # The outline script runs on the rectangle abstract and port areas that the handoff rule has left in
-# its work folder, with the frozen outline of flow/settings.tcl.
+# its work folder, with the die and notch that the outline stage wrote.
+FLOORPLAN_OUTLINE := build/floorplan/outline.tcl
+ABSTRACT_OUTLINE_ARGS = --die 0 0 $$(awk '$$2 == "width" {w = $$3} $$2 == "height" {h = $$3} END {print w, h}' $(FLOORPLAN_OUTLINE)) \
+  --notch $$(awk '$$2 == "notch_x" {x = $$3} $$2 == "notch_y" {y = $$3} END {print x, y}' $(FLOORPLAN_OUTLINE))
 .PHONY: abstract-antenna-fault
 abstract-antenna-fault: $(HANDOFF_OUT)/$(DESIGN).lef
 	mkdir -p build/faults
 	$(PYTHON_EXE) tests/faults/lef_extra_pin.py $(HANDOFF_OUT)/work/$(DESIGN)_rectangle.lef build/faults/extra_pin.lef
-	if $(PYTHON_EXE) scripts/abstract_outline.py --die 0 0 2986.56 1992.06 --notch 1791.84 1096.2 \
+	if $(PYTHON_EXE) scripts/abstract_outline.py $(ABSTRACT_OUTLINE_ARGS) \
 	    --antenna $(HANDOFF_OUT)/work/$(DESIGN)_antenna.json --extents $(HANDOFF_OUT)/work/$(DESIGN)_extents.json \
 	    --header "extra PIN" build/faults/extra_pin.lef \
 	    build/faults/extra_pin_abstract.lef > build/faults/abstract_antenna.log 2>&1; then \
@@ -348,7 +378,7 @@ abstract-extent-fault: $(HANDOFF_OUT)/$(DESIGN).lef
 	$(PYTHON_EXE) -c 'import json, sys; extents = json.load(open(sys.argv[1])); \
 	  extents["layers"]["Metal1"][1] = -0.22; json.dump(extents, open(sys.argv[2], "w"))' \
 	  $(HANDOFF_OUT)/work/$(DESIGN)_extents.json build/faults/extents_past_edge.json
-	if $(PYTHON_EXE) scripts/abstract_outline.py --die 0 0 2986.56 1992.06 --notch 1791.84 1096.2 \
+	if $(PYTHON_EXE) scripts/abstract_outline.py $(ABSTRACT_OUTLINE_ARGS) \
 	    --antenna $(HANDOFF_OUT)/work/$(DESIGN)_antenna.json --extents build/faults/extents_past_edge.json \
 	    --header "Metal1 past the edge" $(HANDOFF_OUT)/work/$(DESIGN)_rectangle.lef \
 	    build/faults/extent_abstract.lef > build/faults/abstract_extent.log 2>&1; then \

@@ -124,8 +124,8 @@ eco-cones-fault: $(ECO_BUILD)/final.odb build/$(DESIGN)/final.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones
 
 # SIGN-OFF OF THE ECO REVISION
-# The scan test's and the outline check's failures don't keep sign-off from running: all are
-# reported, and any fails the target. It runs beside the base revision's sign-off (make signoff),
+# The scan test's, the outline check's and the hand-off SDC check's failures don't keep sign-off
+# from running: all are reported, and any fails the target. It runs beside the base revision's sign-off (make signoff),
 # so it takes the cores that that one leaves.
 ECO_SIGNOFF_CORES := 6
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TREE)/design.json \
@@ -135,5 +135,7 @@ eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TREE)/d
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory outline-check \
 	  OUTLINE_GDS=$(ECO_HANDOFF_OUT)/$(DESIGN).gds || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff-sdc-check \
+	  HANDOFF_OUT=$(ECO_HANDOFF_OUT) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --record -j $(ECO_SIGNOFF_CORES) || status=1; \
 	exit $$status

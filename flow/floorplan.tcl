@@ -3,6 +3,7 @@ source flow/views.tcl
 read_db build/synth/$design.odb
 read_sdc $sdc_file
 source build/floorplan/outline.tcl
+source flow/macro_plan.tcl
 
 proc to_dbu {value} {
   global units_per_um
@@ -87,35 +88,8 @@ lassign [master_size $tile_bank_master] bank_width bank_height
 lassign [master_size $input_buffer_master] input_width input_height
 lassign [master_size $output_buffer_master] output_width output_height
 
-# Heights in the west leg: four banks, two input buffers, a halo between macros that turn their
-# backs to each other, and three channels (A, B and the input channel) sharing the rest.
-set fixed_height [expr {4 * $bank_height + 2 * $input_height + 2 * $macro_halo}]
-set channel_space [expr {$core_y1 - $core_y0 - $fixed_height}]
-# Channel B gets the larger share: besides its own lanes' crossbar wiring it carries everything that
-# enters the west bank column's half of it from the spine, the input buffers' words among them, and
-# in R11 its mouth west of the spine was the only place that overflowed in global routing.
-# The shares are of the die's height, and channel A gives up the core margins, two rows. The input
-# channel overflowed by 103 at its west mouth in global routing when it gave them up (R31's first
-# build, 130.5 um against R30's 138.1), and a VSS rail found no via past bank 3's Metal5 straps
-# (PDN-0179) when every channel took a share of the core's height. With whole rows taken from one
-# channel, every macro of the west leg keeps its offset to the rows.
-set die_channel_space [expr {$height - $fixed_height}]
-set channel_b [expr {$die_channel_space * 0.44}]
-set input_channel [expr {$die_channel_space * 0.20}]
-set channel_a [expr {$channel_space - $channel_b - $input_channel}]
-set spine [expr {$notch_x - $core_x0 - 2 * $bank_width}]
-
-# Heights in the long leg: the four output buffers stand upright in a stack at the east end, as two
-# facing pairs around the horizontal channel of their drain path (buffers 0 and 1 for path 0 at the
-# top, 2 and 3 for path 1 at the bottom), back to back between the pairs. The channels carry the
-# buffers' pin wiring and capture registers; the drain logic has a column of its own west of the
-# stack, between the bank complex and the buffers. Turned buffers (R90 and R270) were tried first
-# and left no vertical routing over them, since their Metal4 supply pins then run across the
-# vertical tracks.
-set output_x [expr {$core_x1 - $output_width}]
-set drain_channel [expr {($notch_y - $core_y0 - 4 * $output_height - $macro_halo) / 2.0}]
-set logic_column [expr {$output_x - $notch_x - 2 * $macro_halo}]
-
+# The plan of flow/macro_plan.tcl, on which flow/outline.tcl measured the free area.
+set plan [plan_macros]
 set fit [open build/floorplan/fit.rpt w]
 set misses 0
 foreach {label value least} [list \
@@ -135,45 +109,12 @@ foreach {label value least} [list \
 close $fit
 if {$misses} { error "floorplan: $misses of the macro groups do not fit the outline (build/floorplan/fit.rpt)" }
 
-# Bank complex: two columns against the west edge and the notch line. In each column the first two
-# banks face channel A with their pins and the next two face channel B.
-set column_x [list $core_x0 [expr {$notch_x - $bank_width}]]
-set row_y [list $core_y0 \
-  [expr {$core_y0 + $bank_height + $channel_a}] \
-  [expr {$core_y0 + 2 * $bank_height + $channel_a + $macro_halo}] \
-  [expr {$core_y0 + 3 * $bank_height + $channel_a + $macro_halo + $channel_b}]]
-set row_orient {MX R0 MX R0}
-foreach bank $banks index {0 1 2 3 4 5 6 7} {
-  set column [expr {$index / 4}]
-  set row [expr {$index % 4}]
-  place $bank [lindex $column_x $column] [lindex $row_y $row] [lindex $row_orient $row]
+foreach group {banks inputs outputs} names [list $banks $inputs $outputs] {
+  foreach name $names box [dict get $plan $group] {
+    lassign $box x y x1 y1 orient
+    place $name $x $y $orient
+  }
 }
-
-# Input group: a 2x2 block above the bank complex, centred on the spine, pins facing its own channel,
-# which opens down the spine towards channel B.
-set input_bottom [expr {$core_y0 + 4 * $bank_height + $channel_a + $channel_b + 2 * $macro_halo}]
-set spine_centre [expr {($core_x0 + $notch_x) / 2.0}]
-set input_x [list [expr {$spine_centre - $spine / 2.0 - $input_width}] [expr {$spine_centre + $spine / 2.0}]]
-set input_y [list $input_bottom [expr {$core_y1 - $input_height}]]
-set input_orient {MX R0}
-foreach buffer $inputs index {0 1 2 3} {
-  place $buffer [lindex $input_x [expr {$index % 2}]] [lindex $input_y [expr {$index / 2}]] \
-    [lindex $input_orient [expr {$index / 2}]]
-}
-
-# Output buffers, from the south: buffer 3 with its pins up, buffer 2 with its pins down, then buffer
-# 1 with its pins up and buffer 0 with its pins down, so that buffer 3 stands on the south edge and
-# buffer 0 reaches the notch line.
-set output_y [list \
-  [expr {$core_y0 + 3 * $output_height + 2 * $drain_channel + $macro_halo}] \
-  [expr {$core_y0 + 2 * $output_height + $drain_channel + $macro_halo}] \
-  [expr {$core_y0 + $output_height + $drain_channel}] \
-  $core_y0]
-set output_orient {R0 MX R0 MX}
-foreach buffer $outputs index {0 1 2 3} {
-  place $buffer $output_x [lindex $output_y $index] [lindex $output_orient $index]
-}
-set drain_channel_y [list [expr {[lindex $output_y 1] + $output_height}] [expr {[lindex $output_y 3] + $output_height}]]
 
 # HALOS
 # Rows go under the macros and their halos, so no cell or filler can be placed there.

@@ -7,6 +7,8 @@ set_clock_uncertainty -setup 0.255 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.30 [get_clocks s_axis_aclk]
 set_clock_uncertainty -hold 0.05 [get_clocks s_axis_aclk]
+# The flow's stages time ideal clocks until the clock tree is built and set ::clock_tree_built from
+# then on. The hand-off copy of this file propagates both clocks without the condition.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

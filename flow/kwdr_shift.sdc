@@ -6,6 +6,8 @@ create_clock -name clk -period 20.0 [get_ports clk]
 create_clock -name s_axis_aclk -period 20.0 [get_ports s_axis_aclk]
 set_clock_uncertainty -setup 0.60 [get_clocks {clk s_axis_aclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk s_axis_aclk}]
+# The flow's stages time ideal clocks until the clock tree is built and set ::clock_tree_built from
+# then on. The hand-off copy of this file propagates both clocks without the condition.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

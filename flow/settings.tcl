@@ -50,14 +50,13 @@ set macro_halo 20.0
 set manufacturing_grid 0.005
 set row_height 3.78
 set site_width 0.48
-# The outline that flow/outline.tcl derives from release 1.3's synthesis with scan flops (cell area
-# 968,813 um2) at 46% of the free area inside the core. The floorplan takes these figures, and
-# outline.tcl reports whether they still equal the derived ones. Releases 1.2 and 1.3 had
-# 2986.56 x 1992.06 um with a 1194.72 x 895.86 um notch.
-set frozen_width 2969.28
-set frozen_height 1980.72
-set frozen_notch_width 1187.52
-set frozen_notch_height 892.08
+# The outline that flow/outline.tcl derives from the synthesis with scan flops (cell area 968,813
+# um2) at 46% of the free area that the floorplan's macros and halos leave in the core. The
+# floorplan takes these figures, and outline.tcl reports whether they still equal the derived ones.
+set frozen_width 2908.80
+set frozen_height 1942.92
+set frozen_notch_width 1163.52
+set frozen_notch_height 873.18
 # Tracks on the cells' grid, so that the router needs no off-grid access.
 set track_pitch_x 0.48
 set track_pitch_y 0.42

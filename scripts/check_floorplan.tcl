@@ -1,7 +1,7 @@
 source flow/settings.tcl
 read_db $::env(CHECK_DB)
-# CHECK_OUTLINE lets a failing demonstration give other sizing figures.
-if {[info exists ::env(CHECK_OUTLINE)]} { source $::env(CHECK_OUTLINE) } else { source build/floorplan/outline.tcl }
+source build/floorplan/outline.tcl
+source scripts/free_area.tcl
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
 set failures 0
@@ -61,11 +61,8 @@ foreach blockage [$block getBlockages] {
 check {$notch_blocked > 0} "notch blocked for placement"
 
 # UTILIZATION
-# The synthesized area must fill the free area inside the core to the target within a point
-# (specification, section Floorplan, Outline).
-set start [expr {$cell_area / $free_area}]
-check {abs($start - $target_utilization) <= 0.01} "starting utilization [format %.3f $start] of the free area, target $target_utilization +- 0.01"
-set outline_area [expr {$width * $height - $notch_width * $notch_height}]
+# The starting utilization is measured on the floorplan database by scripts/check_utilization.tcl.
+# Here the placed cells, buffers and ties among them, over the free area measured on this database.
 set cell_total 0.0
 set drain_cells 0.0
 foreach inst [$block getInsts] {
@@ -76,7 +73,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   if {[um $x] >= $notch_x && [um $y] < $notch_y} { set drain_cells [expr {$drain_cells + $area}] }
 }
-set placed [expr {$cell_total / ($outline_area - $macro_area - $halo_area)}]
+set placed [expr {$cell_total / [dict get [measured_free_area $macro_halo] free]}]
 check {$placed <= 0.55} "placed utilization [format %.3f $placed] of the free area, at most 0.55 after buffering"
 
 # MACROS
