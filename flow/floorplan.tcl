@@ -99,7 +99,7 @@ foreach {label value least} [list \
     "spine width" $spine [expr {2 * $macro_halo + 200}] \
     "drain channel height" $drain_channel [expr {2 * $macro_halo + 60}] \
     "drain logic column width" $logic_column 200 \
-    "west leg over input group" [expr {$notch_x - $core_x0 - 2 * $input_width - $spine}] [expr {2 * $macro_halo}]] {
+    "gap between input columns" [expr {$notch_x - $core_x0 - $bank_width - 2 * $input_width}] [expr {2 * $macro_halo}]] {
   set verdict [expr {$value >= $least ? "fits" : "DOES NOT FIT"}]
   if {$value < $least} { incr misses }
   set line [format "%-30s %9.2f um, least %9.2f um  %s" $label $value $least $verdict]

@@ -64,11 +64,12 @@ proc plan_macros {} {
     lappend banks [list $x $y [expr {$x + $bank_width}] [expr {$y + $bank_height}] [lindex $row_orient [expr {$index % 4}]]]
   }
 
-  # Input group: a 2x2 block above the bank complex, centred on the spine, pins facing its own
-  # channel, which opens down the spine towards channel B.
+  # Input group: two columns of two buffers above the bank complex, pins facing their own channel.
+  # The west column ends at the spine's west side, the east column stands against the notch line,
+  # so the channel opens in the middle into the spine towards channel B and no rows are left
+  # between the east buffers and the notch (R35: cells there crossed bank 7 and the east buffers).
   set input_bottom [expr {$core_y0 + 4 * $bank_height + $channel_a + $channel_b + 2 * $macro_halo}]
-  set spine_centre [expr {($core_x0 + $notch_x) / 2.0}]
-  set input_x [list [expr {$spine_centre - $spine / 2.0 - $input_width}] [expr {$spine_centre + $spine / 2.0}]]
+  set input_x [list [expr {$core_x0 + $bank_width - $input_width}] [expr {$notch_x - $input_width}]]
   set input_y [list $input_bottom [expr {$core_y1 - $input_height}]]
   set input_orient {MX R0}
   set inputs {}
