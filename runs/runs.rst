@@ -461,6 +461,16 @@ edges. Area is standard-cell area without macros.
      - power 129.37 mW; DRC and LVS pass; 0 router markers; 61 cells added, 0 moved; frozen passes
      - 1.235 cell area
      - `E9 <e09_eco_on_r34.rst>`_
+   * - R35
+     - 40b5745
+     - outline derived from the floorplan's free area (2,908.80 x 1,942.92 um, 46.0%); placement, trees, route stage's first global route; stopped there
+     - +0.027 (placement)
+     - 0
+     - 
+     - 2,755 (over bank 7 and the east input buffers)
+     - not run
+     - 
+     - `R35 <r35_derived_outline.rst>`_
 
 Pictures
 ========
