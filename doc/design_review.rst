@@ -108,10 +108,14 @@ with the testbench of the same change.
      - The outline was sized without macro halos, which leaves 1.29 mm2 free
        for 0.70 mm2 of cells, 54% utilization instead of 46%.
      - serious
-     - The derivation counts a 20 um halo ring per macro. The example
+     - The derivation counts the macros' 20 um halos. The example
        outline is 2.78 x 1.85 mm with a 1.11 x 0.83 mm notch.
      - outline script and floorplan check
-     - closed: 45.8% of the free area (R1)
+     - closed: the outline script measures the free area on the macro
+       plan that the floorplan builds (halos clipped to the core, overlaps
+       counted once), and the floorplan check measures it on the floorplan
+       database: 45.8% (R36). Whole halo rings per macro, as counted up to
+       R34, overstated the halos by 0.19 mm2 (R35's record)
    * - DR-8
      - Four output buffers stacked take 925 um of the 1.02 mm long leg with
        halos, and no room is left for two drain channels. Side by side they
@@ -129,8 +133,8 @@ with the testbench of the same change.
      - closed: the stack passes the grid check and has no overflow in the
        output region (R11, R12); the block routes in detail with no router
        marker (R17), and the routed GDS passes sign-off's DRC and LVS (R18).
-       Release 1.4's outline (R34) leaves two drain channels of 149.75 um
-       and a 361.60 um column (``build/floorplan/fit.rpt``), and the route
+       The current outline (R36) leaves two drain channels of 140.30 um
+       and a 337.60 um column (``build/floorplan/fit.rpt``), and the route
        stage's global routes overflow nowhere
    * - DR-9
      - All traffic between channels A and B crosses the spine on Metal2 and
@@ -172,9 +176,9 @@ with the testbench of the same change.
      - None beyond the taller outline of DR-7. The height sum is checked
        again when the outline is fixed.
      - outline script and floorplan check
-     - closed: channels A and B 242.9 um high (R1); at release 1.4's
-       outline (R34) channel A 236.87 um, channel B 298.74 um and the input
-       channel 135.79 um, each above its least figure in the fit report
+     - closed: channels A and B 242.9 um high (R1); at the current
+       outline (R36) channel A 223.26 um, channel B 282.11 um and the input
+       channel 128.23 um, each above its least figure in the fit report
    * - SR-1
      - With a 16-entry FIFO both pointers stand at 16 after two 8-beat
        configuration packets. A bus reset clears the write pointer to 0, the
@@ -360,12 +364,12 @@ with the testbench of the same change.
        output buffer, 294 per channel, need 118 um of channel at the
        derated track density, more than the 100 um of DR-8.
      - minor
-     - The channel is 149 um at the current outline. The width is to be
+     - The channel is 140 um at the current outline. The width is to be
        derived from the pin count whenever the outline changes. Since R11
        the channels are horizontal, 155 um tall, between upright buffers,
        and Metal5 over the buffers adds horizontal tracks beside them.
      - floorplan check, global route
-     - closed: 0 overflow in both drain channels (R11, R12; R34 at 149.75 um);
+     - closed: 0 overflow in both drain channels (R11, R12; R36 at 140.30 um);
        the floorplan checks the channel height against 100 um, not the pin
        count
    * - FR-5

@@ -738,22 +738,27 @@ and 45% of its height, which the statistics engine occupies. The L is
 1 - 0.40 x 0.45 = 0.82 of the rectangle. It is sized from the cell area A of
 the first synthesis with scan flops:
 
-* Free area is A / 0.46, the starting utilization.
-* A 20 um halo ring adds 40(w + h) + 1,600 um2 to a macro of w x h um, in all
-  0.569 mm2 for the 16 macros.
-* The L is the free area plus 2.124 mm2 of macros plus 0.569 mm2 of halos, and
-  the rectangle is the L / 0.82.
-* Since release 1.4 the free area is measured inside the core, which stands
-  1.44 um inside the die's west and east edges and 3.78 um inside its south
-  and north edges (section Outline from the first synthesis). The outline is
-  the smallest whose free area inside the core reaches A / 0.46, with the
+* A is the area of the standard cells of the scan netlist without synthesis
+  buffers. Tie cells are not counted: the floorplan's tie repair gives every
+  tied pin a tie cell of its own (10,508 cells and 76,263 um2, most of them on
+  SRAM pins), where synthesis has one.
+* The free area is the core less the macros and their 20 um halos: the core
+  is the L inside the core margins (1.44 um from the die's west and east
+  edges, 3.78 um from its south and north edges), and each macro takes its
+  box grown by the halo, clipped to the core. A halo beyond a core edge or in
+  the notch takes nothing, and halos that overlap (macros one halo apart)
+  count once.
+* The starting utilization is A over the free area, 46%.
+* The outline is the smallest whose free area, with the macros placed as the
+  floorplan places them in it (section Placement), reaches A / 0.46, with the
   width on the 0.48 um site grid, the height on the 3.78 um row grid, and the
   notch at the nearest site and row to 40% and 45%. ``flow/outline.tcl``
   derives it and reports whether the outline in ``flow/settings.tcl`` still
-  equals it.
+  equals it, and the floorplan check measures the starting utilization on
+  the floorplan database (section Outline from the first synthesis).
 
-With the planning estimate A = 0.70 mm2 (about 32,000 cells) the free area is
-1.522 mm2, the L 4.215 mm2 and the rectangle 5.140 mm2, which is 2.78 x
+With the planning estimate A = 0.70 mm2 (about 32,000 cells) and a whole halo
+ring counted for each macro, the rectangle was 5.140 mm2, which is 2.78 x
 1.85 mm. The notch is 1.11 x 0.83 mm, the long (south) leg is 1.02 mm tall and
 the west leg 1.67 mm wide. We use these figures below. The outline of the
 first synthesis replaces them (section Outline from the first synthesis).
@@ -772,9 +777,15 @@ complex to the output region and the south pins.
   column reads bank, channel A, bank, bank, channel B, bank from south to
   north. Four lanes sit in each channel, with the crossbar registers along the
   channels and the spine. Channel A opens east into the output region.
-* Input region, upper west leg. The input stage sits next to the west pins,
-  and the four input buffers form a 2x2 group whose pins face a channel that
-  opens toward channel B.
+* Input region, upper west leg. The input stage sits next to the west pins.
+  The four input buffers stand in two columns of two whose pins face a
+  channel between them: the west column ends at the spine's west side, and
+  the east column stands against the notch line, so that the channel opens
+  in the middle into the spine toward channel B and no rows are left
+  between the east buffers and the notch. Rows there, above bank 7, open
+  only to the input group; in R35 the placer put configuration cells in them
+  whose nets crossed bank 7 and the east buffers, and the global route
+  overflowed by 2,755 over those three macros.
 * Output region, east end of the long leg. The four output buffers stand
   upright in one stack against the core's east edge, as two facing pairs around a
   horizontal drain channel each: from the south, buffer 3 (pins up) on the
@@ -797,9 +808,9 @@ design review FR-2). The stack replaces it (R11): facing buffers share the
 halos inside their channel, buffers back to back share one halo, and the
 drain logic moves out of the channels into the column. At the outline of the
 first synthesis the long leg is 1,096 um tall, which leaves two channels of
-155 um (115 um of rows each) and a column of 370 um. At release 1.4's
-outline it is 1,088.64 um tall, with two channels of 149.75 um (109.75 um of
-rows each) and a column of 361.60 um. Upright, the buffers'
+155 um (115 um of rows each) and a column of 370 um. At the current outline
+it is 1,069.74 um tall, with two channels of 140.30 um (100.30 um of rows
+each) and a column of 337.60 um. Upright, the buffers'
 Metal2 signal pins face the channels on their own vertical tracks, Metal5
 crosses each buffer horizontally and the macro grid reaches the supply pins
 as on every other SRAM.
@@ -808,10 +819,10 @@ The west leg's height is shared between the input group and the bank complex
 (DR-12). The input group needs about 530 um (two buffer rows of 191 um, halos
 and its channel), and a bank column 879 um of macros and 160 um of halos.
 At a height of 1,851 um that leaves about 280 um for channels A and B
-together. The sum is checked again when the outline is fixed. At release
-1.4's height of 1,980.72 um channel A is 236.87 um, channel B 298.74 um and
-the input channel 135.79 um (``build/floorplan/fit.rpt``, at least 100, 100
-and 70 um). Four banks in a
+together. The sum is checked again when the outline is fixed. At the current
+height of 1,942.92 um channel A is 223.26 um, channel B 282.11 um and the
+input channel 128.23 um (``build/floorplan/fit.rpt``, at least 100, 100 and
+70 um). Four banks in a
 row need about 2.86 mm, more than the outline's width, so two rows of four
 banks in the long leg is not an alternative.
 
@@ -881,17 +892,14 @@ The pins are spread evenly over a window on each edge, on the routing tracks
 of their layer. The west window runs from 20 um below the input group
 (inside its halo) to 40 um short of the north-west corner, and the south
 window from 60 um east of the notch line (a halo and a 40 um keep-out) to the
-output stack's halo. At release 1.4's outline (``build/floorplan/floorplan.tcl``):
+output stack's halo. At the current outline (``build/floorplan/floorplan.tcl``):
 
 ======= ===== ========================= ====== ==========
 edge    pins  window, um                length step, um
 ======= ===== ========================= ====== ==========
-west    90    y = 1,438.47 to 1,940.72  502.25 5.46
-south   35    x = 1,841.76 to 2,163.36  321.60 9.12
+west    90    y = 1,408.23 to 1,902.92  494.69 5.46
+south   35    x = 1,805.28 to 2,102.88  297.60 8.16
 ======= ===== ========================= ====== ==========
-
-Release 1.3's windows were 504.52 and 328.80 um long, with the same west
-step and a south step of 9.36 um.
 
 
 Power grid
@@ -1115,75 +1123,50 @@ because the area-mapped netlist builds adders and selects from many small
 cells, and the area is over the plan's 0.70 mm2 because of those fixes. The
 planned size is therefore about 58,000 cells. Nothing was cut or added to meet
 the estimate, and the locked limit of 64,000 cells holds. The outline follows
-the current synthesis:
+the current synthesis (R36's floorplan stage, ``build/floorplan/outline.rpt``
+and the floorplan check):
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - R1
-     - R7
-     - R34 (release 1.4)
-   * - cell area A
-     - 815,852 um2
-     - 1,022,823 um2
-     - 968,813 um2
-   * - free area, A / 0.46
-     - 1,773,592 um2
-     - 2,223,527 um2
-     - 2,106,116 um2 (2,106,405 inside the core)
-   * - macros
-     - 2,124,490 um2
-     - 2,124,490 um2
-     - 2,124,490 um2
-   * - 20 um halo rings
-     - 568,691 um2
-     - 568,691 um2
-     - 568,691 um2
-   * - L
-     - 4,466,773 um2
-     - 4,916,709 um2
-     - 4,821,949 um2 (core margins included)
-   * - rectangle, L / 0.82
-     - 2,858.88 x 1,908.90 um
-     - 2,999.04 x 1,999.62 um
-     - 2,969.28 x 1,980.72 um (smallest outline, see above)
+     - R36
+   * - cell area A (scan flops, no synthesis buffers, no ties)
+     - 968,813 um2 in 53,754 cells
+   * - free area needed, A / 0.46
+     - 2,106,116 um2
+   * - rectangle
+     - 2,908.80 x 1,942.92 um
    * - notch (north-east)
-     - 1,143.36 x 858.06 um
-     - 1,199.52 x 899.64 um
-     - 1,187.52 x 892.08 um
-   * - long leg height
-     - 1,050.84 um
-     - 1,099.98 um
-     - 1,088.64 um
-   * - west leg width
-     - 1,715.52 um
-     - 1,799.52 um
-     - 1,781.76 um
+     - 1,163.52 x 873.18 um
+   * - die (the L)
+     - 5,651,566 um2 (4,635,603 um2)
+   * - core, inside the margins
+     - 4,613,689 um2
+   * - macros (2,124,490 um2) and their halos in the core
+     - 2,498,205 um2
+   * - free area
+     - 2,115,484 um2
+   * - starting utilization
+     - 45.8%
+   * - long leg height, west leg width
+     - 1,069.74 um, 1,745.28 um
 
 The west leg's height holds the input group and the bank complex with both
-channels above their minimum in all three, so the DR-12 check passes.
+channels above their minimum, so the DR-12 check passes.
 
-Releases 1.2 and 1.3 had an outline of 2,986.56 x 1,992.06 um with a
-1,194.72 x 895.86 um notch. Since R31 the core stands inside the die by 1.44 um (three
-sites) at the west and east edges and by one row, 3.78 um, at the south and
-north edges, and the macros stand on the core's edges. Up to R30 the core
-was the die, and the edge rows' rails, the cells' wells and implants and the
-TopMetal1 straps' vias reached up to 0.63 um past it. The margins cost two
-rows, which channel A gives up (248.5 to 241.0 um), so every macro of the
-west leg keeps its offset to the rows, and the input channel keeps its
-138.1 um. The free area is 2,163,430 um2 and the starting utilization 46.4%
-(R30: 2,185,923 um2 and 45.9%).
+The core stands inside the die by 1.44 um (three sites) at the west and east
+edges and by one row, 3.78 um, at the south and north edges, and the macros
+stand on the core's edges. Without the margins the edge rows' rails, the
+cells' wells and implants and the TopMetal1 straps' vias reach up to 0.63 um
+past the die (R30). The margins cost two rows, which channel A gives up, so
+every macro of the west leg keeps its offset to the rows.
 
-Release 1.3's clock gates (section Power) took the FIFO and output-queue
-entries' write multiplexers out of the netlist, and its cells filled 44.8%
-of release 1.2's free area (R32 and R33). Release 1.4 gives that area back
-to the chip. The outline is derived again from release 1.3's synthesis with
-scan flops (A = 968,813 um2), with the core margins counted, and is
-2,969.28 x 1,980.72 um with a 1,187.52 x 892.08 um notch (column R34 above).
-The die is 5,881,312 um2, within the goal of 5,900,000 um2, the free area
-inside the core 2,106,405 um2 and the starting utilization 46.0%. The
-floorplan check passes 46% +- 1 point and fails anything else.
+The die is within the goal of 5,900,000 um2. The floorplan check
+(``scripts/check_utilization.tcl``) measures the core, the notch, the macros'
+boxes and halos and the standard cells on the floorplan database itself,
+reads nothing of the outline script's figures, and passes 46% +- 1 point and
+fails anything else.
 
 
 ECO revision

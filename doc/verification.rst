@@ -353,20 +353,37 @@ past the south edge and passes only if it stops there.
 Floorplan check
 ===============
 
-``make check`` (scripts/check_floorplan.tcl, in CI on the placed database
-and in ``make own-checks``) holds the placed design to the floorplan
-targets: outline, core inset, notch blockages, starting and placed
-utilization, macro places and orientations, grid vias on every SRAM supply
-pin, pin sides and the output region's density. The starting utilization must
-lie within 46% +- 1 point of the free area inside the core. Release 1.3
-printed its 44.8% as WAIVED for the outline it then kept; release 1.4's
-outline is derived at 46% (specification, section Floorplan, Outline), the
-waiver is gone, and R34 reads 46.0%. ``make check-fault`` shows the check
-failing on a pin moved to the north edge, on sizing figures with a starting
-utilization of 44.5% and of 47.5% (the synthesized area in a copy of the
-outline figures, the placed database unchanged), and on an output buffer
-without grid vias; each case must fail on that line alone. It ran on R34's
-placed database in the main checkout (aa42fbf's flow) and runs in CI.
+``make check`` (in CI and in ``make own-checks``) runs two scripts.
+scripts/check_utilization.tcl measures the starting utilization on the
+floorplan database: the standard cells less tie cells over the free area
+that the database's core, notch, macro boxes and 20 um halos leave
+(specification, section Floorplan, Outline), within 46% +- 1 point. It reads
+none of the outline script's figures. scripts/check_floorplan.tcl holds the
+placed design to the floorplan targets: outline, core inset, notch
+blockages, placed utilization over the free area measured on the placed
+database, macro places and orientations, grid vias on every SRAM supply pin,
+pin sides and the output region's density.
+
+``make check-fault`` shows the checks failing on a pin moved to the north
+edge, on two floorplan databases that are off (die and core widened 300 um
+to the east with the notch moved along: 36.4%; unplaced buffers worth 4% of
+A added: 47.8%), and on an output buffer without grid vias; each case must
+fail on that line alone. The utilization check also fails on release 1.4's
+floorplan database, rebuilt from v1.4 at the outline 2,969.28 x 1,980.72 um:
+42.3% (R35's record). The demonstrations ran on R35's databases in the main
+checkout and run in CI.
+
+Hand-off SDCs
+=============
+
+The hand-off copies of both SDCs propagate both clocks without a condition
+(scripts/handoff_sdc.py). ``make handoff-sdc-check``, one of the own checks
+of each revision, reads each copy alone in OpenSTA with the hand-off netlist
+and the slow Liberty, with nothing of the flow loaded, and fails unless
+``clk`` and ``s_axis_aclk`` are defined and propagated. ``make
+handoff-sdc-fault`` reads the flow's own SDCs, which the hand-off rule copied
+unchanged up to release 1.4, and passes only if both clocks are reported
+ideal in each and nothing else fails.
 
 Hold and electrical limits after the antenna stage
 ==================================================
@@ -393,6 +410,21 @@ one beside the driver of each net, because a resize moved a base cell into
 a locked neighbour on E8a (``DPL-0033``, E8's record). The buffers-only
 path was tried on E8a's routed database in a scratch folder (four buffers,
 no miss after); on E8 it found nothing to repair.
+
+Since R36 the stage also repairs two things that the repair and antenna
+stages can leave, both on an unlocked database only. A gate on a failing
+setup path whose output edge is slower than 1 ns, after sizing has found no
+larger drive that helps, gets a ``sg13g2_buf_4`` beside it that takes all
+loads of its net (R36: the FIFO read multiplexer's ``sg13g2_a22oi_1``, which
+has no larger drive, drove ``head_word[4]`` 560 um away with 2.05 ns of slew,
+-0.130 ns after three repair passes). An SRAM input pin that
+``check_antennas`` still reports after the antenna stage gets a buffer beside
+it (R36: bank 6's ``A_ADDR[6]``, whose Metal3 ratio stayed at 335 against
+200 through six rounds of diodes that joined its net above Metal3). The
+timer has no parasitics for the new nets until the next pass extracts them,
+so passes follow until one leaves no slew, capacitance, hold or setup miss.
+The stage's diode rounds allow congestion in their incremental global
+routes: R36's first try stopped there with ``DRT-0352``.
 
 Not covered
 ===========

@@ -23,9 +23,12 @@ set_dont_use $dont_use_cells
 # diodes is only routed in detail. The timing repair that follows runs in a fresh session: after
 # these detailed routes, R15's hold repair in the same session crashed in the router (DRT-9419, an
 # instance missing from the router's own copy of the design).
+# Rounds follow until no net is left, at most six: R36 left one net after three (net16034, a
+# cumulative ratio of 335 against 200), and the electrical stage's own diode round on it was
+# refused as congested (DRT-0352).
 set diode sg13g2_antennanp
 set antenna_rounds 0
-while {[check_antennas -report_file build/antennas/antennas_before.rpt] && $antenna_rounds < 3} {
+while {[check_antennas -report_file build/antennas/antennas_before.rpt] && $antenna_rounds < 6} {
   repair_antennas $diode
   detailed_route -output_drc build/antennas/drc.rpt -verbose 1
   incr antenna_rounds

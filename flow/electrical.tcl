@@ -74,11 +74,89 @@ set hold_cells 0
 # A locked database keeps its cells, so the ECO's pass leaves them.
 set setup_failing [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]]
 set setup_resized 0
+set setup_buffers 0
+
+# A gate on a failing setup path that drives a long wire with a slow edge, where sizing found no
+# larger drive that helps, gets a buffer beside it that takes all loads of its net (R36: the FIFO
+# read multiplexer's sg13g2_a22oi_1, which has no larger drive, drove 158 fF over 560 um to
+# head_word[4] with 2.05 ns of slew, -0.130 ns). The timer has no parasitics for the two new nets
+# until the next pass extracts them, so that pass judges the buffer.
+proc buffer_for_setup {report_file min_slew} {
+  global block
+  set report [open $report_file w]
+  set done {}
+  set units [$block getDbUnitsPerMicron]
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set slew [get_property $pin slew_max]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {$slew < $min_slew || [dict exists $done [$inst getName]] || ![sizable $inst]} continue
+      dict set done [$inst getName] 1
+      set net [get_nets -of_objects $pin]
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      set index 0
+      while {[$block findInst setup_buffer_$index] ne "NULL"} { incr index }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name setup_buffer_$index -net_name setup_net_$index
+      puts $report [format "%-45s %-18s slew %.3f ns, %d loads: setup_buffer_%d beside it (%s)" \
+        [get_full_name $pin] [[$inst getMaster] getName] $slew [llength $loads] $index $endpoint]
+    }
+  }
+  puts $report "buffers added: [dict size $done]"
+  close $report
+  puts [exec cat $report_file]
+  return [dict size $done]
+}
+
+# SRAM input pins that the antenna stage's diodes left over the antenna limit: a diode that joins the
+# net only on a higher layer does not guard the pin's own lower wire (R36: bank 6's A_ADDR[6], a
+# cumulative Metal3 ratio of 335 against 200 after six rounds, one more diode each). A buffer beside
+# the pin takes the long wire's end, as for a slew miss at a macro pin.
+proc antenna_macro_pins {file} {
+  check_antennas -report_file $file
+  set channel [open $file]
+  set pins {}
+  set pin ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*Net:} $line]} { set pin "" }
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} { set pin $name }
+    if {[string match *VIOLATED* $line] && $pin ne ""} { lappend pins $pin }
+  }
+  close $channel
+  set found {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] ne "NULL" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+set antenna_pins [expr {$lock_cells ? {} : [antenna_macro_pins $out/antennas_start.rpt]}]
+set antenna_buffers 0
 
 set edited {}
-if {$misses_before || [dict size $hold_endpoints] || ($setup_failing && !$lock_cells)} {
+if {$misses_before || [dict size $hold_endpoints] || ($setup_failing && !$lock_cells) || [llength $antenna_pins]} {
   set before [snapshot]
   global_route -start_incremental
+  set units [$block getDbUnitsPerMicron]
+  foreach name $antenna_pins {
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    set box [$term getBBox]
+    set index 0
+    while {[$block findInst antenna_buffer_$index] ne "NULL"} { incr index }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
+      -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
+      -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+    puts "antenna: antenna_buffer_$index beside $name"
+    incr antenna_buffers
+  }
   if {$misses_before} {
     # On a locked database a larger drive can overlap a locked neighbour (E8a: wire17775 on
     # wire15996, DPL-0033), so the misses there get buffers only.
@@ -106,6 +184,7 @@ if {$misses_before || [dict size $hold_endpoints] || ($setup_failing && !$lock_c
   close $channel
   if {$setup_failing && !$lock_cells} {
     set setup_resized [llength [size_for_setup 10 $out/setup_sizing.rpt $dont_use_cells]]
+    set setup_buffers [buffer_for_setup $out/setup_buffers.rpt 1.0]
   }
 
   # NEW AND RESIZED CELLS
@@ -172,7 +251,11 @@ if {$misses_before || [dict size $hold_endpoints] || ($setup_failing && !$lock_c
   puts "rerouting $destroyed nets"
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
   detailed_route -output_drc $out/drc.rpt -verbose 1
-  # Diodes for the rerouted nets, in rounds as in the antenna stage.
+  # Diodes for the rerouted nets, in rounds as in the antenna stage. The diodes' incremental global
+  # routes allow congestion as the stage's own global route does: R36's first try marked them
+  # congested after an edit's global route had overflowed, and the detailed router then refused
+  # them (DRT-0352).
+  grt::set_allow_congestion 1
   set antenna_rounds 0
   while {[check_antennas -report_file $out/antennas_before.rpt] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp
@@ -206,6 +289,8 @@ puts $channel "pins repaired or within the margin before  $misses_before"
 puts $channel "hold endpoints within the margin before    [dict size $hold_endpoints]"
 puts $channel "setup endpoints failing before             $setup_failing"
 puts $channel "gates resized for setup                    $setup_resized"
+puts $channel "buffers added for setup                    $setup_buffers"
+puts $channel "buffers added beside SRAM antenna pins     $antenna_buffers"
 puts $channel "hold delay cells                           $hold_cells"
 puts $channel "cells resized or added                     [llength $edited]"
 puts $channel "antenna rounds                             $antenna_rounds"
@@ -227,9 +312,12 @@ if {[llength $edited]} {
   report_check_types -max_slew -max_capacitance -violators -digits 4 > $out/electrical_after.rpt
   set misses_after [llength [electrical_violators]]
   set hold_after [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1]]
-  puts "slew and capacitance misses after the stage: $misses_after; hold misses: $hold_after"
+  set setup_after [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]]
+  puts "slew and capacitance misses after the stage: $misses_after; hold misses: $hold_after; setup misses: $setup_after"
   set channel [open $out/electrical_stage.rpt a]
   puts $channel "misses after, on the stage's extraction    $misses_after"
   puts $channel "hold misses after, on the same             $hold_after"
+  # A locked database keeps its cells, so its setup misses are not the stage's to repair.
+  if {!$lock_cells} { puts $channel "setup misses after, on the same            $setup_after" }
   close $channel
 }

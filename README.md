@@ -14,6 +14,17 @@ suppression on the routed base.
 
 ## Targets and results
 
+**This commit is between releases.** Its flow derives the outline from the
+free area that the floorplan's macros and halos leave in the core (2,908.80 x
+1,942.92 um with a 1,163.52 x 873.18 um notch, 45.8% starting utilization
+measured on the floorplan database), places the east input buffers against
+the notch line, and hands the SDCs over with both clocks propagated. The
+base revision is being rebuilt in that outline (R35's and R36's records);
+no sign-off has run on it yet. Release 1.4's starting utilization, measured
+the same way, was 42.3%, not the 46.0% stated below. Everything below this
+paragraph is release 1.4 (tag `v1.4`, R34 and E9) and is not this commit's.
+
+
 Release 1.4 (tag `v1.4`) gives the chip back the area that release 1.3's
 clock gates freed. The outline is derived again from the netlist's cell area
 at 46% of the free area inside the core: 2,969.28 x 1,980.72 um with a
