@@ -69,10 +69,11 @@ build/antennas/$(DESIGN).odb: build/stamps/antennas
 
 # ELECTRICAL ECO
 # Slew and capacitance misses that the antenna stage's reroutes left, repaired on the routed
-# database and routed incrementally, with their diodes (flow/electrical.tcl). Every pass starts its
-# own global route instead of reading the repair stage's guides: on R36 the first pass's incremental
-# route over those guides ended congested, and the detailed router refused its diodes' routes
-# (DRT-0352). It runs at least twice, each pass on the last one's routes, because a repair's reroute can leave a miss of
+# database and routed incrementally, with their diodes (flow/electrical.tcl). The first pass follows
+# the repair stage's guides, so that its incremental global route sees every other net's wires:
+# without them R36's first pass rerouted 127 nets over an empty grid, and the detailed router's
+# detours left 37 slew misses up to 6.7 ns and a 0.66 pF hold-cell net (-1.403 ns). It runs at least
+# twice, each later pass on the last one's routes without guides, because a repair's reroute can leave a miss of
 # its own (R32: banks 4 and 5's B_ADDR[0] over their slew limit after the B_MEN repairs beside them;
 # R34: bank 4's A_MEN after the second pass's B_MEN buffers). Passes follow until one leaves no
 # slew, capacitance, hold or setup miss on its own extraction, at most ELECTRICAL_PASSES. What the last pass leaves is printed, and
@@ -82,7 +83,7 @@ electrical: build/electrical/$(DESIGN).odb
 build/electrical/$(DESIGN).odb: build/stamps/electrical
 	rm -rf build/electrical
 	mkdir -p build/electrical
-	ELECTRICAL_GUIDES= ELECTRICAL_OUT=build/electrical/pass1 NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit \
+	ELECTRICAL_OUT=build/electrical/pass1 NUM_CORES=$(ROUTE_CORES) openroad -no_init -exit \
 	  -log build/electrical/pass1.log flow/electrical.tcl
 	for pass in $$(seq 2 $(ELECTRICAL_PASSES)); do \
 	  ELECTRICAL_DB=build/electrical/pass$$((pass - 1))/$(DESIGN).odb ELECTRICAL_GUIDES= ELECTRICAL_OUT=build/electrical/pass$$pass \

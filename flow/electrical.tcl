@@ -251,14 +251,13 @@ if {$misses_before || [dict size $hold_endpoints] || ($setup_failing && !$lock_c
   puts "rerouting $destroyed nets"
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
   detailed_route -output_drc $out/drc.rpt -verbose 1
-  # Diodes for the rerouted nets, in rounds as in the antenna stage. The diodes' incremental global
-  # routes allow congestion as the stage's own global route does: R36's first try marked them
-  # congested after an edit's global route had overflowed, and the detailed router then refused
-  # them (DRT-0352).
-  grt::set_allow_congestion 1
+  # Diodes for the rerouted nets, in rounds as in the antenna stage. Their incremental global routes
+  # allow congestion, as the stage's own global route does: R36's pass ended its global route
+  # congested, repair_antennas then marked the diodes' guides congested, and the detailed router
+  # refused them (DRT-0352).
   set antenna_rounds 0
   while {[check_antennas -report_file $out/antennas_before.rpt] && $antenna_rounds < 3} {
-    repair_antennas sg13g2_antennanp
+    repair_antennas sg13g2_antennanp -allow_congestion
     detailed_route -output_drc $out/drc.rpt -verbose 1
     incr antenna_rounds
   }
