@@ -10,37 +10,43 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database of the base revision is R36's, built by make with the RTL of
+database of the base revision is R34's, built by make with the RTL of
 release 1.3 (the clock gates for power, specification section Power) and the
-flow of release 1.5. Release 1.5 derives the outline from the free area that
-the floorplan's macros and halos leave in the core, at 46% starting
-utilization, and hands the SDCs over with both clocks propagated. The final
-database of the ECO revision is E10's, the ECO on R36's database. The pin
-table and the views in views/ and views/eco/ are generated from them, and
-the sign-off runs of both revisions were made on them (runs/, R36's and
-E10's records).
+flow of release 1.4. Release 1.4 takes the outline that 46% starting
+utilization of the free area inside the core gives for release 1.3's
+netlist, and its tree stage delays the early gated clock trees to the mean
+arrival of the ungated ones. The final database of the ECO revision is E9's,
+the ECO on R34's database. The pin table and the views in views/ and
+views/eco/ are generated from them, and the sign-off runs of both revisions
+were made on them (runs/, R34's and E9's records).
 
-Release 1.5 keeps the function, the pins' edges and order, the port
-budgets, the constraints and the limits of release 1.4. What the chip sees
+The flow of this commit derives a smaller outline from the free area that
+the floorplan's macros and halos leave in the core (2,908.80 x 1,942.92 um
+with a 1,163.52 x 873.18 um notch, specification section Outline from the
+first synthesis). Its build has not reached a final database (runs/, R36's
+record), so the outline, pins, views and figures below are still release
+1.4's, and they change with the next release.
+
+Release 1.4 keeps the function, the pins' edges and order, the port
+budgets, the constraints and the limits of release 1.3. What the chip sees
 change is the outline and its notch, the pin positions, the number of
 supply straps, the clock insertion delays, the power and the IR drop, the
-pins' antenna areas, the views, and the SDCs, which now propagate both
-clocks.
+pins' antenna areas and the views themselves.
 
 
 Outline
 =======
 
-The die area is a rectangle of 2,908.80 x 1,942.92 um, and its north-east
-corner is a notch of 1,163.52 x 873.18 um that the statistics engine
+The die area is a rectangle of 2,969.28 x 1,980.72 um, and its north-east
+corner is a notch of 1,187.52 x 892.08 um that the statistics engine
 occupies. With the origin at the block's south-west corner, the notch spans
-x = 1,745.28 to 2,908.80 um and y = 1,069.74 to 1,942.92 um. The long
-(south) leg is therefore 1,069.74 um tall and the west leg 1,745.28 um
-wide, and the L covers 4.636 mm2 of the rectangle's 5.652 mm2. Release 1.4
-had 2,969.28 x 1,980.72 um with a 1,187.52 x 892.08 um notch; release 1.5
-gives the chip 229,746 um2 of the rectangle back (specification, section
-Outline from the first synthesis). The pins keep their edges, layers and
-order, and move with the smaller outline (pin table below).
+x = 1,781.76 to 2,969.28 um and y = 1,088.64 to 1,980.72 um. The long
+(south) leg is therefore 1,088.64 um tall and the west leg 1,781.76 um
+wide, and the L covers 4.822 mm2 of the rectangle's 5.881 mm2. Releases 1.2
+and 1.3 had 2,986.56 x 1,992.06 um with a 1,194.72 x 895.86 um notch;
+release 1.4 gives the chip 68,095 um2 of the rectangle back (specification,
+section Outline from the first synthesis). The pins keep their edges, layers
+and order, and move with the smaller outline (pin table below).
 
 The flow keeps the block's cells, wires and pins out of the notch:
 
@@ -227,9 +233,9 @@ We assume that the chip's TopMetal2 grid runs east-west over the block, with
 a ``VDD`` strap every 200 um from y = 50 um and a ``VSS`` strap 100 um above
 each ``VDD`` strap, and that the chip drops vias onto every block strap of the
 same net that it crosses. The block's IR-drop analysis feeds the grid only at
-those crossings: 326 points on ``VDD`` and 282 on ``VSS``
-(signoff/kwdr_power.toml, generated from R36's floorplan database by
-scripts/power_sources.tcl), against 330 and 310 on release 1.4's outline. A chip
+those crossings: 330 points on ``VDD`` and 310 on ``VSS``
+(signoff/kwdr_power.toml, generated from R34's floorplan database by
+scripts/power_sources.tcl), against 336 and 315 on R33's outline. A chip
 grid with a coarser pitch, or with straps that miss the block, needs the
 block's drop checked again.
 
@@ -312,7 +318,8 @@ flow/kwdr_shift.sdc (scan shift). The hand-off copies (``kwdr_func.sdc``,
 ``kwdr_shift.sdc``) are the same constraints with both clocks propagated
 without a condition, since the block is handed off with its clock trees
 built. The flow's own files propagate them only once its clock-tree stage
-has run.
+has run. Release 1.4's hand-off copies were the flow's files unchanged, so
+a chip that read them alone timed both clocks ideal.
 
 ============= =============== ========= ============= ============
 mode          clock           period    setup uncert. hold uncert.

@@ -369,9 +369,10 @@ edge, on two floorplan databases that are off (die and core widened 300 um
 to the east with the notch moved along: 36.4%; unplaced buffers worth 4% of
 A added: 47.8%), and on an output buffer without grid vias; each case must
 fail on that line alone. The utilization check also fails on release 1.4's
-floorplan database, rebuilt from v1.4 at the outline 2,969.28 x 1,980.72 um:
-42.3% (R35's record). The demonstrations ran on R35's databases in the main
-checkout and run in CI.
+floorplan database, rebuilt from v1.4's flow at the outline 2,969.28 x
+1,980.72 um: 42.3% (R35's record). The demonstrations ran on R35's and on
+R36's databases in the main checkout (on R36's: 0.364 and 0.476) and run in
+CI.
 
 Hand-off SDCs
 =============
@@ -384,6 +385,15 @@ and the slow Liberty, with nothing of the flow loaded, and fails unless
 handoff-sdc-fault`` reads the flow's own SDCs, which the hand-off rule copied
 unchanged up to release 1.4, and passes only if both clocks are reported
 ideal in each and nothing else fails.
+
+What ran so far: the check script on the synthesized netlist (R36's
+synthesis; no hand-off netlist of the derived outline exists yet) with
+release 1.4's delivered SDCs (tag v1.4's flow SDCs, which the hand-off rule
+copied unchanged): ``FAIL`` on ``clk`` and on ``s_axis_aclk`` in each mode
+(``is_propagated 0``), exit 1; with the copies that scripts/handoff_sdc.py
+writes from the current flow SDCs: pass on both clocks in each mode. ``make
+handoff-sdc-check`` and ``make handoff-sdc-fault`` on a hand-off netlist have
+not run.
 
 Hold and electrical limits after the antenna stage
 ==================================================

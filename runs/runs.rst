@@ -471,6 +471,16 @@ edges. Area is standard-cell area without macros.
      - not run
      - 
      - `R35 <r35_derived_outline.rst>`_
+   * - R36
+     - 3acc51a to c5ea564
+     - R35's outline with the east input column at the notch line; placement to the electrical stage; stopped there
+     - -0.130 (repair stage)
+     - -0.130
+     - met (repair stage)
+     - 0
+     - 0 router markers (route stage)
+     - 
+     - `R36 <r36_input_column.rst>`_
 
 Pictures
 ========

@@ -14,16 +14,38 @@ suppression on the routed base.
 
 ## Targets and results
 
-**This commit is between releases.** Its flow derives the outline from the
-free area that the floorplan's macros and halos leave in the core (2,908.80 x
-1,942.92 um with a 1,163.52 x 873.18 um notch, 45.8% starting utilization
-measured on the floorplan database), places the east input buffers against
-the notch line, and hands the SDCs over with both clocks propagated. The
-base revision is being rebuilt in that outline (R35's and R36's records);
-no sign-off has run on it yet. Release 1.4's starting utilization, measured
-the same way, was 42.3%, not the 46.0% stated below. Everything below this
-paragraph is release 1.4 (tag `v1.4`, R34 and E9) and is not this commit's.
+**This commit is between releases, and nothing in it is signed off beyond
+release 1.4.** Its flow derives the outline from the free area that the
+floorplan's macros and halos leave in the core, measured on the floorplan
+itself (2,908.80 x 1,942.92 um with a 1,163.52 x 873.18 um notch, 5,651,566
+um2 of die), places the east input buffers against the notch line, checks
+the starting utilization on the floorplan database (45.8%, own check,
+`make check`), and writes the hand-off SDCs with both clocks propagated
+(`make handoff-sdc-check`). Release 1.4's starting utilization, measured
+the same way, was 42.3%, not the 46.0% stated further down; and its
+hand-off SDCs left both clocks ideal for a chip that reads them alone.
 
+The base revision was rebuilt in the derived outline as R35 and R36
+(runs/). R35's global route overflowed over bank 7 and the east input
+buffers; R36 moved the east input column to the notch line and routed with
+no overflow and no router marker, but its repair stage left one setup miss
+(-0.130 ns) and its antenna stage one SRAM pin over the antenna limit, and
+the electrical stage that was extended to repair both has not converged:
+its incremental reroutes detour through a full spine and leave slew misses
+and -1.4 ns of setup. So there is no final database, GDS, view or sign-off
+run of the derived outline, and the ECO revision was not rebuilt on it.
+What is open:
+
+- Starting utilization 46% (requirements, outline): met by the flow's
+  floorplan (45.8%), but no layout of it has been closed.
+- The electrical stage's reroutes on R36's database (R36's record).
+- The hand-off SDC check and its failing demonstration have run on the
+  synthesized netlist only; `make handoff-sdc-check` and `make
+  handoff-sdc-fault` on a hand-off netlist have not run.
+- The starting utilization counts no tie cells: the floorplan's tie repair
+  adds 10,508 (76,263 um2), with which it would read 49.4%.
+- Every figure, view and table below is release 1.4's (tag `v1.4`, R34 and
+  E9), at release 1.4's outline.
 
 Release 1.4 (tag `v1.4`) gives the chip back the area that release 1.3's
 clock gates freed. The outline is derived again from the netlist's cell area
@@ -186,13 +208,13 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants for both revisions, the flow through placement, the floorplan check and its failing demonstrations (a pin on the north edge, starting utilization 44.5% and 47.5%, an output buffer without grid vias), `signoff run --early` on the placed database, scan stitching and the shift test through every chain with its failing demonstration |
+| `make ci` | the test command: model self-test, sign-off's lock, design, bench, coverage and mutants for both revisions, the flow through placement, the floorplan and starting-utilization checks and their failing demonstrations (a pin on the north edge, a floorplan database with the core widened and one with buffers added, an output buffer without grid vias), `signoff run --early` on the placed database, scan stitching and the shift test through every chain with its failing demonstration |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone when the content of its inputs changes |
 | `make stitch cts route post-route antennas electrical finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, antenna repair, the electrical stage on the routed database (slew, capacitance and hold), fill and final database, GDS, hand-off views in `build/handoff` |
 | `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database with the base's electrical stage on its routes (`make eco-electrical`), GDS, hand-off views in `build/handoff_eco` |
 | `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, `make eco-cones`, outline check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
 | `make eco-cones`, `make eco-cones-fault` | the ECO netlist's unchanged cones against the base revision's final netlist, and its failing demonstration |
-| `make own-checks`, `make own-faults` | floorplan and utilization check, four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, port registers within 0.5 ns of their clock's mean, skew and slew of each tree, SRAM lead), outline check of the GDS (notch and die edges), and their failing demonstrations, with the abstract's pin antenna areas and layer extents |
+| `make own-checks`, `make own-faults` | floorplan and utilization checks, hand-off SDCs read alone (both clocks propagated), four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, port registers within 0.5 ns of their clock's mean, skew and slew of each tree, SRAM lead), outline check of the GDS (notch and die edges), and their failing demonstrations, with the abstract's pin antenna areas and layer extents |
 | `make hand-mutants`, `make hand-mutants-fault` | the hand-built mutants of the ECO change, the clock-gate enables and the control survivors, each run through the bench, and the scripts' failing demonstration |
 | `make image-final`, `make image-eco` | the pictures in `runs/`: the block, its routing, and the drain region before and after the ECO |
 | `make pin-table RUN=...` | the pin table of the integration notes from the final database |
