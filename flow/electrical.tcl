@@ -220,13 +220,17 @@ if {$misses_before || [dict size $hold_endpoints] || ($setup_failing && !$lock_c
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fillers }
   }
   if {$fillers} { remove_fillers }
+  # Every cell that was there before and keeps its master is locked as well, so that only new and
+  # resized cells move and only their nets are rerouted. R36's first pass let legalization move the
+  # new cells' neighbours: 127 nets were rerouted, the incremental global route ended congested, and
+  # the detailed router's detours left 37 slew misses and -1.46 ns of setup; with the neighbours
+  # locked, 26 nets were rerouted and setup and hold were met.
   set statuses {}
-  if {$lock_cells} {
-    foreach inst [$block getInsts] {
-      if {![dict exists $before [$inst getName]]} continue
-      dict set statuses $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    if {!$lock_cells && [lindex [dict get $before [$inst getName]] 2] ne [[$inst getMaster] getName]} continue
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
   detailed_placement
   dict for {inst status} $statuses { $inst setPlacementStatus $status }
