@@ -391,9 +391,11 @@ synthesis; no hand-off netlist of the derived outline exists yet) with
 release 1.4's delivered SDCs (tag v1.4's flow SDCs, which the hand-off rule
 copied unchanged): ``FAIL`` on ``clk`` and on ``s_axis_aclk`` in each mode
 (``is_propagated 0``), exit 1; with the copies that scripts/handoff_sdc.py
-writes from the current flow SDCs: pass on both clocks in each mode. ``make
-handoff-sdc-check`` and ``make handoff-sdc-fault`` on a hand-off netlist have
-not run.
+writes from the current flow SDCs: pass on both clocks in each mode. On
+R36's hand-off views (R36's record), ``make handoff-sdc-check`` passed for
+both copies and ``make handoff-sdc-fault`` reported both clocks ideal in
+each of the flow's SDCs and nothing else. The ECO revision's copies were not
+built.
 
 Hold and electrical limits after the antenna stage
 ==================================================

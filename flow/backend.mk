@@ -262,31 +262,6 @@ own-checks: build/$(DESIGN)/final.odb
 own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault clock-report-late-fault outline-check-fault \
   abstract-antenna-fault abstract-extent-fault handoff-sdc-fault
 
-# HAND-OFF SDCS
-# Each hand-off SDC alone with the hand-off netlist must propagate both clocks. The failing
-# demonstration reads the flow's own SDCs, which the hand-off rule copied unchanged until release 1.4.
-.PHONY: handoff-sdc-check handoff-sdc-fault
-handoff-sdc-check: $(HANDOFF_OUT)/$(DESIGN).v $(HANDOFF_OUT)/$(DESIGN)_func.sdc $(HANDOFF_OUT)/$(DESIGN)_shift.sdc
-	@status=0; for mode in func shift; do \
-	  CHECK_NETLIST=$(HANDOFF_OUT)/$(DESIGN).v CHECK_SDC=$(HANDOFF_OUT)/$(DESIGN)_$$mode.sdc \
-	    sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl 2>&1 | grep -E '^(pass|FAIL|Error|[0-9]+ failed)' \
-	    || status=1; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	done; exit $$status
-handoff-sdc-fault: $(HANDOFF_OUT)/$(DESIGN).v
-	mkdir -p build/faults
-	@for mode in func shift; do \
-	  CHECK_NETLIST=$(HANDOFF_OUT)/$(DESIGN).v CHECK_SDC=flow/$(DESIGN)_$$mode.sdc \
-	    sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > build/faults/handoff_sdc_$$mode.log 2>&1; \
-	  status=$$?; grep '^FAIL' build/faults/handoff_sdc_$$mode.log; \
-	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL  .*is propagated (is_propagated 0)' build/faults/handoff_sdc_$$mode.log)" = 2 ] \
-	    && [ "$$(grep -c '^FAIL' build/faults/handoff_sdc_$$mode.log)" = 2 ]; then \
-	    echo "check_handoff_sdc caught both ideal clocks of flow/$(DESIGN)_$$mode.sdc, and only those"; \
-	  else \
-	    echo "check_handoff_sdc missed an ideal clock of flow/$(DESIGN)_$$mode.sdc or failed for another reason"; exit 1; \
-	  fi; \
-	done
-
 # SIGN-OFF
 # Both revisions, side by side: the base revision's own checks and sign-off beside the ECO revision's
 # stages, scan test and sign-off. Two jobs share the machine, so each sign-off run takes part of
@@ -354,6 +329,31 @@ endef
 $(eval $(call handoff_views,handoff,$(HANDOFF_SOURCE),$(HANDOFF_OUT)))
 # The ECO flow writes build/eco. Without it, handoff-eco stops for want of the database.
 $(eval $(call handoff_views,handoff-eco,$(ECO_HANDOFF_SOURCE),$(ECO_HANDOFF_OUT)))
+
+# HAND-OFF SDCS
+# Each hand-off SDC alone with the hand-off netlist must propagate both clocks. The failing
+# demonstration reads the flow's own SDCs, which the hand-off rule copied unchanged until release 1.4.
+.PHONY: handoff-sdc-check handoff-sdc-fault
+handoff-sdc-check: $(HANDOFF_OUT)/$(DESIGN).v $(HANDOFF_OUT)/$(DESIGN)_func.sdc $(HANDOFF_OUT)/$(DESIGN)_shift.sdc
+	@status=0; for mode in func shift; do \
+	  CHECK_NETLIST=$(HANDOFF_OUT)/$(DESIGN).v CHECK_SDC=$(HANDOFF_OUT)/$(DESIGN)_$$mode.sdc \
+	    sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl 2>&1 | grep -E '^(pass|FAIL|Error|[0-9]+ failed)' \
+	    || status=1; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
+handoff-sdc-fault: $(HANDOFF_OUT)/$(DESIGN).v
+	mkdir -p build/faults
+	@for mode in func shift; do \
+	  CHECK_NETLIST=$(HANDOFF_OUT)/$(DESIGN).v CHECK_SDC=flow/$(DESIGN)_$$mode.sdc \
+	    sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > build/faults/handoff_sdc_$$mode.log 2>&1; \
+	  status=$$?; grep '^FAIL' build/faults/handoff_sdc_$$mode.log; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL  .*is propagated (is_propagated 0)' build/faults/handoff_sdc_$$mode.log)" = 2 ] \
+	    && [ "$$(grep -c '^FAIL' build/faults/handoff_sdc_$$mode.log)" = 2 ]; then \
+	    echo "check_handoff_sdc caught both ideal clocks of flow/$(DESIGN)_$$mode.sdc, and only those"; \
+	  else \
+	    echo "check_handoff_sdc missed an ideal clock of flow/$(DESIGN)_$$mode.sdc or failed for another reason"; exit 1; \
+	  fi; \
+	done
 
 # ANTENNA AREAS OF THE ABSTRACT
 # The outline script runs on the rectangle abstract and port areas that the handoff rule has left in

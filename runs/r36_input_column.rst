@@ -4,9 +4,10 @@ R36 Derived outline, east input column at the notch
 
 R36 builds the base revision in the outline that R35 derived (2,908.80 x
 1,942.92 um, notch 1,163.52 x 873.18 um), with the east column of input
-buffers against the notch line (3acc51a, R35's record). It reached the
-electrical stage; no final database and no sign-off came of it in this
-session. This record says how far it came and what stopped it.
+buffers against the notch line (3acc51a, R35's record). It reached a final
+database, GDS and hand-off views at 9a1cef7's flow with two slew misses
+left, and was not signed off. This record says how far it came and what is
+left.
 
 Floorplan and placement
 =======================
@@ -92,6 +93,75 @@ The worst path of the second try runs from lane 5 into bank 3's
 its driver at (849, 684) um came out at 0.662 pF, several times the
 straight distance, and the other misses lie on nets in the spine between
 the bank columns (x = 850 to 910 um, y = 580 to 690 um). The rerouted nets
-take long detours where the spine is full; the cause of the congestion was
-not found in this session. The stage's passes do not converge on this
-database, so no final database was built.
+take long detours where the spine is full.
+
+A global route of the antenna stage's database over the repair stage's
+guides, with no edit, ended without congestion. The edits' legalization had
+moved the new cells' neighbours, whose nets (the scan enable's fanout
+buffers among them) were rerouted with the new ones. A scratch run of the
+same pass with every unchanged cell locked during legalization rerouted 26
+nets, still with ``GRT-0115``, and met setup and hold at both corners on
+its own extraction, with two slew misses left. The stage now locks every
+cell that keeps its master (9a1cef7). Its first pass on R36 then gave the
+same: setup and hold met, two slew misses, the worst 5.0 ns at the input of
+the hold cell ``electrical_hold_14``, for the next pass.
+
+Its second pass found no larger drive for ``_137753_`` (``sg13g2_nand2_1``),
+which drives that hold cell, and changed nothing, so the stage ended after
+two passes with the two misses, and the finish stage wrote the final
+database and the GDS (``runs/r36_layout.png``, ``make image-final``'s
+picture of it):
+
+.. image:: r36_layout.png
+
+Partial sign-off
+================
+
+``signoff run signoff/kwdr.toml --only slack,clocks,electrical,antenna,routing
+-j 6`` in its own output folder, on R36's final database::
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   9 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst electrical_hold_1421556/A 4.618 ns (at most 2.507), _137753_/Y 4.507 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _137753_/Y 482 fF (at most 300)
+   PASS  slack        39 of 39 items passed
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/slow_1p08V_125C/clk: 0.50994 ns (at most 0.5), u_drain.u_skid.out_data[30]$_DFFE_PN0P_/CLK at 3.96, mean 3.45; 4 of 71 port registers over
+         fail slew/func/typ_1p20V_25C: 169.65 ps (at most 150), u_reset.core_out_enable$_DFF_PN0_/CLK; 1 of 8912 pins over
+   PASS  routing      6 of 6 items passed
+   figures: wire_length_um=5.5032e+06 period_ns=8.474 setup_slack_ns=0.077391 hold_slack_ns=0.02041
+
+(The electrical and clock items are cut to one line each per failing
+kind; the shift-mode and other-corner lines name the same pins.) Setup
++0.077 ns and hold +0.020 ns are met at every corner and mode. Three
+items fail:
+
+* The hold cell ``electrical_hold_14`` in front of bank 6's
+  ``write_word[7]`` (0.010 ns of hold slack before it, inside the stage's
+  0.02 ns margin) stands far enough from its driver that the driver's net
+  came out at 482 fF; a ``sg13g2_nand2_1`` with no larger drive that
+  clears it.
+* ``clk`` port skew 0.510 ns against 0.5: ``u_drain.u_skid.out_data[30]``
+  at 3.96 ns against the mean of all ``clk`` registers, 3.45 ns. The flow's
+  port-register balance measures against the port registers' own mean (the
+  weakness listed since R34).
+* A clock pin slew of 169.65 ps at the typical corner on
+  ``u_reset.core_out_enable``.
+
+None of these was worked on further in this session.
+
+Hand-off SDCs
+=============
+
+``make handoff`` wrote the views from R36's final database into
+``build/handoff`` (not committed: release 1.4's stay in views/).
+``make handoff-sdc-check`` on them: both clocks defined and propagated in
+``kwdr_func.sdc`` and ``kwdr_shift.sdc`` (0 failed each). ``make
+handoff-sdc-fault``: the flow's own SDCs read alone with R36's hand-off
+netlist report ``clk`` and ``s_axis_aclk`` ideal in each mode, and only
+those, as release 1.4's copies did. The same target with ``HANDOFF_OUT``
+pointing at a folder holding the flow's SDCs under the hand-off names
+failed with exit 2. Before the commit of this record the two targets
+named an empty folder (``/kwdr.v``), since flow/backend.mk defined them
+ahead of ``HANDOFF_OUT``; they now follow it.
+

@@ -472,13 +472,13 @@ edges. Area is standard-cell area without macros.
      - 
      - `R35 <r35_derived_outline.rst>`_
    * - R36
-     - 3acc51a to c5ea564
-     - R35's outline with the east input column at the notch line; placement to the electrical stage; stopped there
-     - -0.130 (repair stage)
-     - -0.130
-     - met (repair stage)
+     - 3acc51a to 9a1cef7
+     - R35's outline with the east input column at the notch line; final database, GDS and hand-off views; partial sign-off (slack, antenna, routing pass; electrical and clocks fail)
+     - +0.077 (sign-off)
      - 0
-     - 0 router markers (route stage)
+     - +0.020 (sign-off)
+     - 0
+     - 0 router markers; DRC not run
      - 
      - `R36 <r36_input_column.rst>`_
 

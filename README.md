@@ -27,25 +27,40 @@ hand-off SDCs left both clocks ideal for a chip that reads them alone.
 
 The base revision was rebuilt in the derived outline as R35 and R36
 (runs/). R35's global route overflowed over bank 7 and the east input
-buffers; R36 moved the east input column to the notch line and routed with
-no overflow and no router marker, but its repair stage left one setup miss
-(-0.130 ns) and its antenna stage one SRAM pin over the antenna limit, and
-the electrical stage that was extended to repair both has not converged:
-its incremental reroutes detour through a full spine and leave slew misses
-and -1.4 ns of setup. So there is no final database, GDS, view or sign-off
-run of the derived outline, and the ECO revision was not rebuilt on it.
-What is open:
+buffers. R36 moved the east input column to the notch line, routed with no
+overflow and no router marker, and reached a final database, GDS and
+hand-off views (flow at 9a1cef7; the electrical stage now buffers a weak
+gate on a failing setup path and an SRAM pin left over the antenna limit,
+and locks unchanged cells while it legalizes). A partial sign-off on it
+(`signoff run signoff/kwdr.toml --only slack,clocks,electrical,antenna,routing`,
+R36's record) passed `slack` (setup +0.077 ns, hold +0.020 ns), `antenna`
+and `routing`, and failed `electrical` (one hold cell's input net: 4.6 ns
+of slew, 482 fF) and `clocks` (`clk` port skew 0.510 ns against 0.5, and
+one clock pin at 169.65 ps at the typical corner). What is open:
 
-- Starting utilization 46% (requirements, outline): met by the flow's
-  floorplan (45.8%), but no layout of it has been closed.
-- The electrical stage's reroutes on R36's database (R36's record).
-- The hand-off SDC check and its failing demonstration have run on the
-  synthesized netlist only; `make handoff-sdc-check` and `make
-  handoff-sdc-fault` on a hand-off netlist have not run.
+- Sign-off of the derived outline: the base revision fails `electrical`
+  and `clocks` (above); DRC, LVS, power, IR and the other checks were not
+  run on it. The ECO revision was not rebuilt on it.
+- views/ and views/eco/ stay release 1.4's, since no layout of the derived
+  outline is signed off; R36's views were built but not committed.
+- The flow's port-register balance measures against the port registers'
+  own mean, not sign-off's mean of all registers; R36's port skew fails by
+  10 ps on that.
 - The starting utilization counts no tie cells: the floorplan's tie repair
   adds 10,508 (76,263 um2), with which it would read 49.4%.
 - Every figure, view and table below is release 1.4's (tag `v1.4`, R34 and
   E9), at release 1.4's outline.
+
+Closed in this commit: the outline derivation and the starting-utilization
+check on the floorplan database with its failing demonstrations in CI; the
+hand-off SDCs with both clocks propagated, checked alone with R36's
+hand-off netlist (`make handoff-sdc-check`, and `make handoff-sdc-fault` on
+the flow's own SDCs); the interface document's reset latency row, pass
+numbering, configuration beats in the bus-reset window, clock ratios and
+stopped clocks. CI (`.ci/run` in a clone, empty `HOME`) passed at 80175b7
+(12 passed, 0 failed, 920 s of steps); the commits since change the
+electrical stage, the hand-off SDC targets and the documents, none of which
+CI runs.
 
 Release 1.4 (tag `v1.4`) gives the chip back the area that release 1.3's
 clock gates freed. The outline is derived again from the netlist's cell area
