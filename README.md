@@ -58,9 +58,8 @@ hand-off netlist (`make handoff-sdc-check`, and `make handoff-sdc-fault` on
 the flow's own SDCs); the interface document's reset latency row, pass
 numbering, configuration beats in the bus-reset window, clock ratios and
 stopped clocks. CI (`.ci/run` in a clone, empty `HOME`) passed at 80175b7
-(12 passed, 0 failed, 920 s of steps); the commits since change the
-electrical stage, the hand-off SDC targets and the documents, none of which
-CI runs.
+(12 passed, 0 failed, 920 s of steps) and at b89b966 (12 passed, 0 failed,
+858 s); this commit changes only this paragraph.
 
 Release 1.4 (tag `v1.4`) gives the chip back the area that release 1.3's
 clock gates freed. The outline is derived again from the netlist's cell area
