@@ -979,8 +979,12 @@ Every clock-gate enable is formed from registers on the gate's own clock
 through at most a small decode, and none depends on an input port or on the
 other clock domain. The ``s_axis_aclk``
 tree stays in the input region. Port budgets count from the mean clock
-arrival at the port registers, and a port register more than 350 ps from that
-mean is moved to a leaf near it when the tree is built.
+arrival of all registers of the clock (clock gates and SRAMs aside), and a
+port register more than 350 ps from that mean is moved to a leaf near it
+when the tree is built. On the extracted routes a leaf whose port registers
+come more than 350 ps after the mean takes its input from higher up its own
+branch, and a register still more than 350 ps off is moved to a leaf or a
+trunk net near the mean.
 
 In scan shift every clock gate is open, so a shift from one gate's tree into
 another holds only by the two trees' latencies. The chains keep the flops of

@@ -438,6 +438,16 @@ so passes follow until one leaves no slew, capacitance, hold or setup miss.
 The stage's diode rounds allow congestion in their incremental global
 routes: R36's first try stopped there with ``DRT-0352``.
 
+Since R37 a slew or capacitance miss that no larger drive of its driver
+clears, on a net that is not a clock's, gets a ``sg13g2_buf_8`` beside the
+driver that takes all loads of its net, on an unlocked database as on a
+locked one, in the repair and electrical stages alike
+(``size_for_electrical`` in flow/setup_sizing.tcl). R36's sign-off found
+such a miss that the stage had left: a ``sg13g2_nand2_1`` drove the hold
+delay cell that the stage itself had put in front of bank 6's
+``write_word[7]``, 482 fF with 4.6 ns of slew at the slow corner, and the
+stage's second pass found no larger NAND that cleared it.
+
 Not covered
 ===========
 

@@ -1,6 +1,6 @@
 # PORT REGISTERS ON TRUNK NETS
 # The repair stage's second step for a register on a port path whose clock stays more than 350 ps
-# off the port registers' mean after balance_port_registers (flow/port_clocks.tcl) found no leaf for
+# off the mean of all its clock's registers after balance_port_registers (flow/port_clocks.tcl) found no leaf for
 # it. The tree stage's split buffers (split_tree_nets in flow/procs.tcl) put two more stages on some
 # branches: R24's tree clocked u_input.u_fifo.entry[0][11] and s_axis_tready through clksplit_13 and
 # clksplit_1 at 1.73 ns against a mean of 1.29 ns, with no leaf near the mean within 1 mm. A trunk
@@ -60,8 +60,8 @@ proc balance_port_registers_on_trunks {report_file} {
       if {$time ne ""} { dict set times $pin $time }
     }
     if {![dict size $times]} continue
-    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times])}]
-    puts $report [format "%-12s port registers %d, mean slow arrival %.3f ns" $clock [dict size $times] $mean]
+    set mean [register_mean $clock]
+    puts $report [format "%-12s port registers %d; all registers' mean slow arrival %.3f ns" $clock [dict size $times] $mean]
     set trunks ""
     dict for {pin time} $times {
       if {abs($time - $mean) <= $window} continue

@@ -51,8 +51,12 @@ set touched_nets {}
 global_route -start_incremental
 
 # PORT-REGISTER CLOCKS
-# The tree stage balances the port registers' clocks on placement parasitics. Any register that the
-# extracted routes still put more than 350 ps off the mean is moved here, with the same rules.
+# The tree stage balances the port registers' clocks on placement parasitics. A leaf whose port
+# registers the extracted routes put more than 350 ps after the mean takes its input from higher up
+# its branch (lift_port_leaves in flow/port_clocks.tcl), and then any single register still more
+# than 350 ps off the mean is moved, with the tree stage's rules.
+lappend touched_nets {*}[lift_port_leaves $repair_out/port_leaves.rpt]
+find_timing_paths -path_delay min_max -group_path_count 1
 lappend touched_nets {*}[balance_port_registers $repair_out/port_clocks.rpt]
 # A register that no leaf near the mean can take goes to a trunk net above its branch.
 lappend touched_nets {*}[balance_port_registers_on_trunks $repair_out/port_trunks.rpt]

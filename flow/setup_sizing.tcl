@@ -230,10 +230,14 @@ proc size_for_electrical {report_file dont_use {margin 0.0} {resize 1}} {
           -buffer_name electrical_buffer_$index -net_name electrical_net_$index
         puts $report [format "  %-60s %s: no larger drive clears it; electrical_buffer_%d beside the pin" $pin $original $index]
         dict set resized electrical_buffer_$index sg13g2_buf_4
-      } elseif {!$resize && ([dict exists $resized "driver [$inst getName]"] || [dict exists $resized "pin $pin"])} {
+      } elseif {[dict exists $resized "driver [$inst getName]"] || [dict exists $resized "pin $pin"]} {
         puts $report [format "  %-60s %s: its net has a buffer already" $pin $original]
-      } elseif {!$resize} {
-        # A driver that may not grow drives a buffer beside it, which takes the net's loads.
+      } elseif {[sta::is_clock [get_pins $pin]]} {
+        puts $report [format "  %-60s %s: no larger drive clears it; a clock net, left" $pin $original]
+      } else {
+        # A driver that may not grow, or whose larger drives do not clear the pin, drives a buffer
+        # beside it, which takes the net's loads (R36: a sg13g2_nand2_1 left with 482 fF and 4.6 ns
+        # of slew to a hold delay cell, which no larger NAND cleared).
         dict set resized "driver [$inst getName]" {}
         set net [get_nets -of_objects [get_pins $pin]]
         set loads [get_pins -of_objects $net -filter "direction==input"]
@@ -245,10 +249,9 @@ proc size_for_electrical {report_file dont_use {margin 0.0} {resize 1}} {
         insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
           -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
           -buffer_name electrical_buffer_$index -net_name electrical_net_$index
-        puts $report [format "  %-60s %s: not resized on a locked database; a sg13g2_buf_8 beside the driver takes its %d loads" $pin $original [llength $loads]]
+        puts $report [format "  %-60s %s: %s; a sg13g2_buf_8 beside the driver takes its %d loads" $pin $original \
+          [expr {$resize ? "no larger drive clears it" : "not resized on a locked database"}] [llength $loads]]
         dict set resized electrical_buffer_$index sg13g2_buf_8
-      } else {
-        puts $report [format "  %-60s %s: no larger drive clears it" $pin $original]
       }
     } else {
       puts $report [format "  %-60s %s -> %s (%s)" $pin $original $chosen [$inst getName]]
