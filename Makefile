@@ -119,7 +119,7 @@ image-final: build/$(DESIGN)/final.odb
 	  -rd routing_file=$(CURDIR)/build/$(DESIGN)/final_routing.png -rd routing_width=2400 -rd routing_height=1600
 
 # Drain region before and after the ECO, its new cells marked in black in the second picture.
-ECO_WINDOW := 1303.3,241.9,2919.3,903.4
+ECO_WINDOW := 1356.0,90.7,2841.1,899.6
 image-eco: build/$(DESIGN)/final.def build/eco/final.def
 	awk '/^new cells *$$/ {section = 1; next} section && /^  / && NF {print $$1; count++; next} section {exit} END {exit !count}' \
 	  build/eco/edit.rpt > build/eco/new_cells.txt || { echo "build/eco/edit.rpt lists no new cells"; exit 1; }
