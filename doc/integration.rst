@@ -10,42 +10,36 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database of the base revision is R34's, built by make with the RTL of
-release 1.3 (the clock gates for power, specification section Power) and the
-flow of release 1.4. Release 1.4 takes the outline that 46% starting
-utilization of the free area inside the core gives for release 1.3's
-netlist, and its tree stage delays the early gated clock trees to the mean
-arrival of the ungated ones. The final database of the ECO revision is E9's,
-the ECO on R34's database. The pin table and the views in views/ and
-views/eco/ are generated from them, and the sign-off runs of both revisions
-were made on them (runs/, R34's and E9's records).
+database of the base revision is R37's, built by make with the RTL of
+release 1.3 (the clock gates for power, specification section Power) and
+the flow of this commit, in the outline that 46% starting utilization of
+the free area gives, the free area being measured on the floorplan itself
+(specification, sections Outline and Outline from the first synthesis). The
+final database of the ECO revision is E10's, the ECO on R37's database. The
+pin table and the views in views/ and views/eco/ are generated from them,
+and the sign-off runs of both revisions were made on them (runs/, R37's and
+E10's records).
 
-The flow of this commit derives a smaller outline from the free area that
-the floorplan's macros and halos leave in the core (2,908.80 x 1,942.92 um
-with a 1,163.52 x 873.18 um notch, specification section Outline from the
-first synthesis). Its build has not reached a final database (runs/, R36's
-record), so the outline, pins, views and figures below are still release
-1.4's, and they change with the next release.
-
-Release 1.4 keeps the function, the pins' edges and order, the port
-budgets, the constraints and the limits of release 1.3. What the chip sees
+Against release 1.4 this outline keeps the function, the pins' edges and
+order, the port budgets, the constraints and the limits. What the chip sees
 change is the outline and its notch, the pin positions, the number of
 supply straps, the clock insertion delays, the power and the IR drop, the
-pins' antenna areas and the views themselves.
+pins' antenna areas, the views themselves, and hand-off SDCs that propagate
+both clocks (section Revisions and views).
 
 
 Outline
 =======
 
-The die area is a rectangle of 2,969.28 x 1,980.72 um, and its north-east
-corner is a notch of 1,187.52 x 892.08 um that the statistics engine
+The die area is a rectangle of 2,908.80 x 1,942.92 um, and its north-east
+corner is a notch of 1,163.52 x 873.18 um that the statistics engine
 occupies. With the origin at the block's south-west corner, the notch spans
-x = 1,781.76 to 2,969.28 um and y = 1,088.64 to 1,980.72 um. The long
-(south) leg is therefore 1,088.64 um tall and the west leg 1,781.76 um
-wide, and the L covers 4.822 mm2 of the rectangle's 5.881 mm2. Releases 1.2
-and 1.3 had 2,986.56 x 1,992.06 um with a 1,194.72 x 895.86 um notch;
-release 1.4 gives the chip 68,095 um2 of the rectangle back (specification,
-section Outline from the first synthesis). The pins keep their edges, layers
+x = 1,745.28 to 2,908.80 um and y = 1,069.74 to 1,942.92 um. The long
+(south) leg is therefore 1,069.74 um tall and the west leg 1,745.28 um
+wide, and the L covers 4.636 mm2 of the rectangle's 5.652 mm2. Release 1.4
+had 2,969.28 x 1,980.72 um with a 1,187.52 x 892.08 um notch; this outline
+gives the chip 229,746 um2 of the rectangle back (specification, section
+Outline from the first synthesis). The pins keep their edges, layers
 and order, and move with the smaller outline (pin table below).
 
 The flow keeps the block's cells, wires and pins out of the notch:
@@ -71,7 +65,7 @@ The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
 is obstructed over the extent of its own shapes in the GDS
 (scripts/layer_extents.py), cut into two rectangles that leave the notch
 out, so the statistics engine can be placed and routed in the notch. From
-the abstract that ``make handoff`` wrote from R34's database
+the abstract that ``make handoff`` wrote from R37's database
 (views/kwdr.lef; the ECO revision's is compared with it below its first
 line, section Swapping revisions):
 
@@ -79,20 +73,21 @@ line, section Swapping revisions):
 
    OBS
      LAYER OVERLAP ;
-      POLYGON  0 0 2969.28 0 2969.28 1088.64 1781.76 1088.64 1781.76 1980.72 0 1980.72 ;
+      POLYGON  0 0 2908.8 0 2908.8 1069.74 1745.28 1069.74 1745.28 1942.92 0 1942.92 ;
      LAYER Metal1 ;
-      RECT  1.44 3.56 2967.84 1088.64 ;
-      RECT  1.44 1088.64 1781.76 1977.16 ;
+      RECT  1.44 3.56 2908.04 1069.74 ;
+      RECT  1.44 1069.74 1745.28 1939.36 ;
      LAYER Metal3 ;
-      RECT  0 0.32 2967.84 1088.64 ;
-      RECT  0 1088.64 1781.76 1979.14 ;
+      RECT  0 0.735 2908.03 1069.74 ;
+      RECT  0 1069.74 1745.28 1939.24 ;
 
 Metal3 starts at x = 0 and Metal4 at y = 0 because the west and south pins
-do. The supply pins are the TopMetal1 straps. In R34's abstract the straps
-of the west leg run up to y = 1,977.16 um (eleven ``VSS`` straps to
-1,977.57 um), and those east of x = 1,781.76 um end at y = 1,087.00 um,
+do. The supply pins are the TopMetal1 straps. In R37's abstract the straps
+of the west leg run up to y = 1,939.36 um (eleven ``VSS`` straps to
+1,939.77 um), and those east of x = 1,745.28 um end at y = 1,068.10 um,
 below the notch. Every strap starts at y = 3.56 um, except ten ``VSS``
-straps that start at 3.15 um.
+straps that start at 3.15 um. The easternmost ``VDD`` strap and the
+Metal1 under it reach x = 2,908.04 um, 0.76 um inside the east edge.
 
 Pin antenna areas
 -----------------
@@ -107,7 +102,7 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). R34's abstract (views/kwdr.lef) gives:
+(scripts/pin_antenna.py). R37's abstract (views/kwdr.lef) gives:
 
 .. list-table::
    :header-rows: 1
@@ -119,23 +114,20 @@ on these nets. The chip's own metal on them is the chip's to repair.
      - 1.4508
      -
    * - ``scan_en``
+     - 0.5278
+     - 8.0616
+   * - ``scan_in[0]``, ``scan_in[3]``, ``scan_in[4]``
      - 0.3146
      -
-   * - ``scan_in[0]``
-     - 0.3146
-     -
-   * - ``m_axis_tready``
-     - 0.2132
-     -
-   * - ``s_axis_tdata`` bits 38, 39, 40, 43, 44, 45, 46, 47 and 54
+   * - ``s_axis_aresetn``, ``s_axis_tdata`` bits 40, 44, 46 and 47
      - 0.1807
      - 2.0154
-   * - ``scan_in[7:1]``, ``s_axis_tdata`` bits 0, 1, 19, 21, 26 and 61,
-       ``s_axis_tlast``
+   * - ``scan_in`` bits 1, 2, 5, 6 and 7, ``s_axis_tdata`` bits 0, 16, 17,
+       19, 21, 23, 27, 28, 30, 31 and 56, ``s_axis_tlast``
      - 0.1092
      -
-   * - other inputs, 54 of them (``rst_n``, ``s_axis_aresetn``,
-       ``test_mode``, ``s_axis_tvalid`` among them)
+   * - other inputs, 54 of them (``rst_n``, ``test_mode``,
+       ``s_axis_tvalid``, ``s_axis_tuser`` and ``m_axis_tready`` among them)
      - 0.1807
      -
    * - ``scan_out[7:0]``
@@ -146,21 +138,21 @@ on these nets. The chip's own metal on them is the chip's to repair.
      - 0.7086
 
 The diffusion area on inputs is that of the ``sg13g2_antennanp`` diodes
-that the block's antenna stage placed on the port nets, one of 2.0154 um2 on
-each of the nine ``s_axis_tdata`` bits. Against R33's abstract these groups
-changed:
+that the block's antenna stage placed on the port nets: one of 2.0154 um2
+on ``s_axis_aresetn`` and on each of four ``s_axis_tdata`` bits, and four on
+``scan_en``. Against R34's abstract (release 1.4) these groups changed:
 
-* ``scan_en`` lost its nine diodes (18.1386 um2), and its gate area fell
-  from 0.7085 to 0.3146 um2,
-* the diodes sit on other ``s_axis_tdata`` bits (R33 had one on bits 40,
-  41, 43, 44, 45, 50 and 52 and two on bits 46 and 61),
-* bits 0, 1, 19, 21, 26 and 61 joined the 0.1092 um2 group and bit 16 left
-  it for the other inputs,
-* ``m_axis_tready`` rose from 0.1807 to 0.2132 um2.
+* ``scan_en`` got four diodes (8.0616 um2), and its gate area rose from
+  0.3146 to 0.5278 um2,
+* the diodes on ``s_axis_tdata`` sit on bits 40, 44, 46 and 47 (R34: 38,
+  39, 40, 43, 44, 45, 46, 47 and 54), and ``s_axis_aresetn`` has one,
+* ``scan_in[3]`` and ``scan_in[4]`` joined ``scan_in[0]`` at 0.3146 um2,
+  and the 0.1092 um2 group holds other ``s_axis_tdata`` bits (R34: 0, 1,
+  19, 21, 26 and 61),
+* ``m_axis_tready`` fell from 0.2132 to 0.1807 um2.
 
-The clocks, ``scan_in[0]``, the other inputs and every output keep R33's
-areas. The values follow the build, so the abstract of each build carries
-its own.
+The clocks, the outputs and the other inputs keep R34's areas. The values
+follow the build, so the abstract of each build carries its own.
 
 Shapes at the notch lines and edges
 -----------------------------------
@@ -202,14 +194,14 @@ edge         pins  layer    ports
 ============ ===== ======== =============================================================
 west         90    Metal3   ``clk``, ``rst_n``, ``s_axis_aclk``, ``s_axis_aresetn``,
                             ``s_axis_*`` (68), ``test_mode``, ``scan_en``,
-                            ``scan_in[7:0]``, ``scan_out[7:0]``, at y = 1,438.5 to
-                            1,924.4 um
-south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1,841.8 to
-                            2,151.8 um
+                            ``scan_in[7:0]``, ``scan_out[7:0]``, at y = 1,408.3 to
+                            1,894.2 um
+south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1,805.3 to
+                            2,082.7 um
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R34`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R37`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -223,8 +215,8 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside. The grid uses Metal1 rails,
 Metal5 straps over the SRAMs, and TopMetal1 straps that run north-south over
 the L in ``VDD`` and ``VSS`` pairs at a pitch of 75.6 um. The TopMetal1
-straps are the supply pins (supply table above). R34's smaller outline has
-39 straps of each net, against R33's 40 ``VDD`` and 39 ``VSS`` straps.
+straps are the supply pins (supply table above). R37's outline has 39
+``VDD`` and 38 ``VSS`` straps, against release 1.4's 39 of each.
 
 Feed points
 -----------
@@ -233,9 +225,10 @@ We assume that the chip's TopMetal2 grid runs east-west over the block, with
 a ``VDD`` strap every 200 um from y = 50 um and a ``VSS`` strap 100 um above
 each ``VDD`` strap, and that the chip drops vias onto every block strap of the
 same net that it crosses. The block's IR-drop analysis feeds the grid only at
-those crossings: 330 points on ``VDD`` and 310 on ``VSS``
-(signoff/kwdr_power.toml, generated from R34's floorplan database by
-scripts/power_sources.tcl), against 336 and 315 on R33's outline. A chip
+those crossings: 326 points on ``VDD`` and 282 on ``VSS``
+(signoff/kwdr_power.toml, generated from R37's floorplan database, which is
+R36's, by scripts/power_sources.tcl), against 330 and 310 on release 1.4's
+outline. A chip
 grid with a coarser pitch, or with straps that miss the block, needs the
 block's drop checked again.
 
@@ -375,33 +368,31 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R34's database (views/) give the clock insertion delay
+The Liberty models of R37's database (views/) give the clock insertion delay
 as a minimum and a maximum clock-tree path, the smaller and the larger of
 the rising and falling values. The ``clk`` tree's spread comes from its
 branch round the west bank column to banks 0 and 1 (R26 to R29's records).
-No port register lies on the west branch. Since R34 the tree stage delays
-every early gated tree until its registers lie within 0.1 ns of the ungated
-mean (section GATED TREES of flow/cts.tcl). In R33 the lanes' and the
-configuration's gated trees arrived 0.28 to 0.90 ns early (runs/, R34's
-record, section Gated trees at the tree stage). The port registers of
-``clk`` lie within 0.366 ns of the mean arrival of all ``clk`` registers at
-the slow corner (0.261 typical,
-0.209 fast; the limit is 0.5 ns) and those of ``s_axis_aclk`` within
-0.131 ns (sign-off's ``clocks`` check on R34):
+No port register lies on the west branch. The tree stage delays every
+early gated tree until its registers lie within 0.1 ns of the ungated mean
+(section GATED TREES of flow/cts.tcl), and the repair stage gives a branch
+of port registers that the extracted routes put more than 350 ps after the
+mean of all registers an earlier input (R37: seven branches, among them the
+output skid's registers; runs/, R37's record). The port registers of
+``clk`` lie within 0.346 ns of the mean arrival of all ``clk`` registers
+(the limit is 0.5 ns; sign-off's ``clocks`` check on R37):
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         2.91 to 4.30 ns                1.31 to 2.05 ns
-``s_axis_aclk`` 1.27 to 1.63 ns                0.56 to 0.72 ns
+``clk``         2.78 to 4.40 ns                1.24 to 2.03 ns
+``s_axis_aclk`` 1.31 to 1.67 ns                0.57 to 0.73 ns
 =============== ============================== ==============================
 
-Release 1.3's models (R33) gave 2.06 to 4.28 ns and 1.30 to 1.79 ns at the
-slow corner (0.96 to 2.01 ns and 0.55 to 0.75 ns fast), and release 1.2's
-(R31) 1.85 to 4.39 ns and 1.21 to 1.58 ns slow. The ``clk`` minimum rose by
-0.85 ns and the ``s_axis_aclk`` maximum fell by 0.15 ns at the slow corner,
-so a chip top balanced to release 1.3's views must be balanced again to
-these.
+Release 1.4's models (R34) gave 2.91 to 4.30 ns and 1.27 to 1.63 ns at the
+slow corner (1.31 to 2.05 ns and 0.56 to 0.72 ns fast). The ``clk`` range
+widened by 0.13 ns at its lower end and 0.10 ns at its upper end at the
+slow corner, so a chip top balanced to release 1.4's views must be balanced
+again to these.
 
 
 Resets

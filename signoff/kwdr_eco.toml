@@ -90,8 +90,6 @@ max = 131
 # Flow/eco.tcl edits the base revision's final database. The two group_halve flops are new sinks
 # of existing drain-path leaves. The three gates are the base revision's logic in front of
 # select_gain[0] in each path, which the new cone doesn't read, so the ECO removes them.
-# ANTENNA_22 is the base revision's antenna diode on the net from _113889_ to path 1's
-# select_gain[0]; the ECO removes it with its driver (dead gates in flow/eco.tcl).
 [frozen]
 start = "build/kwdr/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -101,9 +99,8 @@ except = [
   "_113885_",
   "_113889_",
   "_121604_",
-  "ANTENNA_22",
 ]
-reason = "the ECO adds one flag flop per drain path on a free leaf sink and removes the gates that its new cone leaves without a load, with the antenna diode on one of their nets; no cell of the base revision moves"
+reason = "the ECO adds one flag flop per drain path on a free leaf sink and removes the gates that its new cone leaves without a load; no cell of the base revision moves"
 
 # At most 200 cells added or moved by the ECO, fillers and antenna diodes aside
 [[goal]]
