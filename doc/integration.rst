@@ -173,9 +173,10 @@ rails of the first and last rows), Activ, Cont and pSD by 0.07 to 0.18 um,
 NWell from x = -0.24 to 2,986.80 um, Metal2 to Metal5 by 0.10 to 0.31 um,
 TopMetal1 from y = -0.63 to 1,992.69 um, the vias between them and the
 Metal1 labels of the rails. On R31's hand-off GDS, and again on R33's and
-E8's and on R34's and E9's (the own checks of ``make signoff`` at 682f5e8),
-the check finds no shape on any of 35 layers outside the die or in the
-notch.
+E8's, on R34's and E9's (the own checks of ``make signoff`` at 682f5e8),
+and on R37's and E10's (``make signoff-base`` at d940c72, ``make
+eco-signoff`` at b205cda), the check finds no shape on any of 35 layers
+outside the die or in the notch.
 
 ``make outline-check-fault`` draws a Metal2 square in the notch and a Metal1
 square across the west edge, each in a copy of the GDS, and passes only if
@@ -242,37 +243,32 @@ down to its cells, and the chip's drop from its supply pads to those
 crossings must stay within the other 1.5%. The block's sign-off
 configuration holds its share by a goal on ``ir_drop_pct``.
 
-======== ============ ========================== ================ ============================
-rail     block share  measured, R34 (129.4 mW)   R33 (128.8 mW)   release 1.2, R31 (154.8 mW)
-======== ============ ========================== ================ ============================
-``VDD``  1.5%         0.17% (2.04 mV)            0.24% (2.92 mV)  0.95% (11.3 mV)
-``VSS``  1.5%         0.55% (6.65 mV)            0.40% (4.76 mV)  0.45% (5.4 mV)
-======== ============ ========================== ================ ============================
+======== ============ ========================== ==========================
+rail     block share  measured, R37 (127.7 mW)   release 1.4, R34 (129.4 mW)
+======== ============ ========================== ==========================
+``VDD``  1.5%         0.14% (1.67 mV)            0.17% (2.04 mV)
+``VSS``  1.5%         0.64% (7.66 mV)            0.55% (6.65 mV)
+======== ============ ========================== ==========================
 
-The R34 column is sign-off's ``ir`` check on R34's final database. It puts
-the worst ``VSS`` point at a repair buffer on the west edge of the core
-(``fanout16645`` at 3.3, 1,198.1 um) and the worst ``VDD`` point at a delay
-buffer of the ``clk`` root beside the west pins (``delaybuf_32_clk`` at
-244.1, 1,473.7 um), where R33's worst ``VDD`` point also lay. R33's worst
-``VSS`` point lay at output buffer 3's capture registers below the notch. We
-did not analyse why R34's ``VSS`` drop rose by 1.9 mV and moved to the west
-edge. It takes 6.65 mV of the block's 18 mV.
+The R37 column is sign-off's ``ir`` check on R37's final database, fed at
+the 326 ``VDD`` and 282 ``VSS`` points above. It puts the worst ``VSS``
+point at a repair buffer on the west edge of the core (``fanout16589`` at
+7.2, 1,167.8 um), where R34's also lay (``fanout16645`` at 3.3,
+1,198.1 um), and the worst ``VDD`` point at a delay buffer of the ``clk``
+root beside the west pins (``delaybuf_34_clk`` at 244.1, 1,429.4 um), as
+on R34. We did not analyse why the ``VSS`` drop is highest at the west
+edge. It takes 7.66 mV of the block's 18 mV.
 
-R31's worst point was on ``VDD`` at output buffer 0's capture registers, on
-the Metal1 rail at y = 884.52 um along output buffer 0's halo edge (runs/,
-R34's record, section IR drop of R31 and R33). That rail has via stacks to
-TopMetal1 only up to x = 2,150 um, and its 800 um east of there are fed
-along the rail alone. R31's ungated capture registers and clock leaves
-there drew 0.216 mW, against 0.110 mW for R33's gated ones. R31 therefore
-showed a local weakness of the grid that R33's lower current hides. In R34
-the rail below that halo edge lies at y = 876.96 um, has one via stack
-east of x = 2,150 um (at 2,604 um), and its 196 cells there draw
-0.054 mW, with a drop of 0.53 mV. The weakness, a rail without vias
-under an SRAM halo edge, is in the grid script and is not fixed. It is an
-open item.
+Release 1.2's worst point (R31, 0.95% on ``VDD``) was at output buffer 0's
+capture registers, on a Metal1 rail along output buffer 0's halo edge that
+had via stacks to TopMetal1 only up to x = 2,150 um, so that its 800 um
+east of there were fed along the rail alone (runs/, R34's record, section
+IR drop of R31 and R33). Release 1.3's gated capture registers draw less
+there, which hides the weakness: a rail without vias under an SRAM halo
+edge. It is in the grid script, is not fixed and is an open item.
 
-The ECO revision (E9) adds its cells in the drain region and was not
-analysed apart from its own sign-off, whose figures are in E9's record.
+The ECO revision (E10) adds its cells in the drain region and was not
+analysed apart from its own sign-off, whose figures are in E10's record.
 
 Power at the sustained workload
 -------------------------------
@@ -282,21 +278,22 @@ the bench's workload run for activity, the typical corner, functional mode,
 both clocks at their sign-off periods) is the figure for the chip's power
 budget:
 
-======================================== ============== ================= =================
-group                                    R34 (base)     R33 (release 1.3) R31 (release 1.2)
-======================================== ============== ================= =================
-SRAMs (16)                               61.3 mW        61.3 mW           61.3 mW
-flip-flops                               30.4 mW        30.4 mW           43.1 mW
-clock tree and clock gates               24.2 mW        23.8 mW           36.0 mW
-buffers of the repair stages             6.0 mW         5.9 mW            6.7 mW
-other logic and hold delay cells         7.5 mW         7.4 mW            7.7 mW
-total                                    129.4 mW       128.8 mW          154.8 mW
-======================================== ============== ================= =================
+======================================== ============== =====================
+group                                    R37 (base)     release 1.4, R34
+======================================== ============== =====================
+SRAMs (16)                               61.3 mW        61.3 mW
+flip-flops                               30.4 mW        30.4 mW
+clock tree and clock gates               22.4 mW        24.2 mW
+buffers of the repair stages             6.0 mW         6.0 mW
+other logic and hold delay cells         7.6 mW         7.5 mW
+total                                    127.7 mW       129.4 mW
+======================================== ============== =====================
 
 The split is ``make power-breakdown`` (scripts/power_breakdown.py) on
 sign-off's per-instance table, and the total is sign-off's ``power_mw``.
-R34's figures come from sign-off's ``power`` check on R34's final database.
-The ECO revision's total is in E9's record. The activity comes from a run
+R37's figures come from sign-off's ``power`` check on R37's final database
+(``make signoff-base`` at d940c72), R34's from release 1.4's. The ECO
+revision's total is in E10's record. The activity comes from a run
 without cell delays, so glitch power is left out, and the SRAMs' power
 rests on the kit's Liberty models of them. In scan shift every clock gate
 is open (``test_mode``), so shift power is higher than this figure; it was
@@ -478,9 +475,9 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R34's database and the ECO revision's
-from E9's, the ECO on R34. E9's LEF must be the same as R34's below its
-first line.
+base revision's were written from R37's database and the ECO revision's
+from E10's, the ECO on R37. E10's LEF must be the same as R37's below its
+first line, and is.
 
 The Liberty models are written from the functional SDC without its driving
 cells, one corner in each session, with that corner's SPEF and propagated

@@ -394,8 +394,11 @@ copied unchanged): ``FAIL`` on ``clk`` and on ``s_axis_aclk`` in each mode
 writes from the current flow SDCs: pass on both clocks in each mode. On
 R36's hand-off views (R36's record), ``make handoff-sdc-check`` passed for
 both copies and ``make handoff-sdc-fault`` reported both clocks ideal in
-each of the flow's SDCs and nothing else. The ECO revision's copies were not
-built.
+each of the flow's SDCs and nothing else. On R37's and E10's hand-off views
+the own checks of ``make signoff-base`` and ``make eco-signoff`` passed
+``make handoff-sdc-check`` for both copies of each revision, and ``make
+handoff-sdc-fault`` with R37's hand-off netlist again reported both clocks
+ideal in each of the flow's SDCs and nothing else.
 
 Hold and electrical limits after the antenna stage
 ==================================================

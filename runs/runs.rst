@@ -481,19 +481,40 @@ edges. Area is standard-cell area without macros.
      - 0 router markers; DRC not run
      - 
      - `R36 <r36_input_column.rst>`_
+   * - R37
+     - e1527f1 (repair stage on; R36's databases up to the route stage); views at d940c72; make signoff-base at d940c72
+     - R36's layout with the port registers balanced against the mean of all registers and late branches lifted after routing; sign-off: SIGNOFF PASS, 30 pass
+     - +0.164 (sign-off)
+     - 0
+     - +0.009 (sign-off)
+     - 0
+     - power 127.68 mW; DRC and LVS pass; port skew 0.346 ns; starting utilization 45.8%
+     - 1.228 cell area
+     - `R37 <r37_port_branches.rst>`_
+   * - E10
+     - e1527f1 (4 threads), on R37's final database; views at 97e28df; make eco-signoff at b205cda
+     - ECO to GDS and views; sign-off: SIGNOFF PASS, 31 pass
+     - +0.159 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 
+     - power 127.68 mW; DRC and LVS pass; 0 router markers; 60 cells added, 0 moved; frozen passes
+     - 1.229 cell area
+     - `E10 <e10_eco_on_r37.rst>`_
 
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R34's final
+``runs/layout.png`` and ``runs/layout_routing.png`` show R37's final
 database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
 first shows the macros by role and the standard cells coloured by unit, the
 second the signal wires by layer. Neither shows the power grid. Synthesis
 flattens the block, so only flops and a few other cells keep their unit in
 the name. ``scripts/layout_image.py`` gives every other cell the unit that
 most of its neighbours on nets of at most 24 pins belong to.
-``runs/e09_drain_before.png`` and ``runs/e09_drain_after.png`` show the
-drain region of R34's and E9's databases, ``runs/e08_drain_*.png`` those of
+``runs/e10_drain_before.png`` and ``runs/e10_drain_after.png`` show the
+drain region of R37's and E10's databases, ``runs/e09_drain_*.png`` those of
+R34's and E9's, ``runs/e08_drain_*.png`` those of
 R33's and E8's databases, with the ECO's cells in black
 (``make image-eco``); ``runs/e07_drain_*.png`` show R31's and E7's,
 ``runs/e06_drain_*.png`` show R30's and E6's, ``runs/e05_drain_*.png`` R29's and E5's, and
