@@ -99,3 +99,11 @@ the target, at 97e28df with ``ANTENNA_22`` in ``frozen``'s exception list,
 was stopped once ``frozen`` had failed on that entry (above). The ECO's
 power equals R37's to the 0.01 mW printed (127.683 against 127.679 mW in
 the reports).
+
+At a64a0f7, ``signoff run signoff/kwdr_eco.toml --release -j 4`` in its own
+output folder, beside R37's, from 03:35 to 04:16::
+
+   SIGNOFF PASS kwdr_eco: 32 passed; not applicable: levels, faults
+
+``lock`` passed 3 of 3 and ``record`` 17 of 17. No fresh clone built E10
+from an empty folder.

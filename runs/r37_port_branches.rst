@@ -172,11 +172,24 @@ same count). Why the derived outline's builds carry more hold delay cells
 (R36's final database had 1,403 delay cells, R37's 1,355) was not
 analysed.
 
+Release run
+===========
+
+At a64a0f7 (``runs/signoff.csv`` of the run above; since d940c72 only
+documents, the ECO's views and the picture window in the Makefile
+changed), ``signoff run signoff/kwdr.toml
+--release -j 4`` in its own output folder, beside E10's, from 03:35 to
+04:16::
+
+   SIGNOFF PASS kwdr: 31 passed; not applicable: frozen, levels, faults
+
+``lock`` passed 3 of 3 and ``record`` 16 of 16; ``drc`` notes that the
+kit's extra rules are not run for a release of over 10,000 cells.
+
 What was not run
 ================
 
-No fresh clone built R37 from an empty folder, and ``signoff run
---release`` was not run on R37 in this record. The own failing
+No fresh clone built R37 from an empty folder. The own failing
 demonstrations of ``make own-faults`` were not run on R37, apart from
 ``make handoff-sdc-fault`` (both flow SDCs reported with both clocks ideal
 and nothing else).

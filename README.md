@@ -20,7 +20,10 @@ area gives at 46% starting utilization: 2,908.80 x 1,942.92 um with a
 5,881,312 (specification, sections Outline and Outline from the first
 synthesis). The base revision is R37 and the ECO revision E10, the ECO on
 R37's final database, both built by make from the committed files with the
-flow of e1527f1 (runs/, R37's and E10's records). The views of both are
+flow of e1527f1 (runs/, R37's and E10's records); R37 takes R36's
+databases up to the route stage, whose inputs did not change since, and no
+fresh clone rebuilt either revision from an empty build folder for this
+commit. The views of both are
 committed (d940c72, 97e28df). `make signoff-base` at d940c72 and `make
 eco-signoff` at b205cda, the two halves of `make signoff`, ran the own
 checks of each revision (0 failed) and `signoff run --record` on each
@@ -29,7 +32,18 @@ configuration, and ended in:
     SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS kwdr_eco: 31 passed; not applicable: levels, faults, record
 
-Their figures are in `runs/signoff.csv`.
+Their figures are in `runs/signoff.csv`. At a64a0f7, with this checkout's
+build, `signoff run --release` on both configurations side by side (each in
+its own output folder, `-j 4`) ended in:
+
+    SIGNOFF PASS kwdr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS kwdr_eco: 32 passed; not applicable: levels, faults
+
+`lock` passed 3 of 3 on each, `record` 16 of 16 and 17 of 17. Both note
+that the kit's extra DRC rules are not run for a release of over 10,000
+cells. CI (`.ci/run` in a clone, with an empty `HOME`) passed at a64a0f7
+(12 steps passed, 0 failed, 851 s of steps). The commit that carries this
+paragraph changes only the README and the two run records.
 
 Closed in this commit, against release 1.4:
 
