@@ -189,7 +189,13 @@ kit's extra rules are not run for a release of over 10,000 cells.
 What was not run
 ================
 
-No fresh clone built R37 from an empty folder. The own failing
-demonstrations of ``make own-faults`` were not run on R37, apart from
-``make handoff-sdc-fault`` (both flow SDCs reported with both clocks ideal
-and nothing else).
+No fresh clone built R37 from an empty folder.
+
+``make own-faults`` ran on R37's build after the release run (exit 0): each
+own check failed on its planted fault and the target passed, namely the
+reset left out of the drain's word counter (``xprop``), the cut scan chain,
+the full clock leaf, the SRAM without a clock and the port register behind
+four delay cells (clock report), the Metal2 square in the notch and the
+Metal1 square across the west edge (outline check), the pin without
+antenna areas and Metal1 past the south edge (abstract), and both ideal
+clocks in each of the flow's SDCs (hand-off SDC check).
