@@ -42,8 +42,8 @@ its own output folder, `-j 4`) ended in:
 `lock` passed 3 of 3 on each, `record` 16 of 16 and 17 of 17. Both note
 that the kit's extra DRC rules are not run for a release of over 10,000
 cells. CI (`.ci/run` in a clone, with an empty `HOME`) passed at a64a0f7
-(12 steps passed, 0 failed, 851 s of steps). The commit that carries this
-paragraph changes only the README and the two run records.
+(12 steps passed, 0 failed, 851 s of steps). The commits after a64a0f7
+change only the README and run records.
 
 Closed in this commit, against release 1.4:
 
