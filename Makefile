@@ -31,7 +31,7 @@ build/stamps/floorplan: build/synth/$(DESIGN).odb FORCE
 	  flow/pdn.tcl $(SETTINGS) $(SDC) NUM_CORES=$(NUM_CORES)
 
 build/stamps/place: build/floorplan/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/floorplan/$(DESIGN).odb flow/place.tcl $(SETTINGS) $(SDC) NUM_CORES=$(NUM_CORES)
+	@$(STAMP) $@ build/floorplan/$(DESIGN).odb flow/place.tcl flow/macro_diodes.tcl $(SETTINGS) $(SDC) NUM_CORES=$(NUM_CORES)
 
 # SYNTHESIS
 synth: build/synth/$(DESIGN).odb

@@ -27,17 +27,17 @@ build/stamps/cts: build/stitch/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/stitch/$(DESIGN).odb flow/cts.tcl flow/procs.tcl flow/port_clocks.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/routed: build/cts/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/cts/$(DESIGN).odb flow/route.tcl flow/macro_diodes.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/post_route: build/routed/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/routed/$(DESIGN).odb build/routed/$(DESIGN).guide flow/post_route.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/port_trunks.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC) \
+	@$(STAMP) $@ build/routed/$(DESIGN).odb build/routed/$(DESIGN).guide flow/post_route.tcl flow/macro_diodes.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/port_clocks.tcl flow/port_trunks.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC) \
 	  REPAIR_PASSES=$(REPAIR_PASSES)
 
 build/stamps/antennas: build/post_route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/post_route/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/antennas.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/electrical: build/antennas/$(DESIGN).odb FORCE
-	@$(STAMP) $@ build/antennas/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/electrical.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $@ build/antennas/$(DESIGN).odb build/post_route/$(DESIGN).guide flow/electrical.tcl flow/macro_diodes.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC)
 
 build/stamps/finish: build/electrical/$(DESIGN).odb FORCE
 	@$(STAMP) $@ build/electrical/$(DESIGN).odb build/synth/$(DESIGN).v flow/finish.tcl flow/procs.tcl flow/extraction.tcl flow/rc.tcl $(SETTINGS) $(SDC)
@@ -247,6 +247,51 @@ power-breakdown-fault: power-breakdown
 	grep -F 'instances_short.tsv:1000: 3 fields' build/faults/power_breakdown.log
 	@echo "power_breakdown caught the short line"
 
+# STRICT ANTENNA CHECK
+# sign-off's antenna check and the kit's deck count a diode or driver that joins a gate's net on any
+# layer, and check_antennas does not see the wire inside an SRAM. This check runs a stricter copy of
+# the kit's deck (scripts/strict_antenna_deck), in which a diode or driver counts only from the metal
+# that joins it, on the final GDS, and names the cell of each gate that it lists
+# (scripts/strict_antennas.py, scripts/strict_antennas_where.tcl). A gate up to a ratio of 220,
+# against the limit of 200, is listed as standing; any other marker fails. It takes over half an hour.
+STRICT_THREADS := 4
+STRICT_GDS ?= build/$(DESIGN)/final.gds
+STRICT_DB ?= build/$(DESIGN)/final.odb
+STRICT_OUT ?= build/strict_antennas/$(DESIGN)
+.PHONY: strict-antennas strict-antennas-fault
+strict-antennas: $(STRICT_GDS) $(STRICT_DB)
+	rm -rf $(STRICT_OUT)
+	mkdir -p $(STRICT_OUT)
+	scripts/strict_antenna_deck $(STRICT_OUT)/strict.drc
+	klayout -b -r $(STRICT_OUT)/strict.drc -rd input=$(STRICT_GDS) -rd topcell=$(DESIGN) \
+	  -rd report=$(abspath $(STRICT_OUT))/antenna.lyrdb -rd threads=$(STRICT_THREADS) > $(STRICT_OUT)/drc.log 2>&1
+	@status=0; \
+	$(PYTHON_EXE) scripts/strict_antennas.py $(STRICT_OUT)/antenna.lyrdb $(STRICT_OUT)/drc.log $(STRICT_OUT)/antennas.txt || status=1; \
+	if [ -f $(STRICT_OUT)/antennas.tsv ]; then \
+	  STRICT_DB=$(STRICT_DB) STRICT_TSV=$(STRICT_OUT)/antennas.tsv STRICT_OUT=$(STRICT_OUT)/cells.txt \
+	    $(OPENROAD) scripts/strict_antennas_where.tcl > $(STRICT_OUT)/where.log 2>&1 || { tail -3 $(STRICT_OUT)/where.log; status=1; }; \
+	  cat $(STRICT_OUT)/cells.txt 2>/dev/null; \
+	fi; \
+	exit $$status
+
+# Two layouts of one gate under a 150 um2 Metal2 plate (scripts/antenna_probe_gds.py): the check
+# must fail the one without a diode and pass the one with a diode beside the gate.
+strict-antennas-fault:
+	rm -rf build/faults/strict_antennas
+	mkdir -p build/faults/strict_antennas
+	$(PYTHON_EXE) scripts/antenna_probe_gds.py build/faults/strict_antennas
+	scripts/strict_antenna_deck build/faults/strict_antennas/strict.drc
+	@for probe in bad good; do \
+	  klayout -b -r build/faults/strict_antennas/strict.drc -rd input=build/faults/strict_antennas/$$probe.gds \
+	    -rd topcell=probe -rd report=$(CURDIR)/build/faults/strict_antennas/$$probe.lyrdb -rd threads=1 \
+	    > build/faults/strict_antennas/$$probe.log 2>&1 || exit 1; \
+	done
+	@if $(PYTHON_EXE) scripts/strict_antennas.py build/faults/strict_antennas/bad.lyrdb build/faults/strict_antennas/bad.log \
+	    build/faults/strict_antennas/bad.txt; then echo "the strict antenna check passed a gate without a diode"; exit 1; fi
+	$(PYTHON_EXE) scripts/strict_antennas.py build/faults/strict_antennas/good.lyrdb build/faults/strict_antennas/good.log \
+	  build/faults/strict_antennas/good.txt
+	@echo "the strict antenna check caught the gate without a diode and passed the one with it"
+
 # OWN CHECKS
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := check xprop "scan-test SCAN_NETLIST=build/$(DESIGN)/final.v" "clock-leaves CLOCK_DB=build/$(DESIGN)/final.odb" \
@@ -260,7 +305,7 @@ own-checks: build/$(DESIGN)/final.odb
 	done; echo "own checks failed: $$failed"; [ $$failed -eq 0 ]
 
 own-faults: xprop-fault scan-fault clock-leaves-fault clock-report-fault clock-report-late-fault outline-check-fault \
-  abstract-antenna-fault abstract-extent-fault handoff-sdc-fault
+  abstract-antenna-fault abstract-extent-fault handoff-sdc-fault strict-antennas-fault
 
 # SIGN-OFF
 # Both revisions, side by side: the base revision's own checks and sign-off beside the ECO revision's

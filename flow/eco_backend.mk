@@ -28,7 +28,7 @@ build/stamps/eco: $(ECO_BUILD)/synth/$(DESIGN).odb $(ECO_BASE) build/stitch/chai
 	  flow/extraction.tcl flow/procs.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
 
 build/stamps/eco_electrical: $(ECO_BUILD)/routed.odb FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/routed.odb flow/electrical.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl \
+	@$(STAMP) $@ $(ECO_BUILD)/routed.odb flow/electrical.tcl flow/macro_diodes.tcl flow/extract.tcl flow/extraction.tcl flow/procs.tcl \
 	  flow/setup_sizing.tcl flow/rc.tcl $(SETTINGS) $(SDC) ECO_CORES=$(ECO_CORES)
 
 build/stamps/eco_finish: $(ECO_BUILD)/electrical/$(DESIGN).odb FORCE

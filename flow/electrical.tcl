@@ -138,7 +138,59 @@ proc antenna_macro_pins {file} {
   }
   return $found
 }
-set antenna_pins [expr {$lock_cells ? {} : [antenna_macro_pins $out/antennas_start.rpt]}]
+# SRAM input pins within the macro's own share of the limit: the wire inside an SRAM from its pin to
+# its gates takes up to 41% of the antenna limit in the layout, and check_antennas counts only the
+# part that the macro's LEF gives. A pin whose cumulative ratio on a layer that no diode or driver
+# joins lies over 59% of the limit (118 of 200) by check_antennas gets a buffer beside it, as a pin
+# over the limit does: its net is then the short wire from the buffer. Clock pins are left to the
+# diodes, since a buffer would join the clock tree. Per net, check_antennas -verbose gives every
+# pin's ratios, and a required cumulative ratio of 200 on a layer marks one without a diffusion.
+proc antenna_macro_margin_pins {block file limit} {
+  set pins {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach term [$macro getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[[$term getMTerm] getIoType] ne "INPUT" || [string match *_CLK [[$term getMTerm] getName]]} continue
+      set drives_clock 0
+      foreach other [$net getITerms] {
+        if {[[$other getMTerm] getName] eq "CLK" || [[$other getMTerm] getName] eq "GATE"} { set drives_clock 1 }
+      }
+      if {$drives_clock} continue
+      check_antennas -net [$net getName] -verbose -report_file $file
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      set name "[$macro getName]/[[$term getMTerm] getName]"
+      set mine 0
+      set ratio ""
+      set worst 0.0
+      foreach line [split $text \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} { set mine [expr {$pin eq $name}] }
+        if {!$mine} continue
+        if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} { set metal [string match Metal* $layer] }
+        if {[regexp {^\s*Cumulative area ratio:\s+(\S+)} $line -> value]} { set ratio $value }
+        if {[regexp {^\s*Required ratio:\s+(\S+) \(Cumulative area\)} $line -> required] && $metal && $ratio ne ""} {
+          if {$required <= 200.0 && $ratio > $worst} { set worst $ratio }
+          set ratio ""
+        }
+      }
+      if {$worst > $limit} {
+        lappend pins $name
+        puts [format "antenna margin: %s cumulative ratio %.1f without a diffusion, over %.0f" $name $worst $limit]
+      }
+    }
+  }
+  return $pins
+}
+set antenna_pins {}
+if {!$lock_cells} {
+  set antenna_pins [antenna_macro_pins $out/antennas_start.rpt]
+  foreach name [antenna_macro_margin_pins $block $out/antennas_margin.rpt 118.0] {
+    if {$name ni $antenna_pins} { lappend antenna_pins $name }
+  }
+}
 set antenna_buffers 0
 
 set edited {}
@@ -244,6 +296,12 @@ if {$misses_before || [dict size $hold_endpoints] || ($setup_failing && !$lock_c
     foreach term [[$block findInst $name] getITerms] {
       if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} { lappend touched_nets [$term getNet] }
     }
+  }
+  # A delay cell or buffer in front of an SRAM input takes its pin off the net of the pin's slot
+  # diode, which then joins the pin's new net (flow/macro_diodes.tcl); not on a locked database.
+  if {!$lock_cells} {
+    source flow/macro_diodes.tcl
+    lappend touched_nets {*}[macro_diodes_reconnect $block]
   }
   set destroyed 0
   foreach net [lsort -unique $touched_nets] {

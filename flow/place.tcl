@@ -117,6 +117,16 @@ foreach macro [$block getInsts] {
   }
 }
 puts "moved $moved cells to the SRAM pins"
+
+# SRAM PIN DIODES
+# With the capture registers, ahead of legalization (flow/macro_diodes.tcl): each input's diode in a
+# slot in line with its pin, and one beside each gate that an output drives. The clock pins' diodes
+# are connected in the route stage, once the tree is built, so that the tree builder sees none.
+source flow/macro_diodes.tcl
+set macro_slots [macro_slot_diodes $block $macro_halo 80.0 {*_CLK}]
+set macro_diodes [macro_pin_diodes $block $macro_halo 25.0 80.0 $row_height {*_CLK}]
+global_connect
+puts "SRAM pin diodes: [lindex $macro_slots 0] in slots at inputs, [lindex $macro_diodes 0] more at inputs, [lindex $macro_diodes 1] at gates that outputs drive, [lindex $macro_slots 1] inputs with a driver within reach"
 write_db build/place/global.odb
 estimate_parasitics -placement
 

@@ -133,6 +133,12 @@ if {[llength $failing]} {
 } else {
   puts "setup after repair: met"
 }
+# A delay cell or buffer in front of an SRAM input takes its pin off the net of the pin's slot
+# diode, which then joins the pin's new net (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+set diode_nets [macro_diodes_reconnect $block]
+lappend touched_nets {*}$diode_nets
+puts "SRAM slot diodes moved to their pins' new nets: [llength $diode_nets] nets changed"
 detailed_placement
 check_placement -verbose
 

@@ -28,6 +28,24 @@ proc overflow_of {file} {
   close $channel
   return $total
 }
+
+# DIODES AT THE SRAM PINS
+# Before the first global route, so that each diode is routed with its net (flow/macro_diodes.tcl):
+# the slot diodes of the placement stage join their pins' nets (the clock pins' now that the tree
+# is built), and a pin or gate without a diode near it gets one.
+# A diode counts as beside a gate within 25 um, and beside a pin within 25 um beyond the halo; an
+# input whose driver lies within 80 um and has no other load is guarded by its driver.
+source flow/macro_diodes.tcl
+proc add_macro_diodes {} {
+  global macro_halo row_height
+  set reconnected [llength [macro_diodes_reconnect [ord::get_db_block]]]
+  set counts [macro_pin_diodes [ord::get_db_block] $macro_halo 25.0 80.0 $row_height]
+  global_connect
+  return [concat $counts $reconnected]
+}
+set macro_diodes_first [add_macro_diodes]
+puts "SRAM pin diodes: nets of [lindex $macro_diodes_first 3] slot diodes changed; [lindex $macro_diodes_first 0] added at inputs, [lindex $macro_diodes_first 1] at gates that outputs drive"
+detailed_placement
 pin_access
 # The router's full 50 rip-up rounds: with 10 the first global route of R12 overflowed by 406
 global_route -allow_congestion -congestion_report_file build/routed/congestion.rpt
@@ -73,11 +91,13 @@ detailed_placement
 global_route -allow_congestion -congestion_report_file build/routed/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 # The fresh routes are not those that the first repair saw, so slew and capacitance are repaired
-# once more on them.
+# once more on them. Pins and gates whose nets the repairs split get their diodes here.
 unset_case_analysis $test_mode
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 $test_mode
 global_route -start_incremental
+set macro_diodes_last [add_macro_diodes]
+puts "SRAM pin diodes after repair: nets of [lindex $macro_diodes_last 3] slot diodes changed; [lindex $macro_diodes_last 0] added at inputs, [lindex $macro_diodes_last 1] at gates that outputs drive"
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file build/routed/congestion_final.rpt
 estimate_parasitics -global_routing
@@ -109,6 +129,7 @@ set summary [open build/routed/route.rpt w]
 puts $summary "global overflow     $overflow"
 puts $summary "router markers      $markers"
 puts $summary "antenna violations  $antennas"
+puts $summary "SRAM pin diodes     [expr {[lindex $macro_diodes_first 0] + [lindex $macro_diodes_last 0]}] added at inputs, [expr {[lindex $macro_diodes_first 1] + [lindex $macro_diodes_last 1]}] at gates that outputs drive"
 close $summary
 puts [exec cat build/routed/route.rpt]
 
