@@ -10,15 +10,16 @@ ports and their behaviour are in the Kampenwand-WDR interface document, and
 the floorplan and budgets in the Kampenwand-WDR specification.
 
 The figures below name the run that produced them. The current final
-database of the base revision is R37's, built by make with the RTL of
+database of the base revision is R38's, built by make with the RTL of
 release 1.3 (the clock gates for power, specification section Power) and
 the flow of this commit, in the outline that 46% starting utilization of
 the free area gives, the free area being measured on the floorplan itself
 (specification, sections Outline and Outline from the first synthesis). The
-final database of the ECO revision is E10's, the ECO on R37's database. The
+final database of the ECO revision is E11's, the ECO on R38's database. The
 pin table and the views in views/ and views/eco/ are generated from them,
-and the sign-off runs of both revisions were made on them (runs/, R37's and
-E10's records).
+and the sign-off runs of both revisions were made on them (``make
+signoff-base`` at 3693d3c and ``make eco-signoff`` at d31240c, runs/,
+R38's and E11's records).
 
 Against release 1.4 this outline keeps the function, the pins' edges and
 order, the port budgets, the constraints and the limits. What the chip sees
@@ -65,7 +66,7 @@ The LEF abstract carries the L. Its ``SIZE`` is the rectangle, an
 is obstructed over the extent of its own shapes in the GDS
 (scripts/layer_extents.py), cut into two rectangles that leave the notch
 out, so the statistics engine can be placed and routed in the notch. From
-the abstract that ``make handoff`` wrote from R37's database
+the abstract that ``make handoff`` wrote from R38's database
 (views/kwdr.lef; the ECO revision's is compared with it below its first
 line, section Swapping revisions):
 
@@ -82,7 +83,7 @@ line, section Swapping revisions):
       RECT  0 1069.74 1745.28 1939.24 ;
 
 Metal3 starts at x = 0 and Metal4 at y = 0 because the west and south pins
-do. The supply pins are the TopMetal1 straps. In R37's abstract the straps
+do. The supply pins are the TopMetal1 straps. In R38's abstract the straps
 of the west leg run up to y = 1,939.36 um (eleven ``VSS`` straps to
 1,939.77 um), and those east of x = 1,745.28 um end at y = 1,068.10 um,
 below the notch. Every strap starts at y = 3.56 um, except ten ``VSS``
@@ -102,7 +103,7 @@ area has no line for it. The abstract gives no area of the block's own wires
 on these nets. The chip's own metal on them is the chip's to repair.
 
 ``make handoff`` reads the areas from the final database
-(scripts/pin_antenna.py). R37's abstract (views/kwdr.lef) gives:
+(scripts/pin_antenna.py). R38's abstract (views/kwdr.lef) gives:
 
 .. list-table::
    :header-rows: 1
@@ -115,18 +116,18 @@ on these nets. The chip's own metal on them is the chip's to repair.
      -
    * - ``scan_en``
      - 0.5278
-     - 8.0616
+     - 12.0924
    * - ``scan_in[0]``, ``scan_in[3]``, ``scan_in[4]``
      - 0.3146
      -
-   * - ``s_axis_aresetn``, ``s_axis_tdata`` bits 40, 44, 46 and 47
+   * - ``s_axis_aresetn``, ``s_axis_tdata`` bits 39, 40, 44, 46 and 47
      - 0.1807
      - 2.0154
-   * - ``scan_in`` bits 1, 2, 5, 6 and 7, ``s_axis_tdata`` bits 0, 16, 17,
-       19, 21, 23, 27, 28, 30, 31 and 56, ``s_axis_tlast``
+   * - ``scan_in`` bits 1, 2, 5, 6 and 7, ``s_axis_tdata`` bits 27, 28, 31
+       and 56, ``s_axis_tlast``
      - 0.1092
      -
-   * - other inputs, 54 of them (``rst_n``, ``test_mode``,
+   * - other inputs, 60 of them (``rst_n``, ``test_mode``,
        ``s_axis_tvalid``, ``s_axis_tuser`` and ``m_axis_tready`` among them)
      - 0.1807
      -
@@ -139,19 +140,19 @@ on these nets. The chip's own metal on them is the chip's to repair.
 
 The diffusion area on inputs is that of the ``sg13g2_antennanp`` diodes
 that the block's antenna stage placed on the port nets: one of 2.0154 um2
-on ``s_axis_aresetn`` and on each of four ``s_axis_tdata`` bits, and four on
-``scan_en``. Against R34's abstract (release 1.4) these groups changed:
+on ``s_axis_aresetn`` and on each of five ``s_axis_tdata`` bits, and six on
+``scan_en``. The diodes that R38 adds at the SRAM pins sit on internal
+nets. In R38's final database none of them is on a port net and no port
+net reaches an SRAM pin directly, so they add nothing to the pins' areas.
+Against R37's abstract these groups changed:
 
-* ``scan_en`` got four diodes (8.0616 um2), and its gate area rose from
-  0.3146 to 0.5278 um2,
-* the diodes on ``s_axis_tdata`` sit on bits 40, 44, 46 and 47 (R34: 38,
-  39, 40, 43, 44, 45, 46, 47 and 54), and ``s_axis_aresetn`` has one,
-* ``scan_in[3]`` and ``scan_in[4]`` joined ``scan_in[0]`` at 0.3146 um2,
-  and the 0.1092 um2 group holds other ``s_axis_tdata`` bits (R34: 0, 1,
-  19, 21, 26 and 61),
-* ``m_axis_tready`` fell from 0.2132 to 0.1807 um2.
+* ``scan_en`` has six diodes (12.0924 um2) instead of four (8.0616 um2),
+  with the same gate area,
+* ``s_axis_tdata[39]`` got a diode (2.0154 um2),
+* ``s_axis_tdata`` bits 0, 16, 17, 19, 21, 23 and 30 rose from 0.1092 to
+  0.1807 um2 and joined the other inputs.
 
-The clocks, the outputs and the other inputs keep R34's areas. The values
+The clocks, the outputs and the other groups keep R37's areas. The values
 follow the build, so the abstract of each build carries its own.
 
 Shapes at the notch lines and edges
@@ -175,8 +176,9 @@ TopMetal1 from y = -0.63 to 1,992.69 um, the vias between them and the
 Metal1 labels of the rails. On R31's hand-off GDS, and again on R33's and
 E8's, on R34's and E9's (the own checks of ``make signoff`` at 682f5e8),
 and on R37's and E10's (``make signoff-base`` at d940c72, ``make
-eco-signoff`` at b205cda), the check finds no shape on any of 35 layers
-outside the die or in the notch.
+eco-signoff`` at b205cda), and on R38's and E11's (``make signoff-base`` at
+3693d3c, ``make eco-signoff`` at d31240c), the check finds no shape on
+any of 35 layers outside the die or in the notch.
 
 ``make outline-check-fault`` draws a Metal2 square in the notch and a Metal1
 square across the west edge, each in a copy of the GDS, and passes only if
@@ -202,7 +204,7 @@ south        35    Metal4   ``m_axis_*``, below the drain logic column, at x = 1
 ============ ===== ======== =============================================================
 
 The table below is generated from the final database by
-``make pin-table RUN=R37`` (scripts/pin_table.tcl) and must not be edited by
+``make pin-table RUN=R38`` (scripts/pin_table.tcl) and must not be edited by
 hand. After a new final database is built, it is regenerated with that run's
 name and committed.
 
@@ -216,8 +218,9 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside. The grid uses Metal1 rails,
 Metal5 straps over the SRAMs, and TopMetal1 straps that run north-south over
 the L in ``VDD`` and ``VSS`` pairs at a pitch of 75.6 um. The TopMetal1
-straps are the supply pins (supply table above). R37's outline has 39
-``VDD`` and 38 ``VSS`` straps, against release 1.4's 39 of each.
+straps are the supply pins (supply table above). R38's outline has 39
+``VDD`` and 38 ``VSS`` straps, as R37's had, against release 1.4's 39 of
+each.
 
 Feed points
 -----------
@@ -229,7 +232,9 @@ same net that it crosses. The block's IR-drop analysis feeds the grid only at
 those crossings: 326 points on ``VDD`` and 282 on ``VSS``
 (signoff/kwdr_power.toml, generated from R37's floorplan database, which is
 R36's, by scripts/power_sources.tcl), against 330 and 310 on release 1.4's
-outline. A chip
+outline. R38's floorplan database gives the same points (``make
+power-sources`` in R38's ``make signoff-base`` found the committed copy up
+to date), and R38's abstract has the same TopMetal1 straps as R37's. A chip
 grid with a coarser pitch, or with straps that miss the block, needs the
 block's drop checked again.
 
@@ -244,20 +249,23 @@ crossings must stay within the other 1.5%. The block's sign-off
 configuration holds its share by a goal on ``ir_drop_pct``.
 
 ======== ============ ========================== ==========================
-rail     block share  measured, R37 (127.7 mW)   release 1.4, R34 (129.4 mW)
+rail     block share  measured, R38 (128.1 mW)   release 1.4, R34 (129.4 mW)
 ======== ============ ========================== ==========================
-``VDD``  1.5%         0.14% (1.67 mV)            0.17% (2.04 mV)
-``VSS``  1.5%         0.64% (7.66 mV)            0.55% (6.65 mV)
+``VDD``  1.5%         0.10% (1.23 mV)            0.17% (2.04 mV)
+``VSS``  1.5%         0.73% (8.81 mV)            0.55% (6.65 mV)
 ======== ============ ========================== ==========================
 
-The R37 column is sign-off's ``ir`` check on R37's final database, fed at
-the 326 ``VDD`` and 282 ``VSS`` points above. It puts the worst ``VSS``
-point at a repair buffer on the west edge of the core (``fanout16589`` at
-7.2, 1,167.8 um), where R34's also lay (``fanout16645`` at 3.3,
-1,198.1 um), and the worst ``VDD`` point at a delay buffer of the ``clk``
-root beside the west pins (``delaybuf_34_clk`` at 244.1, 1,429.4 um), as
-on R34. We did not analyse why the ``VSS`` drop is highest at the west
-edge. It takes 7.66 mV of the block's 18 mV.
+The R38 column is sign-off's ``ir`` check on R38's final database
+(``make signoff-base`` at 3693d3c), fed at the 326 ``VDD`` and 282 ``VSS``
+points above. It puts the worst ``VSS`` point at a repair buffer on the
+west edge of the core (``fanout17997`` at 5.7, 1,167.8 um), where R37's
+(``fanout16589`` at 7.2, 1,167.8 um) and R34's (``fanout16645`` at 3.3,
+1,198.1 um) also lay, and the worst ``VDD`` point at a delay buffer of the
+``clk`` root beside the west pins (``delaybuf_58_clk`` at 244.1,
+1,429.4 um), as on R37 and R34. R37 measured 0.64% (7.66 mV) on ``VSS``
+and 0.14% (1.67 mV) on ``VDD``. We did not analyse why the ``VSS`` drop is
+highest at the west edge, nor why it rose from R37's. It takes 8.81 mV of
+the block's 18 mV.
 
 Release 1.2's worst point (R31, 0.95% on ``VDD``) was at output buffer 0's
 capture registers, on a Metal1 rail along output buffer 0's halo edge that
@@ -267,8 +275,8 @@ IR drop of R31 and R33). Release 1.3's gated capture registers draw less
 there, which hides the weakness: a rail without vias under an SRAM halo
 edge. It is in the grid script, is not fixed and is an open item.
 
-The ECO revision (E10) adds its cells in the drain region and was not
-analysed apart from its own sign-off, whose figures are in E10's record.
+The ECO revision (E11) adds its cells in the drain region and was not
+analysed apart from its own sign-off, whose figures are in E11's record.
 
 Power at the sustained workload
 -------------------------------
@@ -292,12 +300,14 @@ total                                    127.7 mW       129.4 mW
 The split is ``make power-breakdown`` (scripts/power_breakdown.py) on
 sign-off's per-instance table, and the total is sign-off's ``power_mw``.
 R37's figures come from sign-off's ``power`` check on R37's final database
-(``make signoff-base`` at d940c72), R34's from release 1.4's. The ECO
-revision's total is in E10's record. The activity comes from a run
-without cell delays, so glitch power is left out, and the SRAMs' power
-rests on the kit's Liberty models of them. In scan shift every clock gate
-is open (``test_mode``), so shift power is higher than this figure; it was
-not measured.
+(``make signoff-base`` at d940c72), R34's from release 1.4's. The same
+check on R38's final database (``make signoff-base`` at 3693d3c) gives
+128.1 mW in total. ``make power-breakdown`` has not been run on it, so the
+table still gives R37's split. The ECO revision's total is in E11's
+record. The activity comes from a run without cell delays, so glitch power
+is left out, and the SRAMs' power rests on the kit's Liberty models of
+them. In scan shift every clock gate is open (``test_mode``), so shift
+power is higher than this figure; it was not measured.
 
 
 Clocks and port budgets
@@ -365,7 +375,7 @@ every output with 20 fF, and applies 5% early and late derates. ``rst_n``
 and ``s_axis_aresetn`` have no input delay. They are bounded to 8.474 ns from
 the pin with clock latency ignored, and have no hold check.
 
-The Liberty models of R37's database (views/) give the clock insertion delay
+The Liberty models of R38's database (views/) give the clock insertion delay
 as a minimum and a maximum clock-tree path, the smaller and the larger of
 the rising and falling values. The ``clk`` tree's spread comes from its
 branch round the west bank column to banks 0 and 1 (R26 to R29's records).
@@ -373,23 +383,26 @@ No port register lies on the west branch. The tree stage delays every
 early gated tree until its registers lie within 0.1 ns of the ungated mean
 (section GATED TREES of flow/cts.tcl), and the repair stage gives a branch
 of port registers that the extracted routes put more than 350 ps after the
-mean of all registers an earlier input (R37: seven branches, among them the
-output skid's registers; runs/, R37's record). The port registers of
-``clk`` lie within 0.346 ns of the mean arrival of all ``clk`` registers
-(the limit is 0.5 ns; sign-off's ``clocks`` check on R37):
+mean of all registers an earlier input (five branches in R38's repair
+stage, among them the output skid's registers). The port registers of
+``clk`` lie within 0.360 ns of the mean arrival of all ``clk`` registers
+(the limit is 0.5 ns; sign-off's ``clocks`` check on R38):
 
 =============== ============================== ==============================
 clock           slow corner                    fast corner
 =============== ============================== ==============================
-``clk``         2.78 to 4.40 ns                1.24 to 2.03 ns
-``s_axis_aclk`` 1.31 to 1.67 ns                0.57 to 0.73 ns
+``clk``         2.94 to 4.46 ns                1.31 to 2.11 ns
+``s_axis_aclk`` 1.32 to 1.66 ns                0.58 to 0.72 ns
 =============== ============================== ==============================
 
 Release 1.4's models (R34) gave 2.91 to 4.30 ns and 1.27 to 1.63 ns at the
-slow corner (1.31 to 2.05 ns and 0.56 to 0.72 ns fast). The ``clk`` range
-widened by 0.13 ns at its lower end and 0.10 ns at its upper end at the
-slow corner, so a chip top balanced to release 1.4's views must be balanced
-again to these.
+slow corner (1.31 to 2.05 ns and 0.56 to 0.72 ns fast), and R37's models
+gave 2.78 to 4.40 ns and 1.31 to 1.67 ns (1.24 to 2.03 ns and 0.57 to
+0.73 ns fast). At the slow corner R38's ``clk`` range starts 0.16 ns later
+than R37's and ends 0.06 ns later, and against release 1.4's it starts
+0.03 ns later and ends 0.16 ns later. We did not analyse which of R38's
+changes moved it. A chip top balanced to release 1.4's or R37's views must
+be balanced again to these.
 
 
 Resets
@@ -475,8 +488,8 @@ Each generated view names its make target and generator in its first line.
 The LEF and Liberty models of both revisions are also committed, the base
 revision's in views/ and the ECO revision's in views/eco/, and each sign-off
 configuration's rebuilt check compares them with the ones just built. The
-base revision's were written from R37's database and the ECO revision's
-from E10's, the ECO on R37. E10's LEF must be the same as R37's below its
+base revision's were written from R38's database and the ECO revision's
+from E11's, the ECO on R38. E11's LEF must be the same as R38's below its
 first line, and is.
 
 The Liberty models are written from the functional SDC without its driving

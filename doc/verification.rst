@@ -451,6 +451,90 @@ delay cell that the stage itself had put in front of bank 6's
 ``write_word[7]``, 482 fF with 4.6 ns of slew at the slow corner, and the
 stage's second pass found no larger NAND that cleared it.
 
+Antennas at the SRAM pins
+=========================
+
+Sign-off's ``antenna`` check is ``check_antennas`` on the routed wires,
+and its ``drc`` check runs the kit's antenna deck on the GDS. The first
+reads an SRAM pin's gate area from the macro's LEF but not the macro's own
+wire from the pin to its gates, which takes up to 41% of the limit. The
+second counts a diode or a driver that joins a gate's net on any layer. An
+SRAM input that ``check_antennas`` puts within the macro's share under
+the limit, and whose lower wire only a higher metal joins to a diode,
+passes both and breaks the kit's rule in the layout. The GDS of R37 and
+E10 (commit 5163eff) had two such nets by the stricter deck below: bank
+0's ``B_ADDR[8]`` (a cumulative ratio of 274 on Metal2) and bank 4's
+``A_ADDR[1]`` (246 on Metal3), against the limit of 200. Those builds
+are gone, and the deck was not run on them here.
+
+``make strict-antennas`` runs a stricter copy of the kit's antenna deck on
+the final GDS (``STRICT_GDS``, ``STRICT_DB`` and ``STRICT_OUT`` name
+another revision's). ``scripts/strict_antenna_deck`` writes the copy from
+the kit's deck at run time: in it a diffusion of over 0.16 um2, a diode or
+a driver, counts for a gate only from the layer that joins it, and the
+rule without a diode (200) applies to every gate.
+``scripts/strict_antennas.py`` lists each gate once, at its lowest layer
+over the limit, and fails on a gate above a ratio of 220 or on any marker
+of another antenna rule; a gate from 200 to 220 is listed as standing. A
+missing report, a deck that did not reach its last rule or an item that
+it cannot parse fails the check. ``scripts/strict_antennas_where.tcl``
+names the cell that holds each listed gate (for an SRAM, the macro and
+its input pin nearest to the gate). ``make strict-antennas-fault`` writes
+two layouts of one NMOS gate under a 150 um2 Metal2 plate
+(``scripts/antenna_probe_gds.py``), one without and one with a contacted
+diffusion beside the gate, and expects the check to fail the first (a
+ratio of 306 on Metal2) and pass the second; it ran so on this machine.
+``make own-faults`` includes it. Sign-off does not run this check:
+``signoff/pending`` lists it with a reason that starts with 'tool:'.
+
+The flow gives each SRAM input an ``sg13g2_antennanp`` in a slot of its
+own in the first rows outside the halo, in line with the pin, and each
+gate that an SRAM output drives one beside it (``flow/macro_diodes.tcl``).
+The placement stage adds them with the capture registers, before
+legalization, and marks the slot diodes ``FIRM`` so that the other cells
+are legalized around them. An input whose net has no other load and whose
+driver lies within 80 um, the tie cell of a constant input, gets none: its
+whole wire, with a third more for detours, stays under a ratio of about
+105 besides the macro's own 41%.
+The clock pins' slot diodes join their nets in the route stage, once the
+tree is built. A slot diode keeps its pin's name, and the route, repair
+and electrical stages connect it to the pin's present net where an edit
+has put a buffer or delay cell in front of the pin. A pin or gate that has
+no diode within 25 um beyond the halo after the route stage's repairs gets
+one by legalization.
+
+A diode in line with its pin does not settle every net: the router may
+join it to the pin above the pin's lower wire. The electrical stage
+therefore also reads, net by net, ``check_antennas -verbose`` for every
+SRAM input that is not a clock pin, and gives a pin a ``sg13g2_buf_4``
+beside it when its cumulative ratio on a metal layer that no diode or
+driver joins exceeds 118, the part of the limit of 200 that the macro's own
+wire leaves; the pin's net is then the short wire from that buffer. Pins
+that ``check_antennas`` reports over the limit got such a buffer before.
+
+The trials behind these steps are in R38's record: diodes placed by
+legalization alone left two SRAM nets over the limit on the routed GDS,
+and slot diodes one, whose diode the router had joined on Metal4 above a
+330 um Metal3 wire.
+
+On R38's final GDS (fff026a, views at 3693d3c) ``make strict-antennas``
+passed in 22 minutes with four threads: two gates over 200, both at 200.4
+on Metal4, standing, in one scan flop of lane 6
+(``base_delay[23]``), and no gate inside an SRAM. On E11's final GDS it
+passed with the same two gates.
+
+Weaknesses that stay:
+
+* The margin of 118 rests on the macro's own wire taking up to 41% of the
+  limit. That share was not measured here from the SRAM layouts.
+* Clock pins get a diode but never a buffer, so a clock pin that the
+  router joins to its diode above a long lower wire is seen only by
+  ``make strict-antennas``.
+* The check names an SRAM gate by the macro's input pin nearest to it,
+  which need not be the pin whose net the gate is on.
+* Sign-off does not run the check, and ``make signoff`` does not either:
+  it takes over 20 minutes, and runs as ``make strict-antennas``.
+
 Not covered
 ===========
 

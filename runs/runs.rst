@@ -501,19 +501,40 @@ edges. Area is standard-cell area without macros.
      - power 127.68 mW; DRC and LVS pass; 0 router markers; 60 cells added, 0 moved; frozen passes
      - 1.229 cell area
      - `E10 <e10_eco_on_r37.rst>`_
+   * - R38
+     - fff026a (build folder started empty; 12 threads for routing, 8 for the rest); views at 3693d3c; make signoff-base at 3693d3c
+     - R37's design with antenna diodes at the SRAM pins (slots in line with the inputs, beside the gates that outputs drive) and buffers at SRAM inputs near the limit; sign-off: SIGNOFF PASS, 30 pass; make strict-antennas passes
+     - +0.193 (sign-off)
+     - 0
+     - +0.002 (sign-off)
+     - 0
+     - power 128.11 mW; DRC and LVS pass; port skew 0.360 ns; strict antenna check: 2 gates at 200.4, none in an SRAM
+     - 1.237 cell area
+     - `R38 <r38_sram_pin_diodes.rst>`_
+   * - E11
+     - fff026a (4 threads), on R38's final database; views at d31240c; make eco-signoff at d31240c
+     - ECO to GDS and views; sign-off: SIGNOFF PASS, 31 pass; make eco-cones fails (59 cones differ through 45 hold delay cells of the ECO)
+     - +0.184 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 
+     - power 128.14 mW; DRC and LVS pass; 108 cells added, 0 moved; frozen passes; strict antenna check passes
+     - 1.238 cell area
+     - `E11 <e11_eco_on_r38.rst>`_
 
 Pictures
 ========
 
-``runs/layout.png`` and ``runs/layout_routing.png`` show R37's final
+``runs/layout.png`` and ``runs/layout_routing.png`` show R38's final
 database; ``make image-final`` draws them from ``build/kwdr/final.def``. The
 first shows the macros by role and the standard cells coloured by unit, the
 second the signal wires by layer. Neither shows the power grid. Synthesis
 flattens the block, so only flops and a few other cells keep their unit in
 the name. ``scripts/layout_image.py`` gives every other cell the unit that
 most of its neighbours on nets of at most 24 pins belong to.
-``runs/e10_drain_before.png`` and ``runs/e10_drain_after.png`` show the
-drain region of R37's and E10's databases, ``runs/e09_drain_*.png`` those of
+``runs/e11_drain_before.png`` and ``runs/e11_drain_after.png`` show the
+drain region of R38's and E11's databases, ``runs/e10_drain_*.png`` those of
+R37's and E10's, ``runs/e09_drain_*.png`` those of
 R34's and E9's, ``runs/e08_drain_*.png`` those of
 R33's and E8's databases, with the ECO's cells in black
 (``make image-eco``); ``runs/e07_drain_*.png`` show R31's and E7's,

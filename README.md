@@ -10,96 +10,87 @@ IHP SG13G2 at 118 MHz, with 16 SRAM macros in an L-shaped outline. It ships in
 two revisions: the base revision, and an ECO revision that adds dark-halo
 suppression on the routed base.
 
-![The block, R37's final database: macros by role, cells by unit](runs/layout.png)
+![The block, R38's final database: macros by role, cells by unit](runs/layout.png)
 
 ## Targets and results
 
-Both revisions are signed off in the outline that the floorplan's own free
-area gives at 46% starting utilization: 2,908.80 x 1,942.92 um with a
-1,163.52 x 873.18 um notch, 5,651,566 um2 of die against release 1.4's
-5,881,312 (specification, sections Outline and Outline from the first
-synthesis). The base revision is R37 and the ECO revision E10, the ECO on
-R37's final database, both built by make from the committed files with the
-flow of e1527f1 (runs/, R37's and E10's records); R37 takes R36's
-databases up to the route stage, whose inputs did not change since, and no
-fresh clone rebuilt either revision from an empty build folder for this
-commit. The views of both are
-committed (d940c72, 97e28df). `make signoff-base` at d940c72 and `make
-eco-signoff` at b205cda, the two halves of `make signoff`, ran the own
-checks of each revision (0 failed) and `signoff run --record` on each
-configuration, and ended in:
+Both revisions are built in the outline that the floorplan's own free area
+gives at 46% starting utilization: 2,908.80 x 1,942.92 um with a 1,163.52 x
+873.18 um notch, 5,651,566 um2 of die (specification, sections Outline and
+Outline from the first synthesis). The base revision is R38 and the ECO
+revision E11, the ECO on R38's final database, both built by make from the
+committed files in one build folder that started empty, with the flow of
+fff026a (runs/, R38's and E11's records). R38 adds antenna diodes at
+the SRAM pins to R37's flow (below). The views of both are committed
+(3693d3c, d31240c). `make signoff-base` at 3693d3c and `make eco-signoff`
+at d31240c, the two halves of `make signoff`, ran the own checks of each revision and
+`signoff run --record` on each configuration, and ended in:
 
     SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS kwdr_eco: 31 passed; not applicable: levels, faults, record
 
-Their figures are in `runs/signoff.csv`. At a64a0f7, with this checkout's
-build, `signoff run --release` on both configurations side by side (each in
-its own output folder, `-j 4`) ended in:
+The base revision's own checks passed (0 failed). `make eco-signoff`
+failed on its own check `make eco-cones` (open items below); its scan
+test, outline check and hand-off SDC check passed.
 
-    SIGNOFF PASS kwdr: 31 passed; not applicable: frozen, levels, faults
-    SIGNOFF PASS kwdr_eco: 32 passed; not applicable: levels, faults
+Their figures are in `runs/signoff.csv`. `make strict-antennas`, the own
+check that stands in where sign-off does not see an antenna fault (below),
+passed on both revisions' GDS: two gates at a ratio of 200.4 on Metal4,
+in one scan flop of lane 6, stand within 220, and no gate inside an SRAM
+is over 200. CI (`.ci/run` in a clone, with an empty `HOME`) passed at d31240c (12 steps passed, 0 failed, 18 min 49 s); the commits
+after it change only documents and records.
 
-`lock` passed 3 of 3 on each, `record` 16 of 16 and 17 of 17. Both note
-that the kit's extra DRC rules are not run for a release of over 10,000
-cells. CI (`.ci/run` in a clone, with an empty `HOME`) passed at a64a0f7
-(12 steps passed, 0 failed, 851 s of steps). The commits after a64a0f7
-change only the README and run records.
+Closed in this commit, against 5163eff (R37 and E10):
 
-Closed in this commit, against release 1.4:
+- Sign-off's `antenna` check (`check_antennas`) and the kit's antenna deck
+  in `drc` passed R37 and E10, while two SRAM address inputs broke the
+  kit's antenna rule in their GDS: bank 0's `B_ADDR[8]` (a cumulative
+  ratio of 274 on Metal2) and bank 4's `A_ADDR[1]` (246 on Metal3), against
+  200, by a stricter copy of the kit's deck in which a diode or driver
+  counts only from the layer that joins it. `check_antennas` does not
+  count the SRAM's own wire from its pin to its gates, and the kit's deck
+  counts a diode that joins the net on any layer.
+- The flow now puts an `sg13g2_antennanp` in a slot of its own in line
+  with each SRAM input that its driver does not guard, just outside the
+  halo, and one beside each gate that an SRAM output drives, before global
+  routing (`flow/macro_diodes.tcl`), and keeps each slot diode on its
+  pin's net through later edits. The electrical stage gives an SRAM input
+  a buffer beside it where `check_antennas` puts its ratio on a layer that
+  no diode joins over 118, the part of the limit that the macro's own wire
+  leaves. R38 holds 894 slot diodes and 747 more at SRAM inputs and gates, and
+  one buffer beside an SRAM input (output buffer 2's `A_DIN[10]`, 136.7).
+- `make strict-antennas` runs the stricter deck on the final GDS and names
+  the cell of each gate that it lists; `make strict-antennas-fault` shows
+  it failing a gate without a diode and passing one with it. Sign-off does
+  not run it, so `signoff/pending` lists it with a reason that starts with
+  'tool:'.
 
-- The free area is measured on the floorplan: the core less the union of
-  the macro-plus-halo boxes clipped to the core. `flow/outline.tcl`
-  derives the outline from it on the floorplan that `flow/floorplan.tcl`
-  builds (both use `flow/macro_plan.tcl`). Release 1.4 counted a whole
-  20 um halo ring for each macro; its starting utilization, measured this
-  way, was 42.3%, not the 46.0% it stated.
-- `scripts/check_utilization.tcl` measures the starting utilization on the
-  floorplan database (45.8%, `make check`, in CI) and holds it to 46% +- 1
-  point. `make check-fault` builds two off databases (the core widened by
-  300 um, and buffers worth 4% of the cell area added) and expects that
-  failure alone; CI runs them.
-- The east column of input buffers stands against the notch line, which
-  cured the global-route overflow of the first build in this outline
-  (R35's record).
-- The hand-off SDCs propagate both clocks without a condition
-  (`scripts/handoff_sdc.py`); `make handoff-sdc-check` reads each alone
-  with the hand-off netlist and fails on an ideal clock, and `make
-  handoff-sdc-fault` shows it failing on the flow's own SDCs, which release
-  1.4 handed off unchanged.
-- The flow's port-register balance measures against sign-off's reference,
-  the mean clock arrival of all registers of the clock, and after routing
-  it gives a late branch of port registers an earlier input (R37: `clk`
-  port skew 0.346 ns; R36, without it, failed at 0.510 ns).
-- The electrical stage buffers a weak gate on a failing setup path, an
-  SRAM pin left over the antenna limit and, in every stage, a driver that
-  no larger drive clears, and locks unchanged cells while it legalizes.
-
-| target | specification | base revision (R37) | ECO revision (E10) |
+| target | specification | base revision (R38) | ECO revision (E11) |
 |---|---|---|---|
-| sign-off (`signoff/kwdr.toml`, `signoff/kwdr_eco.toml`) | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| die area (locked goal) | at most 5,900,000 um2 | **5,651,566 um2** (release 1.4: 5,881,312) | the same |
-| starting utilization of the free area (own check on the floorplan database) | 46% +- 1 point | **45.8%** (release 1.4, measured the same way: 42.3%) | the same outline |
-| power at the sustained workload (goal, both revisions) | at most 131 mW | **127.68 mW** (R34: 129.36) | **127.68 mW** |
+| sign-off (`signoff/kwdr.toml`, `signoff/kwdr_eco.toml`) | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** (`make eco-cones` fails, below) |
+| antenna ratio in the GDS by the stricter deck (own check, `make strict-antennas`) | at most 200 (220 may stand) | **pass**: 2 gates at 200.4, in a scan flop, none in an SRAM (R37: 274 and 246 at two SRAM inputs) | **pass**: the same two gates, none in an SRAM |
+| die area (locked goal) | at most 5,900,000 um2 | **5,651,566 um2** | the same |
+| starting utilization of the free area (own check on the floorplan database) | 46% +- 1 point | **45.8%** | the same outline |
+| power at the sustained workload (goal, both revisions) | at most 131 mW | **128.11 mW** (R37: 127.68) | **128.14 mW** |
 | cycles per tile, sustained workload | at most 2,176 | 2,048 | 2,048 |
 | bench, coverage, mutants, gate-level simulation | all pass | pass; control mutants 17 of 20 (survivors 96, 99 and 108, verification notes) | pass; the same survivors |
 | equivalence, final netlist against synthesis (`equiv`) | proved | pass | pass, against the resynthesized patched RTL |
 | final netlist against the RTL (`rtl`) | proved | pass | pass |
-| setup and hold on the extracted routes, every corner and mode (`slack`) | met | met, 39 of 39: setup +0.164 ns, hold +0.009 ns | met, 39 of 39: setup +0.159 ns, hold +0.015 ns |
-| port registers within 0.5 ns of the mean clock arrival (`clocks`) | 0.5 ns (0.6 in shift) | met: 0.346 ns (slow), 0.286 typical, 0.247 fast | met: 0.342 ns (slow), 0.282 typical, 0.244 fast |
-| clock pin slew (`clocks`) | at most 150 ps | 78.5 ps | 78.5 ps |
+| setup and hold on the extracted routes, every corner and mode (`slack`) | met | met, 39 of 39: setup +0.193 ns, hold +0.002 ns | met, 39 of 39: setup +0.184 ns, hold +0.020 ns |
+| port registers within 0.5 ns of the mean clock arrival (`clocks`) | 0.5 ns (0.6 in shift) | met: 0.360 ns (slow), 0.251 typical, 0.207 fast | met: 0.360 ns (slow), 0.251 typical, 0.212 fast |
+| clock pin slew (`clocks`) | at most 150 ps | 82.8 ps | 82.8 ps |
 | slew, capacitance, fanout (`electrical`) | no miss | pass, 19 of 19 | pass, 19 of 19 |
 | routing below the locked top layer (`routing`), antennas (`antenna`) | pass | pass | pass |
 | global-route overflow, router markers | none | overflow 0, 0 router markers | 0 router markers |
-| static IR drop (`ir`, the block's goal) | 3%; the block's share 1.5% | 0.64% on VSS (7.66 mV), 0.14% on VDD | the same |
-| DRC and LVS of the GDS | pass | DRC 3 of 3 (2,431 s); LVS 12 of 12 | DRC 3 of 3 (2,500 s); LVS 12 of 12 |
+| static IR drop (`ir`, the block's goal) | 3%; the block's share 1.5% | 0.73% on VSS (8.8 mV), 0.10% on VDD | the same |
+| DRC and LVS of the GDS | pass | DRC 3 of 3 (2,872 s); LVS 12 of 12 | DRC 3 of 3 (3,145 s); LVS 12 of 12 |
 | shapes in the notch or outside the die (own check) | none on any layer | pass, none on any of 35 layers | pass |
-| ECO cells added plus moved (goal) | at most 200 | -- | 60 (60 added, 0 moved); `frozen` passes, 7 of 7 |
+| ECO cells added plus moved (goal) | at most 200 | -- | 108 (108 added, 0 moved); `frozen` passes, 7 of 7 |
 | hand-off views rebuilt equal to the committed ones (`rebuilt`) | equal | 3 of 3 | 3 of 3 |
 | hand-off SDCs read alone, both clocks propagated (own check) | propagated | pass | pass |
 
-Release 1.4 (tag `v1.4`, R34 and E9), release 1.3 (tag `v1.3`, R33 and
-E8), release 1.2 (tag `v1.2`, R31 and E7) and release 1.1 (tag `v1.1`)
-stay as tagged; their figures are in their records in `runs/`.
+R37 and E10 (5163eff) and the releases before them (1.1 to 1.4, R30 to
+R34) keep their figures in their records in `runs/`.
 
 ## State
 
@@ -114,7 +105,7 @@ Closed:
 - Specification, interface, design review, integration notes and
   verification notes in `doc/`, the integration notes (outline, pins,
   abstract, power, IR drop, clock insertion, pin antenna areas) and pin
-  table from R37's and E10's databases.
+  table from R38's and E11's databases.
 - Bit-exact reference model with the ECO revision as an option, and
   generated test cases for both revisions; the testbench and its cases are
   the locked copies.
@@ -131,9 +122,11 @@ Closed:
   `clk` ending next to the scan pins and starting on an ungated flop.
 - No shape of the block lies outside its die rectangle or in the notch
   (`make outline-check`, own check, on both revisions' GDS).
-- The ECO revision by make on R37's database (the clock tree, SRAMs and
+- The ECO revision by make on R38's database (the clock tree, SRAMs and
   every base cell in place), with `frozen`, `rtl` and the 200-cell goal
-  passing; the pending list is empty.
+  passing.
+- No SRAM input breaks the kit's antenna rule in either revision's GDS by
+  the stricter deck (`make strict-antennas`).
 - The LEF and Liberty views of both revisions are committed and rebuilt
   equal; the abstract carries the L and each pin's antenna areas. The
   hand-off SDCs propagate both clocks.
@@ -143,17 +136,41 @@ Open, waived or not met:
 - The starting utilization counts no tie cells: the floorplan's tie repair
   adds 10,508 (76,263 um2), with which it would read 49.4%. The
   specification says so.
-- The worst hold slack is +0.009 ns (fast corner, `u_drain.u_skid.out_data[26]`),
-  an endpoint that the electrical stage left without a delay cell because
-  its setup slack (0.469 ns) is under the stage's 1 ns reserve.
-- The final database has 1,343 hold delay cells by the power breakdown's
+- Sign-off's `antenna` and `drc` checks do not see an antenna fault at an
+  SRAM input (`check_antennas` leaves out the macro's own wire, and the
+  kit's deck counts a diode that joins on any layer). The item stays open
+  in `signoff/pending` with a 'tool:' reason, and `make strict-antennas`
+  stands in. It is not part of `make signoff` or CI, since it takes over
+  20 minutes. Its margin of 118 for the SRAM inputs rests on the macro's
+  own wire taking up to 41% of the limit, which was not measured here, and
+  a clock pin gets a diode but never a buffer (verification notes,
+  section Antennas at the SRAM pins).
+- `make eco-cones` fails on E11, so `make eco-signoff` ends in failure.
+  59 cones of the base revision differ in the ECO netlist. After the edit,
+  the ECO's own extraction put two base endpoints at -0.002 ns of hold at
+  the fast corner (R38's sign-off: +0.002 ns), and the ECO's hold step put
+  45 delay cells in front of base registers and SRAM pins, the electrical
+  stage three more (E10 on R37 needed none). The check counts a delay cell
+  as a change: each of 53 differing cones reaches one of these cells in its
+  fan-in, and the six differing SRAM pins were not traced. Neither the
+  check nor the ECO flow was changed.
+- The worst hold slack is +0.002 ns (fast corner, `u_drain.u_skid.out_data[12]`
+  from `entry[441]`), an endpoint that the electrical stage left without a
+  delay cell because its setup slack (0.666 ns) is under the stage's 1 ns
+  reserve.
+- R37's final database had 1,343 hold delay cells by the power breakdown's
   count, against 968 on R34 (release 1.4); the rise came with the derived
-  outline (R36: 1,403 delay cells) and was not analysed.
+  outline and was not analysed, and R38's were not counted.
+- The antenna diodes at the SRAM pins take 1,641 cells (894 slot diodes and
+  747 more at SRAM inputs and gates; the antenna rounds add 499). Cell
+  area rose from 1,228,010 to 1,237,132 um2 and power from 127.68 to
+  128.11 mW against R37; the share of the diodes in each was not
+  separated.
 - The grid script leaves a row rail that runs along an SRAM halo edge
   without via stacks over the macro's width (R31's worst point). The
   weakness is not fixed.
-- The worst `VSS` drop lies at the west edge of the core (0.64%, 7.66 mV at
-  a repair buffer at 7.2, 1,167.8 um), as on R34 (0.55%); not analysed.
+- The worst `VSS` drop lies at the west edge of the core (0.73%, 8.8 mV at
+  a repair buffer at 5.7, 1,167.8 um; R37 0.64%, R34 0.55%); not analysed.
 - Design review PR-2 (scan does not observe the gates' enables; `test_mode`
   opens every gate) and PR-3 (a mutated enable changes no output) stay open
   as known limitations. Scan-shift power, with every gate open, was not
@@ -181,7 +198,8 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database with the base's electrical stage on its routes (`make eco-electrical`), GDS, hand-off views in `build/handoff_eco` |
 | `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, `make eco-cones`, outline check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
 | `make eco-cones`, `make eco-cones-fault` | the ECO netlist's unchanged cones against the base revision's final netlist, and its failing demonstration |
-| `make own-checks`, `make own-faults` | floorplan and utilization checks, hand-off SDCs read alone (both clocks propagated), four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, port registers within 0.5 ns of their clock's mean, skew and slew of each tree, SRAM lead), outline check of the GDS (notch and die edges), and their failing demonstrations, with the abstract's pin antenna areas and layer extents |
+| `make own-checks`, `make own-faults` | floorplan and utilization checks, hand-off SDCs read alone (both clocks propagated), four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, port registers within 0.5 ns of their clock's mean, skew and slew of each tree, SRAM lead), outline check of the GDS (notch and die edges), and their failing demonstrations, with the abstract's pin antenna areas and layer extents and the strict antenna check's two probe layouts |
+| `make strict-antennas` | the strict antenna check of the final GDS (22 to 26 minutes at four threads): a stricter copy of the kit's antenna deck, written at run time, in which a diode or driver counts for a gate only from the layer that joins it; lists each gate over the limit with its cell, and fails on a ratio above 220; `STRICT_GDS=build/eco/final.gds STRICT_DB=build/eco/final.odb STRICT_OUT=build/strict_antennas/eco` runs it on the ECO revision |
 | `make hand-mutants`, `make hand-mutants-fault` | the hand-built mutants of the ECO change, the clock-gate enables and the control survivors, each run through the bench, and the scripts' failing demonstration |
 | `make image-final`, `make image-eco` | the pictures in `runs/`: the block, its routing, and the drain region before and after the ECO |
 | `make pin-table RUN=...` | the pin table of the integration notes from the final database |
