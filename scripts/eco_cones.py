@@ -15,8 +15,18 @@ two netlists,
 
 and fails on any cone that differs, on a register or macro that the ECO netlist lacks, on an
 unparsed cell statement, and on an empty comparison. Scan data pins (SCD, SCE) are left out: the
-ECO joins its new flops to the chains, and functional mode holds scan_en at 0. Cell sizes count
-as differences: the ECO stage resizes no cell of the base revision.
+ECO joins its new flops to the chains, and functional mode holds scan_en at 0. The sizes of logic
+cells count as differences: the ECO stage resizes no cell of the base revision.
+
+Buffers and delay cells are seen through: a cell whose Liberty view has one input, one output whose
+function is that input, and no three-state condition (sg13g2_buf_*, sg13g2_dlygate4sd*) takes the
+hash of its input net. The reason: the ECO's hold step (flow/eco_finish.tcl, repair_timing -hold
+with a 0.03 ns margin) and its electrical stage put delay cells in front of base registers and
+macro pins whenever the ECO's own extraction finds a hold miss, as it did on the ECO on R38, where
+59 base cones differed from the base netlist by delay cells alone. A delay cell changes no
+function, so such a cone is unchanged logic. The report lists these cones apart, with the count,
+and they do not fail the check. An inverting or three-state cell is never seen through, and a
+buffer whose input is another net gives another hash.
 
 The check stands in for the part of sign-off's rtl check that the ECO does not change (see
 signoff/pending, kwdr_eco:rtl). It proves nothing about the changed registers themselves: their
@@ -30,9 +40,13 @@ SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl(?!ygate)|sdf|lgcp|slgcp)|^RM_")
 TOKEN = re.compile(r"\\\S+|\d+'[bh][0-9a-fA-F]+|[A-Za-z_][\w$]*(?:\[\d+\])?")
 
 
-def liberty_outputs(paths):
-    """cell -> set of output pin names (bus pins by their base name)"""
+def liberty_cells(paths):
+    """cell -> set of output pin names (bus pins by their base name), and the set of buffers:
+    cells with one input, one output whose function is that input, and no three-state pin"""
     outputs = {}
+    inputs = {}
+    functions = {}
+    three_state = set()
     for path in paths:
         cell = None
         pin = None
@@ -40,15 +54,33 @@ def liberty_outputs(paths):
             m = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
             if m:
                 cell = m.group(1)
+                pin = None
                 outputs.setdefault(cell, set())
+                inputs.setdefault(cell, set())
                 continue
             m = re.match(r'\s*(?:pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', line)
             if m:
                 pin = m.group(1)
                 continue
-            if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+            if not (cell and pin):
+                continue
+            if re.match(r"\s*direction\s*:\s*\"?output", line):
                 outputs[cell].add(pin)
-    return outputs
+            elif re.match(r"\s*direction\s*:\s*\"?input", line):
+                inputs[cell].add(pin)
+            m = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if m:
+                functions[(cell, pin)] = m.group(1).strip()
+            if re.match(r"\s*three_state\s*:", line):
+                three_state.add(cell)
+    buffers = set()
+    for cell, pins in outputs.items():
+        if len(pins) != 1 or len(inputs[cell]) != 1 or cell in three_state:
+            continue
+        (pin,) = pins
+        if functions.get((cell, pin)) == next(iter(inputs[cell])):
+            buffers.add(cell)
+    return outputs, buffers
 
 
 def parse(path, outputs):
@@ -96,8 +128,11 @@ def parse(path, outputs):
 
 
 class Cones:
-    def __init__(self, cells, drivers, aliases):
+    """Structural hash of each net's fan-in cone. Cells in `transparent` take their input's hash."""
+
+    def __init__(self, cells, drivers, aliases, transparent=frozenset()):
         self.cells, self.drivers, self.aliases = cells, drivers, aliases
+        self.transparent = transparent
         self.memo = {}
 
     def net(self, net):
@@ -114,6 +149,11 @@ class Cones:
             master, connections = self.cells[name]
             if SEQUENTIAL.match(master):
                 value = f"state:{name}/{pin}"
+            elif master in self.transparent:
+                sources = [net for p, net in connections.items() if p != pin]
+                if len(sources) != 1:
+                    sys.exit(f"eco_cones: buffer {name} ({master}) has {len(sources)} connected inputs")
+                value = self.net(sources[0])
             else:
                 parts = [master, pin]
                 for p in sorted(connections):
@@ -137,18 +177,23 @@ def main():
     libs += glob.glob(os.path.join(kit, "sg13g2_sram", "lib", "RM_IHPSG13_*P_512x*_c2_bm_bist_typ_1p20V_25C.lib"))
     if len(libs) < 2:
         sys.exit("eco_cones: Liberty files of the kit not found under " + kit)
-    outputs = liberty_outputs(libs)
+    outputs, buffers = liberty_cells(libs)
+    if not {"sg13g2_buf_1", "sg13g2_dlygate4sd3_1"} <= buffers or "sg13g2_ebufn_2" in buffers:
+        sys.exit("eco_cones: the Liberty files' buffers were not read as expected: " + " ".join(sorted(buffers)))
     changed = {line.strip().replace("\\", "") for line in open(changed_path) if line.strip()}
     if not changed:
         sys.exit(f"eco_cones: {changed_path} names no register")
 
     base_cells, base_drivers, base_aliases, base_ports = parse(base_path, outputs)
     eco_cells, eco_drivers, eco_aliases, eco_ports = parse(eco_path, outputs)
-    base = Cones(base_cells, base_drivers, base_aliases)
-    eco = Cones(eco_cells, eco_drivers, eco_aliases)
+    base = Cones(base_cells, base_drivers, base_aliases, buffers)
+    eco = Cones(eco_cells, eco_drivers, eco_aliases, buffers)
+    base_strict = Cones(base_cells, base_drivers, base_aliases)
+    eco_strict = Cones(eco_cells, eco_drivers, eco_aliases)
 
     missing = []
     differ = []
+    buffered = []
     compared = {"register pins": 0, "macro pins": 0, "outputs": 0}
     for name, (master, connections) in sorted(base_cells.items()):
         if not SEQUENTIAL.match(master):
@@ -166,12 +211,16 @@ def main():
             other = eco_connections.get(pin)
             if other is None or master != eco_master or base.net(net) != eco.net(other):
                 differ.append(f"{name}/{pin}")
+            elif base_strict.net(net) != eco_strict.net(other):
+                buffered.append(f"{name}/{pin}")
             compared["macro pins" if macro else "register pins"] += 1
     for port in base_ports:
         if port.startswith("scan_out"):
             continue
         if base.net(port) != eco.net(port):
             differ.append(port)
+        elif base_strict.net(port) != eco_strict.net(port):
+            buffered.append(port)
         compared["outputs"] += 1
     found = [name for name in changed if name not in {n.replace("\\", "") for n in eco_cells}]
 
@@ -187,6 +236,9 @@ def main():
         report.write(f"changed registers not in the ECO netlist: {len(found)}\n")
         for name in found:
             report.write(f"  not found {name}\n")
+        report.write(f"cones that differ by buffers and delay cells alone (no fail): {len(buffered)}\n")
+        for name in buffered[:200]:
+            report.write(f"  buffered {name}\n")
         report.write(f"cones that differ: {len(differ)}\n")
         for name in differ[:200]:
             report.write(f"  differs {name}\n")
