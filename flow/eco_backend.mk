@@ -112,25 +112,22 @@ eco-cones: $(ECO_BUILD)/final.odb build/$(DESIGN)/final.odb
 	$(PYTHON_EXE) scripts/eco_cones.py build/$(DESIGN)/final.v $(ECO_CONES_NETLIST) $(ECO_BUILD)/registers.txt \
 	  $(ECO_BUILD)/cones.rpt
 
-# Two bad netlists: a NAND2 in front of a base register made a NOR2, and a delay cell or buffer in
-# front of one made an inverter (the check sees through buffers and delay cells, never through an
-# inverting cell).
+# Two bad netlists (tests/faults/eco_cone_fault.py): a NAND2 in front of a base register made a
+# NOR2 (gate-swapped), and a delay cell or buffer in front of one made an inverter
+# (buffer-inverted; the check sees through buffers and delay cells, never through an inverting cell).
+ECO_CONE_FAULTS := gate-swapped buffer-inverted
 eco-cones-fault: $(ECO_BUILD)/final.odb build/$(DESIGN)/final.odb
 	mkdir -p build/faults
-	$(PYTHON_EXE) tests/faults/eco_gate_swapped.py $(ECO_BUILD)/final.v $(ECO_BUILD)/registers.txt build/faults/eco_gate_swapped.v
-	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones \
-	    ECO_CONES_NETLIST=build/faults/eco_gate_swapped.v; then \
-	  echo "eco-cones passed a netlist with a gate swapped"; exit 1; \
-	fi
-	grep -q '^cones that differ: [1-9]' $(ECO_BUILD)/cones.rpt
-	@echo "eco-cones caught the swapped gate"
-	$(PYTHON_EXE) tests/faults/eco_buffer_inverted.py $(ECO_BUILD)/final.v $(ECO_BUILD)/registers.txt build/faults/eco_buffer_inverted.v
-	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones \
-	    ECO_CONES_NETLIST=build/faults/eco_buffer_inverted.v; then \
-	  echo "eco-cones passed a netlist with a delay cell made an inverter"; exit 1; \
-	fi
-	grep -q '^cones that differ: [1-9]' $(ECO_BUILD)/cones.rpt
-	@echo "eco-cones caught the inverted delay cell"
+	for kind in $(ECO_CONE_FAULTS); do \
+	  $(PYTHON_EXE) tests/faults/eco_cone_fault.py $$kind $(ECO_BUILD)/final.v $(ECO_BUILD)/registers.txt \
+	    build/faults/eco_$$kind.v || exit 1; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones \
+	      ECO_CONES_NETLIST=build/faults/eco_$$kind.v; then \
+	    echo "eco-cones passed a netlist with the fault $$kind"; exit 1; \
+	  fi; \
+	  grep -q '^cones that differ: [1-9]' $(ECO_BUILD)/cones.rpt || exit 1; \
+	  echo "eco-cones caught the fault $$kind"; \
+	done
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-cones
 
 # SIGN-OFF OF THE ECO REVISION
