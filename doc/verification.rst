@@ -656,18 +656,29 @@ The two checks that stood in for it stay in the ECO's sign-off:
   clock pin, every macro input and every output (``scan_out`` aside) in the
   ECO netlist and in the base revision's final netlist, down to registers,
   macros and ports, and fails on any difference outside the ECO's 22
-  changed and new registers (``build/eco/registers.txt``). On E6 against
-  R30: 26,696 register and clock-gate pins, 4,256 macro pins and 35 outputs, none differs;
-  on E8 against R33: 26,796 register and clock-gate pins, 4,256 macro pins and 35 outputs, none differs.
-  ``make eco-cones-fault`` turns one NAND2 in front of a register into a
-  NOR2 in a copy of the ECO netlist and passes only if the check fails
-  (it reports ``u_reset.reset_request``'s data pin). The check compares
+  changed and new registers (``build/eco/registers.txt``). It sees through
+  buffers and delay cells (a cell whose Liberty function is its one input,
+  with no three-state pin), since the ECO's hold step and electrical stage
+  put delay cells in front of base registers and SRAM pins when the ECO's
+  own extraction reads a hold miss; it lists the cones that differ by such
+  cells alone apart, without failing. On E11 against R38 (at 81dbc21):
+  26,796 register and clock-gate pins, 4,256 macro pins and 35 outputs, none
+  differs, 59 differ by delay cells alone (45 from the hold step, three
+  from the electrical stage; at d31240c, before the check saw through them,
+  these 59 failed it). ``make eco-cones-fault`` runs it on two copies of
+  the ECO netlist and passes only if both fail: one NAND2 in front of a
+  register made a NOR2 (two cones differ, ``u_filter.u_sequencer``'s
+  ``filter_idle`` and ``lane_enable``), and the first delay cell in front
+  of a register made an inverter (``eco_electrical_0``, one cone differs,
+  ``u_drain.u_lookup.noise_threshold[13]``). The check compares
   structure, not function: it says that the unchanged logic is the base
   revision's, which the rtl check proves against the base RTL, and says
   nothing of the changed registers, which rest on ``equiv``, the bench
   on the gate-level netlist (``gatesim``) and the ECO bench above. Scan
   data and enable pins are left out, since the ECO joins its flops to the
-  chains; the scan shift test of the ECO netlist covers them.
+  chains; the scan shift test of the ECO netlist covers them. A buffer
+  that the ECO resized in a base cone would not be reported; the ECO stage
+  resizes none (``build/eco/eco.rpt``: 0 resized).
 
 No mutant of the draw falls on the changed lines, so we built thirteen by
 hand. ``make eco-hand-mutants`` applies each to its own copy of the ECO

@@ -28,8 +28,15 @@ The removed cells are E10's three gates (``_113885_``, ``_113889_`` and
 ``_121604_``) and ``ANTENNA_19``, R38's antenna diode on the net that the
 dead-gate sweep removes with its driver. E10 added no hold delay cell;
 E11's hold repair added 45, and the electrical stage in its locked mode
-three more (``eco_electrical_*``, all ``sg13g2_dlygate4sd1_1``). Why this
-base needed them was not analysed. Slack on the ECO's own extraction is
+three more (``eco_electrical_*``, all ``sg13g2_dlygate4sd1_1``). R38's
+worst hold slack at sign-off is +0.002 ns; on the ECO's own extraction
+after the edit, the electrical stage read ``u_drain.u_skid.out_data[12]``
+at -0.001 ns and found seven endpoints within its 0.02 ns margin
+(``build/eco/electrical/hold.rpt``): it put a delay cell in front of three
+and left four, ``out_data[12]`` among them, for their setup slack under
+its 1 ns reserve. The finish stage then read two endpoints at -0.002 ns,
+and its ``repair_timing -hold -hold_margin 0.03`` took the 29 endpoints
+within that margin (``build/eco/finish.log``). Slack on the ECO's own extraction is
 met at both corners before (20,640 setup endpoints) and after (20,644).
 The changed and new registers' worst setup slack after the ECO is 0.506
 ns (``g_path[1].select_gain[4]``), their worst hold slack 0.235 ns
@@ -81,22 +88,55 @@ The target itself failed, on ``make eco-cones``::
    cones that differ: 59
    eco_cones: FAIL
 
-After the edit the ECO's own extraction put two base endpoints at -0.002
-ns of hold at the fast corner (``build/eco/finish.log``), and the hold step
-of ``flow/eco_finish.tcl`` put in 45 delay cells in front of base registers
-and SRAM pins (``repair_timing -hold`` found 29 endpoints within its 0.03
-ns margin). The check counts a delay cell in a cone as a change. Tracing
-the fan-in of the differing pins in the ECO netlist (own probe, not
-committed), each of 53 reaches one of the added delay cells
-(``sg13g2_dlygate4sd3_1`` 50 times, ``sg13g2_dlygate4sd1_1`` three times);
-the six differing SRAM pins were not traced. Neither the check nor the ECO
-flow was changed; the failure is listed in the README.
+The unchanged-cone check and its rerun
+======================================
+
+The failure, traced (own probe on ``build/eco/final.v`` against
+``build/kwdr/final.v``, not committed): the ECO netlist has 108 cells that
+R38's lacks (45 ``sg13g2_dlygate4sd3_1`` of the hold step, three
+``sg13g2_dlygate4sd1_1`` of the electrical stage, 56 gates, two flops, two
+tie cells) and lacks three of R38's gates (the Verilog netlists hold no
+antenna diodes), and resizes none. In each of the 59
+differing cones, the only cells that R38's cone lacks are these delay
+cells: 56 cones reach one of the hold step's 45, three (``noise_threshold[13]``,
+``noise_threshold[17]``, bank 6's ``write_word[16]``) one of the electrical
+stage's. The six SRAM pins are ``A_ADDR[2]`` of output buffers 0 to 3
+behind ``hold21597``, and buffer 2's ``A_DIN[50]`` and ``A_DIN[57]``
+behind ``hold21598`` and ``hold21574``. E10, on R37 (worst hold +0.009
+ns), read no hold miss after the edit and added no delay cell.
+
+The check was mended where it counted a delay cell as a change of logic
+(81dbc21): ``scripts/eco_cones.py`` now gives a buffer or delay cell (from
+Liberty: one input, one output whose function is that input, no
+three-state pin) the hash of its input net, and lists the cones that
+differ by such cells alone apart. On E11's present netlist, before the
+mend (the script of cd7b664) and after it::
+
+   before:  cones that differ: 59                                          eco_cones: FAIL
+   after:   cones that differ by buffers and delay cells alone (no fail): 59
+            cones that differ: 0                                           eco_cones: PASS
+
+The 59 listed apart are the 59 that failed before (``diff`` of the two
+lists). ``make eco-cones-fault`` failed the check on a NAND2 made a NOR2
+(``_100282_``, two cones differ) and on a delay cell made an inverter
+(``eco_electrical_0``, one cone differs), and passed.
+
+``make eco-signoff`` at 81dbc21 on the same build folder (no stage rebuilt;
+the hand-off views were written again, since their rule follows file
+dates, and sign-off's ``rebuilt`` found them equal to the committed ones)
+passed as a whole: scan shift test (every chain, 0 mismatches), ``make
+eco-cones`` (above), outline check, hand-off SDC check, and::
+
+   SIGNOFF PASS kwdr_eco: 31 passed; not applicable: levels, faults, record
+
+with the figures above (``runs/signoff.csv`` unchanged by its
+``--record``). DRC took 2,966 s.
 
 ======================================== =============================== ===============================
 figure                                   E10                             E11
 ======================================== =============================== ===============================
 verdict                                  SIGNOFF PASS, 31 passed         SIGNOFF PASS, 31 passed
-``make eco-cones``                       pass                            fails, 59 cones differ
+``make eco-cones``                       pass                            pass at 81dbc21 (failed at d31240c, 59)
 setup slack (slow, func)                 +0.159 ns                       +0.184 ns
 hold slack (worst, fast)                 +0.015 ns                       +0.020 ns
 clk port skew, slow                      0.342 ns                        0.360 ns

@@ -512,8 +512,8 @@ edges. Area is standard-cell area without macros.
      - 1.237 cell area
      - `R38 <r38_sram_pin_diodes.rst>`_
    * - E11
-     - fff026a (4 threads), on R38's final database; views at d31240c; make eco-signoff at d31240c
-     - ECO to GDS and views; sign-off: SIGNOFF PASS, 31 pass; make eco-cones fails (59 cones differ through 45 hold delay cells of the ECO)
+     - fff026a (4 threads), on R38's final database; views at d31240c; make eco-signoff at d31240c and 81dbc21
+     - ECO to GDS and views; sign-off: SIGNOFF PASS, 31 pass; make eco-cones failed at d31240c (59 cones differ by the ECO's 48 delay cells alone) and passes at 81dbc21, which sees through delay cells
      - +0.184 (sign-off)
      - 0
      - +0.020 (sign-off)

@@ -14,60 +14,53 @@ suppression on the routed base.
 
 ## Targets and results
 
+Sign-off state: a revision is signed off when one `make signoff` run
+gives SIGNOFF PASS on it and every own script of that run passes, with no
+miss and no fault of the command left in `signoff/pending`. Neither
+revision is signed off: `signoff/pending` lists one fault of the command,
+the antenna fault at an SRAM input that sign-off does not see (below,
+under Open). Apart from that row, both revisions meet every bar:
+`signoff run` gives SIGNOFF PASS on each, and every own script that `make
+signoff` runs passes.
+
 Both revisions are built in the outline that the floorplan's own free area
 gives at 46% starting utilization: 2,908.80 x 1,942.92 um with a 1,163.52 x
 873.18 um notch, 5,651,566 um2 of die (specification, sections Outline and
 Outline from the first synthesis). The base revision is R38 and the ECO
 revision E11, the ECO on R38's final database, both built by make from the
 committed files in one build folder that started empty, with the flow of
-fff026a (runs/, R38's and E11's records). R38 adds antenna diodes at
-the SRAM pins to R37's flow (below). The views of both are committed
+fff026a (runs/, R38's and E11's records). The views of both are committed
 (3693d3c, d31240c). `make signoff-base` at 3693d3c and `make eco-signoff`
-at d31240c, the two halves of `make signoff`, ran the own checks of each revision and
-`signoff run --record` on each configuration, and ended in:
+at 81dbc21, the two halves of `make signoff`, ran the own checks of each
+revision and `signoff run --record` on each configuration, and ended in:
 
     SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS kwdr_eco: 31 passed; not applicable: levels, faults, record
 
-The base revision's own checks passed (0 failed). `make eco-signoff`
-failed on its own check `make eco-cones` (open items below); its scan
-test, outline check and hand-off SDC check passed.
+The base revision's own checks passed (0 failed), and so did the ECO
+revision's: its scan test, `make eco-cones`, the outline check and the
+hand-off SDC check. No commit after 3693d3c changes what `make
+signoff-base` builds or runs. Their figures are in `runs/signoff.csv`.
+`make strict-antennas`, the own check that stands in where sign-off does
+not see an antenna fault, passed on both revisions' GDS: two gates at a
+ratio of 200.4 on Metal4, in one scan flop of lane 6, stand within 220,
+and no gate inside an SRAM is over 200. CI (`.ci/run` in a clone, with an
+empty `HOME`) passed at d31240c (12 steps passed, 0 failed, 18 min 49 s).
 
-Their figures are in `runs/signoff.csv`. `make strict-antennas`, the own
-check that stands in where sign-off does not see an antenna fault (below),
-passed on both revisions' GDS: two gates at a ratio of 200.4 on Metal4,
-in one scan flop of lane 6, stand within 220, and no gate inside an SRAM
-is over 200. CI (`.ci/run` in a clone, with an empty `HOME`) passed at d31240c (12 steps passed, 0 failed, 18 min 49 s); the commits
-after it change only documents and records.
-
-Closed in this commit, against 5163eff (R37 and E10):
-
-- Sign-off's `antenna` check (`check_antennas`) and the kit's antenna deck
-  in `drc` passed R37 and E10, while two SRAM address inputs broke the
-  kit's antenna rule in their GDS: bank 0's `B_ADDR[8]` (a cumulative
-  ratio of 274 on Metal2) and bank 4's `A_ADDR[1]` (246 on Metal3), against
-  200, by a stricter copy of the kit's deck in which a diode or driver
-  counts only from the layer that joins it. `check_antennas` does not
-  count the SRAM's own wire from its pin to its gates, and the kit's deck
-  counts a diode that joins the net on any layer.
-- The flow now puts an `sg13g2_antennanp` in a slot of its own in line
-  with each SRAM input that its driver does not guard, just outside the
-  halo, and one beside each gate that an SRAM output drives, before global
-  routing (`flow/macro_diodes.tcl`), and keeps each slot diode on its
-  pin's net through later edits. The electrical stage gives an SRAM input
-  a buffer beside it where `check_antennas` puts its ratio on a layer that
-  no diode joins over 118, the part of the limit that the macro's own wire
-  leaves. R38 holds 894 slot diodes and 747 more at SRAM inputs and gates, and
-  one buffer beside an SRAM input (output buffer 2's `A_DIN[10]`, 136.7).
-- `make strict-antennas` runs the stricter deck on the final GDS and names
-  the cell of each gate that it lists; `make strict-antennas-fault` shows
-  it failing a gate without a diode and passing one with it. Sign-off does
-  not run it, so `signoff/pending` lists it with a reason that starts with
-  'tool:'.
+Closed in this commit, against cd7b664: `make eco-cones` failed on E11,
+with 59 base cones differing in the ECO netlist, so `make eco-signoff` and
+`make signoff` failed. Each of the 59 differs from the base only by delay
+cells that the ECO put in front of base registers and SRAM pins for hold
+(E11's record). The check (`scripts/eco_cones.py`) now sees through a
+buffer or delay cell, a cell whose Liberty function is its one input,
+lists such cones apart, and still fails on any other difference; `make
+eco-cones-fault` shows it failing on a swapped gate and on a delay cell
+made an inverter.
 
 | target | specification | base revision (R38) | ECO revision (E11) |
 |---|---|---|---|
-| sign-off (`signoff/kwdr.toml`, `signoff/kwdr_eco.toml`) | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** (`make eco-cones` fails, below) |
+| sign-off (`signoff/kwdr.toml`, `signoff/kwdr_eco.toml`) | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| unchanged cones of the ECO netlist (own check, `make eco-cones`) | none differs | -- | **pass**: 26,796 register pins, 4,256 macro pins, 35 outputs; 59 differ by delay cells alone |
 | antenna ratio in the GDS by the stricter deck (own check, `make strict-antennas`) | at most 200 (220 may stand) | **pass**: 2 gates at 200.4, in a scan flop, none in an SRAM (R37: 274 and 246 at two SRAM inputs) | **pass**: the same two gates, none in an SRAM |
 | die area (locked goal) | at most 5,900,000 um2 | **5,651,566 um2** | the same |
 | starting utilization of the free area (own check on the floorplan database) | 46% +- 1 point | **45.8%** | the same outline |
@@ -118,8 +111,11 @@ Closed:
   check, no waiver), die area within the locked goal of 5,900,000 um2 in
   both configurations.
 - Power at most 131 mW on the sustained workload for both revisions.
-- Both revisions pass sign-off, `clocks` included, with every scan chain on
-  `clk` ending next to the scan pins and starting on an ungated flop.
+- Both revisions give SIGNOFF PASS, `clocks` included, with every scan
+  chain on `clk` ending next to the scan pins and starting on an ungated
+  flop, and pass every own script of `make signoff`, `make eco-cones`
+  included (not signed off while `signoff/pending` lists the fault of the
+  command below).
 - No shape of the block lies outside its die rectangle or in the notch
   (`make outline-check`, own check, on both revisions' GDS).
 - The ECO revision by make on R38's database (the clock tree, SRAMs and
@@ -140,24 +136,19 @@ Open, waived or not met:
   SRAM input (`check_antennas` leaves out the macro's own wire, and the
   kit's deck counts a diode that joins on any layer). The item stays open
   in `signoff/pending` with a 'tool:' reason, and `make strict-antennas`
-  stands in. It is not part of `make signoff` or CI, since it takes over
-  20 minutes. Its margin of 118 for the SRAM inputs rests on the macro's
+  stands in. With this fault of the command listed, neither revision is
+  signed off. The check is not part of `make signoff` or CI, since it
+  takes over 20 minutes. Its margin of 118 for the SRAM inputs rests on the macro's
   own wire taking up to 41% of the limit, which was not measured here, and
   a clock pin gets a diode but never a buffer (verification notes,
   section Antennas at the SRAM pins).
-- `make eco-cones` fails on E11, so `make eco-signoff` ends in failure.
-  59 cones of the base revision differ in the ECO netlist. After the edit,
-  the ECO's own extraction put two base endpoints at -0.002 ns of hold at
-  the fast corner (R38's sign-off: +0.002 ns), and the ECO's hold step put
-  45 delay cells in front of base registers and SRAM pins, the electrical
-  stage three more (E10 on R37 needed none). The check counts a delay cell
-  as a change: each of 53 differing cones reaches one of these cells in its
-  fan-in, and the six differing SRAM pins were not traced. Neither the
-  check nor the ECO flow was changed.
 - The worst hold slack is +0.002 ns (fast corner, `u_drain.u_skid.out_data[12]`
   from `entry[441]`), an endpoint that the electrical stage left without a
   delay cell because its setup slack (0.666 ns) is under the stage's 1 ns
-  reserve.
+  reserve. The ECO inherits it: on E11's own extraction it read -0.002 ns,
+  and the ECO's hold step put 45 delay cells in front of base registers and
+  SRAM pins (every endpoint within its 0.03 ns margin), its electrical stage
+  three more.
 - R37's final database had 1,343 hold delay cells by the power breakdown's
   count, against 968 on R34 (release 1.4); the rise came with the derived
   outline and was not analysed, and R38's were not counted.
@@ -197,7 +188,7 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 | `make stitch cts route post-route antennas electrical finish gds handoff` | the back end after placement: scan chains, clock trees, routing, repair on the extracted routes, antenna repair, the electrical stage on the routed database (slew, capacitance and hold), fill and final database, GDS, hand-off views in `build/handoff` |
 | `make eco-tree eco-synth eco eco-gds handoff-eco` | the ECO revision: patched tree, its synthesis, the ECO on the base revision's final database with the base's electrical stage on its routes (`make eco-electrical`), GDS, hand-off views in `build/handoff_eco` |
 | `make signoff` | everything from the committed files to both revisions' GDS and views, then side by side: the base revision's own checks and `signoff run --record` on `signoff/kwdr.toml` (`make signoff-base`), and the ECO revision's scan test, `make eco-cones`, outline check and `signoff run --record` on `signoff/kwdr_eco.toml` (`make eco-signoff`) |
-| `make eco-cones`, `make eco-cones-fault` | the ECO netlist's unchanged cones against the base revision's final netlist, and its failing demonstration |
+| `make eco-cones`, `make eco-cones-fault` | the ECO netlist's unchanged cones against the base revision's final netlist, seen through buffers and delay cells, and its failing demonstrations (a swapped gate, a delay cell made an inverter) |
 | `make own-checks`, `make own-faults` | floorplan and utilization checks, hand-off SDCs read alone (both clocks propagated), four-state reset, scan shift through every chain on the final netlist, clock-leaf check, clock report (insertion delay, port registers within 0.5 ns of their clock's mean, skew and slew of each tree, SRAM lead), outline check of the GDS (notch and die edges), and their failing demonstrations, with the abstract's pin antenna areas and layer extents and the strict antenna check's two probe layouts |
 | `make strict-antennas` | the strict antenna check of the final GDS (22 to 26 minutes at four threads): a stricter copy of the kit's antenna deck, written at run time, in which a diode or driver counts for a gate only from the layer that joins it; lists each gate over the limit with its cell, and fails on a ratio above 220; `STRICT_GDS=build/eco/final.gds STRICT_DB=build/eco/final.odb STRICT_OUT=build/strict_antennas/eco` runs it on the ECO revision |
 | `make hand-mutants`, `make hand-mutants-fault` | the hand-built mutants of the ECO change, the clock-gate enables and the control survivors, each run through the bench, and the scripts' failing demonstration |
