@@ -147,4 +147,16 @@ DRC, LVS                                 3 of 3 (2,500 s), 12 of 12      3 of 3 
 cell area                                1,228,557 um2                   1,238,459 um2
 ======================================== =============================== ===============================
 
-No ``signoff run --release`` was run on E11, and no fresh clone built it.
+The same ``make signoff`` at 81dbc21 that rebuilt R38 in a fresh clone
+(R38's record) built E11 from its empty build folder: ``final.v`` and
+``final.def`` equal this record's. Its ECO half passed as a whole: scan
+test, ``make eco-cones`` (0 differ, 59 by delay cells alone), outline
+check, hand-off SDC check, and::
+
+   SIGNOFF PASS kwdr_eco: 30 passed; not applicable: lock, levels, faults, record
+
+(DRC 2,300 s; ``lock`` had no locked copy outside the project's folder,
+and ``signoff run signoff/kwdr_eco.toml --only lock`` in the checkout at
+df7fd13 passed, 3 of 3). The whole ``make signoff`` took 3 h 29 min.
+
+No ``signoff run --release`` was run on E11.

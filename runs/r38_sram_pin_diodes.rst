@@ -153,13 +153,24 @@ of it, because its setup slack (0.666 ns) is under the stage's 1 ns
 reserve (``build/electrical/pass2/hold.rpt``), as for R37's worst endpoint
 in the same skid.
 
+Rebuilt in a fresh clone
+========================
+
+``make signoff`` at 81dbc21 (flow unchanged since fff026a), in a fresh
+clone whose build folder started empty, built R38 again at the same
+pinned thread counts: its ``final.v`` and ``final.def`` equal this
+record's byte for byte. The base revision's own checks passed (0
+failed), and::
+
+   SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+with the figures above (DRC 2,260 s). ``lock`` had no locked copy outside
+the project's folder; ``signoff run signoff/kwdr.toml --only lock`` in the
+checkout at df7fd13 passed, 3 of 3.
+
 What was not run
 ================
 
-* No fresh clone built R38; the build folder of this checkout started
-  empty, and stages ran again where their scripts changed during the
-  session (placement three times, routing three times, the second stopped
-  at its overflow check).
 * ``make power-breakdown`` was not run on R38, so its hold delay cells
   were not counted.
 * No ``signoff run --release`` was run on R38.

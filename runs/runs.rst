@@ -502,7 +502,7 @@ edges. Area is standard-cell area without macros.
      - 1.229 cell area
      - `E10 <e10_eco_on_r37.rst>`_
    * - R38
-     - fff026a (build folder started empty; 12 threads for routing, 8 for the rest); views at 3693d3c; make signoff-base at 3693d3c
+     - fff026a (build folder started empty; 12 threads for routing, 8 for the rest); views at 3693d3c; make signoff-base at 3693d3c; make signoff at 81dbc21 in a fresh clone (same netlist and DEF)
      - R37's design with antenna diodes at the SRAM pins (slots in line with the inputs, beside the gates that outputs drive) and buffers at SRAM inputs near the limit; sign-off: SIGNOFF PASS, 30 pass; make strict-antennas passes
      - +0.193 (sign-off)
      - 0
@@ -512,7 +512,7 @@ edges. Area is standard-cell area without macros.
      - 1.237 cell area
      - `R38 <r38_sram_pin_diodes.rst>`_
    * - E11
-     - fff026a (4 threads), on R38's final database; views at d31240c; make eco-signoff at d31240c and 81dbc21
+     - fff026a (4 threads), on R38's final database; views at d31240c; make eco-signoff at d31240c and 81dbc21; make signoff at 81dbc21 in a fresh clone (same netlist and DEF)
      - ECO to GDS and views; sign-off: SIGNOFF PASS, 31 pass; make eco-cones failed at d31240c (59 cones differ by the ECO's 48 delay cells alone) and passes at 81dbc21, which sees through delay cells
      - +0.184 (sign-off)
      - 0

@@ -27,25 +27,30 @@ Both revisions are built in the outline that the floorplan's own free area
 gives at 46% starting utilization: 2,908.80 x 1,942.92 um with a 1,163.52 x
 873.18 um notch, 5,651,566 um2 of die (specification, sections Outline and
 Outline from the first synthesis). The base revision is R38 and the ECO
-revision E11, the ECO on R38's final database, both built by make from the
-committed files in one build folder that started empty, with the flow of
-fff026a (runs/, R38's and E11's records). The views of both are committed
-(3693d3c, d31240c). `make signoff-base` at 3693d3c and `make eco-signoff`
-at 81dbc21, the two halves of `make signoff`, ran the own checks of each
-revision and `signoff run --record` on each configuration, and ended in:
+revision E11, the ECO on R38's final database, with the flow of fff026a
+(runs/, R38's and E11's records). The views of both are committed
+(3693d3c, d31240c). `make signoff` at 81dbc21, in a fresh clone whose
+build folder started empty, built both revisions from the committed files
+(3 h 29 min) and ended in:
 
-    SIGNOFF PASS kwdr: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS kwdr_eco: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS kwdr: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS kwdr_eco: 30 passed; not applicable: lock, levels, faults, record
 
-The base revision's own checks passed (0 failed), and so did the ECO
-revision's: its scan test, `make eco-cones`, the outline check and the
-hand-off SDC check. No commit after 3693d3c changes what `make
-signoff-base` builds or runs. Their figures are in `runs/signoff.csv`.
+with the base revision's own checks (0 failed) and the ECO revision's
+scan test, `make eco-cones`, outline check and hand-off SDC check passing.
+The clone lay outside the project's folder, so `lock` had no locked copy
+to compare there; `signoff run --only lock` on each configuration in the
+checkout at df7fd13 passed (3 of 3 each). The clone's final netlists and
+DEFs equal those of the build that made R38 and E11, and `--record` left
+`runs/signoff.csv` unchanged. The commits after 81dbc21 change only the
+ECO check's failing demonstration and documents.
+
 `make strict-antennas`, the own check that stands in where sign-off does
-not see an antenna fault, passed on both revisions' GDS: two gates at a
-ratio of 200.4 on Metal4, in one scan flop of lane 6, stand within 220,
-and no gate inside an SRAM is over 200. CI (`.ci/run` in a clone, with an
-empty `HOME`) passed at d31240c (12 steps passed, 0 failed, 18 min 49 s).
+not see an antenna fault, passed on both revisions' GDS (on the build
+that made R38 and E11, their records): two gates at a ratio of 200.4 on
+Metal4, in one scan flop of lane 6, stand within 220, and no gate inside
+an SRAM is over 200. CI (`.ci/run` in a clone, with an empty `HOME`)
+passed at df7fd13 (12 steps passed, 0 failed, 15 min 9 s).
 
 Closed in this commit, against cd7b664: `make eco-cones` failed on E11,
 with 59 base cones differing in the ECO netlist, so `make eco-signoff` and
@@ -55,7 +60,8 @@ cells that the ECO put in front of base registers and SRAM pins for hold
 buffer or delay cell, a cell whose Liberty function is its one input,
 lists such cones apart, and still fails on any other difference; `make
 eco-cones-fault` shows it failing on a swapped gate and on a delay cell
-made an inverter.
+made an inverter. `make signoff` now passes as a whole from an empty
+build folder (above).
 
 | target | specification | base revision (R38) | ECO revision (E11) |
 |---|---|---|---|
@@ -76,7 +82,7 @@ made an inverter.
 | routing below the locked top layer (`routing`), antennas (`antenna`) | pass | pass | pass |
 | global-route overflow, router markers | none | overflow 0, 0 router markers | 0 router markers |
 | static IR drop (`ir`, the block's goal) | 3%; the block's share 1.5% | 0.73% on VSS (8.8 mV), 0.10% on VDD | the same |
-| DRC and LVS of the GDS | pass | DRC 3 of 3 (2,872 s); LVS 12 of 12 | DRC 3 of 3 (3,145 s); LVS 12 of 12 |
+| DRC and LVS of the GDS | pass | DRC 3 of 3 (2,260 s in the clean `make signoff`); LVS 12 of 12 | DRC 3 of 3 (2,300 s); LVS 12 of 12 |
 | shapes in the notch or outside the die (own check) | none on any layer | pass, none on any of 35 layers | pass |
 | ECO cells added plus moved (goal) | at most 200 | -- | 108 (108 added, 0 moved); `frozen` passes, 7 of 7 |
 | hand-off views rebuilt equal to the committed ones (`rebuilt`) | equal | 3 of 3 | 3 of 3 |
