@@ -163,6 +163,11 @@ Open, waived or not met:
   area rose from 1,228,010 to 1,237,132 um2 and power from 127.68 to
   128.11 mW against R37; the share of the diodes in each was not
   separated.
+- The hand-off views' make rule follows file dates, not content, unlike
+  the flow's stages: in a new checkout `make eco-signoff` writes the views
+  again (sign-off's `rebuilt` found them equal to the committed ones).
+- `make eco-cones` would not report a buffer or delay cell that an ECO
+  resized in a base cone; the ECO stage resizes none (`build/eco/eco.rpt`).
 - The grid script leaves a row rail that runs along an SRAM halo edge
   without via stacks over the macro's width (R31's worst point). The
   weakness is not fixed.
